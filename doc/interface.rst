@@ -1,0 +1,347 @@
+Courser-FFT interface
+=====================
+
+This is what an integrator and a testbench see at the pins of ``courser_fft``:
+the ports, the register map, the detection record, and the outcome of every
+pair of requests that can meet on one address or resource.
+
+Ports
+-----
+
+Every port name is fixed. Clock pins, the sample port, ``rst_eng_n`` and the
+scan pins are on the west edge; the AHB-Lite and stream ports and
+``rst_fab_n`` are on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_lr``
+     - in
+     - 1
+     -
+     - Long-range sample clock, 1.2 GHz
+   * - ``clk_sr``
+     - in
+     - 1
+     -
+     - Short-range sample clock, 800 MHz, asynchronous to clk_lr
+   * - ``clk_fab``
+     - in
+     - 1
+     -
+     - Fabric clock, 500 MHz, asynchronous to both sample clocks
+   * - ``clk_scan``
+     - in
+     - 1
+     -
+     - Scan shift clock, 100 MHz, used only with ``test_mode`` high
+   * - ``rst_eng_n``
+     - in
+     - 1
+     - async
+     - Engine reset, active low (clk_lr, clk_sr, clk_eng)
+   * - ``rst_fab_n``
+     - in
+     - 1
+     - async
+     - Fabric reset, active low (clk_fab)
+   * - ``sample_valid``
+     - in
+     - 1
+     - selected
+     - Sample beat valid
+   * - ``sample_ready``
+     - out
+     - 1
+     - selected
+     - Sample beat ready, from a flop
+   * - ``sample_data``
+     - in
+     - 16
+     - selected
+     - Real beat sample, two's complement
+   * - ``sample_pixel_start``
+     - in
+     - 1
+     - selected
+     - First sample of a pixel
+   * - ``sample_pixel_id``
+     - in
+     - 12
+     - selected
+     - Pixel ID, read with ``sample_pixel_start``
+   * - ``ahb_hsel`` ... ``ahb_hrdata``
+     - 
+     - 
+     - clk_fab
+     - AHB-Lite subordinate: ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``,
+       ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready`` in;
+       ``hreadyout``, ``hresp``, ``hrdata[31:0]`` out
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - clk_fab
+     - Record valid, from a flop
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - clk_fab
+     - Record ready
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - clk_fab
+     - Detection record, from flops
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - clk_fab
+     - Last record of a pixel, from a flop
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Test mode: clk_scan drives every scanned flop
+   * - ``scan_en``
+     - in
+     - 1
+     - clk_scan
+     - Scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - clk_scan
+     - Scan chain inputs, one per chain
+   * - ``scan_out``
+     - out
+     - 8
+     - clk_scan
+     - Scan chain outputs; held low in the RTL and connected when the
+       chains are stitched
+
+The sample port is timed to the selected clock: clk_lr in long range and
+clk_sr in short range. The source must move to the selected clock after a
+rate change, before it writes ENABLE (see `Rate change`_).
+
+Sample port
+-----------
+
+A beat is taken on a rising clk_eng edge where ``sample_valid`` and
+``sample_ready`` are high. ``sample_valid`` may be low between any two beats of
+a pixel. Once ``sample_valid`` is high the source holds the beat until it is
+taken. ``sample_ready`` may fall without a beat being taken.
+
+.. list-table:: Beats and their outcome
+   :header-rows: 1
+
+   * - Beat
+     - Outcome
+   * - Start, no pixel open
+     - Opens a pixel in the lowest free buffer; waits in the slice while no
+       buffer is free
+   * - Start, a pixel open
+     - Aborts the open pixel (abort counter +1), then opens the new one
+   * - No start, pixel open with fewer than 1,024 samples
+     - Stored as the next sample
+   * - No start, no pixel open (after the 1,024th sample or before any start)
+     - Dropped (dropped-sample counter +1)
+
+A pixel closes when its 1,024th sample is taken; the pixel counter then
+increments.
+
+AHB-Lite
+--------
+
+Only 32-bit transfers (``hsize`` = 2) to word addresses are supported.
+Narrower transfers and addresses outside the map get an ERROR response and
+have no effect. ERROR is the usual two-cycle response. ``hrdata`` is zero
+except during the data phase of a read. Register reads insert one wait state,
+and requests to engine resources (marked E below) wait until clk_eng answers:
+at most 40 clk_fab cycles in long range, and an ERROR while the engine reset
+is seen.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x43464654
+     - Block ID
+   * - 0x0004
+     - CTRL
+     - RW
+     - 0x0 or 0x2
+     - [0] ENABLE; [1] RATE (0 long range, 1 short range), reset from the
+       reported selection; [8] ABORT, write 1 to abort the open pixel (E),
+       reads 0
+   * - 0x0008
+     - STATUS
+     - RO
+     - 
+     - [0] RATE_SELECTED, the mux's reported selection; [1] SWITCHING, a rate
+       change is in progress; [2] ENGINE_RESET, the engine reset is seen;
+       [3] CONFIG_BUSY, a configuration bundle is in flight
+   * - 0x000C
+     - THRESHOLD
+     - RW
+     - 0x400
+     - [20:0] coarse power threshold
+   * - 0x0010
+     - BIN_CAP
+     - RW
+     - 64
+     - [6:0] most bins resolved per pixel, 1 to 64; 0 and values above 64
+       act as 64
+   * - 0x0020
+     - PIXELS
+     - RO (E)
+     - 0
+     - Pixels closed by ingress
+   * - 0x0024
+     - ABORTS
+     - RO (E)
+     - 0
+     - Pixels aborted
+   * - 0x0028
+     - DROPPED_SAMPLES
+     - RO (E)
+     - 0
+     - Samples dropped outside a pixel
+   * - 0x002C
+     - DROPPED_BINS
+     - RO (E)
+     - 0
+     - Flagged bins dropped by BIN_CAP
+   * - 0x0030
+     - RECORDS
+     - RO (E)
+     - 0
+     - Records written into the detection FIFO, aborted records aside
+   * - 0x0100 + 4b
+     - COARSE[b]
+     - RO (E)
+     - 
+     - [20:0] summed power of coarse bin b (0 to 63) in the held bank
+   * - 0x1000 + 8t
+     - TABLE_COS[t]
+     - WO
+     - 
+     - [16:0] cos(2 pi t / 1024) in Q1.16, staged until TABLE_SIN[t] is
+       written
+   * - 0x1004 + 8t
+     - TABLE_SIN[t]
+     - WO (E)
+     - 
+     - [16:0] sin(2 pi t / 1024) in Q1.16; writes the staged cosine and this
+       sine to table entry t (0 to 255)
+
+The counters are 32 bits, wrap, and are cleared by the engine reset. A read
+returns the value when the request reaches clk_eng. Table entries read as
+zero. THRESHOLD, BIN_CAP and ENABLE form the configuration bundle; a write to
+any of them sends the bundle.
+
+Detection record
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - [63:52]
+     - PIXEL_ID
+     - Pixel ID from the pixel start
+   * - [51:46]
+     - COARSE_BIN
+     - Coarse bin b (1 to 63)
+   * - [45:37]
+     - FINE_BIN
+     - Fine bin of the peak, 8b-4 to 8b+3
+   * - [36:29]
+     - FRACTION
+     - Interpolated offset from FINE_BIN, signed, in 1/256 bin, -128 to +127
+   * - [28:23]
+     - EXPONENT
+     - Peak power: position of the leading one (0 to 47)
+   * - [22:7]
+     - MANTISSA
+     - Peak power: the 16 bits below the leading one, zero-filled
+   * - [6:4]
+     - 
+     - Zero
+   * - [3]
+     - ABORTED
+     - The pixel's records were cut by a reset; all other fields but
+       PIXEL_ID are zero
+   * - [2]
+     - SATURATED
+     - A sample of the pixel was -32,768 or +32,767
+   * - [1]
+     - EDGE
+     - The peak is the group's first or last fine bin; FRACTION is zero
+   * - [0]
+     - EMPTY
+     - No bin of the pixel was flagged; all other fields but PIXEL_ID and
+       SATURATED are zero
+
+Every record of one pixel has its PIXEL_ID; the last has ``m_axis_tlast``
+high.
+
+Rate change
+-----------
+
+Writing CTRL.RATE with a value different from STATUS.RATE_SELECTED starts the
+sequence of the specification's rate change section. STATUS.SWITCHING is high
+from the write until the new selection is reported. At the end, hardware
+clears CTRL.ENABLE. Software then moves the sample source to the new clock and
+sets ENABLE. Writing RATE equal to the selection does nothing.
+
+Collisions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Table write while the engine is not idle (ENABLE high, a pixel open,
+       or any pass queued or running)
+     - ERROR; the table is not written. A pass's coefficient load therefore
+       never meets a table write.
+   * - Coarse readback while the banks swap
+     - The read is served in one clk_eng cycle and returns the held bank as it
+       is in that cycle, either the older pixel's or the newer one's; the
+       order is free
+   * - THRESHOLD or BIN_CAP written during a pass or a scan
+     - Applies from the next scan; running passes are unaffected
+   * - ENABLE cleared in mid-pixel
+     - ``sample_ready`` falls; the open pixel stays open
+   * - Full detection FIFO
+     - Finalize waits, then the groups, then buffer release, then
+       ``sample_ready``; nothing is dropped
+   * - ABORT in the same cycle as a pixel start beat
+     - The open pixel is aborted once and counted once; the new pixel opens
+   * - ABORT with no pixel open
+     - No effect, not counted
+   * - Rate request in mid-pixel
+     - The rest of the pixel is accepted, then the switch runs
+   * - Rate request while a switch runs
+     - Taken when the switch ends; a further switch runs if RATE then
+       differs from the selection
+   * - Counter read while the counter changes
+     - Returns the value in the cycle the request is served
+   * - AHB request to an engine resource while the engine reset is seen, or
+       outstanding when it is seen
+     - ERROR
