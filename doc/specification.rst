@@ -150,9 +150,11 @@ occupied bins. With P[b] the summed power of bin b and ``beats(a)`` true when
 The ratio 151/128 = 1.180 is the power ratio of two adjacent coarse bins under
 the Hann window for a tone at fine frequency 8b + 3.5, the boundary between the
 fine bins that groups b and b+1 resolve. A tone therefore flags the one coarse
-bin whose group holds its peak and both of the peak's neighbours. For example,
-a tone at fine frequency 83.8 flags bin 11 (fine bins 84 to 91), and a tone at
-83.4 flags bin 10 (fine bins 76 to 83).
+bin whose fine range 8b-4 to 8b+3 holds the fine bin nearest to it. For
+example, a tone at fine frequency 83.8 flags bin 11 (fine bins 84 to 91), and
+a tone at 83.4 flags bin 10 (fine bins 76 to 83). A tone within about one fine
+bin of a group boundary peaks at the group's first or last fine bin, and its
+record is marked EDGE.
 
 Only the first BIN_CAP flagged bins, in ascending order, are kept; the others
 are counted as dropped bins. THRESHOLD and BIN_CAP are sampled when a pixel's
