@@ -1,0 +1,362 @@
+Coarse spectrum
+===============
+
+The coarse spectrum finds the occupied part of each pixel's spectrum. The FFT
+reads the pixel's buffer a few cycles behind the ingress writer, windows each
+128-sample segment and transforms it in a 128-point radix-2\ :sup:`2`
+single-path delay-feedback (SDF) FFT at one sample per cycle. The power of
+bins 0 to 63 is summed over the pixel's eight segments in one 64x21 bank while
+the other bank holds the previous pixel. At the end of a pixel the banks swap,
+a scan flags the occupied bins, and one flag event goes to the scheduler.
+
+All arithmetic is exact integer arithmetic. The Python model
+``model/coarse.py`` computes the same values bit for bit, stage by stage
+(``fft_nodes``), and it is the reference for the testbenches. The modules are
+``coarse_fft`` (reader, control and the FFT built from ``hann_window``,
+``fft_stage``, ``fft_twiddle`` and ``fft_eighth``) and ``coarse_power``
+(squarer, banks in two ``coarse_ram`` wrappers, scan and readback).
+
+Arithmetic
+----------
+
+Window
+~~~~~~
+
+Sample m of a segment (m = 0 to 127) is x, a 16-bit word of the buffer. The
+FFT takes its top 12 bits and the periodic Hann window:
+
+.. code-block:: text
+
+   a    = x >> 4
+   W[m] = round(32768 (0.5 - 0.5 cos(2 pi m / 128)))   m = 0 to 64,  W[128-m] = W[m]
+   y    = (a W[m] + 1024) >> 11                          16-bit signed
+   u    = (y + 8) >> 4                                   12-bit signed, FFT input
+
+Every shift in this chapter is arithmetic (it rounds towards minus infinity),
+and round() rounds half up. The ROM holds W[0] = 0 to W[64] = 32,768. The
+hardware computes u in one step as (a W[m] + 17408) >> 15, which is the same
+value, because adding 8 after a shift by 11 is adding 2\ :sup:`14` before it.
+The product is formed on the weight's high 8 and low 9 bits in one cycle and
+summed in the next.
+
+FFT structure
+~~~~~~~~~~~~~
+
+The FFT is the usual decimation-in-frequency radix-2\ :sup:`2` SDF pipeline.
+Stage i pairs elements p and p + D\ :sub:`i` of each block of 2 D\ :sub:`i`
+and writes a + b to p and a - b to p + D\ :sub:`i`. A BF2II stage first
+multiplies b by -j in the second half of every block of 4 D\ :sub:`i`. Every
+butterfly is exact. The data are real up to stage 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Operation
+     - Delay line
+     - Output width
+     - Output range seen
+   * - input
+     - u
+     -
+     - 12
+     - -2,048 to 2,047
+   * - 1
+     - BF2I
+     - 64 (real)
+     - 13
+     - -2,048 to 2,048
+   * - 2
+     - BF2II
+     - 32
+     - 14
+     - -4,096 to 4,096
+   * - T128
+     - twiddle W128
+     -
+     - 14
+     - -4,096 to 4,095
+   * - 3
+     - BF2I
+     - 16
+     - 15
+     - -8,192 to 8,191
+   * - 4
+     - BF2II
+     - 8
+     - 16
+     - -16,384 to 16,381
+   * - T32
+     - twiddle W32
+     -
+     - 16
+     - -16,384 to 16,381
+   * - 5
+     - BF2I
+     - 4
+     - 17
+     - -32,768 to 32,761
+   * - 6
+     - BF2II
+     - 2
+     - 18
+     - -65,536 to 65,523
+   * - T8
+     - twiddle W8
+     -
+     - 18
+     - -65,536 to 65,523
+   * - 7
+     - BF2I
+     - 1
+     - 18
+     - -131,070 to 131,041
+
+The ranges are the extremes over every node when the input is driven with the
+sign pattern that maximizes that node, full-scale. Every width but the output
+keeps one bit of headroom, so no node overflows for any input. The output X[k]
+is the DFT of y divided by 16 (DFT of u), 18-bit signed. The rounding errors
+against a floating-point DFT of y / 16 are 4.1 LSB rms and at most 16 LSB.
+
+Twiddles
+~~~~~~~~
+
+After a BF2II pair of span D the block is N = 4 D points (128, 32 and 8). An
+element at position p of the block, with quarter g = p div D and n = p mod D,
+is multiplied by W\ :sub:`N`\ :sup:`e` = exp(-2 pi j e / N) with
+e = n f and f = 0, 2, 1, 3 for g = 0, 1, 2, 3. For N = 128 and 32 the
+coefficients are Q1.12:
+
+.. code-block:: text
+
+   c = round(4096 cos(2 pi e / N)),  s = round(4096 sin(2 pi e / N))
+   re' = (re c + im s + 2048) >> 12
+   im' = (im c - re s + 2048) >> 12
+
+Each unit uses three products on one table of W128 (W32\ :sup:`e` is
+W128\ :sup:`4e`): k1 = c (re + im), k2 = re (-s - c) and k3 = im (c - s), so
+re c + im s = k1 - k3 and im c - re s = k1 + k2. The sums are exact, so the
+result is the formula above. The table holds c, -s - c and c - s as 14-bit
+values. Each product is formed in two halves on the coefficient's high 7
+(signed) and low 7 (unsigned) bits, and the halves are added with the rounding
+constant in the third cycle.
+
+W8 needs only 1/sqrt(2), K = 2,896 = 16 x 181, on the sum and difference of
+the parts, with R(t) = (181 t + 128) >> 8, which equals (K t + 2048) >> 12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position p
+     - e
+     - re'
+     - im'
+   * - 0, 1, 2, 4, 6
+     - 0
+     - re
+     - im
+   * - 3
+     - 2
+     - im
+     - -re
+   * - 5
+     - 1
+     - R(re + im)
+     - R(im - re)
+   * - 7
+     - 3
+     - R(im - re)
+     - -R(re + im)
+
+For e = 2 and 3 the unit passes the imaginary part with its sign inverted and
+a flag, and the last butterfly subtracts it instead of adding.
+
+Output order
+~~~~~~~~~~~~
+
+Output n of a segment (n = 0 to 127, in time order) is bin k = bitrev7(n), so
+bins 0 to 63 are the even n, and bin k of an even n = 2 m is bitrev6(m). The
+FFT sends these 64 bins and drops the odd n. A segment's output 0 leaves with
+its own last sample, and outputs 1 to 127 leave while the next segment enters,
+one per input sample. Stage i's position counter starts, at reset, at the
+negative of the delays ahead of it (64, 96, 112, 120, 124, 126 and 127 for the
+output), so every stage finds its place in the segment by counting its valid
+inputs.
+
+Power
+~~~~~
+
+For segment s (0 to 7) of a pixel and bin k (0 to 63):
+
+.. code-block:: text
+
+   T[s][k] = (re^2 + im^2) >> 15
+   P[k]    = min(T[0][k] + ... + T[7][k], 2^21 - 1)    summed in order, saturating
+
+A full-scale tone (amplitude 32,767) at a bin centre gives about
+2\ :sup:`16` at the FFT output and P = 1,048,352, half the 21-bit range, so no
+tone saturates bins 1 to 63, and two tones of the same bin or a square wave
+have room. A full-scale DC level does saturate bin 0. A tone 40 dB below full scale gives P of about 105 and one 30 dB below
+about 1,050. The full 21-bit range spans only 33 dB above 2\ :sup:`10`, so no
+shift puts a tone 40 dB down well above 2\ :sup:`10` without saturating a
+full-scale tone. We keep the shift at 15 and the default THRESHOLD of 0x400
+then sits about 30 dB below full scale.
+
+Flag rule
+~~~~~~~~~
+
+With ``beats(a)`` true when 128 P[a] >= 151 P[a+1], and true for a = 63, bin b
+is flagged when b >= 1, P[b] > THRESHOLD, ``beats(b)`` and not
+``beats(b-1)``. Flagged bins are kept in ascending order up to BIN_CAP (0 or
+more than 64 acts as 64), and the rest are counted in DROPPED_BINS.
+
+The ratio comes from the Hann response of a bin at distance d from a tone,
+whose magnitude is H(d) = sin(pi d) / (pi d (1 - d^2)) for d below 1. A tone at fine frequency 8b + 3.5
+(f cycles per 1,024 samples is a coarse position of f / 8) is 0.4375 bins from
+bin b and 0.5625 from bin b+1, so
+
+.. code-block:: text
+
+   P[b] / P[b+1] = (H(0.4375) / H(0.5625))^2 = 1.1815 = 151.23 / 128
+
+and the tone at the boundary still beats the upper bin. Bin b therefore takes
+tones from 8b - 4.5 to 8b + 3.5, whose peak falls in fine bins 8b - 4 to
+8b + 3. For a tone of amplitude 16,384 at 83.8 the model gives
+P[9..12] = 8,767, 195,063, 182,481 and 6,456. Bin 10 does not beat bin 11
+(24,968,064 < 27,554,631) and bin 11 beats bin 12, so only bin 11 is flagged.
+At 83.4 bin 10 beats bin 11 (26,499,200 >= 25,592,235) and is the one flagged.
+
+Operation
+---------
+
+Reading the buffers
+~~~~~~~~~~~~~~~~~~~
+
+``coarse_fft`` keeps the buffer numbers of up to eight started pixels in a
+queue, in start order, with an aborted bit for each. A count of the words
+written to the newest pixel follows the write port, including a write in the
+current cycle, and older pixels are complete. The reader requests the next
+word of its pixel once it is written and the three-entry word queue has room
+for it. A request is held until ``rd_ack``, and its data, which arrives three
+cycles after the acknowledge, is stored as four 12-bit samples (bits 16i+15
+to 16i+4 of the word). The feeder takes one sample a cycle from the queue and
+stalls when the queue is empty, so the FFT stalls with it: every stage moves
+only on a valid input.
+
+Draining
+~~~~~~~~
+
+Each segment carries a tag (buffer, first, last, aborted) that comes out with
+its bins. A pixel's last segment therefore waits in the delay lines until the
+next segment enters. If no word of the next pixel is in the queue when the
+last segment has entered, the feeder waits up to 8 cycles for it, or not at
+all when no further pixel has started, and then pushes a segment of 128 zeros
+with an empty tag. The zero segment is never interrupted, and words that
+arrive meanwhile wait in the queue and in the buffer. If the next pixel's
+first word arrives in time, its first segment drains the last one instead, at
+its own pace, so a pause early in the next pixel also delays the previous
+pixel's flags.
+
+Aborts
+~~~~~~
+
+When ``pix_abort`` names the pixel the reader is on, the reader stops
+requesting its words and puts a token into the word queue behind the words
+already requested. A pixel that is aborted while still queued gets only the
+token. When the feeder meets the token it tags the current segment last and
+aborted and fills the rest of it with zeros. If the pixel's samples ended at
+a segment boundary, or none entered at all, the feeder pushes one whole zero
+segment with that tag. The aborted pixel then drains like any other, and its
+bins are ignored by ``coarse_power``, which sends one flag event with
+``flag_aborted`` set at its last bin, long after the reader's last request.
+The scheduler must keep the buffer allocated until that event, so the queue
+never holds more than eight pixels.
+
+Banks
+~~~~~
+
+``coarse_power`` takes a bin only on an even cycle (one cycle of wait at
+most, since bins are at least two cycles apart) and handles it in four steps.
+The real part is squared in the issue cycle and the imaginary part in the
+next, each as three 9x9 products that are added, with the real square, in the
+following cycle. The accumulating bank is read in step 1, on an odd cycle, the
+sum and saturation are formed in step 3 and the bank is written in step 4, on
+an even cycle, so reads and writes never meet on its single port. Segment 0
+writes its terms without reading, and an aborted pixel's bins neither read
+nor write. After the last write of a pixel (bin 63 of its last segment) the
+banks swap and the scan starts.
+
+Scan
+~~~~
+
+The scan reads the held bank from bin 0 to 63, one bin a cycle, and decides
+bin b - 1 when P[b] arrives, with a 65th step for bin 63. THRESHOLD and
+BIN_CAP are sampled in the swap cycle. The flag event (``flag_valid`` for one
+cycle, ``flag_buf``, ``flag_mask`` with bit b set for each kept bin) leaves
+69 cycles after the swap. An aborted pixel's event has a zero mask and waits
+for a running scan, so events keep the start order.
+
+Readback
+~~~~~~~~
+
+A ``crd_req`` is held until the held bank's port is free of the scan, then
+read. ``crd_ack`` and ``crd_data`` come three cycles after the read. A request
+that arrives in a swap cycle is served after that pixel's scan and returns the
+new pixel's value.
+
+Interface between the modules
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Description
+   * - ``fft_out_valid``
+     - 1
+     - Bin valid, at most every second cycle
+   * - ``fft_out_bin``
+     - 6
+     - Bin k, in bit-reversed order within a segment
+   * - ``fft_out_re``, ``fft_out_im``
+     - 18
+     - X[k], signed
+   * - ``fft_out_first``
+     - 1
+     - Segment 0 of its pixel
+   * - ``fft_out_last``
+     - 1
+     - Segment 7, or the aborted pixel's final segment
+   * - ``fft_out_buf``
+     - 3
+     - Buffer of the pixel
+   * - ``fft_out_aborted``
+     - 1
+     - The pixel was aborted and its bins are ignored
+
+The bin outputs come from the last stage's register and the tag registers.
+
+Latency
+-------
+
+.. list-table:: From the last word written, idle engine
+   :header-rows: 1
+
+   * - Step
+     - clk_eng cycles
+   * - Read, word queue and feeder to the last sample entering
+     - 9
+   * - Draining segment to bin 63 (position 125 of 128)
+     - 126
+   * - Window, FFT and twiddle pipeline
+     - 19
+   * - Bin to the last bank write
+     - 6
+   * - Total to the last bank write
+     - 160
+   * - Scan to the flag event
+     - 69
+
+The total is the same whether the next pixel follows back to back or nothing
+follows, and the wait for a next pixel adds up to 8 cycles.
