@@ -248,7 +248,11 @@ is seen.
 
 The counters are 32 bits, wrap, and are cleared by the engine reset. A read
 returns the value when the request reaches clk_eng. Table entries read as
-zero. THRESHOLD, BIN_CAP and ENABLE form the configuration bundle; a write to
+zero, and the table keeps its contents through both resets. A TABLE_COS write
+only stages a value in clk_fab and always gets OKAY; the TABLE_SIN write is
+the one that reaches the engine and can get ERROR. Reserved bits read as zero
+and ignore writes. An engine reset leaves CTRL, THRESHOLD and BIN_CAP as they
+are; the bundle is sent again once the reset ends. THRESHOLD, BIN_CAP and ENABLE form the configuration bundle; a write to
 any of them sends the bundle.
 
 Detection record

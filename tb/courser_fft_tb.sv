@@ -1,0 +1,1555 @@
+// Self-checking top-level testbench of courser_fft, run once per +test=NAME
+module courser_fft_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Sizes
+  localparam int MAX_BEATS = 65536;
+  localparam int MAX_RECORDS = 4096;
+  localparam int MAX_PIXELS = 1024;
+  localparam int PIXEL_SAMPLES = 1024;
+
+  // Register map
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CTRL = 16'h0004;
+  localparam logic [15:0] ADDR_STATUS = 16'h0008;
+  localparam logic [15:0] ADDR_THRESHOLD = 16'h000C;
+  localparam logic [15:0] ADDR_BIN_CAP = 16'h0010;
+  localparam logic [15:0] ADDR_PIXELS = 16'h0020;
+  localparam logic [15:0] ADDR_ABORTS = 16'h0024;
+  localparam logic [15:0] ADDR_DROPPED_SAMPLES = 16'h0028;
+  localparam logic [15:0] ADDR_DROPPED_BINS = 16'h002C;
+  localparam logic [15:0] ADDR_RECORDS = 16'h0030;
+  localparam logic [15:0] ADDR_COARSE = 16'h0100;
+  localparam logic [15:0] ADDR_TABLE = 16'h1000;
+
+  localparam logic [31:0] BLOCK_ID = 32'h43464654;
+  localparam logic [31:0] THRESHOLD_RESET = 32'h400;
+  localparam logic [31:0] BIN_CAP_RESET = 32'd64;
+
+  localparam logic [31:0] CTRL_ENABLE = 32'h1;
+  localparam logic [31:0] CTRL_RATE = 32'h2;
+  localparam logic [31:0] CTRL_ABORT = 32'h100;
+
+  localparam logic [31:0] STATUS_RATE_SELECTED = 32'h1;
+  localparam logic [31:0] STATUS_SWITCHING = 32'h2;
+  localparam logic [31:0] STATUS_ENGINE_RESET = 32'h4;
+  localparam logic [31:0] STATUS_CONFIG_BUSY = 32'h8;
+
+  // Minimum reset lengths and waits, in ns
+  localparam real FAB_RESET_NS = 32.0;
+  localparam real SR_PERIOD_NS = 1.25;
+  localparam real FAB_PERIOD_NS = 2.0;
+  localparam real STALL_NS = 20000.0;
+  localparam int E_WAIT_LIMIT = 40;
+
+  // Inputs change this long after the clock edge, so that a design clock
+  // derived from the port clock never sees them on the same edge
+  localparam real HOLD_NS = 0.05;
+
+  // Stream ready patterns
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_UNTIL_OPEN} ready_mode_t;
+
+  // Ports
+  logic        clk_lr;
+  logic        clk_sr;
+  logic        clk_fab;
+  logic        clk_scan;
+  logic        rst_eng_n;
+  logic        rst_fab_n;
+
+  logic        sample_valid;
+  logic        sample_ready;
+  logic [15:0] sample_data;
+  logic        sample_pixel_start;
+  logic [11:0] sample_pixel_id;
+
+  logic        ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  logic        m_axis_tvalid;
+  logic        m_axis_tready;
+  logic [63:0] m_axis_tdata;
+  logic        m_axis_tlast;
+
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  courser_fft dut (.*);
+
+  // One subordinate on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  // Run settings
+  string test_name;
+  string case_root;
+  real   lr_period_ns;
+  real   eng_reset_ns;
+  int    errors;
+  bit    finished;
+
+  // Checks are armed once the first reset has acted
+  bit port_checks = 0;
+  bit stream_checks = 0;
+  bit ahb_checks = 0;
+  bit ready_must_stay_low = 0;
+  bit check_e_waits = 0;
+  realtime last_progress;
+
+  // Failure report
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    if (errors >= 20 && !finished) begin
+      finished = 1;
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // Clocks
+  initial begin
+    int period_ps;
+    int high_ps;
+    lr_period_ns = 0.8333;
+    if ($value$plusargs("period_ns=%f", lr_period_ns)) begin
+      if (lr_period_ns <= 0.1) begin
+        lr_period_ns = 0.8333;
+      end
+    end
+    period_ps = int'(lr_period_ns * 1000.0);
+    high_ps = (period_ps + 1) / 2;
+    clk_lr = 1'b0;
+    #0.113;
+    forever begin
+      clk_lr = 1'b1;
+      #(high_ps * 0.001);
+      clk_lr = 1'b0;
+      #((period_ps - high_ps) * 0.001);
+    end
+  end
+
+  initial begin
+    clk_sr = 1'b0;
+    #0.371;
+    forever begin
+      clk_sr = 1'b1;
+      #(SR_PERIOD_NS / 2.0);
+      clk_sr = 1'b0;
+      #(SR_PERIOD_NS / 2.0);
+    end
+  end
+
+  initial begin
+    clk_fab = 1'b0;
+    #0.757;
+    forever begin
+      clk_fab = 1'b1;
+      #(FAB_PERIOD_NS / 2.0);
+      clk_fab = 1'b0;
+      #(FAB_PERIOD_NS / 2.0);
+    end
+  end
+
+  // Scan is never used: clk_scan stays low
+  initial begin
+    clk_scan = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+  end
+
+  // Case files
+
+  logic [31:0] case_config [0:7];
+  logic [31:0] case_beat [0:MAX_BEATS-1];
+  logic [64:0] case_record [0:MAX_RECORDS-1];
+  logic [31:0] case_coarse [0:63];
+  logic [33:0] table_word [0:255];
+  int          case_beats;
+  int          case_records;
+  string       case_name;
+
+  // Every file is checked for its length, since a missing file only warns
+  task automatic read_case(input string name);
+    case_name = name;
+    for (int i = 0; i < 8; i++) begin
+      case_config[i] = '1;
+    end
+    $readmemh({case_root, "/", name, "/config.memh"}, case_config);
+    if (case_config[7] === '1 || case_config[2] > MAX_BEATS || case_config[3] > MAX_RECORDS) begin
+      fail($sformatf("case %s: config.memh missing or unreadable", name));
+      finish_run();
+      return;
+    end
+    case_beats = int'(case_config[2]);
+    case_records = int'(case_config[3]);
+
+    for (int i = 0; i <= case_beats && i < MAX_BEATS; i++) begin
+      case_beat[i] = '1;
+    end
+    $readmemh({case_root, "/", name, "/beats.memh"}, case_beat);
+    for (int i = 0; i <= case_records && i < MAX_RECORDS; i++) begin
+      case_record[i] = '1;
+    end
+    $readmemh({case_root, "/", name, "/records.memh"}, case_record);
+    for (int i = 0; i < 64; i++) begin
+      case_coarse[i] = '1;
+    end
+    $readmemh({case_root, "/", name, "/coarse.memh"}, case_coarse);
+
+    if (case_beats == 0 || case_beat[case_beats-1] === '1 || case_beat[case_beats] !== '1) begin
+      fail($sformatf("case %s: beats.memh does not hold %0d beats", name, case_beats));
+      finish_run();
+      return;
+    end
+    if (case_records == 0 || case_record[case_records-1] === '1 || case_record[case_records] !== '1) begin
+      fail($sformatf("case %s: records.memh does not hold %0d records", name, case_records));
+      finish_run();
+      return;
+    end
+    if (case_coarse[63] === '1) begin
+      fail($sformatf("case %s: coarse.memh does not hold 64 bins", name));
+      finish_run();
+      return;
+    end
+    $display("case %s: %0d beats, %0d records, threshold 0x%0h, bin cap %0d",
+             name, case_beats, case_records, case_config[0], case_config[1]);
+  endtask
+
+  task automatic read_table();
+    for (int t = 0; t < 256; t++) begin
+      table_word[t] = '1;
+    end
+    $readmemh({case_root, "/table.memh"}, table_word);
+    for (int t = 0; t < 256; t++) begin
+      if (table_word[t] === '1) begin
+        fail("table.memh missing or shorter than 256 entries");
+        finish_run();
+        return;
+      end
+    end
+  endtask
+
+  // Sample source and ingress bookkeeping
+
+  logic [31:0] source_beat [0:MAX_BEATS-1];
+  int          source_count;
+  int          source_next;
+  int          source_limit;
+  int          source_gap_pct;
+  bit          source_rate;
+  int          beats_taken;
+
+  // What ingress holds, from the beats taken since the last engine reset
+  bit          model_open;
+  int          model_samples;
+  logic [11:0] model_id;
+  int          model_pixels;
+  int          model_aborts;
+  int          model_dropped;
+
+  // Pixel starts and closes, for the figures
+  int          start_count;
+  realtime     start_time [0:MAX_PIXELS-1];
+  int          close_count;
+  realtime     close_time [0:MAX_PIXELS-1];
+  logic [11:0] close_id [0:MAX_PIXELS-1];
+
+  // Pixels of traffic whose records are checked by framing only, and of the clean case after it
+  logic [11:0] old_id [0:MAX_PIXELS-1];
+  int          old_count;
+  logic [11:0] clean_id [0:MAX_PIXELS-1];
+  int          clean_count;
+
+  function automatic void model_reset();
+    model_open = 0;
+    model_samples = 0;
+    model_pixels = 0;
+    model_aborts = 0;
+    model_dropped = 0;
+  endfunction
+
+  function automatic void model_beat(input logic [31:0] beat);
+    if (beat[28]) begin
+      if (model_open) begin
+        model_aborts++;
+      end
+      model_open = 1;
+      model_samples = 1;
+      model_id = beat[27:16];
+      if (start_count < MAX_PIXELS) begin
+        start_time[start_count] = $realtime;
+      end
+      start_count++;
+    end else if (model_open) begin
+      model_samples++;
+      if (model_samples == PIXEL_SAMPLES) begin
+        model_open = 0;
+        model_pixels++;
+        if (close_count < MAX_PIXELS) begin
+          close_time[close_count] = $realtime;
+          close_id[close_count] = model_id;
+        end
+        close_count++;
+      end
+    end else begin
+      model_dropped++;
+    end
+  endfunction
+
+  function automatic void model_abort();
+    if (model_open) begin
+      model_open = 0;
+      model_aborts++;
+    end
+  endfunction
+
+  // Appends the beats of the loaded case, with pixel IDs XORed by id_mask
+  task automatic queue_beats(input logic [11:0] id_mask, input bit framing_only);
+    logic [31:0] beat;
+    for (int i = 0; i < case_beats; i++) begin
+      beat = case_beat[i];
+      beat[27:16] = beat[27:16] ^ id_mask;
+      if (framing_only && beat[28] && old_count < MAX_PIXELS) begin
+        old_id[old_count] = beat[27:16];
+        old_count++;
+      end
+      if (source_count >= MAX_BEATS) begin
+        fail("source queue overflow");
+        finish_run();
+        return;
+      end
+      source_beat[source_count] = beat;
+      source_count++;
+    end
+  endtask
+
+  // Picks a mask that keeps the traffic's pixel IDs apart from those of the clean case
+  function automatic logic [11:0] id_mask_apart();
+    logic [11:0] mask;
+    bit clash;
+    mask = 12'h000;
+    for (int m = 1; m < 4096; m++) begin
+      clash = 0;
+      for (int i = 0; i < old_count; i++) begin
+        for (int j = 0; j < clean_count; j++) begin
+          if ((old_id[i] ^ 12'(m)) == clean_id[j]) begin
+            clash = 1;
+          end
+        end
+      end
+      if (!clash) begin
+        mask = 12'(m);
+        break;
+      end
+    end
+    return mask;
+  endfunction
+
+  task automatic note_clean_ids(input string name);
+    read_case(name);
+    clean_count = 0;
+    for (int i = 0; i < case_beats; i++) begin
+      if (case_beat[i][28] && clean_count < MAX_PIXELS) begin
+        clean_id[clean_count] = case_beat[i][27:16];
+        clean_count++;
+      end
+    end
+  endtask
+
+  // Source: holds each beat until it is taken, on the selected clock
+  int eng_reset_edges;
+
+  initial begin
+    bit holding;
+    logic [31:0] beat;
+    holding = 0;
+    beat = '0;
+    eng_reset_edges = 0;
+    sample_valid = 1'b0;
+    sample_data = '0;
+    sample_pixel_start = 1'b0;
+    sample_pixel_id = '0;
+    forever begin
+      if (source_rate) begin
+        @(posedge clk_sr);
+      end else begin
+        @(posedge clk_lr);
+      end
+
+      if (port_checks) begin
+        // One beat may still be taken on the edge that clears sample_ready
+        if (!rst_eng_n) begin
+          eng_reset_edges++;
+          if (eng_reset_edges > 1 && sample_ready) begin
+            fail("sample_ready high while rst_eng_n is low");
+          end
+        end else begin
+          eng_reset_edges = 0;
+        end
+        if (ready_must_stay_low && sample_ready) begin
+          fail("sample_ready high before software set ENABLE");
+        end
+      end
+
+      if (sample_valid && sample_ready && port_checks) begin
+        if (rst_eng_n) begin
+          model_beat(beat);
+        end
+        beats_taken++;
+        last_progress = $realtime;
+        holding = 0;
+      end
+
+      if (!holding && source_next < source_count && source_next < source_limit) begin
+        if (source_gap_pct == 0 || $urandom_range(99) >= source_gap_pct) begin
+          beat = source_beat[source_next];
+          source_next++;
+          holding = 1;
+        end
+      end
+
+      #(HOLD_NS);
+      sample_valid = holding;
+      if (holding) begin
+        sample_data = beat[15:0];
+        sample_pixel_start = beat[28];
+        sample_pixel_id = beat[27:16];
+      end else begin
+        sample_data = 16'($urandom);
+        sample_pixel_start = 1'($urandom);
+        sample_pixel_id = 12'($urandom);
+      end
+    end
+  end
+
+  // sample_ready may change only on a rising edge of the selected clock
+  realtime lr_edge;
+  realtime sr_edge;
+
+  always @(posedge clk_lr) begin
+    lr_edge = $realtime;
+  end
+
+  always @(posedge clk_sr) begin
+    sr_edge = $realtime;
+  end
+
+  always @(sample_ready) begin
+    if (port_checks) begin
+      if ($realtime != (source_rate ? sr_edge : lr_edge)) begin
+        fail($sformatf("sample_ready changed to %0b away from a rising edge of %s",
+                       sample_ready, source_rate ? "clk_sr" : "clk_lr"));
+      end
+    end
+  end
+
+  // Stream sink and record checks
+
+  ready_mode_t ready_mode;
+  int          ready_pct;
+
+  // Exact checks against records.memh, or framing checks for traffic cut by a reset
+  bit          exact_mode;
+  int          exp_index;
+  int          records_seen;
+  realtime     last_record;
+
+  bit          packet_open;
+  logic [11:0] packet_id;
+  bit          packet_eng_reset;
+  int          old_next;
+
+  bit          eng_released;
+  bit          eng_release_pending;
+  bit          release_offer_valid;
+  logic [64:0] release_offer;
+
+  // Figures of the workload
+  bit          measure;
+  int          tlast_count;
+  real         worst_latency;
+
+  function automatic void check_format(input logic [64:0] beat);
+    logic [63:0] record;
+    int bin;
+    int fine;
+    bit edge_bin;
+    record = beat[63:0];
+    if (record[6:4] != 3'b000) begin
+      fail($sformatf("record %017h has reserved bits set", beat));
+    end
+    if (record[3]) begin
+      if (record[51:0] != 52'h8 || !beat[64]) begin
+        fail($sformatf("ABORTED record %017h is malformed", beat));
+      end
+    end else if (record[0]) begin
+      if (record[51:3] != '0 || record[1] || !beat[64]) begin
+        fail($sformatf("EMPTY record %017h is malformed", beat));
+      end
+    end else begin
+      bin = int'(record[51:46]);
+      fine = int'(record[45:37]);
+      edge_bin = (fine == 8 * bin - 4) || (fine == 8 * bin + 3);
+      if (bin == 0 || fine < 8 * bin - 4 || fine > 8 * bin + 3) begin
+        fail($sformatf("record %017h: FINE_BIN %0d outside COARSE_BIN %0d", beat, fine, bin));
+      end
+      if (record[28:23] > 6'd47) begin
+        fail($sformatf("record %017h: EXPONENT above 47", beat));
+      end
+      if (record[1] != edge_bin) begin
+        fail($sformatf("record %017h: EDGE does not match FINE_BIN", beat));
+      end
+      if (record[1] && record[36:29] != 8'h00) begin
+        fail($sformatf("record %017h: EDGE with a FRACTION", beat));
+      end
+    end
+  endfunction
+
+  function automatic void check_framing(input logic [64:0] beat);
+    logic [11:0] id;
+    bit found;
+    id = beat[63:52];
+    if (!packet_open) begin
+      if (beat[3]) begin
+        fail($sformatf("ABORTED record %017h with no packet open", beat));
+        return;
+      end
+      if (eng_released) begin
+        if (release_offer_valid && beat == release_offer) begin
+          release_offer_valid = 0;
+        end else begin
+          fail($sformatf("record %017h of a discarded pixel left after the engine reset", beat));
+        end
+      end
+      found = 0;
+      for (int j = old_next; j < old_count; j++) begin
+        if (old_id[j] == id) begin
+          old_next = j + 1;
+          found = 1;
+          break;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("record %017h does not start a packet of a later pixel", beat));
+      end
+    end else begin
+      if (id != packet_id) begin
+        fail($sformatf("record %017h inside the packet of pixel 0x%03h", beat, packet_id));
+      end
+      if (beat[3]) begin
+        if (!packet_eng_reset) begin
+          fail($sformatf("ABORTED record %017h with no engine reset", beat));
+        end
+      end else if (eng_released) begin
+        if (release_offer_valid && beat == release_offer) begin
+          release_offer_valid = 0;
+        end else begin
+          fail($sformatf("record %017h of a discarded pixel left after the engine reset", beat));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void record_taken(input logic [64:0] beat);
+    real latency;
+    records_seen++;
+    if (!exact_mode) begin
+      $display("%0.3f ns: record %017h after traffic that a reset cut", $realtime, beat);
+    end
+    last_progress = $realtime;
+    last_record = $realtime;
+    check_format(beat);
+
+    if (exact_mode) begin
+      if (exp_index >= case_records) begin
+        fail($sformatf("record %017h after the last record of case %s", beat, case_name));
+      end else begin
+        if (beat !== case_record[exp_index]) begin
+          fail($sformatf("case %s record %0d is %017h, expected %017h",
+                         case_name, exp_index, beat, case_record[exp_index]));
+        end
+        exp_index++;
+      end
+    end else begin
+      check_framing(beat);
+    end
+
+    // Worst time from a pixel's last sample to its last record
+    if (measure && beat[64]) begin
+      if (tlast_count < close_count && tlast_count < MAX_PIXELS) begin
+        if (close_id[tlast_count] != beat[63:52]) begin
+          fail($sformatf("last record %017h does not belong to pixel 0x%03h", beat, close_id[tlast_count]));
+        end
+        latency = ($realtime - close_time[tlast_count]) / lr_period_ns;
+        if (latency > worst_latency) begin
+          worst_latency = latency;
+        end
+      end else begin
+        fail($sformatf("last record %017h before its pixel closed", beat));
+      end
+      tlast_count++;
+    end
+
+    if (beat[64]) begin
+      packet_open = 0;
+      packet_eng_reset = 0;
+    end else begin
+      packet_open = 1;
+      packet_id = beat[63:52];
+      if (ready_mode == READY_UNTIL_OPEN) begin
+        ready_mode = READY_LOW;
+      end
+    end
+  endfunction
+
+  initial begin
+    bit held;
+    logic [64:0] held_beat;
+    logic [64:0] beat;
+    held = 0;
+    held_beat = '0;
+    m_axis_tready = 1'b0;
+    forever begin
+      @(posedge clk_fab);
+      beat = {m_axis_tlast, m_axis_tdata};
+      if (stream_checks) begin
+        if (!rst_fab_n) begin
+          if (m_axis_tvalid) begin
+            fail("m_axis_tvalid high while rst_fab_n is low");
+          end
+          held = 0;
+        end else begin
+          if (held && !(m_axis_tvalid && beat === held_beat)) begin
+            fail($sformatf("stream beat %017h withdrawn or changed before it was taken", held_beat));
+          end
+          if (eng_release_pending) begin
+            eng_release_pending = 0;
+            eng_released = 1;
+            release_offer_valid = m_axis_tvalid;
+            release_offer = beat;
+          end
+          if (m_axis_tvalid && m_axis_tready) begin
+            record_taken(beat);
+          end
+          held = m_axis_tvalid && !m_axis_tready;
+          held_beat = beat;
+        end
+      end
+
+      #(HOLD_NS);
+      case (ready_mode)
+        READY_ALWAYS: m_axis_tready = 1'b1;
+        READY_LOW: m_axis_tready = 1'b0;
+        READY_UNTIL_OPEN: m_axis_tready = 1'b1;
+        default: begin
+          if ($urandom_range(99) < 30) begin
+            m_axis_tready = ($urandom_range(99) < ready_pct);
+          end
+        end
+      endcase
+    end
+  end
+
+  // AHB-Lite manager
+
+  bit ahb_data_phase;
+  bit ahb_data_read;
+  int ahb_waits;
+
+  initial begin
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = '0;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+    ahb_data_phase = 0;
+    ahb_data_read = 0;
+  end
+
+  // HRESP outside a data phase, and HRDATA outside a read's data phase, must be zero
+  always @(posedge clk_fab) begin
+    if (ahb_checks && rst_fab_n) begin
+      if (!ahb_data_read && ahb_hrdata != 32'h0) begin
+        fail($sformatf("ahb_hrdata is 0x%08h outside the data phase of a read", ahb_hrdata));
+      end
+      if (!ahb_data_phase && ahb_hresp) begin
+        fail("ahb_hresp high outside a data phase");
+      end
+    end
+  end
+
+  // Transfers run in one process; tasks post a request and wait for its end
+  bit          request_valid;
+  bit          request_write;
+  logic [15:0] request_address;
+  logic [31:0] request_wdata;
+  logic [2:0]  request_size;
+  int          request_check;
+  logic [31:0] request_expected;
+  string       request_name;
+  bit          response_done;
+  logic [31:0] response_data;
+  bit          response_error;
+
+  // What the response must be
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_OKAY = 1;
+  localparam int CHECK_VALUE = 2;
+  localparam int CHECK_ERROR = 3;
+
+  function automatic bit engine_address(input logic [15:0] address);
+    return (address >= ADDR_PIXELS && address <= ADDR_RECORDS)
+        || (address >= ADDR_COARSE && address < ADDR_COARSE + 16'h100);
+  endfunction
+
+  // One single transfer at a time; the ERROR response must take two cycles
+  initial begin
+    int cycles;
+    request_valid = 0;
+    response_done = 0;
+    forever begin
+      wait (request_valid);
+      #(HOLD_NS);
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = request_address;
+      ahb_hwrite = request_write;
+      ahb_hsize = request_size;
+
+      cycles = 0;
+      do begin
+        @(posedge clk_fab);
+        cycles++;
+        if (cycles == 2000) begin
+          fail($sformatf("AHB address phase at 0x%04h never accepted", request_address));
+          finish_run();
+        end
+      end while (!ahb_hready);
+
+      #(HOLD_NS);
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_haddr = 16'($urandom);
+      ahb_hwrite = 1'($urandom);
+      ahb_hsize = 3'($urandom);
+      ahb_hwdata = request_write ? request_wdata : $urandom;
+      ahb_data_phase = 1;
+      ahb_data_read = !request_write;
+
+      ahb_waits = 0;
+      response_error = 0;
+      forever begin
+        @(posedge clk_fab);
+        if (ahb_hreadyout) begin
+          if (ahb_hresp) begin
+            fail($sformatf("one-cycle ERROR response at 0x%04h", request_address));
+            response_error = 1;
+          end
+          break;
+        end
+        if (ahb_hresp) begin
+          @(posedge clk_fab);
+          if (!(ahb_hreadyout && ahb_hresp)) begin
+            fail($sformatf("ERROR response at 0x%04h not completed in its second cycle", request_address));
+          end
+          response_error = 1;
+          break;
+        end
+        ahb_waits++;
+        if (ahb_waits == 2000) begin
+          fail($sformatf("AHB data phase at 0x%04h never completed", request_address));
+          finish_run();
+        end
+      end
+      response_data = ahb_hrdata;
+
+      // Read wait states
+      if (!request_write && !response_error) begin
+        if (ahb_waits < 1) begin
+          fail($sformatf("read of 0x%04h without a wait state", request_address));
+        end
+        if (!engine_address(request_address) && request_address < ADDR_TABLE && ahb_waits != 1) begin
+          fail($sformatf("register read of 0x%04h took %0d wait states, not one", request_address, ahb_waits));
+        end
+        if (engine_address(request_address) && check_e_waits && !source_rate && ahb_waits > E_WAIT_LIMIT) begin
+          fail($sformatf("engine read of 0x%04h took %0d wait states in long range", request_address, ahb_waits));
+        end
+      end
+
+      // Response
+      if (request_check == CHECK_ERROR && !response_error) begin
+        fail($sformatf("%s at 0x%04h (size %0d) did not get ERROR", request_name, request_address, request_size));
+      end
+      if ((request_check == CHECK_OKAY || request_check == CHECK_VALUE) && response_error) begin
+        fail($sformatf("%s of 0x%04h got ERROR", request_write ? "write" : "read", request_address));
+      end
+      if (request_check == CHECK_VALUE && !response_error && response_data !== request_expected) begin
+        fail($sformatf("%s reads 0x%08h, expected 0x%08h", request_name, response_data, request_expected));
+      end
+
+      #(HOLD_NS);
+      ahb_hwdata = $urandom;
+      ahb_data_phase = 0;
+      ahb_data_read = 0;
+      request_valid = 0;
+      response_done = 1;
+    end
+  end
+
+  task automatic ahb_request(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                             input logic [2:0] size, input int check, input logic [31:0] expected,
+                             input string name);
+    request_write = write;
+    request_address = address;
+    request_wdata = wdata;
+    request_size = size;
+    request_check = check;
+    request_expected = expected;
+    request_name = name;
+    response_done = 0;
+    request_valid = 1;
+    wait (response_done);
+  endtask
+
+  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, output logic [31:0] rdata, output bit error);
+    ahb_request(write, address, wdata, size, CHECK_NONE, '0, "");
+    rdata = response_data;
+    error = response_error;
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    ahb_request(1, address, data, 3'd2, CHECK_OKAY, '0, "");
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    ahb_request(0, address, '0, 3'd2, CHECK_OKAY, '0, "");
+    data = response_data;
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input string name);
+    ahb_request(0, address, '0, 3'd2, CHECK_VALUE, expected, name);
+  endtask
+
+  task automatic expect_error(input bit write, input logic [15:0] address, input logic [2:0] size,
+                              input string what);
+    ahb_request(write, address, 32'h5A5A_0F0F, size, CHECK_ERROR, '0, what);
+  endtask
+
+  task automatic fab_cycles(input int count);
+    repeat (count) @(posedge clk_fab);
+  endtask
+
+  // Polls STATUS until the masked bits equal value
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int limit,
+                             input string what, output logic [31:0] status);
+    int polls;
+    polls = 0;
+    forever begin
+      reg_read(ADDR_STATUS, status);
+      if ((status & mask) == value) begin
+        break;
+      end
+      polls++;
+      if (polls * 12 > limit) begin
+        fail($sformatf("%s: STATUS still 0x%08h after %0d clk_fab cycles", what, status, limit));
+        break;
+      end
+      fab_cycles(8);
+    end
+  endtask
+
+  task automatic wait_settled(input bit rate);
+    logic [31:0] status;
+    wait_status(STATUS_ENGINE_RESET | STATUS_SWITCHING | STATUS_CONFIG_BUSY | STATUS_RATE_SELECTED,
+                rate ? STATUS_RATE_SELECTED : 32'h0, 4000, "settling", status);
+  endtask
+
+  // Run steps
+
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1;
+    $display("%0.3f ns: %0d beats taken, %0d records taken", $realtime, beats_taken, records_seen);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic startup();
+    rst_eng_n = 1'b0;
+    rst_fab_n = 1'b0;
+    fork
+      #(FAB_RESET_NS) rst_fab_n = 1'b1;
+      #(eng_reset_ns) rst_eng_n = 1'b1;
+    join
+    @(posedge clk_fab);
+    port_checks = 1;
+    stream_checks = 1;
+    ahb_checks = 1;
+    last_progress = $realtime;
+    wait_settled(0);
+  endtask
+
+  task automatic load_table();
+    read_table();
+    for (int t = 0; t < 256; t++) begin
+      reg_write(ADDR_TABLE + 16'(8 * t), {15'h0, table_word[t][16:0]});
+      reg_write(ADDR_TABLE + 16'(8 * t + 4), {15'h0, table_word[t][33:17]});
+    end
+  endtask
+
+  task automatic configure(input logic [31:0] ctrl);
+    logic [31:0] status;
+    reg_write(ADDR_THRESHOLD, case_config[0]);
+    reg_write(ADDR_BIN_CAP, case_config[1]);
+    reg_write(ADDR_CTRL, ctrl);
+    wait_status(STATUS_CONFIG_BUSY, 32'h0, 400, "configuration", status);
+  endtask
+
+  // Exact checks of the loaded case from its next record on
+  task automatic expect_case();
+    if (packet_open) begin
+      fail($sformatf("packet of pixel 0x%03h still open when case %s starts", packet_id, case_name));
+    end
+    exact_mode = 1;
+    exp_index = 0;
+    eng_released = 0;
+  endtask
+
+  // Waits until the case's records are all out, then for any stray record
+  task automatic wait_records();
+    while (exp_index < case_records) begin
+      @(posedge clk_fab);
+      if ($realtime - last_progress > STALL_NS) begin
+        fail($sformatf("case %s: stalled with %0d of %0d records and %0d of %0d beats taken",
+                       case_name, exp_index, case_records, source_next, source_count));
+        finish_run();
+        return;
+      end
+    end
+    fab_cycles(300);
+  endtask
+
+  // Waits until no record has left for the given number of clk_fab cycles
+  task automatic wait_quiet(input int cycles);
+    last_record = $realtime;
+    while ($realtime - last_record < cycles * FAB_PERIOD_NS) begin
+      @(posedge clk_fab);
+    end
+  endtask
+
+  task automatic wait_beats(input int count);
+    while (beats_taken < count) begin
+      @(posedge clk_fab);
+      if ($realtime - last_progress > STALL_NS) begin
+        fail($sformatf("stalled at %0d beats, waiting for %0d", beats_taken, count));
+        finish_run();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_offered();
+    int cycles;
+    cycles = 0;
+    while (!(ready_mode == READY_LOW && m_axis_tvalid)) begin
+      @(posedge clk_fab);
+      cycles++;
+      if (cycles > 20000) begin
+        fail("no record offered in an open packet, so the reset scenario never arose");
+        finish_run();
+        return;
+      end
+    end
+    fab_cycles(4);
+  endtask
+
+  task automatic check_counters(input int dropped_bins, input int records);
+    logic [31:0] expected [5];
+    string name [5];
+    expected = '{model_pixels, model_aborts, model_dropped, dropped_bins, records};
+    name = '{"PIXELS", "ABORTS", "DROPPED_SAMPLES", "DROPPED_BINS", "RECORDS"};
+    check_e_waits = 1;
+    for (int i = 0; i < 5; i++) begin
+      reg_expect(ADDR_PIXELS + 16'(4 * i), expected[i], name[i]);
+    end
+    check_e_waits = 0;
+  endtask
+
+  // The bench's own count of the case must agree with config.memh
+  task automatic check_case_counts(input int pixels, input int aborts, input int dropped);
+    if (pixels != int'(case_config[4]) || aborts != int'(case_config[5]) || dropped != int'(case_config[6])) begin
+      fail($sformatf("case %s: bench counted %0d pixels, %0d aborts, %0d dropped samples; config.memh says %0d, %0d, %0d",
+                     case_name, pixels, aborts, dropped, case_config[4], case_config[5], case_config[6]));
+    end
+  endtask
+
+  task automatic check_coarse();
+    for (int b = 0; b < 64; b++) begin
+      reg_expect(ADDR_COARSE + 16'(4 * b), {11'h0, case_coarse[b][20:0]}, $sformatf("COARSE[%0d]", b));
+    end
+  endtask
+
+  // One case from startup to the counters
+  task automatic run_case(input string name, input int gap_pct, input ready_mode_t mode, input bit figures);
+    read_case(name);
+    startup();
+    load_table();
+    configure(CTRL_ENABLE);
+    source_gap_pct = gap_pct;
+    ready_mode = mode;
+    ready_pct = 60;
+    measure = figures;
+    expect_case();
+    queue_beats(12'h000, 0);
+    wait_records();
+    check_case_counts(model_pixels, model_aborts, model_dropped);
+    check_counters(int'(case_config[7]), case_records);
+    if (figures) begin
+      print_figures();
+    end
+  endtask
+
+  task automatic print_figures();
+    real per_pixel;
+    if (start_count < 2 || tlast_count == 0) begin
+      fail("too few pixels for the figures");
+      return;
+    end
+    per_pixel = (start_time[start_count-1] - start_time[0]) / lr_period_ns / real'(start_count - 1);
+    $display("FIGURE cycles_per_pixel %0d", int'(per_pixel + 0.5));
+    $display("FIGURE latency_cycles %0d", int'(worst_latency + 0.5));
+  endtask
+
+  // Rate change: request, drain, report, then ENABLE from software
+  task automatic switch_rate(input bit rate, input int pixel_end_a, input int pixel_end_b);
+    logic [31:0] status;
+    reg_write(ADDR_CTRL, (rate ? CTRL_RATE : 32'h0) | CTRL_ENABLE);
+    reg_read(ADDR_STATUS, status);
+    if (!status[1]) begin
+      fail($sformatf("STATUS.SWITCHING low right after the rate request (0x%08h)", status));
+    end
+
+    // A paused source resumes once the request has had time to reach clk_eng
+    fab_cycles(16);
+    source_limit = MAX_BEATS;
+    wait_status(STATUS_SWITCHING, 32'h0, 40000, "rate change", status);
+    if (status[0] != rate) begin
+      fail($sformatf("STATUS.RATE_SELECTED is %0b after the switch", status[0]));
+    end
+    $display("%0.3f ns: switched to rate %0d after %0d beats", $realtime, rate, beats_taken);
+    if (beats_taken != pixel_end_a && beats_taken != pixel_end_b) begin
+      fail($sformatf("%0d beats taken before the switch, expected %0d%s", beats_taken, pixel_end_a,
+                     pixel_end_b != pixel_end_a ? $sformatf(" or %0d", pixel_end_b) : ""));
+    end
+    if (model_open) begin
+      fail("a pixel is still open after the switch");
+    end
+    ready_must_stay_low = 1;
+    reg_expect(ADDR_CTRL, rate ? CTRL_RATE : 32'h0, "CTRL after the switch");
+    fab_cycles(20);
+
+    // Move the source, then enable
+    source_rate = rate;
+    fab_cycles(4);
+    ready_must_stay_low = 0;
+    reg_write(ADDR_CTRL, (rate ? CTRL_RATE : 32'h0) | CTRL_ENABLE);
+    wait_status(STATUS_CONFIG_BUSY, 32'h0, 400, "enable after the switch", status);
+  endtask
+
+  // Engine reset of minimum length, alone or with the fabric reset; traffic
+  // before it is retired after the beat on the port
+  task automatic reset_pulse(input bit with_fabric, input bit rate);
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] threshold;
+    bit error;
+
+    @(posedge clk_fab);
+    #0.3;
+    $display("%0.3f ns: %s reset, %0d beats taken, packet %s, record %s", $realtime,
+             with_fabric ? "both" : "engine", beats_taken,
+             packet_open ? $sformatf("of pixel 0x%03h open", packet_id) : "closed",
+             m_axis_tvalid ? $sformatf("%017h offered", {m_axis_tlast, m_axis_tdata}) : "none offered");
+    rst_eng_n = 1'b0;
+    if (with_fabric) begin
+      rst_fab_n = 1'b0;
+      packet_open = 0;
+    end
+    packet_eng_reset = packet_open;
+    eng_released = 0;
+    model_reset();
+    source_count = source_next;
+    threshold = THRESHOLD_RESET;
+
+    fork
+      begin
+        #(eng_reset_ns);
+        rst_eng_n = 1'b1;
+      end
+      begin
+        if (with_fabric) begin
+          // Access in the first cycle after the fabric reset: an OKAY write must take effect
+          #(FAB_RESET_NS);
+          rst_fab_n = 1'b1;
+          ahb_transfer(1, ADDR_THRESHOLD, 32'h0001_2345, 3'd2, data, error);
+          threshold = error ? THRESHOLD_RESET : 32'h0001_2345;
+        end else begin
+          #16.0;
+          reg_read(ADDR_STATUS, status);
+          if (!status[2]) begin
+            fail($sformatf("STATUS.ENGINE_RESET low during the engine reset (0x%08h)", status));
+          end
+          expect_error(0, ADDR_PIXELS, 3'd2, "engine read during the engine reset");
+        end
+        if (rst_eng_n) begin
+          fail("accesses inside the engine reset ran past its end");
+        end
+      end
+    join
+
+    // Access in the first cycle after the engine reset: ERROR, or the cleared counter
+    eng_release_pending = 1;
+    ahb_transfer(0, ADDR_PIXELS, '0, 3'd2, data, error);
+    if (!error && data != 32'h0) begin
+      fail($sformatf("PIXELS reads %0d right after the engine reset", data));
+    end
+    reg_expect(ADDR_ID, BLOCK_ID, "ID after the engine reset");
+    if (with_fabric) begin
+      reg_expect(ADDR_THRESHOLD, threshold, "THRESHOLD after a write in the first cycle after the fabric reset");
+      reg_expect(ADDR_BIN_CAP, BIN_CAP_RESET, "BIN_CAP after the fabric reset");
+    end
+
+    // Rate restored
+    wait_status(STATUS_ENGINE_RESET | STATUS_SWITCHING | STATUS_RATE_SELECTED,
+                rate ? STATUS_RATE_SELECTED : 32'h0, 4000, "rate restore after the engine reset", status);
+    reg_read(ADDR_CTRL, data);
+    if (with_fabric) begin
+      if (data != (rate ? CTRL_RATE : 32'h0)) begin
+        fail($sformatf("CTRL reads 0x%08h after both resets", data));
+      end
+    end else if (data != ((rate ? CTRL_RATE : 32'h0) | CTRL_ENABLE) && data != (rate ? CTRL_RATE : 32'h0)) begin
+      fail($sformatf("CTRL reads 0x%08h after the engine reset", data));
+    end else if (!data[0]) begin
+      $display("note: CTRL.ENABLE was cleared by the rate restore after the engine reset");
+      reg_write(ADDR_CTRL, (rate ? CTRL_RATE : 32'h0) | CTRL_ENABLE);
+    end
+  endtask
+
+  // Fabric reset of minimum length, with the stream stalled
+  task automatic fabric_reset_pulse(input bit rate);
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] threshold;
+    bit error;
+
+    @(posedge clk_fab);
+    #0.3;
+    $display("%0.3f ns: fabric reset, %0d beats taken, packet %s, record %s", $realtime, beats_taken,
+             packet_open ? $sformatf("of pixel 0x%03h open", packet_id) : "closed",
+             m_axis_tvalid ? $sformatf("%017h offered", {m_axis_tlast, m_axis_tdata}) : "none offered");
+    rst_fab_n = 1'b0;
+    packet_open = 0;
+    packet_eng_reset = 0;
+    source_count = source_next;
+    #(FAB_RESET_NS);
+    rst_fab_n = 1'b1;
+
+    // Access in the first cycle after the reset: an OKAY write must take effect
+    ahb_transfer(1, ADDR_THRESHOLD, 32'h0001_2345, 3'd2, data, error);
+    threshold = error ? THRESHOLD_RESET : 32'h0001_2345;
+    reg_expect(ADDR_THRESHOLD, threshold, "THRESHOLD after a write in the first cycle after the fabric reset");
+    reg_expect(ADDR_BIN_CAP, BIN_CAP_RESET, "BIN_CAP after the fabric reset");
+    reg_expect(ADDR_CTRL, rate ? CTRL_RATE : 32'h0, "CTRL after the fabric reset");
+    wait_status(STATUS_CONFIG_BUSY | STATUS_SWITCHING | STATUS_ENGINE_RESET | STATUS_RATE_SELECTED,
+                rate ? STATUS_RATE_SELECTED : 32'h0, 400, "fabric reset", status);
+    fab_cycles(10);
+    ready_must_stay_low = 1;
+  endtask
+
+  // Tests
+
+  logic [15:0] unmapped [10] = '{16'h0014, 16'h0018, 16'h001C, 16'h0034, 16'h00FC,
+                                 16'h0200, 16'h0FFC, 16'h1800, 16'h2000, 16'hFFFC};
+
+  logic [15:0] reset_address [10] = '{ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_THRESHOLD, ADDR_BIN_CAP,
+                                      ADDR_PIXELS, ADDR_ABORTS, ADDR_DROPPED_SAMPLES, ADDR_DROPPED_BINS, ADDR_RECORDS};
+  logic [31:0] reset_value [10] = '{BLOCK_ID, 32'h0, 32'h0, THRESHOLD_RESET, BIN_CAP_RESET,
+                                    32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] status;
+    bit error;
+
+    read_case("cap");
+    startup();
+    check_e_waits = 1;
+
+    // Reset values
+    foreach (reset_address[i]) begin
+      reg_expect(reset_address[i], reset_value[i], $sformatf("register 0x%04h after reset", reset_address[i]));
+    end
+
+    // Read and write
+    reg_write(ADDR_THRESHOLD, 32'hFFFF_FFFF);
+    reg_expect(ADDR_THRESHOLD, 32'h001F_FFFF, "THRESHOLD after writing all ones");
+    reg_write(ADDR_THRESHOLD, 32'h000A_BCDE);
+    reg_expect(ADDR_THRESHOLD, 32'h000A_BCDE, "THRESHOLD");
+    reg_write(ADDR_BIN_CAP, 32'hFFFF_FFFF);
+    reg_expect(ADDR_BIN_CAP, 32'h0000_007F, "BIN_CAP after writing all ones");
+    reg_write(ADDR_BIN_CAP, 32'h0000_0025);
+    reg_expect(ADDR_BIN_CAP, 32'h0000_0025, "BIN_CAP");
+    wait_status(STATUS_CONFIG_BUSY, 32'h0, 400, "configuration", status);
+
+    // Narrow transfers and unmapped addresses: ERROR and no effect
+    expect_error(1, ADDR_THRESHOLD, 3'd0, "byte write");
+    expect_error(1, ADDR_THRESHOLD, 3'd1, "halfword write");
+    expect_error(0, ADDR_ID, 3'd0, "byte read");
+    expect_error(0, ADDR_ID, 3'd1, "halfword read");
+    expect_error(1, ADDR_CTRL, 3'd0, "byte write");
+    reg_expect(ADDR_THRESHOLD, 32'h000A_BCDE, "THRESHOLD after narrow writes");
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL after a narrow write");
+    foreach (unmapped[i]) begin
+      expect_error(0, unmapped[i], 3'd2, "read of an unmapped address");
+      expect_error(1, unmapped[i], 3'd2, "write to an unmapped address");
+    end
+    reg_expect(ADDR_THRESHOLD, 32'h000A_BCDE, "THRESHOLD after unmapped writes");
+    reg_expect(ADDR_BIN_CAP, 32'h0000_0025, "BIN_CAP after unmapped writes");
+
+    // ID ignores writes, and table entries read as zero
+    ahb_transfer(1, ADDR_ID, 32'h1234_5678, 3'd2, data, error);
+    reg_expect(ADDR_ID, BLOCK_ID, "ID after a write");
+    ahb_transfer(0, ADDR_TABLE, '0, 3'd2, data, error);
+    if (error || data != 32'h0) begin
+      fail($sformatf("TABLE_COS[0] read gave 0x%08h, error %0b", data, error));
+    end
+    ahb_transfer(0, ADDR_TABLE + 16'h7FC, '0, 3'd2, data, error);
+    if (error || data != 32'h0) begin
+      fail($sformatf("TABLE_SIN[255] read gave 0x%08h, error %0b", data, error));
+    end
+
+    // Table load while idle, then writes while enabled get ERROR and leave it intact.
+    // CTRL.RATE written equal to the selection must not start a switch.
+    load_table();
+    configure(CTRL_ENABLE);
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after writing CTRL.RATE equal to the selection");
+    for (int t = 40; t < 56; t++) begin
+      ahb_transfer(1, ADDR_TABLE + 16'(8 * t), 32'h0001_5555, 3'd2, data, error);
+      expect_error(1, ADDR_TABLE + 16'(8 * t + 4), 3'd2, "table write while enabled");
+    end
+
+    // ABORT with no pixel open does nothing and reads back as zero
+    reg_write(ADDR_CTRL, CTRL_ENABLE | CTRL_ABORT);
+    reg_expect(ADDR_CTRL, CTRL_ENABLE, "CTRL after ABORT");
+    reg_expect(ADDR_ABORTS, 32'h0, "ABORTS after ABORT with no pixel open");
+
+    // ABORT of a source that stopped in mid-pixel
+    for (int i = 0; i < 300; i++) begin
+      source_beat[source_count] = {3'b000, i == 0, 12'h123, 16'(i * 97)};
+      source_count++;
+    end
+    wait_beats(300);
+    fab_cycles(20);
+    reg_write(ADDR_CTRL, CTRL_ENABLE | CTRL_ABORT);
+    model_abort();
+    reg_expect(ADDR_ABORTS, 32'h1, "ABORTS after ABORT in mid-pixel");
+    reg_expect(ADDR_PIXELS, 32'h0, "PIXELS after ABORT in mid-pixel");
+    check_e_waits = 0;
+
+    // Clean case with the table as loaded
+    configure(CTRL_ENABLE);
+    ready_mode = READY_ALWAYS;
+    expect_case();
+    queue_beats(12'h000, 0);
+    wait_records();
+    check_case_counts(model_pixels, model_aborts - 1, model_dropped);
+    check_counters(int'(case_config[7]), case_records);
+  endtask
+
+  task automatic test_rate();
+    read_case("backpressure");
+    startup();
+    load_table();
+    configure(CTRL_ENABLE);
+    ready_mode = READY_ALWAYS;
+    expect_case();
+    queue_beats(12'h000, 0);
+
+    // To short range in mid-pixel: the rest of pixel 2 is taken first
+    wait_beats(2 * PIXEL_SAMPLES + 400);
+    switch_rate(1, 3 * PIXEL_SAMPLES, 3 * PIXEL_SAMPLES);
+
+    // Back to long range right after the last sample of pixel 5, with the source paused until the request is written
+    source_limit = 6 * PIXEL_SAMPLES;
+    wait_beats(6 * PIXEL_SAMPLES);
+    switch_rate(0, 6 * PIXEL_SAMPLES, 7 * PIXEL_SAMPLES);
+
+    wait_records();
+    check_case_counts(model_pixels, model_aborts, model_dropped);
+    check_counters(int'(case_config[7]), case_records);
+  endtask
+
+  task automatic test_reset_engine();
+    logic [11:0] mask;
+    note_clean_ids("cap");
+    read_case("multibin");
+    startup();
+    load_table();
+    configure(CTRL_ENABLE);
+
+    // Long range: reset with a packet open and its next record offered
+    for (int pass = 0; pass < 2; pass++) begin
+      read_case("multibin");
+      old_count = 0;
+      old_next = 0;
+      queue_beats(12'h000, 1);
+      mask = id_mask_apart();
+      for (int i = 0; i < old_count; i++) begin
+        old_id[i] = old_id[i] ^ mask;
+      end
+      for (int i = source_next; i < source_count; i++) begin
+        source_beat[i][27:16] = source_beat[i][27:16] ^ mask;
+      end
+      exact_mode = 0;
+      ready_mode = READY_UNTIL_OPEN;
+      wait_offered();
+      reset_pulse(0, source_rate);
+      ready_mode = READY_ALWAYS;
+      wait_quiet(300);
+      if (packet_open) begin
+        fail($sformatf("packet of pixel 0x%03h not closed after the engine reset", packet_id));
+        packet_open = 0;
+      end
+      if (release_offer_valid) begin
+        fail($sformatf("record %017h offered at the end of the engine reset never left", release_offer));
+      end
+      eng_released = 0;
+      wait_beats(source_count);
+      fab_cycles(20);
+      if (model_open) begin
+        reg_write(ADDR_CTRL, (source_rate ? CTRL_RATE : 32'h0) | CTRL_ENABLE | CTRL_ABORT);
+        model_abort();
+      end
+
+      // Then the same in short range
+      if (pass == 0) begin
+        switch_rate(1, beats_taken, beats_taken);
+      end
+    end
+
+    // Clean case in short range
+    read_case("cap");
+    configure(CTRL_RATE | CTRL_ENABLE);
+    expect_case();
+    queue_beats(12'h000, 0);
+    wait_records();
+    check_counters(int'(case_config[7]), case_records);
+  endtask
+
+  task automatic test_reset_fabric();
+    logic [11:0] mask;
+    logic [31:0] dropped_bins;
+    logic [31:0] records;
+    logic [31:0] status;
+
+    note_clean_ids("cap");
+    read_case("multibin");
+    startup();
+    load_table();
+    configure(CTRL_ENABLE);
+    switch_rate(1, 0, 0);
+
+    // Short range traffic, cut by the fabric reset while a record waits
+    old_count = 0;
+    old_next = 0;
+    queue_beats(12'h000, 1);
+    mask = id_mask_apart();
+    for (int i = 0; i < old_count; i++) begin
+      old_id[i] = old_id[i] ^ mask;
+    end
+    for (int i = 0; i < source_count; i++) begin
+      source_beat[i][27:16] = source_beat[i][27:16] ^ mask;
+    end
+    exact_mode = 0;
+    ready_mode = READY_UNTIL_OPEN;
+    wait_offered();
+    fabric_reset_pulse(1);
+
+    // The engine finishes the older pixels; their packets must be whole
+    ready_mode = READY_ALWAYS;
+    wait_quiet(3000);
+    if (packet_open) begin
+      fail($sformatf("packet of pixel 0x%03h left open after the fabric reset", packet_id));
+      packet_open = 0;
+    end
+    reg_read(ADDR_DROPPED_BINS, dropped_bins);
+    reg_read(ADDR_RECORDS, records);
+
+    // Reconfigure and run a clean case
+    read_case("cap");
+    reg_write(ADDR_THRESHOLD, case_config[0]);
+    reg_write(ADDR_BIN_CAP, case_config[1]);
+    wait_status(STATUS_CONFIG_BUSY, 32'h0, 400, "configuration", status);
+    ready_must_stay_low = 0;
+    reg_write(ADDR_CTRL, CTRL_RATE | CTRL_ENABLE);
+    wait_status(STATUS_CONFIG_BUSY, 32'h0, 400, "configuration", status);
+    expect_case();
+    queue_beats(12'h000, 0);
+    wait_records();
+    check_counters(int'(dropped_bins) + int'(case_config[7]), int'(records) + case_records);
+  endtask
+
+  task automatic test_reset_both();
+    logic [11:0] mask;
+    note_clean_ids("cap");
+    read_case("multibin");
+    startup();
+    load_table();
+    configure(CTRL_ENABLE);
+
+    old_count = 0;
+    old_next = 0;
+    queue_beats(12'h000, 1);
+    mask = id_mask_apart();
+    for (int i = 0; i < old_count; i++) begin
+      old_id[i] = old_id[i] ^ mask;
+    end
+    for (int i = 0; i < source_count; i++) begin
+      source_beat[i][27:16] = source_beat[i][27:16] ^ mask;
+    end
+    exact_mode = 0;
+    ready_mode = READY_UNTIL_OPEN;
+    wait_offered();
+    reset_pulse(1, 0);
+    ready_mode = READY_ALWAYS;
+    wait_quiet(300);
+    if (packet_open) begin
+      fail($sformatf("packet of pixel 0x%03h open after both resets", packet_id));
+      packet_open = 0;
+    end
+    eng_released = 0;
+
+    read_case("cap");
+    configure(CTRL_ENABLE);
+    expect_case();
+    queue_beats(12'h000, 0);
+    wait_records();
+    check_counters(int'(case_config[7]), case_records);
+  endtask
+
+  // Main
+
+  initial begin
+    real watchdog_ns;
+    errors = 0;
+    finished = 0;
+    port_checks = 0;
+    stream_checks = 0;
+    ahb_checks = 0;
+    ready_must_stay_low = 0;
+    check_e_waits = 0;
+    source_count = 0;
+    source_next = 0;
+    source_limit = MAX_BEATS;
+    source_gap_pct = 0;
+    source_rate = 0;
+    beats_taken = 0;
+    start_count = 0;
+    close_count = 0;
+    old_count = 0;
+    old_next = 0;
+    clean_count = 0;
+    ready_mode = READY_ALWAYS;
+    ready_pct = 60;
+    exact_mode = 0;
+    exp_index = 0;
+    records_seen = 0;
+    packet_open = 0;
+    packet_eng_reset = 0;
+    eng_released = 0;
+    eng_release_pending = 0;
+    release_offer_valid = 0;
+    measure = 0;
+    tlast_count = 0;
+    worst_latency = 0.0;
+    last_progress = 0.0;
+    last_record = 0.0;
+    lr_edge = -1.0;
+    sr_edge = -1.0;
+    model_reset();
+    rst_eng_n = 1'b0;
+    rst_fab_n = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("cases=%s", case_root)) begin
+      case_root = "tests/cases";
+    end
+    if (!$value$plusargs("rst_eng_ns=%f", eng_reset_ns)) begin
+      eng_reset_ns = 64.0;
+    end
+
+    // Watchdog
+    watchdog_ns = (test_name == "workload") ? 120000.0 : 90000.0;
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+        finish_run();
+      end
+      begin
+        forever begin
+          #1000.0;
+          if (port_checks && $realtime - last_progress > 3.0 * STALL_NS) begin
+            fail("watchdog: no beat or record for too long");
+            finish_run();
+          end
+        end
+      end
+    join_none
+
+    $display("test %s, clk_lr period %0.4f ns, cases in %s", test_name, lr_period_ns, case_root);
+    case (test_name)
+      "workload": run_case("workload", 0, READY_ALWAYS, 1);
+      "multibin": run_case("multibin", 0, READY_ALWAYS, 0);
+      "stagger": run_case("stagger", 0, READY_ALWAYS, 0);
+      "flagrule": begin
+        run_case("flagrule", 0, READY_ALWAYS, 0);
+        check_coarse();
+      end
+      "cap": run_case("cap", 0, READY_ALWAYS, 0);
+      "edges": run_case("edges", 0, READY_ALWAYS, 0);
+      "backpressure": run_case("backpressure", 25, READY_RANDOM, 0);
+      "registers": test_registers();
+      "rate": test_rate();
+      "reset_engine": test_reset_engine();
+      "reset_fabric": test_reset_fabric();
+      "reset_both": test_reset_both();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
