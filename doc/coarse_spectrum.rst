@@ -2,8 +2,8 @@ Coarse spectrum
 ===============
 
 The coarse spectrum finds the occupied part of each pixel's spectrum. The FFT
-reads the pixel's buffer a few cycles behind the ingress writer, windows each
-128-sample segment and transforms it in a 128-point radix-2\ :sup:`2`
+reads the pixel's buffer about one segment behind the ingress writer, windows
+each 128-sample segment and transforms it in a 128-point radix-2\ :sup:`2`
 single-path delay-feedback (SDF) FFT at one sample per cycle. The power of
 bins 0 to 63 is summed over the pixel's eight segments in one 64x21 bank while
 the other bank holds the previous pixel. At the end of a pixel the banks swap,
@@ -235,42 +235,76 @@ Reading the buffers
 ``coarse_fft`` keeps the buffer numbers of up to eight started pixels in a
 queue, in start order, with an aborted bit for each. A count of the words
 written to the newest pixel follows the write port, including a write in the
-current cycle, and older pixels are complete. The reader requests the next
-word of its pixel once it is written and the three-entry word queue has room
-for it. A request is held until ``rd_ack``, and its data, which arrives three
-cycles after the acknowledge, is stored as four 12-bit samples (bits 16i+15
-to 16i+4 of the word). The feeder takes one sample a cycle from the queue and
-stalls when the queue is empty, so the FFT stalls with it: every stage moves
-only on a valid input.
+current cycle, and older pixels are complete or aborted. The reader requests
+no word of a pixel before its first segment (words 0 to 31) is written, and
+after that the next word of its pixel once it is written and the three-entry
+word queue has room for it. A request is held until ``rd_ack``, and its data,
+which arrives three cycles after the acknowledge, is stored as four 12-bit
+samples (bits 16i+15 to 16i+4 of the word). The feeder takes one sample a
+cycle from the queue and stalls when the queue is empty, so the FFT stalls
+with it: every stage moves only on a valid input.
 
 Draining
 ~~~~~~~~
 
 Each segment carries a tag (buffer, first, last, aborted) that comes out with
 its bins. A pixel's last segment therefore waits in the delay lines until the
-next segment enters. If no word of the next pixel is in the queue when the
-last segment has entered, the feeder waits up to 8 cycles for it, or not at
-all when no further pixel has started, and then pushes a segment of 128 zeros
-with an empty tag. The zero segment is never interrupted, and words that
-arrive meanwhile wait in the queue and in the buffer. If the next pixel's
-first word arrives in time, its first segment drains the last one instead, at
-its own pace, so a pause early in the next pixel also delays the previous
-pixel's flags.
+next segment enters. The rule is:
+
+- A pixel's first segment enters only when all 32 of its words are written.
+  Its later segments enter at the writer's pace and may stall, since the
+  previous pixel has drained by then.
+- When a pixel's last segment has entered and the next pixel's first segment
+  is complete, that segment follows at once. Its first word is at most a read
+  latency away.
+- Otherwise the feeder pushes a segment of 128 zeros with an empty tag, at
+  once. The zero segment is never interrupted, and words that arrive
+  meanwhile wait in the queue and in the buffer.
+- If the next pixel was aborted before its first segment was complete, its
+  token is waited for instead, and the zero segment that carries its abort
+  drains the last one (see `Aborts`_).
+
+A pixel's flags therefore never wait for the next pixel. In continuous
+traffic the first segment of every pixel is complete by the time the previous
+pixel's last segment has entered, so the FFT runs about one segment behind
+the writer and pushes no zero segments. For example, if a pixel is followed by
+ten samples of the next and then by a pause of 10,000 cycles, the next pixel's
+first segment is not complete, and a zero segment drains the first pixel
+straight away.
+
+A drain costs a segment of FFT time. If the next pixel's first segment
+completes just after a zero segment has started, that pixel enters up to 127
+cycles later than it would have, and in gapless traffic the pixels behind it
+keep the longer lag until a pause in the samples lets the FFT catch up.
 
 Aborts
 ~~~~~~
 
 When ``pix_abort`` names the pixel the reader is on, the reader stops
 requesting its words and puts a token into the word queue behind the words
-already requested. A pixel that is aborted while still queued gets only the
-token. When the feeder meets the token it tags the current segment last and
-aborted and fills the rest of it with zeros. If the pixel's samples ended at
-a segment boundary, or none entered at all, the feeder pushes one whole zero
-segment with that tag. The aborted pixel then drains like any other, and its
-bins are ignored by ``coarse_power``, which sends one flag event with
-``flag_aborted`` set at its last bin, long after the reader's last request.
-The scheduler must keep the buffer allocated until that event, so the queue
-never holds more than eight pixels.
+already requested. A pixel that is aborted while still queued, or before its
+first segment was complete, gets only the token, so none of its samples enter
+the FFT. When the feeder meets the token it tags the current segment last and
+aborted and fills the rest of it with zeros. If the pixel's samples ended at a
+segment boundary, or none entered at all, the feeder pushes one whole zero
+segment with that tag. An aborted pixel can therefore take up to one segment
+of FFT time more than the writer spent on it. The aborted pixel then drains
+like any other, and its bins are ignored by ``coarse_power``, which sends one
+flag event with ``flag_aborted`` set at its last bin, long after the reader's
+last request. The scheduler must keep the buffer allocated until that event,
+so the queue never holds more than eight pixels.
+
+Clock gating
+~~~~~~~~~~~~
+
+The delay lines hold most of the FFT's flops (2,708 bits over the seven
+stages) and move only on a valid input. Each stage's lines therefore run on a
+clock of their own from a ``clock_gate``, enabled by the stage's valid input,
+instead of through a hold multiplexer on every bit. The valid inputs come
+straight from flops, so the enable paths are short. The lines have no reset,
+so the gates need no enable while ``rst`` is asserted. The test enable of the
+seven gates is the ``scan_en`` input of ``coarse_fft``, which is connected to
+the block's scan enable.
 
 Banks
 ~~~~~
@@ -340,23 +374,48 @@ The bin outputs come from the last stage's register and the tag registers.
 Latency
 -------
 
-.. list-table:: From the last word written, idle engine
+The table gives the latency from the write of a pixel's last word to its flag
+event for full-rate samples. The FFT normally runs one segment behind the
+writer. The longest lag is reached when the pixel's first segment completed
+just after a zero segment had started.
+
+.. list-table:: From the last word written, full-rate samples
    :header-rows: 1
 
    * - Step
-     - clk_eng cycles
+     - One-segment lag
+     - Longest lag
    * - Read, word queue and feeder to the last sample entering
-     - 9
+     - 133
+     - 255
    * - Draining segment to bin 63 (position 125 of 128)
+     - 126
      - 126
    * - Window, FFT and twiddle pipeline
      - 19
+     - 19
    * - Bin to the last bank write
      - 6
-   * - Total to the last bank write
-     - 160
+     - 6
    * - Scan to the flag event
      - 69
+     - 69
+   * - Total
+     - 353
+     - 475
 
-The total is the same whether the next pixel follows back to back or nothing
-follows, and the wait for a next pixel adds up to 8 cycles.
+The latency is the same whether the next pixel follows back to back or
+nothing follows, because the last segment is pushed out as soon as it has
+entered, by the next pixel's first segment or by a zero segment. Depending on
+how the lag was reached, the first row can be up to 4 cycles longer. When the
+samples of a pixel's later segments arrive with gaps, the FFT catches up with
+the writer, and the first row drops to 9 cycles (228 in total).
+
+A gap of 6 to 127 cycles without samples ahead of a pixel in otherwise
+full-rate traffic makes the pixel wait behind a zero segment. Its lag grows by
+up to 122 cycles, most for the shortest such gap, and the longer lag stays
+with the pixels behind it until the samples pause. The flag event of a
+complete pixel comes at most 475 cycles after its last word. An aborted pixel
+can add up to one segment to the lag of the pixels behind it, so the limit
+holds only for pixels with no abort ahead of them since the FFT last caught up
+with the writer.

@@ -131,11 +131,16 @@ stalls when it reaches the writer. The power of bins 0 to 63 of the eight
 segments is summed into one 64x21 macro while the other holds the previous
 pixel's sum. The arithmetic is given exactly in :doc:`coarse_spectrum`.
 
-When a pixel's last segment has entered the FFT and no word of the next pixel
-has been written, the FFT pushes one segment of zeros through to drain it. The
-zero segment is never interrupted; samples that arrive meanwhile wait in their
-buffer. A pixel therefore never waits for the next one, and the next pixel's
-samples never mix with padding.
+The FFT starts a pixel's first segment only when all 32 of its words have
+been written, and a pixel that is aborted before then puts none of its samples
+into the FFT. When a pixel's last segment has entered the FFT and the next
+pixel's first segment is not complete, the FFT at once pushes one segment of
+zeros through to drain it. If that next pixel has been aborted, the zero
+segment that marks its abort does the draining. The zero segment is never
+interrupted, and samples that arrive meanwhile wait in their buffer. Stalls
+within a pixel's later segments are allowed, because the previous pixel has
+drained by then. A pixel therefore never waits for the next one, and the next
+pixel's samples never mix with padding.
 
 At the end of a pixel the banks swap and a scan over bins 0 to 63 flags the
 occupied bins. With P[b] the summed power of bin b and ``beats(a)`` true when
@@ -300,9 +305,10 @@ Latency and throughput
 
    * - Step
      - clk_eng cycles
-   * - Last word written, last segment read behind the writer
-     - 5
-   * - FFT drain by a zero segment and pipeline
+   * - Last word written, last segment read one segment behind the writer
+     - 133
+   * - FFT drain by the next pixel's first segment or a zero segment, and
+       pipeline
      - 150
    * - Power accumulate and bank swap
      - 5
@@ -317,7 +323,13 @@ Latency and throughput
    * - FIFO crossing and stream register (long range)
      - 15
    * - Total (limit 2,600)
-     - 2,391
+     - 2,519
+
+The first row assumes samples at full rate, which leaves the FFT one segment
+behind the writer. A zero segment that starts just before the next pixel's
+first segment completes adds up to 122 cycles for that pixel and the pixels
+behind it, until the samples pause and the FFT catches up. That case reaches
+2,641 cycles and misses the limit (see the README's open items).
 
 A pixel with more flagged bins than there are free groups needs a further pass
 of 2,048 cycles for each further LANE_GROUPS bins. At one occupied bin per
