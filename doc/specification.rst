@@ -270,9 +270,12 @@ flop with an asynchronous reset.
      - Effect in its own domain
      - What the other side sees
    * - ``rst_eng_n``
-     - 64 ns (80 clk_sr cycles)
-     - ``sample_ready`` is cleared on a clk_eng edge of the selected clock,
-       and the engine logic is reset on the next edge. The mux then returns to
+     - 64 ns (51 clk_sr cycles)
+     - ``sample_ready`` is cleared on a clk_eng edge of the selected clock, at
+       the latest on the fourth edge after ``rst_eng_n`` falls (a two-stage
+       synchronizer and the port reset flop), and the engine logic is reset on
+       the next edge. Beats taken before ``sample_ready`` falls are discarded
+       by the reset. The mux then returns to
        clk_lr and stays there while the reset lasts. Open pixels, buffers,
        passes and records in the engine are discarded; engine counters clear.
      - The detection FIFO is flushed. If the stream had sent part of a pixel's

@@ -33,7 +33,10 @@ module courser_fft #(
 
   input  logic        test_mode,
   input  logic        scan_en,
+  // Scan chains are stitched after placement, so scan_in has no load in the RTL
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  scan_out
 );
 
@@ -161,9 +164,206 @@ module courser_fft #(
   // Scan chains are stitched after placement
   assign scan_out = '0;
 
-  // Control cluster: clock mux, resets, AHB-Lite, configuration,
-  // detection FIFO and stream port
-  control_cluster_placeholder u_control ();
+  // Clocks
+  logic clk_fab_root;
+  logic select_sr;
+  logic selected_sr;
+
+  clock_mux u_clock_mux (
+    .clk_lr      (clk_lr),
+    .clk_sr      (clk_sr),
+    .clk_scan    (clk_scan),
+    .clk_fab     (clk_fab),
+    .test_mode   (test_mode),
+    .rst_eng_n   (rst_eng_n),
+    .select_sr   (select_sr),
+    .clk_eng     (clk_eng),
+    .clk_fab_root(clk_fab_root),
+    .selected_sr (selected_sr)
+  );
+
+  // Fabric reset
+  reset_sync u_fab_reset (
+    .clk   (clk_fab_root),
+    .arst_n(rst_fab_n),
+    .rst   (fab_rst)
+  );
+
+  // Engine reset
+  // Assertion is synchronous too, because the sample source is not reset with
+  // the engine: eng_port_rst clears sample_ready on an edge of the selected
+  // clock, and eng_rst follows one edge later and falls with eng_port_rst.
+  logic eng_reset_sync;
+
+  sync_cell u_eng_reset_sync (
+    .clk(clk_eng),
+    .d  (~rst_eng_n),
+    .q  (eng_reset_sync)
+  );
+
+  always_ff @(posedge clk_eng) begin
+    eng_port_rst <= eng_reset_sync;
+    eng_rst      <= eng_reset_sync && eng_port_rst;
+  end
+
+  // Each reset as seen by the other domain
+  logic eng_reset_seen;
+  logic fab_reset_seen;
+
+  sync_cell u_eng_reset_seen (
+    .clk(clk_fab_root),
+    .d  (eng_rst),
+    .q  (eng_reset_seen)
+  );
+
+  sync_cell u_fab_reset_seen (
+    .clk(clk_eng),
+    .d  (fab_rst),
+    .q  (fab_reset_seen)
+  );
+
+  // Each view returned to its own domain, so a channel end knows the far end
+  // has taken the reset before it clears its toggle
+  logic eng_reset_echo;
+  logic fab_reset_echo;
+
+  sync_cell u_eng_reset_echo (
+    .clk(clk_eng),
+    .d  (eng_reset_seen),
+    .q  (eng_reset_echo)
+  );
+
+  sync_cell u_fab_reset_echo (
+    .clk(clk_fab_root),
+    .d  (fab_reset_seen),
+    .q  (fab_reset_echo)
+  );
+
+  // Control channels between clk_fab and clk_eng
+  logic        bundle_toggle;
+  logic        bundle_enable;
+  logic [20:0] bundle_threshold;
+  logic [6:0]  bundle_bin_cap;
+  logic        bundle_ack;
+  logic        rate_hold_request;
+  logic        drained;
+  logic        request_toggle;
+  logic [1:0]  request_kind;
+  logic [7:0]  request_addr;
+  logic [33:0] request_data;
+  logic        request_ack;
+  logic        response_error;
+  logic [31:0] response_data;
+
+  ahb_regs u_ahb_regs (
+    .clk              (clk_fab_root),
+    .rst              (fab_rst),
+    .hsel             (ahb_hsel),
+    .haddr            (ahb_haddr),
+    .htrans           (ahb_htrans),
+    .hwrite           (ahb_hwrite),
+    .hsize            (ahb_hsize),
+    .hwdata           (ahb_hwdata),
+    .hready           (ahb_hready),
+    .hreadyout        (ahb_hreadyout),
+    .hresp            (ahb_hresp),
+    .hrdata           (ahb_hrdata),
+    .eng_reset_seen   (eng_reset_seen),
+    .fab_reset_echo   (fab_reset_echo),
+    .selected_sr      (selected_sr),
+    .drained          (drained),
+    .select_sr        (select_sr),
+    .rate_hold_request(rate_hold_request),
+    .bundle_toggle    (bundle_toggle),
+    .bundle_enable    (bundle_enable),
+    .bundle_threshold (bundle_threshold),
+    .bundle_bin_cap   (bundle_bin_cap),
+    .bundle_ack       (bundle_ack),
+    .request_toggle   (request_toggle),
+    .request_kind     (request_kind),
+    .request_addr     (request_addr),
+    .request_data     (request_data),
+    .request_ack      (request_ack),
+    .response_error   (response_error),
+    .response_data    (response_data)
+  );
+
+  config_sync u_config_sync (
+    .clk                (clk_eng),
+    .rst                (eng_rst),
+    .fab_reset_seen     (fab_reset_seen),
+    .eng_reset_echo     (eng_reset_echo),
+    .bundle_toggle      (bundle_toggle),
+    .bundle_enable      (bundle_enable),
+    .bundle_threshold   (bundle_threshold),
+    .bundle_bin_cap     (bundle_bin_cap),
+    .bundle_ack         (bundle_ack),
+    .cfg_enable         (cfg_enable),
+    .cfg_threshold      (cfg_threshold),
+    .cfg_bin_cap        (cfg_bin_cap),
+    .rate_hold_request  (rate_hold_request),
+    .rate_hold          (rate_hold),
+    .engine_idle        (engine_idle),
+    .table_idle         (table_idle),
+    .drained            (drained),
+    .request_toggle     (request_toggle),
+    .request_kind       (request_kind),
+    .request_addr       (request_addr),
+    .request_data       (request_data),
+    .request_ack        (request_ack),
+    .response_error     (response_error),
+    .response_data      (response_data),
+    .tbl_wr_valid       (tbl_wr_valid),
+    .tbl_wr_addr        (tbl_wr_addr),
+    .tbl_wr_data        (tbl_wr_data),
+    .crd_req            (crd_req),
+    .crd_addr           (crd_addr),
+    .crd_ack            (crd_ack),
+    .crd_data           (crd_data),
+    .abort_req          (abort_req),
+    .cnt_pixels         (cnt_pixels),
+    .cnt_aborts         (cnt_aborts),
+    .cnt_dropped_samples(cnt_dropped_samples),
+    .cnt_dropped_bins   (cnt_dropped_bins),
+    .cnt_records        (cnt_records)
+  );
+
+  // Detection FIFO and stream port
+  logic        head_valid;
+  logic        head_ready;
+  logic [63:0] head_data;
+  logic        head_last;
+
+  detection_fifo u_fifo (
+    .wr_clk        (clk_eng),
+    .wr_rst        (eng_rst),
+    .rec_valid     (rec_valid),
+    .rec_ready     (rec_ready),
+    .rec_data      (rec_data),
+    .rec_last      (rec_last),
+    .write_idle    (fifo_write_idle),
+    .rd_clk        (clk_fab_root),
+    .rd_rst        (fab_rst),
+    .eng_reset_seen(eng_reset_seen),
+    .out_valid     (head_valid),
+    .out_ready     (head_ready),
+    .out_data      (head_data),
+    .out_last      (head_last)
+  );
+
+  stream_out u_stream (
+    .clk          (clk_fab_root),
+    .rst          (fab_rst),
+    .arst_n       (rst_fab_n),
+    .in_valid     (head_valid),
+    .in_ready     (head_ready),
+    .in_data      (head_data),
+    .in_last      (head_last),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tdata (m_axis_tdata),
+    .m_axis_tlast (m_axis_tlast)
+  );
 
   // Engine
   sample_ingress u_ingress (
@@ -216,6 +416,7 @@ module courser_fft #(
   coarse_fft u_coarse_fft (
     .clk        (clk_eng),
     .rst        (eng_rst),
+    .scan_en    (scan_en),
     .pix_start  (pix_start),
     .pix_done   (pix_done),
     .pix_abort  (pix_abort),

@@ -390,10 +390,11 @@ module courser_fft_tb;
       end
 
       if (port_checks) begin
-        // One beat may still be taken on the edge that clears sample_ready
+        // The reset reaches sample_ready through a two-stage synchronizer and
+        // the port reset flop, so beats may still be taken up to the fourth edge
         if (!rst_eng_n) begin
           eng_reset_edges++;
-          if (eng_reset_edges > 1 && sample_ready) begin
+          if (eng_reset_edges > 4 && sample_ready) begin
             fail("sample_ready high while rst_eng_n is low");
           end
         end else begin
