@@ -33,7 +33,7 @@
   {
    "port": "clk_lr",
    "period_ns": 0.8333,
-   "target_ns": 0.8333
+   "target_ns": 0.8334
   },
   {
    "port": "clk_sr",

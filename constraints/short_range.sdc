@@ -1,0 +1,15 @@
+# Courser-FFT, mode short_range: clk_eng runs from clk_sr
+set constraint_mode short_range
+set engine_clock clk_sr
+set constraints [file dirname [file normalize [info script]]]
+source [file join $constraints clocks.tcl]
+
+# Functional mode: test clock off, scan enable low
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The mux passes clk_sr only: its other two gates are held shut.
+set_case_analysis 0 [get_pins [list $mux_gate_lr/ENA $mux_gate_scan/ENA]]
+
+source [file join $constraints ports.tcl]
+source [file join $constraints crossings.tcl]

@@ -1,0 +1,112 @@
+include = "signoff/courser_fft.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/courser_fft.v"
+odb = "build/flow/final/6_final.odb"
+gds = "build/flow/final/6_final.gds"
+
+# Modes, main one first
+[[mode]]
+name = "long_range"
+sdc = ["constraints/long_range.sdc"]
+
+[[mode]]
+name = "short_range"
+sdc = ["constraints/short_range.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+# Macros: the kit's views, our own simulation models
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["tb/macros/fakeram7_64x21.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/macros/fakeram7_256x34.sv"]
+
+# The kit's model of this one has other ports than its LEF and Liberty.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# Crossings and asynchronous inputs. Registers go by patterns that start with
+# u_ or eng_, so that no entry names an input port. Every synchronizer is a
+# sync_cell or reset_sync, whose flops are its stage bus.
+[[crossing]]
+scheme = "other"
+from = ["rst_fab_n"]
+to = ["u_stream.m_axis_tvalid*"]
+modes = ["long_range", "short_range"]
+reason = "m_axis_tvalid clears asynchronously as rst_fab_n asserts, and at the release the synchronized fabric reset still holds its input low, so the flop does not change"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_eng_n", "rst_fab_n"]
+modes = ["long_range", "short_range"]
+reason = "each reset asserts asynchronously and is released through a synchronizer in every domain it serves"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_mux.backstop*"]
+modes = ["long_range", "short_range"]
+reason = "the clock mux's clk_lr backstop clears the clk_sr enable through a reset synchronizer when clk_sr does not run"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_*"]
+to = ["u_clock_mux.*.stage[*"]
+reason = "the mux's select from clk_fab, its request from clk_lr to clk_sr and each side's enable as the other side sees it pass two-flop synchronizers in the receiving domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_*"]
+to = ["u_fifo.*.stage[*"]
+reason = "the detection FIFO's Gray-coded pointers and its flush request and acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_*"]
+to = ["u_config_sync.*.stage[*", "u_ahb_regs.*.stage[*"]
+reason = "the configuration, rate hold and request toggles into clk_eng, and their acknowledges, the drained flag and the reported selection back into clk_fab"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["eng_*", "u_fab_reset.*"]
+to = ["u_*reset_seen.stage[*"]
+reason = "each domain's synchronized reset as seen by the other domain, which resets the handshake channels at both ends"
+
+[[crossing]]
+scheme = "other"
+from = ["u_*"]
+to = ["scan_out*"]
+modes = ["long_range", "short_range"]
+reason = "outside shift scan_out only follows the last flop of its chain, and the tester reads it only while shifting on clk_scan"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_*"]
+reason = "the configuration bundle, table data and addresses, and readback words are held while their toggle crosses, and are loaded on the synchronized toggle"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the AHB-Lite subordinate treats SEQ like NONSEQ and BUSY like IDLE, so htrans[0] is not read, and no register field reaches above bit 20 of hwdata"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the eight chains are stitched after placement"
+
+[routing]
+top_supply_layer = "M7"
