@@ -218,9 +218,10 @@ them.
 The sign-off configuration names the scheme of every crossing. Synchronizers
 are recognised by their flops, the ``stage`` bus of each ``sync_cell`` and
 ``reset_sync``, and everything else that crosses between unit registers must
-be held data loaded on a synchronized toggle. Two cases are listed on their
-reason alone: ``m_axis_tvalid``, which ``rst_fab_n`` clears asynchronously
-while the synchronized fabric reset still holds its input low at the release,
+be held data loaded on a synchronized toggle. Three cases are listed on their
+reason alone: ``m_axis_tvalid``, and the AHB-Lite ``hreadyout`` and
+``reset_pending`` flops, which ``rst_fab_n`` sets or clears asynchronously
+while the synchronized fabric reset still holds their inputs at the release,
 and ``scan_out`` in the functional modes.
 
 Floorplan check

@@ -163,7 +163,8 @@ have no effect. ERROR is the usual two-cycle response. ``hrdata`` is zero
 except during the data phase of a read. Register reads insert one wait state,
 and requests to engine resources (marked E below) wait until clk_eng answers:
 at most 40 clk_fab cycles in long range, and an ERROR while the engine reset
-is seen.
+is seen. The first transfer after a fabric reset can wait longer (see
+`Resets`_).
 
 .. list-table:: Register map
    :header-rows: 1
@@ -307,10 +308,59 @@ Rate change
 -----------
 
 Writing CTRL.RATE with a value different from STATUS.RATE_SELECTED starts the
-sequence of the specification's rate change section. STATUS.SWITCHING is high
-from the write until the new selection is reported. At the end, hardware
-clears CTRL.ENABLE. Software then moves the sample source to the new clock and
-sets ENABLE. Writing RATE equal to the selection does nothing.
+sequence of the specification's rate change section. When the new selection is
+reported, hardware clears CTRL.ENABLE and sends the bundle with ENABLE low.
+STATUS.SWITCHING is high from the write until the engine's rate hold is
+released, which happens only once that bundle has been acknowledged, so
+SWITCHING still reads 1 for a few cycles after RATE_SELECTED has changed.
+Software waits for SWITCHING to read 0, then moves the sample source to the new
+clock and sets ENABLE. Writing RATE equal to the selection does nothing.
+
+Resets
+------
+
+While ``rst_fab_n`` is low, ``hreadyout`` is high and transfers are ignored.
+The fabric side leaves reset on the second rising clk_fab edge after
+``rst_fab_n`` rises. A transfer whose address phase is taken on the first or
+second edge is held with ``hreadyout`` low and decoded on the third edge, once
+the fabric side has left reset. It then runs as usual, with the extra wait
+states below, so no transfer offered after ``rst_fab_n`` rises is lost. Without
+such a transfer, ``hreadyout`` stays high.
+
+.. list-table:: First transfer after ``rst_fab_n`` rises
+   :header-rows: 1
+
+   * - Address phase taken on
+     - Extra wait states
+     - Register read
+     - Register write
+   * - First edge
+     - 2
+     - 3
+     - 4
+   * - Second edge
+     - 1
+     - 2
+     - 3
+   * - Third edge or later
+     - 0
+     - 1
+     - 2
+
+A fabric reset clears ENABLE in the engine as soon as the engine sees it, so
+``sample_ready`` falls and an open pixel stays open. The reset also raises the
+rate hold, which drops only when STATUS.CONFIG_BUSY first reads 0 after the
+reset ends, that is once the reset bundle and any bundle written after it have
+been acknowledged. Until then the engine is held as during a rate change. An
+ENABLE written in that time lets only the open pixel, if any, take the rest of
+its samples.
+
+At the release of the fabric reset, CTRL.RATE takes the selection that the mux
+reports. An engine reset returns the mux to clk_lr, so if the fabric reset is
+held at any time while STATUS.ENGINE_RESET would read 1, both domains come
+back in long range, and CTRL.RATE and STATUS.RATE_SELECTED read 0. A fabric
+reset released while the rate restore after an engine reset is still running
+can also end in long range.
 
 Collisions
 ----------
@@ -335,6 +385,10 @@ Collisions
    * - Full detection FIFO
      - Finalize waits, then the groups, then buffer release, then
        ``sample_ready``; nothing is dropped
+   * - CTRL write with ABORT = 1
+     - ENABLE and RATE are written and the bundle is sent, as with any CTRL
+       write, even when the ABORT request gets ERROR. The transfer ends with
+       the ABORT request's response.
    * - ABORT in the same cycle as a pixel start beat
      - The open pixel is aborted once and counted once; the new pixel opens
    * - ABORT with no pixel open

@@ -8,6 +8,7 @@
 module ahb_regs (
   input  logic        clk,
   input  logic        rst,
+  input  logic        arst_n,
 
   input  logic        hsel,
   input  logic [15:0] haddr,
@@ -101,6 +102,25 @@ module ahb_regs (
       transfer_write <= hwrite;
       transfer_addr  <= haddr;
       transfer_size  <= hsize;
+    end
+  end
+
+  // Transfers in the reset tail
+  // fab_rst falls two edges after rst_fab_n rises, but the manager can start a
+  // transfer on the first. hreadyout is therefore set by rst_fab_n itself, as
+  // AHB wants during reset, and an address phase taken while fab_rst is still
+  // high waits in reset_pending, with hreadyout low, until the registers leave
+  // reset. On an idle bus both inputs equal the reset values, so the release of
+  // rst_fab_n needs no timing to clk_fab. Both flops stay out of the scan chains.
+  logic reset_pending;
+
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      reset_pending <= 1'b0;
+    end else if (rst) begin
+      reset_pending <= reset_pending || accept;
+    end else begin
+      reset_pending <= 1'b0;
     end
   end
 
@@ -232,20 +252,28 @@ module ahb_regs (
         bus_next = BUS_IDLE;
       end
     endcase
-    if (accept) begin
+    if (accept || reset_pending) begin
       bus_next = BUS_DECODE;
+    end
+  end
+
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      hreadyout <= 1'b1;
+    end else if (rst) begin
+      hreadyout <= !(accept || reset_pending);
+    end else begin
+      hreadyout <= bus_next == BUS_IDLE || bus_next == BUS_DONE || bus_next == BUS_ERROR_LAST;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       bus_state <= BUS_IDLE;
-      hreadyout <= 1'b1;
       hresp     <= 1'b0;
       hrdata    <= '0;
     end else begin
       bus_state <= bus_next;
-      hreadyout <= bus_next == BUS_IDLE || bus_next == BUS_DONE || bus_next == BUS_ERROR_LAST;
       hresp     <= bus_next == BUS_ERROR_FIRST || bus_next == BUS_ERROR_LAST;
       hrdata    <= read_next;
     end

@@ -258,6 +258,7 @@ module courser_fft #(
   ahb_regs u_ahb_regs (
     .clk              (clk_fab_root),
     .rst              (fab_rst),
+    .arst_n           (rst_fab_n),
     .hsel             (ahb_hsel),
     .haddr            (ahb_haddr),
     .htrans           (ahb_htrans),

@@ -48,6 +48,13 @@ modes = ["long_range", "short_range"]
 reason = "m_axis_tvalid clears asynchronously as rst_fab_n asserts, and at the release the synchronized fabric reset still holds its input low, so the flop does not change"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_fab_n"]
+to = ["u_ahb_regs.hreadyout*", "u_ahb_regs.reset_pending*"]
+modes = ["long_range", "short_range"]
+reason = "hreadyout is set and reset_pending cleared asynchronously as rst_fab_n asserts; at the release the synchronized fabric reset still holds, and on an idle bus their inputs equal these reset values, so neither flop changes"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_eng_n", "rst_fab_n"]
 modes = ["long_range", "short_range"]
