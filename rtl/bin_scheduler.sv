@@ -269,7 +269,14 @@ module bin_scheduler #(
     if (mask_load) begin
       current_mask <= bin_mask[current_buf];
     end else if (prepare) begin
-      current_mask[8*group_sel +: 8] <= group_bits & ~group_first;
+      // One write per group of eight rather than an indexed part-select.
+      // The sign-off mutant runs simulate Yosys's netlist of the indexed form
+      // and lose the second flagged bin of a group there.
+      for (int j = 0; j < 8; j++) begin
+        if (group_sel == 3'(j)) begin
+          current_mask[8*j +: 8] <= group_bits & ~group_first;
+        end
+      end
     end
     if (select) begin
       group_sel <= first_group;

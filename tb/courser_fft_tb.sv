@@ -5,7 +5,7 @@ module courser_fft_tb;
   timeprecision 1ps;
 
   // Sizes
-  localparam int MAX_BEATS = 65536;
+  localparam int MAX_BEATS = 131072;
   localparam int MAX_RECORDS = 4096;
   localparam int MAX_PIXELS = 1024;
   localparam int PIXEL_SAMPLES = 1024;
@@ -162,7 +162,8 @@ module courser_fft_tb;
     end
   end
 
-  // Scan is never used: clk_scan stays low
+  // Scan never shifts: clk_scan stays low, and test_mode rises only in the
+  // rate test to show that clk_eng then stops
   initial begin
     clk_scan = 1'b0;
     test_mode = 1'b0;
@@ -405,7 +406,8 @@ module courser_fft_tb;
         end
       end
 
-      if (sample_valid && sample_ready && port_checks) begin
+      // With test_mode high and clk_scan stopped, clk_eng has no edge
+      if (sample_valid && sample_ready && port_checks && !test_mode) begin
         if (rst_eng_n) begin
           model_beat(beat);
         end
@@ -465,6 +467,7 @@ module courser_fft_tb;
   // Exact checks against records.memh, or framing checks for traffic cut by a reset
   bit          exact_mode;
   int          exp_index;
+  logic [11:0] case_id_mask;
   int          records_seen;
   realtime     last_record;
 
@@ -565,6 +568,7 @@ module courser_fft_tb;
   endfunction
 
   function automatic void record_taken(input logic [64:0] beat);
+    logic [64:0] expected;
     real latency;
     records_seen++;
     if (!exact_mode) begin
@@ -578,9 +582,11 @@ module courser_fft_tb;
       if (exp_index >= case_records) begin
         fail($sformatf("record %017h after the last record of case %s", beat, case_name));
       end else begin
-        if (beat !== case_record[exp_index]) begin
+        expected = case_record[exp_index];
+        expected[63:52] = expected[63:52] ^ case_id_mask;
+        if (beat !== expected) begin
           fail($sformatf("case %s record %0d is %017h, expected %017h",
-                         case_name, exp_index, beat, case_record[exp_index]));
+                         case_name, exp_index, beat, expected));
         end
         exp_index++;
       end
@@ -970,6 +976,30 @@ module courser_fft_tb;
     end
   endtask
 
+  task automatic wait_records_taken(input int count);
+    while (exp_index < count) begin
+      @(posedge clk_fab);
+      if ($realtime - last_progress > STALL_NS) begin
+        fail($sformatf("case %s: stalled with %0d of %0d records", case_name, exp_index, count));
+        finish_run();
+        return;
+      end
+    end
+  endtask
+
+  // Appends samples without a pixel start, each with a random ID
+  task automatic queue_loose(input int count);
+    for (int i = 0; i < count; i++) begin
+      if (source_count >= MAX_BEATS) begin
+        fail("source queue overflow");
+        finish_run();
+        return;
+      end
+      source_beat[source_count] = {4'h0, 12'($urandom), 16'($urandom)};
+      source_count++;
+    end
+  endtask
+
   task automatic wait_offered();
     int cycles;
     cycles = 0;
@@ -1288,7 +1318,90 @@ module courser_fft_tb;
     check_counters(int'(case_config[7]), case_records);
   endtask
 
+  // The edges case, then enough samples outside a pixel to carry
+  // DROPPED_SAMPLES into its upper half
+  task automatic test_edges();
+    run_case("edges", 0, READY_ALWAYS, 0);
+    queue_loose(65536);
+    wait_beats(source_count);
+    fab_cycles(20);
+    if (model_dropped != int'(case_config[6]) + 65536) begin
+      fail($sformatf("bench counted %0d dropped samples", model_dropped));
+    end
+    check_counters(int'(case_config[7]), case_records);
+  endtask
+
+  // With test_mode high and clk_scan stopped, clk_eng and clk_fab_root stop, so
+  // no beat is taken although sample_ready stays high. test_mode changes
+  // while clk_fab and clk_scan are low, so clk_fab_root has no short pulse.
+  task automatic test_mode_pause();
+    int taken;
+    wait_quiet(100);
+    if (m_axis_tvalid) begin
+      fail("record offered before test_mode rises");
+    end
+    @(negedge clk_fab);
+    #(HOLD_NS);
+    test_mode = 1'b1;
+    taken = beats_taken;
+    queue_loose(16);
+    #200.0;
+    if (!sample_ready || !sample_valid) begin
+      fail("no beat offered with sample_ready high during test_mode");
+    end
+    if (beats_taken != taken) begin
+      fail("beat taken while test_mode stops clk_eng");
+    end
+    @(negedge clk_fab);
+    #(HOLD_NS);
+    test_mode = 1'b0;
+    wait_beats(source_count);
+    fab_cycles(20);
+  endtask
+
+  // A source that stops in mid-pixel holds a switch back to long range until
+  // software aborts the pixel. Until then sample_ready stays high for the rest
+  // of the pixel, and from the ABORT on it stays low until ENABLE is written.
+  task automatic abort_in_switch();
+    logic [31:0] status;
+    for (int i = 0; i < 300; i++) begin
+      source_beat[source_count] = {3'b000, i == 0, 12'h6C3, 16'(i * 211)};
+      source_count++;
+    end
+    wait_beats(source_count);
+    fab_cycles(20);
+    reg_write(ADDR_CTRL, CTRL_ENABLE);
+    fab_cycles(200);
+    reg_read(ADDR_STATUS, status);
+    if (status[1:0] != 2'b11) begin
+      fail($sformatf("STATUS is 0x%08h while the switch waits for the open pixel", status));
+    end
+    if (!sample_ready) begin
+      fail("sample_ready low while the open pixel waits for its samples");
+    end
+    reg_write(ADDR_CTRL, CTRL_ENABLE | CTRL_ABORT);
+    model_abort();
+    fab_cycles(4);
+    ready_must_stay_low = 1;
+    wait_status(STATUS_SWITCHING, 32'h0, 4000, "rate change after ABORT", status);
+    if (status[0]) begin
+      fail("STATUS.RATE_SELECTED still 1 after the switch");
+    end
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL after the switch");
+    fab_cycles(20);
+    source_rate = 0;
+    fab_cycles(4);
+    ready_must_stay_low = 0;
+    reg_write(ADDR_CTRL, CTRL_ENABLE);
+    wait_status(STATUS_CONFIG_BUSY, 32'h0, 400, "enable after the switch", status);
+  endtask
+
   task automatic test_rate();
+    int pixels;
+    int aborts;
+    int dropped;
+    int dropped_bins;
+    int records;
     read_case("backpressure");
     startup();
     load_table();
@@ -1309,6 +1422,28 @@ module courser_fft_tb;
     wait_records();
     check_case_counts(model_pixels, model_aborts, model_dropped);
     check_counters(int'(case_config[7]), case_records);
+    dropped_bins = int'(case_config[7]);
+    records = case_records;
+
+    // Every buffer in use, then to short range while the last passes run:
+    // the drain must wait for them and release every buffer
+    pixels = model_pixels;
+    aborts = model_aborts;
+    dropped = model_dropped;
+    read_case("buffers");
+    expect_case();
+    queue_beats(12'h000, 0);
+    wait_beats(source_count);
+    switch_rate(1, beats_taken, beats_taken);
+    wait_records();
+    check_case_counts(model_pixels - pixels, model_aborts - aborts, model_dropped - dropped);
+    dropped_bins += int'(case_config[7]);
+    records += case_records;
+    check_counters(dropped_bins, records);
+
+    test_mode_pause();
+    abort_in_switch();
+    check_counters(dropped_bins, records);
   endtask
 
   task automatic test_reset_engine();
@@ -1373,6 +1508,8 @@ module courser_fft_tb;
     logic [31:0] dropped_bins;
     logic [31:0] records;
     logic [31:0] status;
+    int total_bins;
+    int total_records;
 
     note_clean_ids("cap");
     read_case("multibin");
@@ -1418,7 +1555,47 @@ module courser_fft_tb;
     expect_case();
     queue_beats(12'h000, 0);
     wait_records();
-    check_counters(int'(dropped_bins) + int'(case_config[7]), int'(records) + case_records);
+    total_bins = int'(dropped_bins) + int'(case_config[7]);
+    total_records = int'(records) + case_records;
+    check_counters(total_bins, total_records);
+
+    switch_rate(0, beats_taken, beats_taken);
+    flush_attempts(total_bins, total_records);
+    check_counters(total_bins, total_records);
+  endtask
+
+  // Fabric resets between two packets: the flush case's last pixel has its
+  // two passes under way when the reset starts and the stream is empty, so it
+  // must arrive whole and exact. The reset grows by one clk_fab cycle each
+  // time, so the held record leaves finalize in a different clk_eng cycle.
+  task automatic flush_attempts(inout int dropped_bins, inout int records);
+    logic [31:0] status;
+    read_case("flush");
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      case_id_mask = 12'((attempt + 1) << 4);
+      expect_case();
+      queue_beats(case_id_mask, 0);
+      wait_records_taken(2);
+      if (beats_taken != source_count || exp_index != 2 || m_axis_tvalid) begin
+        fail("flush case: the fabric reset does not fall between the second and third packets");
+      end
+      #(HOLD_NS);
+      rst_fab_n = 1'b0;
+      #(1000.0 + FAB_PERIOD_NS * attempt);
+      rst_fab_n = 1'b1;
+      ready_must_stay_low = 1;
+      reg_write(ADDR_THRESHOLD, case_config[0]);
+      reg_write(ADDR_BIN_CAP, case_config[1]);
+      reg_expect(ADDR_CTRL, 32'h0, "CTRL after the fabric reset");
+      wait_status(STATUS_CONFIG_BUSY | STATUS_SWITCHING, 32'h0, 400, "fabric reset", status);
+      ready_must_stay_low = 0;
+      reg_write(ADDR_CTRL, CTRL_ENABLE);
+      wait_status(STATUS_CONFIG_BUSY, 32'h0, 400, "enable after the fabric reset", status);
+      wait_records();
+      dropped_bins += int'(case_config[7]);
+      records += case_records;
+    end
+    case_id_mask = '0;
   endtask
 
   task automatic test_reset_both();
@@ -1485,6 +1662,7 @@ module courser_fft_tb;
     ready_pct = 60;
     exact_mode = 0;
     exp_index = 0;
+    case_id_mask = '0;
     records_seen = 0;
     packet_open = 0;
     packet_eng_reset = 0;
@@ -1513,7 +1691,13 @@ module courser_fft_tb;
     end
 
     // Watchdog
-    watchdog_ns = (test_name == "workload") ? 120000.0 : 90000.0;
+    case (test_name)
+      "workload": watchdog_ns = 120000.0;
+      "edges": watchdog_ns = 150000.0;
+      "rate": watchdog_ns = 200000.0;
+      "reset_fabric": watchdog_ns = 200000.0;
+      default: watchdog_ns = 90000.0;
+    endcase
     fork
       begin
         #(watchdog_ns);
@@ -1541,7 +1725,7 @@ module courser_fft_tb;
         check_coarse();
       end
       "cap": run_case("cap", 0, READY_ALWAYS, 0);
-      "edges": run_case("edges", 0, READY_ALWAYS, 0);
+      "edges": test_edges();
       "backpressure": run_case("backpressure", 25, READY_RANDOM, 0);
       "registers": test_registers();
       "rate": test_rate();

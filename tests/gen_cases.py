@@ -138,6 +138,8 @@ def build_cases():
         case.pixel(0x201 + index, [])
     case.pixel(0x204, [(8 * 13 + 2.2, 8000), (8 * 40 - 1.7, 8000)])
     case.pixel(0x205, [])
+    # Two bins in one group of eight coarse bins (24 and 30)
+    case.pixel(0x206, [(8 * 24 + 0.4, 7000), (8 * 30 - 0.3, 7000)])
     cases.append(case)
 
     # Two-bin pixel while the groups are staggered
@@ -174,6 +176,32 @@ def build_cases():
     # Workload for back-pressure and sample gaps
     case = Case("backpressure", seed=1007, threshold=0x100)
     case.random_pixels(0x800, 8)
+    cases.append(case)
+
+    # Every pixel buffer in use: an eight-tone pixel holds both groups for four
+    # rounds while later pixels fill the other buffers, and an empty pixel frees
+    # its buffer for reuse while the older ones still wait.
+    case = Case("buffers", seed=1008, threshold=0x800)
+    case.pixel(0x600, [(8 * b + 0.7, 4000) for b in (3, 11, 19, 27, 35, 43, 51, 59)])
+    case.pixel(0x601, [(8 * 7 - 1.4, 6000), (8 * 40 + 2.3, 6000)])
+    case.pixel(0x602, [(8 * 14 + 1.9, 6000), (8 * 50 - 3.1, 6000)])
+    case.pixel(0x603, [(8 * 35 - 0.6, 6000), (8 * 58 + 1.2, 6000)])
+    case.pixel(0x604, [(8 * 5 + 2.8, 6000), (8 * 29 - 2.2, 6000)])
+    case.pixel(0x605, [(8 * 21 - 3.6, 6000), (8 * 44 + 0.3, 6000)])
+    case.pixel(0x606, [])
+    case.pixel(0x607, [(8 * 12 + 1.5, 6000), (8 * 27 - 0.9, 6000), (8 * 55 + 2.6, 6000)])
+    case.pixel(0x608, [(8 * 9 - 1.8, 6000), (8 * 36 + 3.0, 6000)])
+    case.pixel(0x609, [(8 * 47 + 0.2, 8000)])
+    case.pixel(0x60A, [(8 * 19 - 2.7, 8000)])
+    cases.append(case)
+
+    # Three pixels that the bench repeats around fabric resets: the two-bin
+    # pixel's passes start about 1,000 cycles apart, because group 1 still
+    # serves the pixel before it
+    case = Case("flush", seed=1009, threshold=0x800)
+    case.pixel(0x700, [(8 * 20 + 0.4, 7000)])
+    case.pixel(0x701, [(8 * 44 - 1.3, 7000)])
+    case.pixel(0x702, [(8 * 13 + 2.1, 7000), (8 * 38 - 0.5, 7000)])
     cases.append(case)
 
     return cases
