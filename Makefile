@@ -1,0 +1,111 @@
+# Courser-FFT implementation flow
+#
+# A stage runs again only when the content of its inputs changes: the hash of
+# its scripts, settings and the previous stage's output is kept in a stamp
+# file beside its database.
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+BUILD := build/flow
+REPORTS := $(BUILD)/reports
+export FLOW_BUILD := $(BUILD)
+OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+YOSYS := yosys
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_LONG_RANGE ?= constraints/long_range.sdc
+export RTL_FILES SDC_LONG_RANGE
+
+SETTINGS := flow/setup.tcl
+OPENROAD_SETTINGS := $(SETTINGS) flow/load.tcl
+CONSTRAINTS = $(SDC_LONG_RANGE) $(filter-out $(SDC_LONG_RANGE),$(wildcard constraints/*.sdc constraints/*.tcl))
+
+SYNTH_INPUTS = $(RTL_FILES) $(SETTINGS) flow/synth.tcl
+FLOORPLAN_INPUTS = $(BUILD)/synth/courser_fft.v $(OPENROAD_SETTINGS) flow/floorplan.tcl flow/scan.tcl \
+  flow/scan_exclude.txt flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+GLOBAL_PLACE_INPUTS = $(BUILD)/floorplan/2_floorplan.odb $(OPENROAD_SETTINGS) flow/scan.tcl \
+  flow/global_place.tcl $(CONSTRAINTS)
+PLACE_INPUTS = $(BUILD)/place/3_1_global_place.odb $(OPENROAD_SETTINGS) flow/place.tcl flow/picture.py $(CONSTRAINTS)
+CTS_INPUTS = $(BUILD)/place/3_place.odb $(OPENROAD_SETTINGS) flow/cts.tcl flow/clock_report.tcl $(CONSTRAINTS)
+
+# run_stage name, inputs, command
+define run_stage
+	@mkdir -p $(BUILD)/logs $(REPORTS)
+	@hash=$$( { printf '%s\n' "$(2)" "$(3)"; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
+	stamp=$(BUILD)/$(1).stamp; \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $$stamp; \
+	  echo "$(1): running, log in $(BUILD)/logs/$(1).log"; \
+	  start=$$(date +%s); \
+	  if ! { $(3); } > $(BUILD)/logs/$(1).log 2>&1; then \
+	    grep -E '^\[ERROR|^ERROR|^Error' $(BUILD)/logs/$(1).log | tail -5; \
+	    echo "$(1): failed"; exit 1; \
+	  fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  sed -i "/^$(1) /d" $(REPORTS)/runtimes.txt 2>/dev/null; \
+	  echo "$(1) $$seconds s" >> $(REPORTS)/runtimes.txt; \
+	  echo "$$hash" > $$stamp; \
+	  echo "$(1): done in $$seconds s"; \
+	fi
+endef
+
+.PHONY: synth floorplan global_place place cts ci-flow clean-flow
+
+synth:
+	$(call run_stage,synth,$(SYNTH_INPUTS),$(YOSYS) -c flow/synth.tcl)
+
+floorplan: synth
+	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),$(OPENROAD) flow/floorplan.tcl)
+
+global_place: floorplan
+	$(call run_stage,global_place,$(GLOBAL_PLACE_INPUTS),$(OPENROAD) flow/global_place.tcl)
+
+place: global_place
+	$(call run_stage,place,$(PLACE_INPUTS),$(OPENROAD) flow/place.tcl)
+
+cts: place
+	$(call run_stage,cts,$(CTS_INPUTS),$(OPENROAD) flow/cts.tcl && CLOCK_MODE=long_range $(OPENROAD) flow/clock_report.tcl \
+	  && CLOCK_MODE=short_range $(OPENROAD) flow/clock_report.tcl)
+
+# Synthesis through global placement. The floorplan stage stops on an illegal
+# macro or a floating supply pin, and this target on any constraint problem.
+ci-flow: global_place
+	@cat $(REPORTS)/global_place_checks.txt
+	@! grep -q '^FAIL' $(REPORTS)/global_place_checks.txt
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# Continuous integration. Every step runs; the last line counts the steps that
+# passed and failed, and the target fails if any did.
+SIGNOFF := signoff run signoff/courser_fft.toml
+SIGNOFF_JOBS ?= 8
+CI_STEPS := ci-vectors ci-function ci-flow ci-early ci-floorplan check-own
+
+.PHONY: ci $(filter-out ci-flow check-own,$(CI_STEPS))
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-vectors:
+	python3 tests/gen_cases.py --check
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
+
+ci-early: ci-flow
+	$(SIGNOFF) --early $(BUILD)/place/3_1_global_place.odb -j $(SIGNOFF_JOBS)
+
+ci-floorplan: ci-flow
+	python3 scripts/check_floorplan.py $(BUILD)/place/3_1_global_place.odb --chains
+
+include tests/checks.mk
