@@ -342,5 +342,48 @@ Size
 ----
 
 LANE_GROUPS is 2 or 3, whichever brings the placed cell count nearest 50,000;
-the sustained rate needs at least two. The first synthesis and the choice are
-recorded in the README.
+the sustained rate needs at least two. The first synthesis of the full RTL
+with two groups gave 94,736 cells (15,684 flops), and a third group adds about
+18,800, so LANE_GROUPS is 2. The planned size is corrected to about 95,000
+synthesized cells and about 105,000 placed instances with the tree, hold and
+repair buffers.
+
+.. list-table:: Cells by unit at the first synthesis (LANE_GROUPS = 2)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - Coarse FFT
+     - 23,597
+     - 4,059
+   * - Zoom group (each of two)
+     - 18,709 and 18,933
+     - 3,002
+   * - Finalize
+     - 12,164
+     - 1,443
+   * - Scheduler
+     - 6,952
+     - 1,304
+   * - Coarse power
+     - 4,527
+     - 568
+   * - Pixel buffers (registers around the macros)
+     - 4,317
+     - 1,176
+   * - Ingress
+     - 1,451
+     - 307
+   * - Control, FIFO and stream
+     - 3,331
+     - 695
+   * - Twiddle table
+     - 271
+     - 84
+
+The plan's estimate of 50,000 assumed 9,000 cells per group and 11,000 for the
+coarse spectrum. The lanes' two-cycle loop (Booth partial products of a
+32x18 product, carry-save rows and a 48-bit carry-propagate add per lane),
+the FFT's flop delay lines (about 2,700 bits) and finalize's pipelined
+multipliers and divider account for most of the difference.

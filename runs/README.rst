@@ -1,0 +1,30 @@
+Runs
+====
+
+One row for each flow run that decided something; the records beside this file
+give the cause and the fix. Times are at SS in long_range unless noted; slack
+in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold (FF)
+     - Overflow
+     - DRC
+     - Cells
+     - Die (um)
+   * - r01
+     - 792d38e
+     - trial tree
+     - -52.1
+     - -2,037.5
+     - not run
+     - 0
+     - not routed
+     - 94,736
+     - 406.08 x 101.52
