@@ -84,9 +84,9 @@ chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 hold the engine
 domain and chain 7 the fabric domain. The clock mux flops, the
 synchronizers, the reset synchronizers and the asynchronously cleared port
 flops are left out of the chains. ASAP7's scan flop has only an inverted
-output, so the data at ``scan_out[i]`` is the shifted pattern inverted at
-every flop that the chain passes through an inverted output; the chain
-listing written by the flow gives the polarity of each element.
+output, and each stage takes the inverted output of the one before, so a bit
+is inverted once at every flop it passes. The chain report that the flow
+writes lists each chain's flops in shift order.
 
 Views
 -----

@@ -1,0 +1,32 @@
+# Own checks of what sign-off does not measure: clock switching, reset
+# four-state, scan shift and SLVT share. Each fails when an input is missing.
+
+CHECKS_BUILD := build/checks
+
+# Seeds of the clock switching test (random clock phases and request times)
+SWITCH_SEEDS ?= 1 2 3 4
+
+# Stitched netlist (.v) or database (.odb, written out as Verilog first), and
+# the chain report of the same flow run
+SCAN_NETLIST ?= build/flow/place/3_place.odb
+SCAN_CHAINS ?= build/flow/reports/scan_chains.txt
+
+# Placed or routed database, or a netlist
+SLVT_DB ?= build/flow/place/3_place.odb
+SLVT_LIMIT ?= 32
+
+.PHONY: check-own check-switch check-reset-x check-scan check-slvt
+
+check-own: check-switch check-reset-x
+
+check-switch:
+	tests/clock_switch/run.sh $(CHECKS_BUILD)/clock_switch $(SWITCH_SEEDS)
+
+check-reset-x:
+	tests/reset_x/run.sh $(CHECKS_BUILD)/reset_x
+
+check-scan:
+	tests/scan_shift/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_BUILD)/scan
+
+check-slvt:
+	python3 scripts/slvt_share.py $(SLVT_DB) --limit $(SLVT_LIMIT)
