@@ -1072,6 +1072,31 @@ module courser_fft_tb;
     $display("FIGURE latency_cycles %0d", int'(worst_latency + 0.5));
   endtask
 
+  // Ten samples of a new pixel follow the case and the source then stops. The
+  // last pixel's records must still leave within the latency limit, so the
+  // FFT may not wait for the next pixel's samples to drain it.
+  task automatic test_flagrule_pause();
+    read_case("flagrule");
+    startup();
+    load_table();
+    configure(CTRL_ENABLE);
+    source_gap_pct = 0;
+    ready_mode = READY_ALWAYS;
+    measure = 1;
+    expect_case();
+    queue_beats(12'h000, 0);
+    for (int i = 0; i < 10; i++) begin
+      source_beat[source_count] = {3'b000, i == 0, 12'hABC, 16'(i * 37)};
+      source_count++;
+    end
+    wait_records();
+    check_case_counts(model_pixels, model_aborts, model_dropped);
+    check_counters(int'(case_config[7]), case_records);
+    if (worst_latency > 2600.0) begin
+      fail($sformatf("latency %0.0f cycles with the next pixel paused", worst_latency));
+    end
+  endtask
+
   // Rate change: request, drain, report, then ENABLE from software
   task automatic switch_rate(input bit rate, input int pixel_end_a, input int pixel_end_b);
     logic [31:0] status;
@@ -1721,7 +1746,7 @@ module courser_fft_tb;
       "multibin": run_case("multibin", 0, READY_ALWAYS, 0);
       "stagger": run_case("stagger", 0, READY_ALWAYS, 0);
       "flagrule": begin
-        run_case("flagrule", 0, READY_ALWAYS, 0);
+        test_flagrule_pause();
         check_coarse();
       end
       "cap": run_case("cap", 0, READY_ALWAYS, 0);
