@@ -174,7 +174,9 @@ specification, each reviewed the same way.
      - Serious
      - Superseded by A1: the FFT reads the pixel buffers and drains with a
        zero segment that never meets real samples.
-     - Bench cases with sample gaps (backpressure), latency figure.
+     - Bench run flagrule: ten samples of a new pixel follow the case and
+       the source stops; every record must leave within 2,600 cycles. The
+       earlier FFT stalled there with 5 of 6 records.
    * - S5
      - The asynchronous clear of ``sample_ready`` changes the port inside
        the source's setup window.
