@@ -34,9 +34,10 @@ specification, each reviewed the same way.
      - Goertzel stage 1 with 9 to 10 Booth rows and 4 to 5 carry-save levels
        takes 631 to 726 ps against 694 ps.
      - Serious
-     - Stage 1 reduces to three rows; stage 2 compresses them with
-       t[n] = x[n] - s[n-2] and does the carry-propagate add. SLVT allowed on
-       the loop within the 32% cap.
+     - Stage 1 reduces to two rows; stage 2 adds t[n] = x[n] - s[n-2] in one
+       carry-save level and does the carry-propagate add in a prefix adder of
+       kit cells, which synthesis keeps. SLVT allowed on the loop within the
+       32% cap.
      - Placed timing at SS of the lane paths, within 5% of the period on the
        trial netlist.
    * - R3

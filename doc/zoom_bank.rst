@@ -136,9 +136,9 @@ deeper. Each stage has about 550 ps at the slow corner.
 
 .. code-block:: text
 
-      +-------------------------------------------------------+
-      v                                                       |
-   s[n-1] -> Booth rows -> 3 CSA levels -> [rows] -> 4:2 -> adder -> [s[n]]
+      +----------------------------------------------------------------+
+      v                                                                |
+   s[n-1] -> Booth rows -> 4 CSA levels -> [rows] -> 3:2 -> prefix adder -> [s[n]]
                                                      ^
    x[n], s[n-2] -> t[n], off the loop -----> [t[n]] -+
 
@@ -152,27 +152,43 @@ Booth digits
 
 Stage 1
    The nine partial products of c s[n-1] are formed from the 32-bit state and
-   reduced by three levels of carry-save adders (9 to 6 to 4 to 3 rows), which
-   are registered. Each partial product is a 34-bit signed number. Instead of
-   extending its sign we invert its sign bit, which adds 2\ :sup:`33` at the
-   row's weight, and t[n] takes the sum of these offsets back out. This keeps
-   the upper columns of the tree short.
+   reduced by four levels of carry-save adders (9 to 6 to 4 to 3 to 2 rows),
+   and the two rows are registered. Each partial product is a 34-bit signed
+   number. Instead of extending its sign we invert its sign bit, which adds
+   2\ :sup:`33` at the row's weight, and t[n] takes the sum of these offsets
+   back out. This keeps the upper columns of the tree short. A negative digit
+   needs a +1 at its row's lowest bit. Digit i (0 to 7) places it in bit 2i of
+   row i+1, which is free because that row starts at bit 2i+2.
 
 Stage 2
-   A 4:2 compressor adds the three rows to t[n] and a 48-bit Kogge-Stone adder
-   resolves the last two rows. Bits 16 to 47 of the sum are the new state. The
-   low 16 sum bits are dropped, but their carries reach bit 16, so the floor
-   is exact.
+   One carry-save level adds t[n] to the two rows in columns 16 to 47.
+   Columns 0 to 15 hold no part of t[n], so their two bits go to the adder as
+   they are, and the carry row of that level is empty at bit 16. The adder
+   then resolves the last two rows. Bits 16 to 47 of the sum are the new
+   state. The low 16 sum bits are dropped, but their carry reaches bit 16, so
+   the floor is exact.
+
+Prefix adder
+   A binary tree of generate and propagate pairs forms the carry out of bits
+   0 to 15 while the upper columns pass the carry-save level. That carry
+   enters at bit 16, where the carry row is empty, so the generate term of
+   bits 0 to 16 is bit 16 of the carry-save sum ANDed with the low carry. One
+   AO32 cell forms it from the last level of the low tree. A Kogge-Stone tree
+   of five levels then covers bits 16 to 46, and one XOR per bit gives the
+   sum. The tree nodes are RVT kit cells (AO21, AND2, AO32 and XOR2)
+   instantiated in the RTL, because ABC cannot restructure them. Written out
+   as plain logic, the tree did not survive synthesis of a zoom group. ABC
+   turned its top into a ripple of four MAJ cells, and stage 2 missed by about
+   50 ps after placement. Placement repair may still resize the cells or
+   change their threshold.
 
 t[n]
    The term t[n] = x[n] - s[n-2] is computed off the loop from the sample and a
    two-deep copy of the state, and registered as bits 16 to 47 of a 48-bit
-   row. Each negative Booth digit needs a +1 at its row's lowest bit. Digits
-   0 to 7 place theirs in the free low 16 bits of that row, and the top
-   digit's +1 (weight 2\ :sup:`16`) joins the carry-in of the t[n] adder. The
-   adder also adds the constant 0x5556 x 2\ :sup:`32`, which is minus the
-   inverted sign bits of rows 0 to 7 modulo 2\ :sup:`48` (the sign bit of
-   row 8 falls above bit 47).
+   row. The top digit's +1 (weight 2\ :sup:`16`) joins the carry-in of the
+   t[n] adder. That adder also adds the constant 0x5556 x 2\ :sup:`32`, which
+   is minus the inverted sign bits of rows 0 to 7 modulo 2\ :sup:`48` (the
+   sign bit of row 8 falls above bit 47).
 
 Restart
    The first sample of a pass uses zero digits, which clears c s[-1] without a
