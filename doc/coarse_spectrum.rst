@@ -36,8 +36,10 @@ Every shift in this chapter is arithmetic (it rounds towards minus infinity),
 and round() rounds half up. The ROM holds W[0] = 0 to W[64] = 32,768. The
 hardware computes u in one step as (a W[m] + 17408) >> 15, which is the same
 value, because adding 8 after a shift by 11 is adding 2\ :sup:`14` before it.
-The product is formed on the weight's high 8 and low 9 bits in one cycle and
-summed in the next.
+The window keeps its own count of input positions and a table index that
+rises to 64 and falls back to 1, so the feeder's counter does not also drive
+the table. The weight leaves the table as nine radix-4 Booth digits, and the
+product is summed as described in `Pipelining`_.
 
 FFT structure
 ~~~~~~~~~~~~~
@@ -133,13 +135,14 @@ coefficients are Q1.12:
    re' = (re c + im s + 2048) >> 12
    im' = (im c - re s + 2048) >> 12
 
-Each unit uses three products on one table of W128 (W32\ :sup:`e` is
-W128\ :sup:`4e`): k1 = c (re + im), k2 = re (-s - c) and k3 = im (c - s), so
-re c + im s = k1 - k3 and im c - re s = k1 + k2. The sums are exact, so the
-result is the formula above. The table holds c, -s - c and c - s as 14-bit
-values. Each product is formed in two halves on the coefficient's high 7
-(signed) and low 7 (unsigned) bits, and the halves are added with the rounding
-constant in the third cycle.
+Each unit forms re c + im s and im c - re s directly, from one table of W128
+(W32\ :sup:`e` is W128\ :sup:`4e`) that holds c and s as 14-bit values. The
+coefficients leave the table as seven radix-4 Booth digits each, so each
+output is the sum of fourteen digit multiples of re or im and one row of
+constants. The sums are exact, so the result is the formula above. The
+coefficient registers hold the twiddle of the next input, an exponent register
+that of the input after it, and the unit's counter runs one position further
+ahead, so the table is read straight from a flop.
 
 W8 needs only 1/sqrt(2), K = 2,896 = 16 x 181, on the sum and difference of
 the parts, with R(t) = (181 t + 128) >> 8, which equals (K t + 2048) >> 12:
@@ -169,7 +172,50 @@ the parts, with R(t) = (181 t + 128) >> 8, which equals (K t + 2048) >> 12:
      - -R(re + im)
 
 For e = 2 and 3 the unit passes the imaginary part with its sign inverted and
-a flag, and the last butterfly subtracts it instead of adding.
+a flag, and the last butterfly subtracts it instead of adding. The products
+181 (re + im) + 128 and 181 (im - re) + 128 are each the sum of the shifted
+parts (181 = 128 + 32 + 16 + 4 + 1) and a constant, with -re taken as its
+complement and the 181 missing ones added to the constant.
+
+Pipelining
+~~~~~~~~~~
+
+The flow synthesizes a unit to a delay target of one clock period and then
+recovers area up to that target, so an adder becomes a ripple-carry chain
+wherever the chain fits the target, and such a stage is left with little
+margin once placed. When one path of the unit misses the target, the others
+are relaxed as far, so a single long stage costs margin everywhere. A stage is
+therefore only safe if its ripple form is short. The window and the three
+twiddle units keep every carry within 14 bits. Their products are summed in carry-save form, each level turning three
+rows into a sum row and a carry row, until two rows are left. The two rows are
+then added in two cycles, the low bits first, with the carry registered in
+between. A negative Booth multiple enters as its complement, and the one that
+completes it is placed in a free column of the next row, or in the constant
+row for the top digit.
+
+.. list-table:: Pipeline of the arithmetic units
+   :header-rows: 1
+
+   * - Unit
+     - Cycles
+     - Work per cycle
+   * - ``hann_window``
+     - 4
+     - table and digits; multiples and tree (10 rows to 2); bits 0 to 13;
+       bits 14 to 26
+   * - ``fft_stage``
+     - 1
+     - butterfly
+   * - ``fft_twiddle``
+     - 5
+     - table and digits; multiples and tree (15 rows to 4); tree (4 rows to
+       2); bits 0 to 13; the other bits
+   * - ``fft_eighth``
+     - 3
+     - tree (11 rows to 2); bits 0 to 12; the other bits and the selection
+
+A sample therefore takes 24 cycles through the window and the FFT, on top of
+the wait in the delay lines.
 
 Output order
 ~~~~~~~~~~~~
@@ -313,7 +359,9 @@ Banks
 most, since bins are at least two cycles apart) and handles it in four steps.
 The real part is squared in the issue cycle and the imaginary part in the
 next, each as three 9x9 products that are added, with the real square, in the
-following cycle. The accumulating bank is read in step 1, on an odd cycle, the
+following cycle. The squarer's operand comes from a register that is loaded a
+cycle ahead, so that the choice between the two parts is made before the
+products rather than in front of them. The accumulating bank is read in step 1, on an odd cycle, the
 sum and saturation are formed in step 3 and the bank is written in step 4, on
 an even cycle, so reads and writes never meet on its single port. Segment 0
 writes its terms without reading, and an aborted pixel's bins neither read
@@ -392,8 +440,8 @@ just after a zero segment had started.
      - 126
      - 126
    * - Window, FFT and twiddle pipeline
-     - 19
-     - 19
+     - 24
+     - 24
    * - Bin to the last bank write
      - 6
      - 6
@@ -401,21 +449,21 @@ just after a zero segment had started.
      - 69
      - 69
    * - Total
-     - 353
-     - 475
+     - 358
+     - 480
 
 The latency is the same whether the next pixel follows back to back or
 nothing follows, because the last segment is pushed out as soon as it has
 entered, by the next pixel's first segment or by a zero segment. Depending on
 how the lag was reached, the first row can be up to 4 cycles longer. When the
 samples of a pixel's later segments arrive with gaps, the FFT catches up with
-the writer, and the first row drops to 9 cycles (228 in total).
+the writer, and the first row drops to 9 cycles (234 in total).
 
 A gap of 6 to 127 cycles without samples ahead of a pixel in otherwise
 full-rate traffic makes the pixel wait behind a zero segment. Its lag grows by
 up to 122 cycles, most for the shortest such gap, and the longer lag stays
 with the pixels behind it until the samples pause. The flag event of a
-complete pixel comes at most 475 cycles after its last word. An aborted pixel
+complete pixel comes at most 480 cycles after its last word. An aborted pixel
 can add up to one segment to the lag of the pixels behind it, so the limit
 holds only for pixels with no abort ahead of them since the FFT last caught up
 with the writer.

@@ -312,7 +312,7 @@ Latency and throughput
      - 133
    * - FFT drain by the next pixel's first segment or a zero segment, and
        pipeline
-     - 150
+     - 155
    * - Power accumulate and bank swap
      - 5
    * - Threshold scan
@@ -326,13 +326,13 @@ Latency and throughput
    * - FIFO crossing and stream register (long range)
      - 15
    * - Total (limit 2,600)
-     - 2,519
+     - 2,524
 
 The first row assumes samples at full rate, which leaves the FFT one segment
 behind the writer. A zero segment that starts just before the next pixel's
 first segment completes adds up to 122 cycles for that pixel and the pixels
 behind it, until the samples pause and the FFT catches up. That case reaches
-2,641 cycles and misses the limit (see the README's open items).
+2,646 cycles and misses the limit (see the README's open items).
 
 A pixel with more flagged bins than there are free groups needs a further pass
 of 2,048 cycles for each further LANE_GROUPS bins. At one occupied bin per

@@ -401,13 +401,12 @@ module coarse_fft (
 
   // FFT
   hann_window u_window (
-    .clk        (clk),
-    .rst        (rst),
-    .in_valid   (feed),
-    .in_position(position),
-    .in_sample  (feed_sample),
-    .out_valid  (window_valid),
-    .out_sample (window_sample)
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (feed),
+    .in_sample (feed_sample),
+    .out_valid (window_valid),
+    .out_sample(window_sample)
   );
 
   fft_stage #(.SPAN(64), .IN_WIDTH(12), .WIDTH(13), .REAL(1'b1), .INIT(0)) u_stage1 (

@@ -44,7 +44,6 @@ module coarse_power (
   step_t              hold;
   logic signed [17:0] hold_re;
   logic signed [17:0] hold_im;
-  logic signed [17:0] second_im;
   logic               issue;
   logic [4:1]         step_valid;
   step_t              step [1:4];
@@ -95,6 +94,7 @@ module coarse_power (
   logic        beats;
   logic        flagged;
   logic        keep;
+  logic        dropped;
   logic [6:0]  kept;
   logic [63:0] mask;
   logic        abort_pending;
@@ -134,9 +134,6 @@ module coarse_power (
       hold_re <= in_re;
       hold_im <= in_im;
     end
-    if (issue) begin
-      second_im <= hold_im;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -156,8 +153,18 @@ module coarse_power (
 
   // The squarer splits x = 512 h + l, so x^2 = 2^18 h^2 + 2^10 h l + l^2. The
   // real part enters in the issue cycle and the imaginary part one cycle
-  // later, when the real square is added in.
-  assign square_in   = issue ? hold_re : second_im;
+  // later, when the real square is added in. The operand is registered, so
+  // that its select does not sit in front of the products. It is loaded a
+  // cycle ahead with the real part the hold will have in the issue cycle, and
+  // in the issue cycle with the imaginary part.
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      square_in <= hold_im;
+    end else begin
+      square_in <= in_valid ? in_re : hold_re;
+    end
+  end
+
   assign square_top  = square_in[17:9];
   assign square_high = 18'(square_top);
   assign square_low  = {9'd0, square_in[8:0]};
@@ -291,6 +298,7 @@ module coarse_power (
     if (rst) begin
       kept <= '0;
       mask <= '0;
+      dropped <= 1'b0;
       cnt_dropped_bins <= '0;
       abort_pending <= 1'b0;
       flag_valid <= 1'b0;
@@ -307,7 +315,10 @@ module coarse_power (
         mask[6'(look_index - 1'b1)] <= 1'b1;
       end
 
-      if (flagged && !keep) begin
+      // Counted a cycle after the decision, which keeps the flag rule out of
+      // the counter's carry path
+      dropped <= flagged && !keep;
+      if (dropped) begin
         cnt_dropped_bins <= cnt_dropped_bins + 1'b1;
       end
 
@@ -361,7 +372,7 @@ module coarse_power (
     end
   end
 
-  assign idle = !accumulating && !hold_valid && !scan_active && !abort_pending && !read_pending
-                && read_flight == '0 && !crd_ack;
+  assign idle = !accumulating && !hold_valid && !scan_active && !abort_pending && !dropped
+                && !read_pending && read_flight == '0 && !crd_ack;
 
 endmodule
