@@ -27,7 +27,11 @@ FLOORPLAN_INPUTS = $(BUILD)/synth/courser_fft.v $(OPENROAD_SETTINGS) flow/floorp
 GLOBAL_PLACE_INPUTS = $(BUILD)/floorplan/2_floorplan.odb $(OPENROAD_SETTINGS) flow/scan.tcl \
   flow/global_place.tcl $(CONSTRAINTS)
 PLACE_INPUTS = $(BUILD)/place/3_1_global_place.odb $(OPENROAD_SETTINGS) flow/place.tcl flow/picture.py $(CONSTRAINTS)
-CTS_INPUTS = $(BUILD)/place/3_place.odb $(OPENROAD_SETTINGS) flow/cts.tcl flow/clock_report.tcl $(CONSTRAINTS)
+CTS_INPUTS = $(BUILD)/place/3_place.odb $(OPENROAD_SETTINGS) flow/cts.tcl flow/scan_hold.tcl flow/clock_report.tcl \
+  flow/timing_report.tcl $(CONSTRAINTS)
+ROUTE_INPUTS = $(BUILD)/cts/4_cts.odb $(OPENROAD_SETTINGS) flow/route.tcl $(CONSTRAINTS)
+FINAL_INPUTS = $(BUILD)/route/5_route.odb $(OPENROAD_SETTINGS) flow/final.tcl flow/stream.py flow/picture.py \
+  flow/timing_report.tcl $(CONSTRAINTS)
 
 # run_stage name, inputs, command
 define run_stage
@@ -52,7 +56,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place cts ci-flow clean-flow
+.PHONY: synth floorplan global_place place cts route final ci-flow clean-flow
 
 synth:
 	$(call run_stage,synth,$(SYNTH_INPUTS),$(YOSYS) -c flow/synth.tcl)
@@ -66,9 +70,20 @@ global_place: floorplan
 place: global_place
 	$(call run_stage,place,$(PLACE_INPUTS),$(OPENROAD) flow/place.tcl)
 
+# Both rate modes are reported after the tree, each in a session of its own.
 cts: place
-	$(call run_stage,cts,$(CTS_INPUTS),$(OPENROAD) flow/cts.tcl && CLOCK_MODE=long_range $(OPENROAD) flow/clock_report.tcl \
-	  && CLOCK_MODE=short_range $(OPENROAD) flow/clock_report.tcl)
+	$(call run_stage,cts,$(CTS_INPUTS),$(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/scan_hold.tcl \
+	  && for mode in long_range short_range; do \
+	    CLOCK_MODE=$$mode $(OPENROAD) flow/clock_report.tcl \
+	    && TIMING_STAGE=cts TIMING_MODE=$$mode $(OPENROAD) flow/timing_report.tcl || exit 1; done)
+
+route: cts
+	$(call run_stage,route,$(ROUTE_INPUTS),$(OPENROAD) flow/route.tcl)
+
+final: route
+	$(call run_stage,final,$(FINAL_INPUTS),$(OPENROAD) flow/final.tcl \
+	  && for mode in long_range short_range; do \
+	    TIMING_STAGE=final TIMING_MODE=$$mode $(OPENROAD) flow/timing_report.tcl || exit 1; done)
 
 # Synthesis through global placement. The floorplan stage stops on an illegal
 # macro or a floating supply pin, and this target on any constraint problem.

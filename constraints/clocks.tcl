@@ -2,18 +2,20 @@
 
 # ---- Clock mux cells ---------------------------------------------------------
 # The only inner names in the constraints: the clock mux's three ICG cells, one
-# per source (u_gate_lr, u_gate_sr and u_gate_scan in clock_mux). Each pattern
-# must match exactly one ICG.
+# per source (u_gate_lr, u_gate_sr and u_gate_scan in clock_mux), and the AO22
+# test mux at the root of clk_fab (u_fab_test_mux). Each pattern must match
+# exactly one cell of its kind.
 set mux_gate_lr   *clock_mux*u_gate_lr
 set mux_gate_sr   *clock_mux*u_gate_sr
 set mux_gate_scan *clock_mux*u_gate_scan
+set fab_test_mux  *clock_mux*u_fab_test_mux
 # -----------------------------------------------------------------------------
 
-# One gate per pattern
-foreach pattern [list $mux_gate_lr $mux_gate_sr $mux_gate_scan] {
-  set found [get_cells -quiet -filter "ref_name =~ ICG*" $pattern]
+# One cell per pattern
+foreach {pattern kind} [list $mux_gate_lr ICG* $mux_gate_sr ICG* $mux_gate_scan ICG* $fab_test_mux AO22*] {
+  set found [get_cells -quiet -filter "ref_name =~ $kind" $pattern]
   if {[llength $found] != 1} {
-    error "clock mux pattern $pattern matches [llength $found] ICG cells, not one"
+    error "clock mux pattern $pattern matches [llength $found] $kind cells, not one"
   }
 }
 

@@ -15,7 +15,7 @@ modes, one SDC each, from one routed database:
      - File
      - ``test_mode``
      - ``scan_en``
-     - Mux gates held shut
+     - Mux gates cut
      - clk_eng is
    * - long_range
      - ``constraints/long_range.sdc``
@@ -78,7 +78,7 @@ Clocks
 Setup uncertainty is 3% of each period. Every clock is created in every mode,
 because the mux's synchronizers stay on their source clocks even in shift, and
 a mode that left them unclocked would fail the unclocked-register check. We do
-not name the mux output: with the unused gates held shut only one source
+not name the mux output: with the unused gates cut only one source
 passes the OR, so the engine registers report the source clock itself.
 
 Timing is read at SS (0.63 V, 100 C) for setup and also at FF for hold. Cells
@@ -96,8 +96,9 @@ delay that has a reference pin.
 The clock mux
 -------------
 
-The only inner names in the constraints are the mux's three ICG cells, kept in
-one marked block at the top of ``clocks.tcl``:
+The only inner names in the constraints are the mux's three ICG cells and the
+test mux at the root of clk_fab, kept in one marked block at the top of
+``clocks.tcl``:
 
 .. list-table::
    :header-rows: 1
@@ -114,11 +115,21 @@ one marked block at the top of ``clocks.tcl``:
    * - ``mux_gate_scan``
      - ``*clock_mux*u_gate_scan``
      - clk_scan
+   * - ``fab_test_mux``
+     - ``*clock_mux*u_fab_test_mux``
+     - clk_fab or clk_scan (AO22)
 
-Each pattern is filtered to ICG cells and must match exactly one, or the SDC
-stops with an error. Holding an ICG's ``ENA`` at 0 is enough: the timer then
-evaluates the gated clock as a constant 0, and the OR passes the remaining
-source alone. We never hold the selected gate's enable at 1, because OpenSTA
+Each pattern is filtered to its cell kind and must match exactly one cell, or
+the SDC stops with an error. Each mode cuts the ``CLK`` to ``GCLK`` arc of the
+two unused gates with ``set_disable_timing``, and the unused input arc of the
+test mux (``B1`` to ``Y`` in the functional modes, ``A1`` to ``Y`` in shift).
+A constant is not enough. OpenSTA does not evaluate the latch inside an ICG,
+so with case analysis 0 on ``ENA`` its clock network still carried clk_lr,
+clk_sr and clk_scan to all 15,666 registers, and check_setup reported each
+with several clocks. The constant on ``test_mode`` does not stop clk_scan at
+the AO22 for the same check. With the arcs cut, every engine register sees
+only the mode's engine clock, and every fabric register only clk_fab (clk_scan
+in shift). We never hold the selected gate's enable at 1, because OpenSTA
 passes no rising edge through an ICG whose enable is held high, and the flow
 would leave the engine untimed.
 
@@ -183,10 +194,11 @@ Exceptions
    * - Case analysis on ``test_mode`` and ``scan_en``
      - all
      - Both are static within a mode: 0 in the functional modes, 1 in shift.
-   * - Case analysis 0 on the ``ENA`` pins of the unused mux gates
+   * - ``set_disable_timing`` of ``CLK`` to ``GCLK`` on the unused mux gates,
+       and of the unused input of the clk_fab test mux
      - all
-     - Selects the mode's engine clock and stops the other sources at the mux
-       (section The clock mux).
+     - Selects the mode's engine clock and fabric clock, and stops the other
+       sources at the mux (section The clock mux).
    * - ``set_max_delay 833 -ignore_clock_latency`` and ``set_false_path
        -hold`` between every ordered pair of clk_lr, clk_sr, clk_fab and
        clk_scan

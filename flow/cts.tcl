@@ -1,12 +1,103 @@
-# Trial clock tree: strong SLVT buffers, clock wires modelled on M5, SRAM
-# clock pins on the register tree
-set stage_corners {ss tt ff}
+# Clock tree: the clk_eng mux at the west pins, a spine and four branches to
+# the taps of sixteen regions, the clock gates as taps beside them, local
+# trees, and padding to balance; then timing repair with the tree in place
+set stage_corners {ss ff}
 source flow/load.tcl
 
 set out $build/cts
 file mkdir $out $reports
 load_stage $build/place/3_place.odb
 set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc db_inst {pattern} {
+  return [sta::sta_to_db_inst [get_cells $pattern]]
+}
+
+proc micron {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc place_cell {inst x y} {
+  $inst setLocation [micron $x] [micron $y]
+  $inst setPlacementStatus PLACED
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# A placed buffer on input_net. Its output net is named apart from it, since
+# a netlist in which a wire and a cell share a name is rejected by Yosys.
+proc new_buffer {name master x y input_net} {
+  global db block
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  place_cell $inst $x $y
+  return $inst
+}
+
+# Clock mux
+# The RTL instantiates the mux's kit cells as RVT x2. They become strong SLVT
+# cells and sit beside the clock pins, so that the pins reach the mux output
+# through two cells and no buffer. The OR is the cell that the lr gate drives.
+set mux_gates [list $mux_gate_lr $mux_gate_sr $mux_gate_scan]
+foreach iterm [[[[db_inst $mux_gate_lr] findITerm GCLK] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set mux_or [$iterm getInst]
+  }
+}
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+
+foreach pattern $mux_gates port {clk_lr clk_sr clk_scan} {
+  set inst [db_inst $pattern]
+  $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
+  place_cell $inst [expr {$core_x0 + 1.0}] $pin_y
+}
+$mux_or swapMaster [$db findMaster OR3x4_ASAP7_75t_SL]
+set mux_y [expr {double([lindex [[db_inst $mux_gate_lr] getLocation] 1] + [lindex [[db_inst $mux_gate_sr] getLocation] 1]) / 2 / $dbu}]
+place_cell $mux_or [expr {$core_x0 + 3.0}] $mux_y
+set fab_mux [db_inst $fab_test_mux]
+$fab_mux swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
+
+# clk_fab gets a root buffer beside its test mux. Without it the tree builder
+# copies the AO22 and leaves the copy's net without a tree.
+set fab_root_net [[output_iterm $fab_mux] getNet]
+set fab_sinks {}
+foreach iterm [$fab_root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend fab_sinks $iterm
+  }
+}
+lassign [$fab_mux getLocation] fab_x fab_y
+set fab_root [new_buffer clock_fab_root $clock_root_buffer [expr {double($fab_x) / $dbu + 1.0}] [expr {double($fab_y) / $dbu}] $fab_root_net]
+foreach iterm $fab_sinks {
+  $iterm disconnect
+  $iterm connect [[$fab_root findITerm Y] getNet]
+}
+
+# Every other clock gate in SLVT too
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^ICG(x\d+)_ASAP7_75t_[RL]$} $master -> size]} {
+    $inst swapMaster [$db findMaster ICG${size}_ASAP7_75t_SL]
+  }
+}
 
 # SRAM clock pins off the tree
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
@@ -33,8 +124,268 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets
+# Tap regions
+# The core is cut into tap_columns by two rows. Every clk_eng sink goes to a
+# tap of its region: flops through a tap buffer, and gated flops through a
+# copy of their gate in that region, so that the gate is a tree level as deep
+# as the tap buffer beside it.
+set tap_columns 8
+set column_width [expr {($core_x1 - $core_x0) / $tap_columns}]
+set row_height [expr {($core_y1 - $core_y0) / 2}]
+
+proc region_of {iterm} {
+  global core_x0 core_y0 column_width row_height tap_columns dbu
+  lassign [$iterm getAvgXY] found x y
+  set column [expr {min($tap_columns - 1, max(0, int((double($x) / $dbu - $core_x0) / $column_width)))}]
+  set row [expr {min(1, max(0, int((double($y) / $dbu - $core_y0) / $row_height)))}]
+  return [expr {$row * $tap_columns + $column}]
+}
+
+set clk_eng [[output_iterm $mux_or] getNet]
+set gates {}
+set direct {}
+foreach iterm [$clk_eng getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  } else {
+    lappend direct $iterm
+  }
+}
+
+# Sinks of each region: ungated ones, and gated ones by gate
+foreach iterm $direct {
+  lappend region_sinks([region_of $iterm]) $iterm
+}
+foreach gate $gates {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend gated_sinks($gate,[region_of $iterm]) $iterm
+  }
+}
+
+proc centroid {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found item_x item_y
+    set x [expr {$x + $item_x}]
+    set y [expr {$y + $item_y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$x / $count / [[ord::get_db_block] getDbUnitsPerMicron]}] \
+    [expr {$y / $count / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+}
+
+# Trunk
+# A spine of strong buffers runs east along the middle of the strip, clear of
+# the macros on both edges, and four branch buffers hang on it, each serving
+# two columns of taps. The east branch ends the spine; the others come off
+# earlier and are padded to it once the trees below are built.
+set spine_master BUFx16f_ASAP7_75t_SL
+set branch_master BUFx24_ASAP7_75t_SL
+set tap_master BUFx24_ASAP7_75t_SL
+set trunk_y [expr {($core_y0 + $core_y1) / 2 + 10.0}]
+set column_x {}
+for {set column 0} {$column < $tap_columns} {incr column} {
+  lappend column_x [expr {$core_x0 + ($column + 0.5) * $column_width}]
+}
+set branch_x {}
+for {set branch 0} {$branch < $tap_columns / 2} {incr branch} {
+  lappend branch_x [expr {([lindex $column_x [expr {2 * $branch}]] + [lindex $column_x [expr {2 * $branch + 1}]]) / 2}]
+}
+
+# Spine nodes evenly from the mux to the last branch, which hangs on the
+# last node but one; each other branch hangs on the node after its own x.
+set spine_start [expr {$core_x0 + 5.0}]
+set spine_nodes 4
+set spine_step [expr {([lindex $branch_x end] - $spine_start) / $spine_nodes}]
+set spine {}
+set net $clk_eng
+for {set node 0} {$node < $spine_nodes} {incr node} {
+  set buffer [new_buffer clock_spine_$node $spine_master [expr {$spine_start + $node * $spine_step}] $trunk_y $net]
+  lappend spine $buffer
+  set net [[$buffer findITerm Y] getNet]
+}
+set branches {}
+for {set branch 0} {$branch < [llength $branch_x]} {incr branch} {
+  set x [lindex $branch_x $branch]
+  set node [expr {min($spine_nodes - 1, int(ceil(($x - $spine_start) / $spine_step)))}]
+  set buffer [new_buffer clock_branch_$branch $branch_master $x $trunk_y [[[lindex $spine $node] findITerm Y] getNet]]
+  lappend branches $buffer
+  foreach column [list [expr {2 * $branch}] [expr {2 * $branch + 1}]] {
+    foreach row {0 1} {
+      set region [expr {$row * $tap_columns + $column}]
+      set branch_net($region) [[$buffer findITerm Y] getNet]
+      set loads {}
+      if {[info exists region_sinks($region)]} {
+        set loads $region_sinks($region)
+      }
+      foreach gate $gates {
+        if {[info exists gated_sinks($gate,$region)]} {
+          lappend loads {*}$gated_sinks($gate,$region)
+        }
+      }
+      if {[llength $loads]} {
+        set tap_point($region) [centroid $loads]
+      }
+    }
+  }
+}
+
+# Sinks cut in halves across their longer side until no part has more than
+# limit, so that no tap's tree is much deeper than the others
+proc split_sinks {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $points] / 2}]
+  set first [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
+  set second [lmap point [lrange $points $half end] {lindex $point 0}]
+  return [concat [split_sinks $first $limit] [split_sinks $second $limit]]
+}
+set tap_sinks 400
+
+# Taps: the ungated sinks of each region behind buffers, beside the gates of
+# that region, which are taps as well
+set tap_nets {}
+foreach region [array names region_sinks] {
+  set part 0
+  foreach sinks [split_sinks $region_sinks($region) $tap_sinks] {
+    lassign [centroid $sinks] x y
+    set tap [new_buffer clock_tap_${region}_$part $tap_master $x $y $branch_net($region)]
+    set net [[$tap findITerm Y] getNet]
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend tap_nets $net
+    incr part
+  }
+}
+
+# Gate copies
+# A gate keeps its name in the region with most of its flops, and a copy with
+# the same enable and test enable serves each other region. A gate with many
+# flops is the strong double-width ICG, since it drives the first level of its
+# tree without a buffer.
+set strong_gate_sinks 100
+set gate_copy_sinks 16
+set gate_nets {}
+foreach gate $gates {
+  set regions {}
+  foreach key [array names gated_sinks $gate,*] {
+    lappend regions [list [lindex [split $key ,] end] [llength $gated_sinks($key)]]
+  }
+  set regions [lsort -integer -decreasing -index 1 $regions]
+
+  # A few flops of a gate in a region join its copy in the nearest region
+  # with more of them, so that no copy has a tree too shallow to balance.
+  set kept [list [lindex $regions 0 0]]
+  foreach item [lrange $regions 1 end] {
+    lassign $item region count
+    if {$count >= $gate_copy_sinks} {
+      lappend kept $region
+      continue
+    }
+    lassign $tap_point($region) x y
+    set nearest ""
+    foreach other $kept {
+      lassign $tap_point($other) other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $other
+        set nearest_distance $distance
+      }
+    }
+    lappend gated_sinks($gate,$nearest) {*}$gated_sinks($gate,$region)
+    unset gated_sinks($gate,$region)
+  }
+  set regions [lmap region $kept {list $region}]
+
+  set enable [[$gate findITerm ENA] getNet]
+  set test_enable [[$gate findITerm SE] getNet]
+  set first 1
+  foreach item $regions {
+    set region [lindex $item 0]
+    set part 0
+    foreach sinks [split_sinks $gated_sinks($gate,$region) $tap_sinks] {
+      lassign [centroid $sinks] x y
+      if {$first} {
+        set copy $gate
+        set gated_net [[$gate findITerm GCLK] getNet]
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $branch_net($region)
+        set first 0
+      } else {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_tap${region}_$part"]
+        set gated_net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_tap${region}_$part"]
+        $gated_net setSigType CLOCK
+        [$copy findITerm CLK] connect $branch_net($region)
+        [$copy findITerm ENA] connect $enable
+        [$copy findITerm SE] connect $test_enable
+        [$copy findITerm GCLK] connect $gated_net
+        foreach iterm $sinks {
+          $iterm disconnect
+          $iterm connect $gated_net
+        }
+      }
+      if {[llength $sinks] > $strong_gate_sinks} {
+        $copy swapMaster [$db findMaster ICGx8DC_ASAP7_75t_SL]
+      }
+      place_cell $copy $x $y
+      lappend gate_nets $gated_net
+      incr part
+    }
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Trees below the taps and the gates
+# Only the listed nets get a tree, so the trunk keeps its shape and the mux
+# inputs get no buffer.
+set tree_nets [lmap net [concat $tap_nets $gate_nets [list [[$fab_root findITerm Y] getNet]]] {$net getName}]
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 -repair_clock_nets
+
+# The tree builder starts each tree with a buffer right at its root, where a
+# buffer or a gate already drives: that buffer goes, and its loads move up.
+set removed 0
+foreach root_net [concat $tap_nets $gate_nets] {
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set buffer_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$buffer_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $buffer_net
+  incr removed
+}
+utl::info FLW 152 "Removed $removed root buffers below the taps and gates"
 
 # SRAM clock pins to the leaf whose buffer is nearest
 foreach item $sram_clocks {
@@ -59,12 +410,112 @@ foreach item $sram_clocks {
     [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um from its buffer"
 }
 
-# Constraints again, now with the tree's latencies
-set ::clock_tree_built 1
-read_sdc $sdc_long_range
+# Padding
+# The branches that leave the spine early, and the taps whose trees are
+# shallow, get buffers in front of their inputs until their latest sink is
+# within pad_step of the latest sink of all, first by branch, then by tap.
+# The target is taken once per level, so that it never creeps up.
+proc tree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks [get_pins [$iterm getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival < 1e5} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return $latest
+}
+
+set pad_master BUFx2_ASAP7_75t_SL
+set pad_step 20.0
+set pads 0
+foreach level {branch tap} {
+  set roots {}
+  if {$level eq "branch"} {
+    foreach branch $branches {
+      lappend roots [list [$branch findITerm A] [tree_sinks [[$branch findITerm Y] getNet]]]
+    }
+  } else {
+    foreach net [concat $tap_nets $gate_nets] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set inst [$iterm getInst]
+        }
+      }
+      set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+      lappend roots [list $input [tree_sinks $net]]
+    }
+  }
+  set target ""
+  for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach root $roots {
+      lappend arrivals [latest_arrival [lindex $root 1]]
+    }
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}$arrivals]
+    }
+    set added 0
+    foreach root $roots arrival $arrivals {
+      if {$target - $arrival <= $pad_step} continue
+      set input [lindex $root 0]
+      lassign [$input getAvgXY] found x y
+      set pad [new_buffer clock_pad_$pads $pad_master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$input getNet]]
+      $input disconnect
+      $input connect [[$pad findITerm Y] getNet]
+      incr pads
+      incr added
+    }
+    if {!$added} break
+  }
+}
+utl::info FLW 153 "Padded the branches and taps with $pads buffers"
+
+global_connect
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_cts -out_file $reports/cts_tree.txt
+write_db $out/4_1_tree.odb
+
+# Constraints again, now with the tree's latencies
+set ::clock_tree_built 1
+read_sdc $sdc_long_range
+estimate_parasitics -placement
+report_tns -max -digits 1 > $reports/cts_before_repair.txt
+report_wns -max -digits 1 >> $reports/cts_before_repair.txt
+report_wns -min -digits 1 >> $reports/cts_before_repair.txt
+
+# Setup at SS, then hold at FF with the SRAM views in both corners
+repair_design
+repair_timing -setup -repair_tns 50 -max_iterations 600 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
 
 write_db $out/4_cts.odb

@@ -26,7 +26,7 @@ if {[llength $unmatched]} {
   lappend problems "constraints that match nothing: [join $unmatched {; }]"
 }
 check_setup -verbose > $reports/check_setup.txt
-check_setup -verbose -no_clock -loops -generated_clocks > $reports/check_setup_errors.txt
+check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks > $reports/check_setup_errors.txt
 set in [open $reports/check_setup_errors.txt]
 set setup_errors [string trim [read $in]]
 close $in
@@ -61,7 +61,7 @@ foreach problem $problems {
   puts $file "FAIL $problem"
 }
 if {![llength $problems]} {
-  puts $file "PASS no unconstrained endpoint, unclocked register, loop or unmatched constraint"
+  puts $file "PASS no unconstrained endpoint, unclocked register, register with several clocks, loop or unmatched constraint"
 }
 close $file
 

@@ -57,12 +57,24 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 
 # Coarse power banks: a pair on the north edge in the west region
+# No whole number of rows puts a flush 64x21 bank's pins on the M4 tracks, so
+# the banks sit the remainder lower, less than one track pitch. Pins off the
+# tracks stopped the detailed router at the bank pins.
 set banks [macros_of fakeram7_64x21 2]
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
 set bank_x 24.0
 set bank_channel 6.0
-place_at [lindex $banks 0] $bank_x [expr {$core_y1 - $bank_height}] MY
-place_at [lindex $banks 1] [expr {$bank_x + $bank_width + $bank_channel}] [expr {$core_y1 - $bank_height}] R0
+set pin_box [[lindex [[[[lindex $banks 0] getMaster] findMTerm clk] getMPins] 0] getBBox]
+set pin_y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
+set track [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0]
+lassign $track track_origin track_count track_pitch
+set track_origin [expr {double($track_origin) / $dbu}]
+set track_pitch [expr {double($track_pitch) / $dbu}]
+set bank_y [expr {$core_y1 - $bank_height}]
+set remainder [expr {fmod($bank_y + $pin_y - $track_origin, $track_pitch)}]
+set bank_y [expr {$bank_y - $remainder}]
+place_at [lindex $banks 0] $bank_x $bank_y MY
+place_at [lindex $banks 1] [expr {$bank_x + $bank_width + $bank_channel}] $bank_y R0
 
 # Twiddle table and detection FIFO on the south edge in the east region, pins
 # to the west

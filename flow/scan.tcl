@@ -197,7 +197,8 @@ proc scan_drop_dangling {net} {
 
 # A buffer for each run of loads along the chains, so that the enable is a
 # tree before the timing-driven placement, which repairs a net of 15,000 loads
-# only very slowly.
+# only very slowly. Buffers and nets get distinct names, because a netlist in
+# which a wire and a cell share a name is rejected by Yosys.
 proc scan_enable_level {net iterms group level} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
@@ -205,7 +206,7 @@ proc scan_enable_level {net iterms group level} {
   for {set first 0} {$first < [llength $iterms]} {incr first $group} {
     set loads [lrange $iterms $first [expr {$first + $group - 1}]]
     set index [llength $drivers]
-    set buffer [odb::dbInst_create $block $master "scan_enable_${level}_$index"]
+    set buffer [odb::dbInst_create $block $master "scan_enable_buffer_${level}_$index"]
     set buffer_net [odb::dbNet_create $block "scan_enable_${level}_$index"]
     set x 0
     set y 0

@@ -77,3 +77,7 @@ set clock_layers M4-M7
 # Clock tree
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
+
+# Repair after the tree
+# Hold is repaired with a margin for the step from estimated to extracted wires.
+set hold_margin 10

@@ -17,7 +17,9 @@ UTILIZATION_TARGET = 54.0
 # few points more.
 UTILIZATION_RANGE = (50.0, 58.0)
 TOP_ROUTING_LAYER = 7
-FLUSH_UM = 0.01
+# A macro may sit up to one M4 track pitch off its edge, where flush would
+# put its pins off the tracks (the 64x21 banks on the north edge).
+FLUSH_UM = 0.048
 
 WEST_PORTS = ["clk_lr", "clk_sr", "clk_fab", "clk_scan", "rst_eng_n", "sample_*", "test_mode", "scan_en", "scan_in*", "scan_out*"]
 EAST_PORTS = ["ahb_*", "m_axis_*", "rst_fab_n"]
@@ -176,7 +178,7 @@ def check_macros(block, core, halo):
         gap = y0 - core[1] if edge == "south" else core[3] - y1
         if abs(gap) > FLUSH_UM:
             loose.append(f"{plain(inst.getName())} {gap:.3f} um off the {edge} edge")
-    report("macro_edges", not loose, "; ".join(loose[:4]) if loose else "pixel buffers, twiddle table and FIFO flush south, 64x21 flush north")
+    report("macro_edges", not loose, "; ".join(loose[:4]) if loose else f"pixel buffers, twiddle table and FIFO flush south, 64x21 flush north, within {FLUSH_UM} um")
 
     spans = [[box_um(block, i.getBBox()) for master in group for i in found.get(master, [])] for group in WEST_TO_EAST]
     crossed = [f"{' and '.join(WEST_TO_EAST[n])} reach east of {' and '.join(WEST_TO_EAST[n + 1])}"
