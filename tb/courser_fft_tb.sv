@@ -1751,7 +1751,11 @@ module courser_fft_tb;
       end
       "cap": run_case("cap", 0, READY_ALWAYS, 0);
       "edges": test_edges();
-      "backpressure": run_case("backpressure", 25, READY_RANDOM, 0);
+      "backpressure": begin
+        run_case("backpressure", 25, READY_RANDOM, 0);
+        // Sample gaps stall the coarse FFT inside segments
+        check_coarse();
+      end
       "registers": test_registers();
       "rate": test_rate();
       "reset_engine": test_reset_engine();

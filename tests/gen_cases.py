@@ -161,6 +161,9 @@ def build_cases():
     case = Case("cap", seed=1005, threshold=0x800, bin_cap=2)
     case.pixel(0x500, [(8 * 6 + 0.5, 5000), (8 * 19 - 1.0, 5000), (8 * 35 + 2.0, 5000), (8 * 52 - 3.0, 5000)])
     case.pixel(0x501, [(8 * 27 + 1.1, 9000)])
+    # Near full scale, so that finalize squares a real part above 2^21 and
+    # every Booth digit of the square carries weight
+    case.pixel(0x502, [(8 * 10 - 0.5, 31000)])
     cases.append(case)
 
     # Ingress edge cases
