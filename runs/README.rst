@@ -28,3 +28,13 @@ in ps.
      - not routed
      - 94,736
      - 406.08 x 101.52
+   * - r02
+     - 414b85d
+     - clock tree, repair
+     - +12.9 (placement); 0 failing after the tree
+     - 0
+     - -1.0 (3 endpoints)
+     - 0
+     - not routed
+     - 93,504
+     - 406.08 x 101.52

@@ -11,42 +11,46 @@ macros.
 
 ![Placement of courser_fft](doc/images/placement.png)
 
-*Placement after repair, run r01 (commit 792d38e): 406 x 102 um, pixel
+*Placement after repair, run r02 (commit 414b85d): 406 x 102 um, pixel
 buffers along the south edge, coarse-power banks at the north-west, twiddle
 table and detection FIFO at the east end.*
 
-**Status: not signed off.** The design is placed at full size with a trial
-clock tree. Routing, GDS and the whole sign-off run are still open (see
+**Status: not signed off.** The design is placed at full size with its
+clock tree built and setup met after the tree. Routing, GDS and the whole sign-off run are still open (see
 [Open items](#open-items)).
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate, one bin per pixel | 1,024 cycles per pixel | 1,024 | bench workload, `signoff --only bench`, commit a4d9339 |
-| Latency, last sample to last record | 2,600 cycles | 2,499 | same run |
-| Setup at SS, long_range, after placement | WNS >= -42 ps at the trial netlist | -52.1 ps (TNS -2,037.5 ps) | r01, commit 792d38e |
-| clk_eng insertion, every corner | 350 ps | 642 (SS), 493 (TT), 412 (FF) ps | r01 trial tree |
-| clk_eng skew | 80 ps | 85 ps | r01 trial tree |
-| Utilization | 54% | 54% at placement | r01 |
-| Outline | 4:1 | 406.08 x 101.52 um | r01 |
-| SLVT share | at most 32% | 12.6% after the trial tree | r01 |
-| Global-route overflow | 0 | 0 | r01 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants`, commit a4d9339 |
-| Line and branch coverage | 90% | passes | `signoff --only coverage`, commit a4d9339 |
-| Hold at FF, IR drop, DRC, LVS, slew | see the specification | not run yet | |
+| Sustained rate, one bin per pixel | 1,024 cycles per pixel | 1,024 | bench workload run, commit 961776d |
+| Latency, last sample to last record | 2,600 cycles | 2,509 (workload); 2,646 behind a zero segment | bench workload run; coarse-spectrum unit bench |
+| Setup at SS, long_range, after placement | WNS >= -42 ps (trial) | +12.9 ps, no failing endpoint | r02, commit 414b85d |
+| clk_eng insertion, every corner | 350 ps | 459 (SS), 353 (TT), 302 (FF) ps | r02 tree, long_range |
+| clk_eng skew | 80 ps | 38 (SS), 30 (TT), 34 (FF) ps | r02 tree, long_range |
+| Setup and hold after the tree, long_range | 0 | setup 0 failing; hold -1.0 ps on 3 endpoints (estimated wires) | r02 |
+| Utilization | 54% | 53% at placement | r02 |
+| Outline | 4:1 | 406.08 x 101.52 um | r02 |
+| SLVT share | at most 32% | 10.0% at placement | r02, `scripts/slvt_share.py` |
+| Global-route overflow | 0 | 0 | r02 |
+| Clock switching, 20 switches each way | no phase under 417 ps, no sample lost | 417 ps shortest phase, none lost | `make check-switch`, commit 668ed1b |
+| Four-state outputs after reset | none unknown | none unknown | `make check-reset-x`, commit 668ed1b |
+| Scan shift through 8 chains | every chain | pass on the placed netlist of the first run | `make check-scan`, tree of 07:06 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `signoff --only mutants`, commit 961776d |
+| Line and branch coverage | 90% | passes | `signoff --only coverage`, commit 541489e |
+| Hold at FF, IR drop, DRC, LVS, slew, routed timing | see the specification | not run yet | |
 
-Cells: 94,736 at the first synthesis with LANE_GROUPS = 2 (the plan assumed
-about 50,000; the specification's Size section gives the breakdown).
+Cells: 93,504 at synthesis with LANE_GROUPS = 2 (the plan assumed about
+50,000; the specification's Size section gives the breakdown).
 
 ## Open items
 
-- The trial clock tree misses insertion (642 ps at SS against 350) and skew
-  (85 ps against 80).
-- Placement setup misses the trial target by 10 ps, in the coarse FFT's
-  twiddle multipliers and the Goertzel lanes' second loop stage.
+- The clock tree misses its insertion budget at SS and TT (459 and 353 ps
+  against 350); the trunk takes 241 ps of its 130 ps share, because the strip
+  grew to 406 um with the cell count.
+- Hold after the tree misses by 1.0 ps on 3 endpoints (estimated wires).
 - A pixel that waits behind the FFT's zero segment in full-rate traffic can
-  see 2,641 cycles of latency against 2,600 (specification, section Latency
+  see 2,646 cycles of latency against 2,600 (specification, section Latency
   and throughput).
 - Not yet built: routing, GDS, the hand-off views, `make signoff`, static IR
   drop, hold repair.
