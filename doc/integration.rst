@@ -91,7 +91,8 @@ writes lists each chain's flops in shift order.
 Views
 -----
 
-``make views`` writes the hand-off views into build/views/: GDS, LEF,
-Liberty at the slow, typical and fast corners (each written in a session of
-its own, from constraints without a driving cell), the final netlist, SPEF at
-each corner, and the three mode SDCs.
+The hand-off views (GDS, LEF, Liberty at the slow, typical and fast corners,
+each written in a session of its own from constraints without a driving cell,
+the final netlist, SPEF at each corner, and the three mode SDCs) come from the
+routed database, which is not built yet. Until then the mode SDCs in
+``constraints/`` are the only view that can be taken.
