@@ -1,6 +1,10 @@
 include = "signoff/courser_fft.limits.toml"
 design = "design.json"
 
+# Gate-level runs, proofs and decks at 100,000 cells take several times the
+# default time-outs
+patience = 4
+
 [files]
 synth = "build/flow/synth/courser_fft.v"
 odb = "build/flow/final/6_final.odb"
@@ -91,6 +95,12 @@ to = ["u_*reset_seen.stage[*"]
 reason = "each domain's synchronized reset as seen by the other domain, which resets the handshake channels at both ends"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_*reset_seen.*"]
+to = ["u_*reset_echo.stage[*"]
+reason = "each domain's view of the other domain's reset returns through a second synchronizer, so that a channel end clears its toggle only once the far end has taken the reset"
+
+[[crossing]]
 scheme = "other"
 from = ["u_*"]
 to = ["scan_out*"]
@@ -117,3 +127,19 @@ reason = "scan flops are swapped in after floorplan and the eight chains are sti
 
 [routing]
 top_supply_layer = "M7"
+
+# Coverage
+[[coverage.exclude]]
+module = "fft_twiddle"
+text = ["default: rom = '0;"]
+reason = "exponent_at returns 0, k, 2k or 3k for the position's part k, scaled to seven bits, and the table lists every such value for each stage's position width, so the default never applies"
+
+[[coverage.exclude]]
+module = "hann_window"
+text = ["default: weight = '0;"]
+reason = "the table index counts from 0 up to 64 and back, and the table lists 0 to 64, so the default never applies"
+
+[[coverage.exclude]]
+module = "coarse_fft"
+text = ["tag_front <= tag_count == 2'd2 ? tag_back : tag;", "end else if (tag_push && tag_count == '0) begin"]
+reason = "tag_count is 2 at every pop and 1 at every push: a segment's positions 126 and 127 come from one word and enter in consecutive cycles, and the pop follows position 126 by the pipeline's fixed 24 cycles, so a pop with one tag and a push with none never happen"

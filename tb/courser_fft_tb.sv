@@ -1177,6 +1177,11 @@ module courser_fft_tb;
             fail($sformatf("STATUS.ENGINE_RESET low during the engine reset (0x%08h)", status));
           end
           expect_error(0, ADDR_PIXELS, 3'd2, "engine read during the engine reset");
+
+          // The ABORT request gets ERROR, but ENABLE = 0 is still written
+          ahb_request(1, ADDR_CTRL, (rate ? CTRL_RATE : 32'h0) | CTRL_ABORT, 3'd2, CHECK_ERROR, '0,
+                      "CTRL write with ABORT during the engine reset");
+          ready_must_stay_low = 1;
         end
         if (rst_eng_n) begin
           fail("accesses inside the engine reset ran past its end");
@@ -1200,14 +1205,13 @@ module courser_fft_tb;
     wait_status(STATUS_ENGINE_RESET | STATUS_SWITCHING | STATUS_RATE_SELECTED,
                 rate ? STATUS_RATE_SELECTED : 32'h0, 4000, "rate restore after the engine reset", status);
     reg_read(ADDR_CTRL, data);
-    if (with_fabric) begin
-      if (data != (rate ? CTRL_RATE : 32'h0)) begin
-        fail($sformatf("CTRL reads 0x%08h after both resets", data));
-      end
-    end else if (data != ((rate ? CTRL_RATE : 32'h0) | CTRL_ENABLE) && data != (rate ? CTRL_RATE : 32'h0)) begin
-      fail($sformatf("CTRL reads 0x%08h after the engine reset", data));
-    end else if (!data[0]) begin
-      $display("note: CTRL.ENABLE was cleared by the rate restore after the engine reset");
+    if (data != (rate ? CTRL_RATE : 32'h0)) begin
+      fail($sformatf("CTRL reads 0x%08h after %s", data, with_fabric ? "both resets" : "the engine reset"));
+    end
+    if (!with_fabric) begin
+      wait_status(STATUS_CONFIG_BUSY, 32'h0, 400, "configuration after the engine reset", status);
+      fab_cycles(20);
+      ready_must_stay_low = 0;
       reg_write(ADDR_CTRL, (rate ? CTRL_RATE : 32'h0) | CTRL_ENABLE);
     end
   endtask
@@ -1343,10 +1347,26 @@ module courser_fft_tb;
     check_counters(int'(case_config[7]), case_records);
   endtask
 
-  // The edges case, then enough samples outside a pixel to carry
-  // DROPPED_SAMPLES into its upper half
+  // The edges case, then a pixel aborted at a segment boundary, then enough
+  // samples outside a pixel to carry DROPPED_SAMPLES into its upper half. The
+  // case ends with a DC pixel that saturates bin 0, and the aborted pixel
+  // must leave that pixel's bank held.
   task automatic test_edges();
     run_case("edges", 0, READY_ALWAYS, 0);
+
+    // Aborted pixel. The ABORT waits until the FFT has caught up with the
+    // writer, so that the token lands on the segment boundary.
+    for (int i = 0; i < 256; i++) begin
+      source_beat[source_count] = {3'b000, i == 0, 12'hB11, 16'(i * 173)};
+      source_count++;
+    end
+    wait_beats(source_count);
+    fab_cycles(200);
+    reg_write(ADDR_CTRL, CTRL_ENABLE | CTRL_ABORT);
+    model_abort();
+    fab_cycles(300);
+    check_coarse();
+
     queue_loose(65536);
     wait_beats(source_count);
     fab_cycles(20);

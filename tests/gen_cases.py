@@ -33,8 +33,8 @@ def tone(f, amplitude, phase):
     return [amplitude * math.cos(step * n + phase) for n in range(courser.PIXEL_SAMPLES)]
 
 
-def pixel_samples(rng, tones, noise=NOISE):
-    signal = [0.0] * courser.PIXEL_SAMPLES
+def pixel_samples(rng, tones, noise=NOISE, level=0):
+    signal = [float(level)] * courser.PIXEL_SAMPLES
     for f, amplitude in tones:
         wave = tone(f, amplitude, rng.uniform(0, 2 * math.pi))
         signal = [a + b for a, b in zip(signal, wave)]
@@ -85,8 +85,8 @@ class Case:
         self.dropped_samples = 0
 
     def pixel(self, pixel_id, tones, length=courser.PIXEL_SAMPLES, clip_at=(),
-              stray_ids=False):
-        samples = pixel_samples(self.rng, tones)
+              stray_ids=False, level=0):
+        samples = pixel_samples(self.rng, tones, level=level)
         for index in clip_at:
             samples[index] = courser.SAMPLE_MIN if samples[index] < 0 else courser.SAMPLE_MAX
         samples = samples[:length]
@@ -105,6 +105,7 @@ class Case:
                 "tones": sorted(tones),
                 "bins": bins,
                 "saturated": any(s in (courser.SAMPLE_MIN, courser.SAMPLE_MAX) for s in samples),
+                "level": level,
             })
         else:
             self.aborts += 1
@@ -132,7 +133,8 @@ def build_cases():
     cases.append(case)
 
     # Pixel order and contiguity around empty pixels
-    case = Case("multibin", seed=1002, threshold=0x800)
+    # BIN_CAP 65 acts as 64, so every bin of the three-tone pixel is kept
+    case = Case("multibin", seed=1002, threshold=0x800, bin_cap=65)
     case.pixel(0x200, [(8 * 5 + 1.3, 6000), (8 * 22 - 2.1, 6000), (8 * 47 + 0.6, 6000)])
     for index in range(3):
         case.pixel(0x201 + index, [])
@@ -143,7 +145,7 @@ def build_cases():
     cases.append(case)
 
     # Two-bin pixel while the groups are staggered
-    case = Case("stagger", seed=1003, threshold=0x100)
+    case = Case("stagger", seed=1003, threshold=0x100, bin_cap=0)
     case.random_pixels(0x300, 8)
     case.pixel(0x308, [(8 * 9 - 0.8, 7000), (8 * 33 + 1.6, 7000)])
     case.random_pixels(0x309, 2)
@@ -173,7 +175,11 @@ def build_cases():
     case.pixel(0xA5D, [(8 * 30 - 1.2, 9000)], stray_ids=True)
     case.loose(7)
     case.pixel(0xFFF, [(8 * 44 + 1.7, 33000)], stray_ids=True)  # clips at the peaks
+    # Aborted before its first segment is complete
+    case.pixel(0xB10, [(8 * 25 + 0.8, 9000)], length=100, stray_ids=True)
     case.pixel(0x001, [(8 * 12 - 2.5, 15000)], stray_ids=True)
+    # A DC level this high saturates the sum of bin 0
+    case.pixel(0x7C0, [], stray_ids=True, level=30000)
     cases.append(case)
 
     # Workload for back-pressure and sample gaps
@@ -244,6 +250,8 @@ def check_case(case, engine):
         check(closed.pixel_id == pixel["pixel_id"], f"{label}: model closed pixel {closed.pixel_id:#05x}")
         check(closed.saturated == pixel["saturated"], f"{label}: saturation {closed.saturated}")
         check(all(0 <= p <= (1 << 21) - 1 for p in closed.power), f"{label}: coarse power outside 21 bits")
+        check(not pixel["level"] or closed.power[0] == coarse.POWER_MAX,
+              f"{label}: DC level {pixel['level']} leaves bin 0 at {closed.power[0]}, below saturation")
 
         # One flagged bin per tone, none for noise
         flagged, dropped = coarse.flags(closed.power, case.threshold, courser.MAX_BINS)
