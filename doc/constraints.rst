@@ -271,8 +271,9 @@ and starts OpenROAD's Python for the database itself.
    * - macro_orientation
      - every macro is R0 or MY
    * - macro_edges
-     - the 64x21 macros are flush with the north core edge and the others with
-       the south edge, within 0.01 um
+     - the 64x21 macros are against the north core edge and the others against
+       the south edge, within one M4 track pitch (0.048 um), which the north
+       banks need to have their pins on the tracks
    * - macro_order
      - 64x21 macros lie west of the pixel buffers, the twiddle table and the
        FIFO east of them

@@ -8,24 +8,20 @@ set ::clock_tree_built 1
 load_stage $build/route/5_route.odb
 set block [ord::get_db_block]
 
-# Fill every free site, as the kit's DRC deck wants full rows
-set fill_cells {}
-foreach pattern {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_cells ${pattern}_ASAP7_75t_R
+# Fill every free site, as the kit's DRC deck wants full rows. Plain fillers
+# only, since decap cells placed after routing can break spacing to the
+# wires. Each threshold flavour's rows take its own fillers.
+set fillers {}
+foreach vt $vt_flavours {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
-filler_placement $fill_cells
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
 write_db $out/6_final.odb
 write_def $out/6_final.def
-set fillers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match DECAP* [[$inst getMaster] getName]]} {
-    lappend fillers [[$inst getMaster] getName]
-  }
-}
-write_verilog -remove_cells [lsort -unique $fillers] $out/$design.v
+write_verilog -remove_cells $fillers $out/$design.v
 
 # GDS, from the kit's cell layouts and the technology file where they are installed
 set gds_files [lmap vt $vt_flavours {expr {"$platform/gds/asap7sc7p5t_28_${vt}_220121a.gds"}}]
