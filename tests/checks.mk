@@ -1,5 +1,6 @@
-# Own checks of what sign-off does not measure: clock switching, reset
-# four-state, scan shift and SLVT share. Each fails when an input is missing.
+# Own checks of what sign-off does not measure: clock switching, resets,
+# scan shift, SLVT share and the clk_eng tree. Each fails when an input is
+# missing.
 
 CHECKS_BUILD := build/checks
 
@@ -11,13 +12,19 @@ SWITCH_SEEDS ?= 1 2 3 4
 SCAN_NETLIST ?= build/flow/place/3_place.odb
 SCAN_CHAINS ?= build/flow/reports/scan_chains.txt
 
+# Seeds of the reset sweep (clock phases, start state and reset phases)
+SWEEP_SEEDS ?= 1 2 3
+
+# Routed database for the clk_eng insertion and skew check
+CLOCK_DB ?= build/flow/final/6_final.odb
+
 # Placed or routed database, or a netlist
 SLVT_DB ?= build/flow/place/3_place.odb
 SLVT_LIMIT ?= 32
 
-.PHONY: check-own check-switch check-reset-x check-scan check-slvt
+.PHONY: check-own check-switch check-reset-x check-scan check-slvt check-clock check-reset-sweep
 
-check-own: check-switch check-reset-x
+check-own: check-switch check-reset-x check-reset-sweep
 
 check-switch:
 	tests/clock_switch/run.sh $(CHECKS_BUILD)/clock_switch $(SWITCH_SEEDS)
@@ -30,3 +37,9 @@ check-scan:
 
 check-slvt:
 	python3 scripts/slvt_share.py $(SLVT_DB) --limit $(SLVT_LIMIT)
+
+check-clock:
+	tests/clock_tree/run.sh $(CLOCK_DB) $(CHECKS_BUILD)/clock
+
+check-reset-sweep:
+	tests/reset_sweep/run.sh $(CHECKS_BUILD)/reset_sweep $(SWEEP_SEEDS)

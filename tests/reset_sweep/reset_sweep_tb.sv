@@ -1,5 +1,5 @@
 `timescale 1ps/1ps
-// Reset sweep: each reset at its minimum length in every cycle of a clock crossing.
+// Every reset at its minimum length in every cycle of each clock crossing of the top.
 module reset_sweep_tb;
 
   // Clocks and resets
@@ -11,13 +11,14 @@ module reset_sweep_tb;
   localparam int FAB_RESET_PS = 32000;
   localparam int POWER_UP_RESET_PS = 100000;
 
-  // Bounds, in clk_fab cycles unless named otherwise
+  // Bounds in clk_fab cycles
   localparam int AHB_WAIT_LIMIT = 200;
-  localparam int SETTLE_LIMIT = 1000;
+  localparam int SETTLE_LIMIT = 400;
   localparam int CONFIG_LIMIT = 400;
   localparam int SWITCH_LIMIT = 4000;
   localparam int RECORD_LIMIT = 8000;
   localparam int QUIET_CYCLES = 300;
+
   localparam int MAX_FAILED_CASES = 40;
 
   localparam int PIXEL_SAMPLES = 1024;
@@ -32,18 +33,15 @@ module reset_sweep_tb;
   localparam logic [15:0] ADDR_RECORDS = 16'h0030;
   localparam logic [15:0] ADDR_TABLE = 16'h1000;
 
-  localparam logic [31:0] CTRL_ENABLE = 32'h1;
   localparam logic [31:0] STATUS_RATE_SELECTED = 32'h1;
   localparam logic [31:0] STATUS_SWITCHING = 32'h2;
   localparam logic [31:0] STATUS_ENGINE_RESET = 32'h4;
   localparam logic [31:0] STATUS_CONFIG_BUSY = 32'h8;
   localparam logic [31:0] STATUS_BUSY = STATUS_ENGINE_RESET | STATUS_SWITCHING | STATUS_CONFIG_BUSY;
 
-  // Configuration before a transfer, the value the configuration transfer
-  // writes, and the configuration after the recovery
+  // Configurations before, during and after a case
   localparam logic [31:0] THRESHOLD_CASE = 32'h800;
   localparam logic [31:0] THRESHOLD_SWEEP = 32'h1F_FFFF;
-  localparam logic [31:0] THRESHOLD_RESET = 32'h400;
   localparam logic [31:0] BIN_CAP_CASE = 32'd64;
   localparam logic [31:0] BIN_CAP_RECOVERY = 32'd1;
 
@@ -273,15 +271,13 @@ module reset_sweep_tb;
   endtask
 
   // Sample source
-  // It offers the queued pixel, and otherwise stray beats without a pixel
-  // start now and then, which the engine drops. Each beat is held until it is
-  // taken, on the clock that the main sequence names.
+  // Between pixels it offers stray beats without a pixel start, which the
+  // engine drops. It runs on the clock that the main sequence names.
   bit          source_sr = 0;
   bit          source_stray = 0;
   int          queue_next = PIXEL_SAMPLES;
   logic [11:0] queue_id;
   int          pixels_closed = 0;
-  int          beats_offered = 0;
 
   task automatic queue_pixel(input logic [11:0] id);
     queue_id = id;
@@ -318,9 +314,6 @@ module reset_sweep_tb;
           held = -1;
           holding = 1;
         end
-        if (holding) begin
-          beats_offered++;
-        end
       end
 
       #(HOLD_PS);
@@ -337,9 +330,9 @@ module reset_sweep_tb;
     end
   end
 
-  // Stream sink and record checks
-  // The traffic pixel's records are judged by framing and content; the clean
-  // pixel after the recovery must give exactly its one expected record.
+  // Stream sink
+  // The traffic pixel's records are judged by framing and content, and the
+  // clean pixel after the recovery must give exactly its one record.
   bit          traffic_active = 0;
   logic [11:0] traffic_id;
   int          traffic_position = 0;
@@ -497,10 +490,12 @@ module reset_sweep_tb;
   end
 
   // Ports around the resets
-  // After the fourth clk_eng edge of an engine reset, and from the sixth
-  // after a fabric reset until software sets ENABLE again, sample_ready must
-  // be low, so no beat is taken. After an engine reset it may rise only once
-  // the mux runs the requested clock again.
+  // Either reset reaches the engine through a two-stage synchronizer, and
+  // sample_ready follows two flops later, so from the fifth clk_eng edge of
+  // an engine reset, and from the fifth after a fabric reset until software
+  // sets ENABLE again, sample_ready must be low and no beat is taken. After
+  // an engine reset it may rise only once the mux runs the requested clock
+  // again.
   int eng_reset_edges = 0;
   int fab_reset_edges = 0;
   bit ready_low = 0;
@@ -517,7 +512,7 @@ module reset_sweep_tb;
       end
       if (ready_low) begin
         fab_reset_edges++;
-        if (fab_reset_edges >= 6 && sample_ready) begin
+        if (fab_reset_edges >= 5 && sample_ready) begin
           fail("sample_ready high after the fabric reset before ENABLE was written");
         end
       end
@@ -528,9 +523,8 @@ module reset_sweep_tb;
     end
   end
 
-  // AHB-Lite manager
-  // One transfer at a time. The address phase is driven at once, so the
-  // caller picks the cycle; hresp and hrdata are checked outside data phases.
+  // AHB-Lite manager, one transfer at a time
+  // The address phase is driven at once, so the caller picks the cycle.
   bit bus_busy = 0;
   bit data_phase = 0;
   bit data_read = 0;
@@ -655,7 +649,7 @@ module reset_sweep_tb;
     end
   endtask
 
-  // Polls STATUS until the masked bits are clear; returns the cycles taken
+  // STATUS poll until the masked bits are clear
   task automatic wait_clear(input logic [31:0] mask, input int limit, input string what,
                             output logic [31:0] status, output int cycles);
     longint from;
@@ -673,13 +667,15 @@ module reset_sweep_tb;
     end
   endtask
 
+  // Waits for the bus, and always for a clk_fab edge, so that the next
+  // address phase is driven clear of the edge
   task automatic wait_bus_free();
     int cycles;
     cycles = 0;
-    while (bus_busy && cycles < 2 * AHB_WAIT_LIMIT) begin
+    do begin
       @(posedge clk_fab);
       cycles++;
-    end
+    end while (bus_busy && cycles < 2 * AHB_WAIT_LIMIT);
     #(HOLD_PS);
   endtask
 
@@ -695,10 +691,10 @@ module reset_sweep_tb;
     source_sr = rate;
   endtask
 
-  // Configuration as the case starts: every pixel's bins kept
-  // Each write is a bundle of its own, and a further write or a counter read
-  // is added at random, so the channels' toggles meet the reset at either
-  // level.
+  // Configuration before a case
+  // Each write goes as a bundle of its own, and a further write and a counter
+  // read are added at random, so the channels' toggles meet the reset at
+  // either level.
   bit rate_requested = 0;
 
   task automatic setup(input bit rate);
@@ -725,10 +721,9 @@ module reset_sweep_tb;
   endtask
 
   // Transfers under test
-  // Each marks its start: the address phase of its AHB transfer, or the
+  // Each marks its start at the address phase of its AHB transfer, or at the
   // clk_eng edge where the detection FIFO takes the traffic pixel's first
-  // record. It stops at the first reset, and its end is taken when it runs
-  // to completion.
+  // record. It stops at the reset, and marks its end when it completes.
   bit     cut = 0;
   bit     record_watch = 0;
   longint end_lr;
@@ -763,20 +758,20 @@ module reset_sweep_tb;
     int cycles;
     int expected_pixels;
     bit eng_reset_before;
+    longint from;
 
     case (transfer)
       T_CONFIG: begin
         next_cycle();
         ahb(1'b1, ADDR_THRESHOLD, THRESHOLD_SWEEP, 1'b1, data, error, cut_short, waits);
-        cycles = 0;
+        from = fab_edges;
         while (!cut) begin
           ahb(1'b0, ADDR_STATUS, '0, 1'b0, status, error, cut_short, waits);
           if (!cut && !status[3]) begin
             mark_end();
             break;
           end
-          cycles++;
-          if (cycles > CONFIG_LIMIT) begin
+          if (fab_edges - from > CONFIG_LIMIT) begin
             fail("configuration transfer never ends");
             break;
           end
@@ -791,13 +786,12 @@ module reset_sweep_tb;
         if (!cut) begin
           mark_end();
         end
-        if (cut_short) begin
-          // The fabric reset ended the transfer
-        end else if (!eng_reset_before) begin
+        // A read that the fabric reset ended is not judged
+        if (!cut_short && !eng_reset_before) begin
           if (error || data != 32'(expected_pixels)) begin
             fail($sformatf("PIXELS read gave 0x%08h, error %0b, expected %0d", data, error, expected_pixels));
           end
-        end else if (!error && data != 32'(expected_pixels) && data != 32'h0) begin
+        end else if (!cut_short && !error && data != 32'(expected_pixels) && data != 32'h0) begin
           fail($sformatf("PIXELS read across the engine reset gave %0d, expected ERROR, %0d or 0",
                          data, expected_pixels));
         end
@@ -809,15 +803,14 @@ module reset_sweep_tb;
         if (!cut_short) begin
           rate_requested = !rate;
         end
-        cycles = 0;
+        from = fab_edges;
         while (!cut) begin
           ahb(1'b0, ADDR_STATUS, '0, 1'b0, status, error, cut_short, waits);
           if (!cut && !status[1]) begin
             mark_end();
             break;
           end
-          cycles++;
-          if (cycles > SWITCH_LIMIT) begin
+          if (fab_edges - from > SWITCH_LIMIT) begin
             fail("rate transfer never ends");
             break;
           end
@@ -878,15 +871,24 @@ module reset_sweep_tb;
     end
   endtask
 
-  // Moves a release of rst_fab_n off a clk_fab rising edge, so that the
-  // address phase offered with it is taken on a known edge.
-  function automatic longint fab_release_time(input longint at);
+  // Reset edges are moved at least 100 ps away from every rising clock edge.
+  // An asynchronous input on a clock edge would leave it to the simulator's
+  // event order whether that edge sees it, and the bench's counts of edges
+  // and the first address phase after rst_fab_n assume a known order.
+  function automatic bit near_edge(input longint at, input int offset, input int period);
     longint phase;
-    phase = (at - 1 - fab_offset_ps) % FAB_PERIOD_PS;
-    if (phase < 100 || phase > FAB_PERIOD_PS - 100) begin
-      return at + 200;
+    phase = (at - 1 - offset) % period;
+    return phase < 100 || phase > period - 100;
+  endfunction
+
+  function automatic longint clear_of_edges(input longint at);
+    longint clear;
+    clear = at;
+    while (near_edge(clear, lr_offset_ps, LR_PERIOD_PS) || near_edge(clear, sr_offset_ps, SR_PERIOD_PS)
+           || near_edge(clear, fab_offset_ps, FAB_PERIOD_PS)) begin
+      clear += 23;
     end
-    return at;
+    return clear;
   endfunction
 
   function automatic void assert_resets(input int kind);
@@ -918,6 +920,8 @@ module reset_sweep_tb;
     int period;
     longint asserted;
     longint fab_release;
+    bit read_first;
+    int tries;
 
     wait (started);
     if (start_failed) begin
@@ -933,17 +937,16 @@ module reset_sweep_tb;
       end
     end
     period = kind == R_FAB ? FAB_PERIOD_PS : (tick_sr ? SR_PERIOD_PS : LR_PERIOD_PS);
-    reset_phase = HOLD_PS + int'(random_below(period - 2 * HOLD_PS));
-    #(reset_phase);
-
-    asserted = $time;
+    asserted = clear_of_edges($time + longint'(random_below(period)));
+    reset_phase = int'(asserted - $time);
+    wait_until(asserted);
     assert_resets(kind);
     #1;
     if (kind != R_ENG && (m_axis_tvalid || !ahb_hreadyout)) begin
       fail("m_axis_tvalid or ahb_hreadyout did not follow rst_fab_n at once");
     end
 
-    // Inside an engine reset: STATUS shows it, and an engine read gets ERROR
+    // Engine reset in STATUS, and an engine read refused
     if (kind == R_ENG) begin
       wait_until(asserted + 16000);
       wait_bus_free();
@@ -957,10 +960,12 @@ module reset_sweep_tb;
       end
     end
 
-    // First access after the fabric reset, offered as rst_fab_n rises: a
-    // register write, taken on the first edge, which must take effect
+    // Accesses after the fabric reset
+    // The first is offered as rst_fab_n rises, so it is taken on the first
+    // edge. A register write must take effect, and a counter read must give
+    // the count, or ERROR while the engine reset lasts. Their order is drawn.
     if (kind != R_ENG) begin
-      fab_release = fab_release_time(asserted + FAB_RESET_PS);
+      fab_release = clear_of_edges(asserted + FAB_RESET_PS);
       wait_until(fab_release);
       if (bus_busy) begin
         fail("the transfer under test still holds the bus at the end of the fabric reset");
@@ -969,36 +974,57 @@ module reset_sweep_tb;
       rst_fab_n = 1'b1;
       last_release = $time;
       marker = 32'h1_0000 + 32'(case_count % 4096);
-      ahb(1'b1, ADDR_THRESHOLD, marker, 1'b0, data, error, cut_short, waits);
-      if (error || cut_short) begin
-        fail("first write after the fabric reset did not get OKAY");
-      end else if (waits != 4) begin
-        fail($sformatf("first write after the fabric reset took %0d wait states, not 4", waits));
+      read_first = random_below(2) == 1;
+      for (int access = 0; access < 2; access++) begin
+        if ((access == 0) == read_first) begin
+          ahb(1'b0, ADDR_PIXELS, '0, 1'b0, data, error, cut_short, waits);
+          if (kind == R_BOTH && !error) begin
+            fail($sformatf("counter read after the fabric reset gave 0x%08h while the engine reset lasts", data));
+          end else if (kind == R_FAB && (error || data != 32'(pixels_closed))) begin
+            fail($sformatf("PIXELS read after the fabric reset gave 0x%08h, error %0b, expected %0d",
+                           data, error, pixels_closed));
+          end
+        end else begin
+          ahb(1'b1, ADDR_THRESHOLD, marker, 1'b0, data, error, cut_short, waits);
+          if (error || cut_short) begin
+            fail("register write after the fabric reset did not get OKAY");
+          end else if (access == 0 && waits != 4) begin
+            fail($sformatf("first write after the fabric reset took %0d wait states, not 4", waits));
+          end
+        end
       end
     end
 
-    // First access after the engine reset: ERROR, or the cleared counter
+    // Counter reads after the engine reset
+    // They get ERROR until the reset is no longer seen, and the first OKAY
+    // must read zero.
     if (kind != R_FAB) begin
-      wait_until(asserted + ENG_RESET_PS);
+      wait_until(clear_of_edges(asserted + ENG_RESET_PS));
       rst_eng_n = 1'b1;
       last_release = $time;
       wait_bus_free();
-      ahb(1'b0, ADDR_PIXELS, '0, 1'b0, data, error, cut_short, waits);
-      if (!error && data != 32'h0) begin
-        fail($sformatf("PIXELS reads %0d right after the engine reset", data));
+      tries = 0;
+      do begin
+        ahb(1'b0, ADDR_PIXELS, '0, 1'b0, data, error, cut_short, waits);
+        tries++;
+      end while (error && tries < 40);
+      if (error) begin
+        fail("counter reads still get ERROR 40 reads after the engine reset");
+      end else if (data != 32'h0) begin
+        fail($sformatf("first counter read after the engine reset gave PIXELS = %0d", data));
       end
     end
 
     if (kind != R_ENG) begin
-      reg_expect(ADDR_THRESHOLD, marker, "THRESHOLD after the first write after the fabric reset");
+      reg_expect(ADDR_THRESHOLD, marker, "THRESHOLD after the write after the fabric reset");
       reg_expect(ADDR_BIN_CAP, BIN_CAP_CASE, "BIN_CAP after the fabric reset");
     end
   endtask
 
   // Recovery
-  // STATUS settles, the rate follows the rules of the resets, a new
-  // configuration reaches the engine, and the clean pixel gives exactly its
-  // record with BIN_CAP = 1 and THRESHOLD back at the case value.
+  // STATUS settles and the rate follows the rules of the resets. A new
+  // configuration with BIN_CAP = 1 must then reach the engine, so the clean
+  // pixel gives only its first record, marked last.
   task automatic recover(input int kind, input int transfer, input bit rate);
     logic [31:0] status;
     logic [31:0] ctrl;
@@ -1056,6 +1082,20 @@ module reset_sweep_tb;
     source_sr = selected;
     rate_requested = selected;
 
+    // The engine reset leaves ENABLE set, and the bundle sent again raises
+    // sample_ready with no write from us
+    if (kind == R_ENG && ctrl[0]) begin
+      cycles = 0;
+      while (!sample_ready && cycles < 100) begin
+        @(posedge clk_fab);
+        cycles++;
+      end
+      #(HOLD_PS);
+      if (!sample_ready) begin
+        fail("sample_ready stays low after the engine reset although ENABLE is set");
+      end
+    end
+
     // New configuration
     reg_write(ADDR_THRESHOLD, THRESHOLD_CASE);
     reg_write(ADDR_BIN_CAP, BIN_CAP_RECOVERY);
@@ -1088,8 +1128,8 @@ module reset_sweep_tb;
     end
   endtask
 
-  // Both resets well beyond their minimum lengths, as at power-up, and the
-  // configuration of a case
+  // Both resets well beyond their minimum lengths, as at power-up, so that a
+  // failed case leaves nothing behind for the next
   task automatic full_reset();
     logic [31:0] status;
     int cycles;
@@ -1099,6 +1139,7 @@ module reset_sweep_tb;
     queue_next = PIXEL_SAMPLES;
     pixels_closed = 0;
     packet_open = 0;
+    m_axis_tready = 1'b1;
     #(POWER_UP_RESET_PS);
     rst_fab_n = 1'b1;
     rst_eng_n = 1'b1;
@@ -1110,7 +1151,9 @@ module reset_sweep_tb;
     wait_clear(STATUS_BUSY | STATUS_RATE_SELECTED, SETTLE_LIMIT, "full reset", status, cycles);
   endtask
 
-  // One case: the transfer, a reset at the offset, and the recovery
+  // One case with its reset and recovery
+  int          failed_cases = 0;
+  logic [11:0] id_base;
 
   function automatic string case_label(input int transfer, input bit rate);
     if (transfer == T_RATE) begin
@@ -1118,8 +1161,6 @@ module reset_sweep_tb;
     end
     return {transfer_name[transfer], " ", range_name[rate]};
   endfunction
-  int    failed_cases = 0;
-  logic [11:0] id_base;
 
   task automatic run_case(input int transfer, input bit rate, input int kind, input int offset);
     string label;
@@ -1170,7 +1211,7 @@ module reset_sweep_tb;
     end
   endtask
 
-  // Length of a transfer, then every offset for each reset
+  // Sweep of one transfer
   int total_cases = 0;
 
   task automatic sweep(input int transfer, input bit rate);
@@ -1180,6 +1221,9 @@ module reset_sweep_tb;
     int limit;
     string label;
 
+    if (failed_cases >= MAX_FAILED_CASES) begin
+      return;
+    end
     transfer_settle = 0;
     run_case(transfer, rate, R_NONE, 0);
     total_cases++;
@@ -1225,7 +1269,8 @@ module reset_sweep_tb;
     end
     id_base = 12'(random_below(4096));
 
-    // Every flop starts random; the units' assertions wait for the reset
+    // Power-up with every flop random
+    // The units' assertions wait until the reset has acted.
     $assertoff;
     #(POWER_UP_RESET_PS / 2);
     $asserton;
@@ -1252,8 +1297,12 @@ module reset_sweep_tb;
     if (!$value$plusargs("only=%s", only)) begin
       only = "";
     end
-    if (only == "" || only == "config") sweep(T_CONFIG, range);
-    if (only == "" || only == "readback") sweep(T_READ, range);
+    if (only == "" || only == "config") begin
+      sweep(T_CONFIG, range);
+    end
+    if (only == "" || only == "readback") begin
+      sweep(T_READ, range);
+    end
     if (only == "" || only == "rate") begin
       sweep(T_RATE, 1'b0);
       sweep(T_RATE, 1'b1);
