@@ -30,7 +30,8 @@ PLACE_INPUTS = $(BUILD)/place/3_1_global_place.odb $(OPENROAD_SETTINGS) flow/pla
 CTS_INPUTS = $(BUILD)/place/3_place.odb $(OPENROAD_SETTINGS) flow/cts.tcl flow/scan_hold.tcl flow/clock_report.tcl \
   flow/timing_report.tcl $(CONSTRAINTS)
 ROUTE_INPUTS = $(BUILD)/cts/4_cts.odb $(OPENROAD_SETTINGS) flow/route.tcl $(CONSTRAINTS)
-FINAL_INPUTS = $(BUILD)/route/5_route.odb $(OPENROAD_SETTINGS) flow/final.tcl flow/stream.py flow/picture.py \
+ECO_INPUTS = $(BUILD)/route/5_route.odb $(OPENROAD_SETTINGS) flow/eco.tcl flow/eco_electrical.tcl $(CONSTRAINTS)
+FINAL_INPUTS = $(BUILD)/eco/5_eco.odb $(OPENROAD_SETTINGS) flow/final.tcl flow/stream.py flow/picture.py \
   flow/timing_report.tcl $(CONSTRAINTS)
 
 # run_stage name, inputs, command
@@ -56,7 +57,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place cts route final ci-flow clean-flow
+.PHONY: synth floorplan global_place place cts route eco final ci-flow clean-flow
 
 synth:
 	$(call run_stage,synth,$(SYNTH_INPUTS),$(YOSYS) -c flow/synth.tcl)
@@ -80,7 +81,11 @@ cts: place
 route: cts
 	$(call run_stage,route,$(ROUTE_INPUTS),$(OPENROAD) flow/route.tcl)
 
-final: route
+# Hold and last setup repair on the routed database, with its own routing round
+eco: route
+	$(call run_stage,eco,$(ECO_INPUTS),$(OPENROAD) flow/eco.tcl)
+
+final: eco
 	$(call run_stage,final,$(FINAL_INPUTS),$(OPENROAD) flow/final.tcl \
 	  && for mode in long_range short_range; do \
 	    TIMING_STAGE=final TIMING_MODE=$$mode $(OPENROAD) flow/timing_report.tcl || exit 1; done)
@@ -115,12 +120,39 @@ ci-vectors:
 	python3 tests/gen_cases.py --check
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
 
 ci-early: ci-flow
 	$(SIGNOFF) --early $(BUILD)/place/3_1_global_place.odb -j $(SIGNOFF_JOBS)
 
 ci-floorplan: ci-flow
 	python3 scripts/check_floorplan.py $(BUILD)/place/3_1_global_place.odb --chains
+
+# Sign-off: the flow to GDS, the whole sign-off run and the project's own
+# checks of the final layout. Every step runs, as in ci.
+SIGNOFF_STEPS := signoff-run check-clock check-scan-final check-slvt-final check-layout check-own check-reset-sweep
+
+.PHONY: signoff signoff-run check-scan-final check-slvt-final check-layout
+
+signoff: final
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-run:
+	$(SIGNOFF) -j $(SIGNOFF_JOBS)
+
+check-scan-final:
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(BUILD)/final/courser_fft.v
+
+check-slvt-final:
+	$(MAKE) --no-print-directory check-slvt SLVT_DB=$(BUILD)/final/6_final.odb
+
+check-layout:
+	python3 scripts/check_floorplan.py $(BUILD)/final/6_final.odb --chains
 
 include tests/checks.mk

@@ -6,25 +6,28 @@ north and south edges against the neighbouring engines. Data flows from west to
 east: samples, clocks and scan enter on the west edge, the pixel buffers sit in
 the middle of the south edge, and the detection FIFO, control and the stream
 port are at the east end. The flow that builds it is in ``flow/`` and is run by
-``make`` (see `Running the flow`_).
+``make`` (see `Running the flow`_). Every figure below names the run it comes
+from. Run r02 is the flow on the RTL with the pipelined coarse FFT and Goertzel
+lanes, from synthesis to the clock tree, and run r03 routes that tree and
+streams the final layout.
 
 Outline
 -------
 
-The outline is sized from the first synthesis of the full RTL, after the scan
-swap, so that standard cells and macros fill 54% of the core on the final
-layout. The cells that the clock tree, hold repair and timing repair will add
-are counted in from the start.
+The outline is sized from the synthesis of the full RTL, after the scan swap,
+so that standard cells and macros fill 54% of the core on the final layout.
+The cells that the clock tree, hold repair and timing repair will add are
+counted in from the start.
 
-.. list-table:: Sizing from the first synthesis (LANE_GROUPS = 2)
+.. list-table:: Sizing from synthesis, run r02 (LANE_GROUPS = 2)
    :header-rows: 1
 
    * - Item
      - Count
      - Area (um2)
    * - Standard cells after the scan swap
-     - 94,736
-     - 14,080
+     - 93,504
+     - 14,004
    * - Macros
      - 12
      - 6,397
@@ -33,24 +36,24 @@ are counted in from the start.
      - 630
    * - Core at 54%
      -
-     - 39,088
+     - 38,947
 
 The die is exactly 4:1 and adds a margin of 2.16 um on every side of the
 core, which puts the core's lower edge on both the row grid and the M4 track
 grid, so the south macros' pins land on tracks. With whole rows (0.27 um) and
-sites (0.054 um) the core is 401.76 x 97.2 um. The planned 322 x 81 um assumed
-about 50,000 cells. The RTL synthesizes to nearly twice that, mostly in the
-coarse FFT (24,100 cells), the zoom groups (18,800 each) and finalize
-(12,200), so the strip grew with it.
+sites (0.054 um) the core is 401.76 x 97.2 um. The planned 322 x 81 um
+assumed about 50,000 cells. The RTL synthesizes to nearly twice that, mostly
+in the coarse FFT (22,796 cells), the zoom groups (19,000 each) and
+finalize (12,100), so the strip grew with it.
 
 Macros
 ------
 
 Every fakeram has all its pins on its west edge in M4 when placed R0. We
-therefore keep each macro in R0 or MY, flush with a core edge, and face pins
-into a channel that holds the read-data registers and the hold buffers of
-each input. The flow finds the macros by master name and orders the pixel
-buffers by their index, so buffer 0 is the westmost.
+therefore keep each macro in R0 or MY, against a core edge, and face pins into
+a channel that holds the read-data registers and the hold buffers of each
+input. The flow finds the macros by master name and orders the pixel buffers
+by their index, so buffer 0 is the westmost.
 
 .. list-table::
    :header-rows: 1
@@ -80,14 +83,20 @@ The four pixel pairs divide 55 to 235 um evenly, so each pair is 45 um wide
 and its two macros leave an 11.56 um pin channel between them. Neighbouring
 pairs abut back to back, where neither macro has pins. The bank pair leaves a
 6 um channel, the twiddle table has 12 um to its west for its pins, and the
-FIFO 16 um. Rows stop 2 um short of every macro. The north banks cannot sit
-both flush and on the M4 track grid, because no whole number of rows fits a
-macro of 11.2 um between the two grids. They are flush, and their pins lie
-16 nm off the tracks.
+FIFO 16 um. Rows stop 2 um short of every macro.
 
-The floorplan stage stops if a macro is missing, turned, off its edge, outside
-the core or overlapping another, or if the pixel buffers are out of index
-order.
+The north banks cannot be flush with the core edge and have their pins on the
+M4 tracks at the same time. Their clock pin is 0.244 um below their top edge,
+and the M4 tracks (0.012 um plus multiples of 0.048) never meet a whole number
+of rows (0.27 um) less that distance, because every multiple of 0.27 leaves a
+remainder of a multiple of 0.006 and the tracks would need 0.016. The banks
+therefore sit 0.032 um below the core edge, so that every pin is on a track.
+A trial route of the first placement (run r01) had them flush, and the
+detailed router stopped with DRT-0255 at two of their pins after 30 minutes.
+
+The floorplan stage stops if a macro is missing, turned, more than a row off
+its edge, outside the core or overlapping another, or if the pixel buffers are
+out of index order.
 
 Pins
 ----
@@ -155,9 +164,14 @@ which are the block's supply pins.
 The M6 to M7 vias use a cut pitch of 0.078 um. pdngen's default array puts
 the V6 cuts 34 nm apart, and the kit's DRC deck wants 45 nm. The floorplan
 stage stops if any supply pin is on no net, and ``check_power_grid`` proves
-each net in one piece. The static drop has not been analysed yet. The macro
-powers are 3 mW for each 256x64, 2 mW for the 128x64 and the 256x34 and
-1 mW for each 64x21, and the limit is 3% per rail.
+each net in one piece. The macro powers are 3 mW for each 256x64, 2 mW for
+the 128x64 and the 256x34 and 1 mW for each 64x21, and the limit is 3% per
+rail. Sign-off's static analysis of run r03 gives 3.41% on VDD and 3.45% on
+VSS, at the two 64x21 banks, with the worst standard cell at 2.1%. The banks
+are 5.51 um wide, so their fourteen M4 supply bars meet a single M5 strap of
+each net. The drop rests on the typical-only SRAM views and is an estimate.
+A macro grid with M5 straps at a finer pitch over the banks is the planned
+fix.
 
 Taps are the platform's TAPCELL, every 25 um and at both ends of every row
 segment, so the short rows in the pin channels have taps at their ends.
@@ -183,7 +197,7 @@ flop: a chain of n flops delivers the complement of what was shifted in
 whenever n is odd. ``build/flow/reports/scan_chains.txt`` lists every chain in
 order.
 
-.. list-table:: Chains on the first placement
+.. list-table:: Chains, run r02
    :header-rows: 1
 
    * - Chains
@@ -191,100 +205,409 @@ order.
      - Flops each
    * - 0 to 6
      - clk_eng
-     - 2,164 or 2,165
+     - 2,198 or 2,199
    * - 7
      - clk_fab
      - 439
 
-The enable reaches the 15,589 SE pins through two levels of buffers, one for
-every 24 flops along a chain, which the flow builds before timing-driven
-placement.
+The enable reaches the 15,827 SE pins through two levels of buffers, one
+for every 24 flops along a chain, which the flow builds before timing-driven
+placement. The buffers are ``scan_enable_buffer_L_I`` and drive the nets
+``scan_enable_L_I``: a cell and a wire of the same name are rejected by the
+Yosys that reads the final netlist.
 
-Clock tree plan
----------------
+The ECO stage replaces the upper level. A buffer at the scan_en port drives
+a spine of one buffer per column, and leaf buffers of at most 16 loads each,
+grouped by place, take the clock-gate test enables and the lower buffers
+whose loads lie close together. The first level had been grouped in chain
+order, so each of its nets crossed the strip, and because scan_en is a
+constant in every mode, repair never saw the slew of 3 ns on those nets.
+
+Clock tree
+----------
 
 clk_eng leaves the glitch-free mux near the clock pins and must reach every
 engine register within 350 ps of insertion and 80 ps of skew at every corner
-in both rate modes. The insertion is split as follows.
+in both rate modes. The plan splits the insertion into at most 90 ps from the
+pins through the mux, 130 ps of trunk and 110 ps below each tap, where the
+group clock gates are one of the tree levels. ``flow/cts.tcl`` builds the
+tree in these steps.
 
-.. list-table::
+#. The mux's ICGs and OR, which the RTL instantiates as RVT x2 cells, become
+   ``ICGx4_ASAP7_75t_SL`` and ``OR3x4_ASAP7_75t_SL`` and are placed at the
+   clock pins. The clk_fab test mux becomes the SLVT AO22 and gets a BUFx24
+   root buffer beside it. Every other clock gate becomes SLVT too. Nothing is
+   inserted ahead of the mux, since no tree is built on clk_lr, clk_sr or
+   clk_scan.
+#. The SRAM clock pins are taken off their nets, so that the tree builder
+   does not put them on a macro tree of their own.
+#. The core is cut into 8 columns and 2 rows, 16 regions of about 50 x 49 um.
+   A spine of four BUFx16f buffers runs east at y = 60.8 um, between the
+   south and north macros, and four BUFx24 branch buffers hang on it, each
+   serving two columns. The last branch is the spine's end; the others come
+   off the spine after their own x.
+#. In every region the ungated sinks hang on BUFx24 tap buffers at their
+   centroid, one for every 400 sinks at most (a larger set is halved across
+   its longer side). Each clock gate gets a copy in every region where it has
+   at least 16 flops, with the same enable and test enable, on the same
+   branch as the taps; its fewer flops elsewhere join the copy in the nearest
+   region. A gate or copy with more than 100 flops is ``ICGx8DC_ASAP7_75t_SL``.
+   The gate is thus a tree level as deep as the tap buffer beside it. Sign-off's
+   equivalence check passes on the final layout of run r03, copies included.
+#. ``clock_tree_synthesis -clk_nets`` builds a tree on every tap and gate net
+   and on clk_fab, with clusters of up to 20 sinks within 25 um. The builder
+   puts its own root buffer right at each root, where a tap or gate already
+   drives, and the flow removes it.
+#. Each SRAM clock pin joins the leaf of its own flops whose buffer is
+   nearest.
+#. The branches that leave the spine early and the taps whose trees are
+   shallow get BUFx2 padding in front of their inputs, until their latest
+   sink is within 20 ps of the latest sink of all. The target is taken once
+   per level (branches, then taps), so that it cannot creep up.
+
+Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``, 19 ohm/um
+against the platform's 51), and clock nets route on M4 to M7. In run r02 the
+tree has 73 taps (28 tap buffers and 45 gates, 36 of them copies), 242 padding
+buffers and 1,706 buffers and gates below the mux for 15,432 sinks.
+
+.. list-table:: clk_eng after the tree and repair, run r02 (ps)
    :header-rows: 1
 
-   * - Part
-     - Budget (ps)
-   * - Clock pin through the mux to its output
+   * - Mode
+     - Corner
+     - Pins to mux
+     - Trunk
+     - Padding
+     - Below a tap
+     - Insertion
+     - Skew
+   * - long_range
+     - SS
+     - 81.3
+     - 241.1
+     - 126.7
+     - 111.5
+     - 458.8
+     - 38.0
+   * - long_range
+     - TT
+     - 54.2
+     - 199.6
+     - 94.1
+     - 90.9
+     - 353.0
+     - 29.5
+   * - long_range
+     - FF
+     - 40.7
+     - 177.5
+     - 75.9
+     - 80.7
+     - 301.6
+     - 33.7
+   * - short_range
+     - SS
+     - 65.8
+     - 241.1
+     - 126.7
+     - 111.5
+     - 443.4
+     - 38.0
+   * - short_range
+     - TT
+     - 46.0
+     - 199.6
+     - 94.1
+     - 90.9
+     - 344.9
+     - 29.5
+   * - short_range
+     - FF
+     - 35.7
+     - 177.5
+     - 75.9
+     - 80.7
+     - 296.5
+     - 33.7
+   * - Budget
+     -
      - 90
-   * - Trunk, east to about x = 260 um on upper metal at double width and
-       spacing
      - 130
-   * - Below each tap, the group clock gates included
+     -
      - 110
+     - 350
+     - 80
 
-Clock buffers are strong SLVT cells (BUFx12f to BUFx24), and clock wires are
-estimated with M5's resistance rather than the platform's average. The SRAM
-clock pins are taken off the net before the tree is built and joined to the
-nearest leaf of the register tree afterwards, because the tree builder would
-otherwise clock them on a macro tree of their own, well ahead of the flops.
-clk_fab enters on the west edge and runs east to its registers with no
-insertion target.
+The trunk is the mux output to the first padding buffer or the tap input,
+the padding is what the flow adds in front of a tap, and below a tap runs
+from the tap input to a sink. The three maxima need not lie on one path.
+``flow/clock_report.tcl`` writes these tables to
+``build/flow/reports/cts_MODE.txt``.
 
-The first trial used the stock tree builder on the first placement. Skew is
-close to the target, but the insertion is almost twice the budget.
+Skew and the part through the mux meet their budgets at every corner in both
+modes, and the part below a tap at TT and FF (111.5 ps at SS). Insertion meets
+350 ps at FF, and at TT in short range only (345 ps, and 353 ps in long
+range). The trunk is over its budget at every corner. The trunk has to cross the strip, which
+is 406 um wide where the plan had 322 um, so the east taps are about 370 um
+of wire from the mux. A repeater study on M5's resistance put the fastest
+buffered line over 360 um at 140 ps at SS, whatever the cell, before any
+branching. Insertion at SS is therefore 95 to 110 ps over the budget, and the
+budget can only be met with the trunk on M6 and M7 (about 0.3 ps/um against
+0.4) and an extraction that sees it there. The router gives no way to hold
+single nets on chosen layers.
 
-.. list-table:: Trial tree, clk_eng in long range (ps)
+How the tree got there, on the first placement (r01), at SS in long range:
+
+.. list-table:: Tree versions, first placement, SS, long range (ps)
    :header-rows: 1
 
-   * - Corner
+   * - Version
      - Pins to mux
      - Trunk
      - Below a tap
      - Insertion
      - Skew
-   * - SS
+   * - Trial tree, stock builder
      - 290
      - 299
      - 182
      - 642
      - 85
-   * - TT
-     - 199
-     - 245
-     - 141
-     - 493
-     - 85
-   * - FF
-     - 150
-     - 216
-     - 120
-     - 412
-     - 85
-   * - Budget
-     - 90
-     - 130
-     - 110
-     - 350
-     - 80
+   * - Balanced binary trunk, 16 taps, gate copies below the taps
+     - 76
+     - 244
+     - 207
+     - 520
+     - 129
+   * - Gate copies on the trunk beside the taps, root buffers removed
+     - 76
+     - 227
+     - 159
+     - 456
+     - 104
+   * - Spine and branches, padding
+     - 76
+     - 227
+     - 122
+     - 446
+     - 43
+   * - Taps of at most 400 sinks
+     - 76
+     - 232
+     - 106
+     - 447
+     - 42
 
-Short range differs by 2 ps or less. Here a tap is the highest tree node whose
-sinks all lie within 60 um, so the trunk is what crosses the strip. Two
-causes stand out. The builder treats each clock gate (the mux's ICGs, the two
-group gates and the seven FFT stage gates) like a macro and adds delay buffers
-to balance them against the registers of the same net, 7 of them ahead of
-the mux on clk_lr and 37 on clk_eng. Its generic tree also crosses the
-strip in several levels where the plan has one wide trunk. The next tree will
-be built with ``-no_insertion_delay``, a placed trunk on M6 and M7 with taps
-every 60 um, and the gated nets listed with the tap nets.
+Putting the gates beside the taps, each with its own tree, took the 37
+balancing buffers that the stock builder had put ahead of the gates, and the
+seven it had put ahead of the mux, out of the path. Padding then traded the
+remaining spread for no more insertion.
 
-First placement
----------------
+Timing
+------
 
-On the first placement (timing-driven, with electrical repair and a capped
-setup repair) long range at SS misses by 52 ps, with a total of -2,037 ps
-over 118 endpoints. The worst paths end in the coarse FFT's twiddle
-multipliers (``u_twiddle32``, ``u_twiddle128``) and in the Goertzel state
-registers of the zoom lanes. Utilization is 54% with 106,138 instances, of
-which 8,406 are repair buffers. A global route finds no overflow, with M2 the
-busiest layer at 35%.
+After the tree, the SDC is read again with ``::clock_tree_built`` set to 1, so
+that the clocks are propagated and every port budget gets its reference pin.
+Setup is then repaired at SS and hold at FF, with the SRAMs' typical views in
+both corners and a hold margin of 10 ps. Hold on the shift paths is repaired
+in a second session in the scan_shift mode (``flow/scan_hold.tcl``), since
+the functional modes leave every SI pin untimed. After global routing, setup
+and hold are repaired once more with the routed parasitics.
+
+.. list-table:: Timing by stage, runs r02 (to the tree) and r03 (routing and final layout) (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Mode
+     - Setup WNS (SS)
+     - Setup TNS (SS)
+     - Hold WNS (FF)
+   * - Placement (ideal clocks)
+     - long_range
+     - +12.9
+     - 0
+     - not repaired yet
+   * - Tree and repair
+     - long_range
+     - +2.8
+     - 0
+     - -1.0 (3 endpoints)
+   * - Tree and repair
+     - short_range
+     - +256.6
+     - 0
+     - -1.0 (3 endpoints)
+   * - Global route
+     - long_range
+     - -27.4
+     - -253.8
+     - -5.0
+   * - Global route, after repair
+     - long_range
+     - 0 or better
+     - 0
+     - 0 or better
+   * - Final layout
+     - long_range
+     - +19.5
+     - 0
+     - -2.6 (1 endpoint)
+   * - Final layout
+     - short_range
+     - +267.4
+     - 0
+     - -2.6 (1 endpoint)
+
+Placement and the tree use estimated wires, the global route its own
+parasitics, and the final layout the flow's extraction with the platform's
+rules (``extract_parasitics``), which is not sign-off's. Each report loads SS
+and FF together, so setup is the worst of both (it binds at SS) and hold the
+worst of both (it binds at FF). The reports are
+``build/flow/reports/STAGE_MODE_timing.txt``. After the tree the three hold
+misses are AHB-Lite input paths (``u_ahb_regs.transfer_addr``), by 1 ps at
+most, and the repair after global routing clears them. On the final layout
+the flow's report shows one miss, ``u_stream.m_axis_tvalid_reg/D`` on clk_fab
+by 2.6 ps. Sign-off times each mode and corner in a session of its own, and
+on the same layout it finds hold met in both rate modes (+1.5 ps at FF) and
+32 to 63 misses in scan_shift, by up to 96 ps (run r03). In shift, clk_scan
+clocks both domains, so the paths between clk_fab and clk_eng become paths of
+one clock, and the tree stage had repaired only the SI pins. Repair after the
+tree added 5,632 hold buffers, the shift session 3 and the repair after
+global routing 456 more, against the 7,000 tree, hold and repair buffers
+that the outline allowed for.
+
+The ECO stage (``flow/eco.tcl``) works on the routed database. It extracts
+the layout, times every mode at SS and FF as sign-off does, and repairs hold
+mode by mode with a margin of 5 ps, in sessions of their own, since an SDC
+cannot be taken back once read. It also puts a buffer at each clock port and
+beside each register that a clock reaches over a long wire, and rebuilds the
+upper levels of the scan-enable network as a placed tree
+(``flow/eco_electrical.tcl``). The edits are replayed in one session inside
+an incremental global route, only the new and resized cells are legalized,
+and the nets that changed are routed again.
+
+With extracted parasitics the tree stays close to the estimate. ``make
+check-clock`` (``flow/clock_report.tcl`` with ``CLOCK_STAGE=final``) extracts
+the final layout once and times clk_eng in each rate mode at one corner a
+session. It fails on insertion over 350 ps, skew over 80 ps, or any register
+clock pin that it cannot place on the tree, and writes
+``build/flow/reports/final_clock_MODE.txt``. On the layout of run r03 skew
+grows to 52 ps at FF, and insertion at TT to 361 ps in long range, so the
+check fails.
+
+.. list-table:: clk_eng on the final layout, run r03, extracted (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Pins to mux
+     - Trunk
+     - Padding
+     - Below a tap
+     - Insertion
+     - Skew
+   * - long_range
+     - SS
+     - 78.1
+     - 250.7
+     - 124.9
+     - 112.0
+     - 458.4
+     - 42.3
+   * - long_range
+     - TT
+     - 52.1
+     - 210.2
+     - 92.9
+     - 91.1
+     - 361.2
+     - 46.2
+   * - long_range
+     - FF
+     - 39.1
+     - 188.6
+     - 74.9
+     - 80.9
+     - 312.9
+     - 51.6
+   * - short_range
+     - SS
+     - 62.5
+     - 250.7
+     - 124.9
+     - 112.0
+     - 442.7
+     - 42.3
+   * - short_range
+     - TT
+     - 44.1
+     - 210.2
+     - 92.9
+     - 91.1
+     - 353.2
+     - 46.2
+   * - short_range
+     - FF
+     - 34.6
+     - 188.6
+     - 74.9
+     - 80.9
+     - 308.3
+     - 51.6
+
+Utilization and routing
+-----------------------
+
+The global route of run r03 finds no overflow. M2 is the busiest layer at
+47% of its capacity, M3 37% and M4 31%, with the adjustments of
+``flow/route.tcl`` (0.6 on M2, 0.45 on M3, 0.2 on M4, 0.15 above). The
+detailed router ends with 0 violations after its optimization passes (22,181
+after the first), on 557,555 um of signal wire and 983,004 vias, and
+nothing above M7. The kit has no antenna rules, and ``check_antennas`` finds
+nothing.
+
+.. list-table:: Runs r02 and r03
+   :header-rows: 1
+
+   * - Stage
+     - Instances
+     - Utilization
+     - Time (s)
+   * - Synthesis
+     - 93,504 cells
+     -
+     - 215
+   * - Floorplan
+     -
+     -
+     - 89
+   * - Global placement
+     -
+     -
+     - 193
+   * - Placement
+     - 99,857 (5,199 taps)
+     - 53%
+     - 1,086
+   * - Tree and repair, reports
+     - 102,046 cells and 5,199 taps
+     - 55.5%
+     - 1,183
+   * - Route
+     -
+     -
+     - 6,376
+   * - Final layout, reports
+     - 102,502 cells and 5,199 taps
+     - 55.6%
+     - 385
+
+SLVT cells are 10.6% of the final standard cells (limit 32%). The final
+stage writes ``build/flow/final/6_final.odb``, ``6_final.def``,
+``6_final.gds`` and ``courser_fft.v``, and the picture of the routed layout
+``build/flow/reports/final.png``. The GDS carries no layout for the four
+SRAM masters, which the kit ships as abstracts only. The detailed router
+needs about 34 GB at this size, so nothing else large should run beside it.
 
 Running the flow
 ----------------
@@ -308,13 +631,27 @@ Running the flow
      - Timing-driven placement, repair, legal placement
      - ``build/flow/place/3_place.odb``
    * - ``make cts``
-     - Trial clock tree and its reports
+     - Clock tree, repair after the tree, shift hold repair, clock and timing
+       reports in both modes
      - ``build/flow/cts/4_cts.odb``
+   * - ``make route``
+     - Global route, repair, detailed route
+     - ``build/flow/route/5_route.odb``
+   * - ``make eco``
+     - Hold repair in every mode, clock port buffers, scan-enable tree,
+       incremental route
+     - ``build/flow/eco/5_eco.odb``
+   * - ``make final``
+     - Fill, final database, DEF, netlist, GDS, timing reports in both
+       modes, picture
+     - ``build/flow/final/6_final.odb``, ``.def``, ``.gds``,
+       ``courser_fft.v``
 
 A stage runs again only when the content of one of its inputs has changed:
 its scripts, the settings, the constraints, and the previous stage's output.
 The hash of those is kept in ``build/flow/STAGE.stamp``. Reports are in
-``build/flow/reports/``. ``make ci-flow`` fails on an unconstrained endpoint,
-an unclocked register, a timing loop or a constraint that matches nothing,
-and the floorplan stage fails on an illegal macro placement or a supply pin on
-no net. Every openroad run uses four threads.
+``build/flow/reports/`` and stage times in ``runtimes.txt``. ``make ci-flow``
+fails on an unconstrained endpoint, an unclocked register, a register with
+more than one clock, a timing loop or a constraint that matches nothing, and
+the floorplan stage fails on an illegal macro placement or a supply pin on no
+net. Every openroad run uses four threads, the detailed router too.

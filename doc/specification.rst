@@ -387,3 +387,12 @@ coarse spectrum. The lanes' two-cycle loop (Booth partial products of a
 32x18 product, carry-save rows and a 48-bit carry-propagate add per lane),
 the FFT's flop delay lines (about 2,700 bits) and finalize's pipelined
 multipliers and divider account for most of the difference.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 541489e, the RTL of the first routed layout (run
+r03). Every later RTL change needs a reason from a report, a review or a
+failing test, and its commit message names that reason. From the freeze on,
+continuous integration also runs the line and branch coverage of the
+top-level testbench (90% of each).

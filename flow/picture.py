@@ -11,14 +11,20 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 
 if "gds" in globals():
-    # Routing layers M2 to M7 and the pins, over the cell outlines
+    # M4 to M7 in colours of their own. M2 and M3 are left out, and so are the
+    # cell outlines, because at this scale they cover the whole core.
     view.load_layout(gds, False)
     view.load_layer_props(layers)
-    shown = {(layer, 0) for layer in (20, 30, 40, 50, 60, 70)} | {(235, 0), (100, 0)}
+    colours = {40: 0x2CA02C, 50: 0x1F77B4, 60: 0xD62728, 70: 0x9467BD}
     node = view.begin_layers()
     while not node.at_end():
         properties = node.current()
-        properties.visible = (properties.source_layer, properties.source_datatype) in shown
+        colour = colours.get(properties.source_layer) if properties.source_datatype == 0 else None
+        properties.visible = colour is not None
+        if colour is not None:
+            properties.fill_color = colour
+            properties.frame_color = colour
+            properties.dither_pattern = 0
         view.set_layer_properties(node, properties)
         node.next()
     view.max_hier()

@@ -38,3 +38,13 @@ in ps.
      - not routed
      - 93,504
      - 406.08 x 101.52
+   * - r03
+     - e6c0375
+     - routed, GDS, whole sign-off (FAIL, 6 checks)
+     - +14.6 (sign-off)
+     - 0
+     - +1.5 (rate modes); -95.8 at SS in scan_shift
+     - 0
+     - 0 (router), deck passes
+     - 102,502
+     - 406.08 x 101.52

@@ -1,0 +1,490 @@
+# Post-route ECO: hold repair in every mode, then an incremental route
+#
+# Sign-off times each mode at each corner in a session of its own, and an SDC
+# cannot be taken back once read, so extraction, timing and each mode's repair
+# run as child sessions of this script (ECO_STEP). The repairs are recorded as
+# edits and replayed here inside one incremental global route.
+source flow/setup.tcl
+
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "stage"}]
+set out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$build/eco"}]
+set eco_reports [expr {[info exists ::env(ECO_OUT)] ? "$out/reports" : $reports}]
+set modes {long_range short_range scan_shift}
+
+# Margins in ps. They cover the step from the repair's estimated wires on the
+# new nets to the routed ones, and no more, since the repair already sees
+# sign-off's parasitics everywhere else.
+set eco_hold_margin 5
+set eco_setup_margin 5
+
+switch $step {
+  extract {
+    # Parasitics as sign-off extracts them. Run in a session of its own,
+    # because extract_parasitics drops the router's patches from the database.
+    read_db $::env(ECO_DB)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(ECO_SPEF)
+    exit
+  }
+
+  timing {
+    # One mode at one corner, loaded in sign-off's order: the parasitics come
+    # before the SDC, whose port budgets measure the clock arrival, and again
+    # after it.
+    set mode $::env(ECO_MODE)
+    set corner $::env(ECO_CORNER)
+    suppress_message STA 1212
+    foreach lib [concat $libs($corner) $macro_libs] {
+      read_liberty $lib
+    }
+    read_db $::env(ECO_DB)
+    read_spef $::env(ECO_SPEF)
+    source /opt/signoff/sdc.tcl
+    set ::clock_tree_built 1
+    source constraints/$mode.sdc
+    foreach clock [all_clocks] {
+      if {![$clock is_virtual]} {
+        set_propagated_clock $clock
+      }
+    }
+    sta::set_analysis_type_cmd on_chip_variation
+    sta::set_recovery_removal_checks_enabled 1
+    sta::set_gated_clk_checks_enabled 1
+    read_spef $::env(ECO_SPEF)
+
+    set result {}
+    foreach {check side} {setup max hold min} {
+      dict set result ${check}_slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+      dict set result ${check}_failing [sta::endpoint_violation_count $side]
+    }
+    set file [open $::env(ECO_RESULT) w]
+    puts $file $result
+    close $file
+    utl::redirectFileBegin [file rootname $::env(ECO_RESULT)].rpt
+    report_checks -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format end
+    report_checks -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format end
+    utl::redirectFileEnd
+    exit
+  }
+
+  repair {
+    # Hold repair in one mode, setup guarded at SS. The first mode makes the
+    # electrical edits of the stage beforehand, so that every repair sees
+    # their clock buffers. Nets changed since the extraction (ECO_CHANGED)
+    # get a placement estimate, every other net the extracted parasitics.
+    set mode $::env(ECO_MODE)
+    set stage_corners {ss ff}
+    source flow/load.tcl
+    set ::clock_tree_built 1
+    load_stage $::env(ECO_DB) constraints/$mode.sdc
+    set block [ord::get_db_block]
+    set changed {}
+    if {$::env(ECO_ELECTRICAL)} {
+      source flow/eco_electrical.tcl
+      set changed $::eco_touched_nets
+    } elseif {[file exists $::env(ECO_CHANGED)]} {
+      set in [open $::env(ECO_CHANGED)]
+      set changed [read $in]
+      close $in
+    }
+
+    # The SPEF still names the old pins of a changed net (STA-1651), the
+    # removed cells (STA-1648) and their nets (STA-1650), so each changed net
+    # gets its estimate again after the SPEF is read.
+    estimate_parasitics -placement
+    suppress_message STA 1648
+    suppress_message STA 1650
+    suppress_message STA 1651
+    foreach corner $stage_corners {
+      read_spef -corner $corner $::env(ECO_SPEF)
+    }
+    foreach name $changed {
+      set net [get_nets -quiet $name]
+      if {$net ne ""} {
+        est::estimate_parasitic_net $net
+      }
+    }
+
+    # The delay cells are let in here, although the flow bars the xp sizes.
+    # One HB4 does the work of three or four BUFx2, which keeps the number of
+    # new cells and nets for the router small.
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+    set masters {}
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set old_nets {}
+    foreach net [$block getNets] {
+      dict set old_nets [$net getName] 1
+    }
+
+    # A single call leaves the hardest endpoints short (RSZ-0064) and a
+    # second one takes them further, so it runs until the margin is met or a
+    # call gains nothing.
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    for {set call 1} {$call <= 4 && $worst < $eco_hold_margin} {incr call} {
+      repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose
+      set previous $worst
+      set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      puts [format "Hold repair call %d in %s: worst hold slack %.1f ps" $call $mode $worst]
+      if {$worst <= $previous} break
+    }
+
+    # Edits: new cells with their places, new nets with every pin on them,
+    # and cells of another size
+    set instances {}
+    set nets {}
+    set pins {}
+    set ports {}
+    set resized {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $masters $name]} {
+        lappend instances [list $name $master {*}[$inst getLocation] [$inst getOrient]]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            lappend pins [list $name [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+          }
+        }
+      } elseif {[dict get $masters $name] ne $master} {
+        lappend resized [list $name $master]
+      }
+    }
+    foreach net [$block getNets] {
+      if {[dict exists $old_nets [$net getName]]} continue
+      lappend nets [$net getName]
+      foreach iterm [$net getITerms] {
+        lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]]
+      }
+      foreach bterm [$net getBTerms] {
+        lappend ports [list [$bterm getName] [$net getName]]
+      }
+    }
+    set file [open $::env(ECO_EDITS) w]
+    puts $file [list instances $instances nets $nets pins [lsort -unique $pins] ports $ports resized $resized]
+    close $file
+
+    foreach record [concat $instances $resized] {
+      foreach iterm [[$block findInst [lindex $record 0]] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+          lappend changed [[$iterm getNet] getName]
+        }
+      }
+    }
+    set file [open $::env(ECO_CHANGED) w]
+    puts $file [lsort -unique $changed]
+    close $file
+    write_db $::env(ECO_RESULT)
+    exit
+  }
+}
+
+# Child sessions, at most four threads at a time. Each entry is a name, a
+# thread count and the environment of the session.
+proc run_sessions {sessions} {
+  global out
+  file mkdir $out/logs
+  set running {}
+  set busy 0
+  foreach session $sessions {
+    lassign $session name threads settings
+    while {$busy + $threads > 4} {
+      lassign [lindex $running 0] done channel used
+      set running [lrange $running 1 end]
+      incr busy -$used
+      if {[catch {close $channel}]} {
+        error "child session $done failed, see $out/logs/$done.log"
+      }
+    }
+    dict for {key value} $settings {
+      set ::env($key) $value
+    }
+    set channel [open "|openroad -no_init -no_splash -threads $threads -exit flow/eco.tcl >& $out/logs/$name.log" w]
+    dict for {key value} $settings {
+      unset ::env($key)
+    }
+    lappend running [list $name $channel $threads]
+    incr busy $threads
+  }
+  foreach entry $running {
+    lassign $entry done channel
+    if {[catch {close $channel}]} {
+      error "child session $done failed, see $out/logs/$done.log"
+    }
+  }
+}
+
+# Extraction and sign-off timing of one database, as {mode corner result}
+proc time_layout {database name corners} {
+  global out modes
+  run_sessions [list [list extract_$name 1 [list ECO_STEP extract ECO_DB $database ECO_SPEF $out/$name.spef]]]
+  set sessions {}
+  foreach mode $modes {
+    foreach corner $corners {
+      set settings [list ECO_STEP timing ECO_MODE $mode ECO_CORNER $corner ECO_DB $database \
+        ECO_SPEF $out/$name.spef ECO_RESULT $out/timing/${name}_${mode}_$corner.txt]
+      lappend sessions [list timing_${name}_${mode}_$corner 1 $settings]
+    }
+  }
+  file mkdir $out/timing
+  run_sessions $sessions
+  set results {}
+  foreach mode $modes {
+    foreach corner $corners {
+      set in [open $out/timing/${name}_${mode}_$corner.txt]
+      dict set results $mode $corner [read $in]
+      close $in
+    }
+  }
+  return $results
+}
+
+set started [clock seconds]
+file delete -force $out/kit $out/timing
+file mkdir $out $eco_reports
+
+# Sign-off's view of the kit
+# OpenSTA passes no rising edge through a clock gate whose ENA or SE is held
+# at 1: the condition on its falling arc disables the plain arc. In scan_shift
+# that leaves every gated register untimed, so sign-off drops the condition,
+# and so does this copy of the kit. Its other files are links to the installed
+# ones.
+set kit $out/kit/platforms/asap7
+file mkdir $kit/lib/NLDM
+foreach entry [glob -directory $platform *] {
+  if {[file tail $entry] ne "lib"} {
+    file link -symbolic $kit/[file tail $entry] $entry
+  }
+}
+foreach file [glob -directory $lib_dir *] {
+  set copy $kit/lib/NLDM/[file tail $file]
+  if {[string match *_SEQ_*.lib $file]} {
+    set in [open $file]
+    set text [read $in]
+    close $in
+    regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
+    set fixed [open $copy w]
+    puts -nonewline $fixed $text
+    close $fixed
+  } else {
+    file link -symbolic $copy $file
+  }
+}
+set ::env(FLOW_HOME) [file normalize $out/kit]
+
+# Timing of the routed layout. TT is left out here to save a round of
+# sessions, the verdict at the end covers it.
+set before [time_layout [file normalize $build/route/5_route.odb] route {ss ff}]
+
+# Hold repair, one mode after the other on the previous mode's database
+set database [file normalize $build/route/5_route.odb]
+set electrical 1
+file delete $out/changed_nets.txt
+foreach mode $modes {
+  set settings [list ECO_STEP repair ECO_MODE $mode ECO_DB $database ECO_SPEF $out/route.spef \
+    ECO_RESULT $out/repair_$mode.odb ECO_EDITS $out/repair_$mode.tcl ECO_ELECTRICAL $electrical \
+    ECO_CHANGED $out/changed_nets.txt]
+  run_sessions [list [list repair_$mode 4 $settings]]
+  set database $out/repair_$mode.odb
+  set electrical 0
+}
+
+# Routed database
+set stage_corners {ss ff}
+source flow/load.tcl
+set ::clock_tree_built 1
+load_stage $build/route/5_route.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Layer adjustments of the route stage, since the global route is rebuilt here
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5-M7 0.15
+global_route -start_incremental
+
+# Clock port buffers, clock slews and the scan-enable tree
+set electrical_names {}
+foreach inst [$block getInsts] {
+  dict set electrical_names [$inst getName] 1
+}
+source flow/eco_electrical.tcl
+
+# Replay of the repairs
+set added {}
+set touched {}
+set buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $electrical_names [$inst getName]]} {
+    lappend added $inst
+  }
+}
+foreach name $::eco_touched_nets {
+  lappend touched [$block findNet $name]
+}
+foreach mode $modes {
+  set in [open $out/repair_$mode.tcl]
+  set edits [read $in]
+  close $in
+  dict set buffers $mode [llength [dict get $edits instances]]
+  foreach record [dict get $edits instances] {
+    lassign $record name master x y orient
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend added $inst
+  }
+  foreach name [dict get $edits nets] {
+    odb::dbNet_create $block $name
+  }
+  foreach record [dict get $edits pins] {
+    lassign $record inst_name pin net_name
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    set net [$block findNet $net_name]
+    set old_net [$iterm getNet]
+    if {$old_net ne $net} {
+      if {$old_net ne "NULL"} {
+        lappend touched $old_net
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+    lappend touched $net
+  }
+  foreach record [dict get $edits ports] {
+    lassign $record port net_name
+    set bterm [$block findBTerm $port]
+    lappend touched [$bterm getNet]
+    $bterm disconnect
+    $bterm connect [$block findNet $net_name]
+  }
+  foreach record [dict get $edits resized] {
+    lassign $record name master
+    set inst [$block findInst $name]
+    $inst swapMaster [$db findMaster $master]
+    lappend added $inst
+  }
+}
+global_connect
+
+# Legalize the new and resized cells only. A free site on either side of
+# each keeps its pins apart from the routed neighbours' access.
+set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] -left 1 -right 1
+set status {}
+foreach inst [$block getInsts] {
+  dict set status $inst [$inst getPlacementStatus]
+}
+foreach inst $added {
+  dict unset status $inst
+}
+dict for {inst placement} $status {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+dict for {inst placement} $status {
+  $inst setPlacementStatus $placement
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend touched [$iterm getNet]
+    }
+  }
+}
+set rerouted {}
+foreach net [lsort -unique $touched] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  lappend rerouted [$net getName]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $eco_reports/eco_congestion.rpt
+
+# Detailed route
+# The router can stop on a pin without access (DRT-1231) on a net that was
+# not touched. That net's wires go too, and the router runs once more.
+set rounds 0
+while 1 {
+  incr rounds
+  utl::teeFileBegin $out/logs/droute_$rounds.log
+  set failed [catch {detailed_route -output_drc $eco_reports/eco_drc.rpt -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} break
+  set in [open $out/logs/droute_$rounds.log]
+  set log [read $in]
+  close $in
+  set blocked {}
+  foreach {line inst_name pin} [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $log] {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL"} {
+      lappend blocked [[$inst findITerm $pin] getNet]
+    }
+  }
+  if {$rounds == 2 || ![llength $blocked] || "NULL" in $blocked} {
+    error "detailed route failed in round $rounds: $message"
+  }
+  foreach net $blocked {
+    puts "Rerouting [$net getName] after DRT-1231"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+write_db $out/5_eco.odb
+
+# Markers left by the router
+set markers 0
+if {[file exists $eco_reports/eco_drc.rpt]} {
+  set in [open $eco_reports/eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $in]]
+  close $in
+}
+set file [open $eco_reports/eco_drc_count.txt w]
+puts $file "Detailed-route violations: $markers"
+close $file
+
+# Timing of the repaired layout
+set after [time_layout [file normalize $out/5_eco.odb] eco {ss tt ff}]
+
+set misses 0
+set file [open $eco_reports/eco_timing.txt w]
+puts $file "Hold ECO, every mode and corner timed alone on extracted parasitics, ps"
+puts $file ""
+puts $file [format "%-12s %-6s %14s %14s %14s %14s" mode corner "setup before" "setup after" "hold before" "hold after"]
+foreach mode $modes {
+  foreach corner {ss tt ff} {
+    set row [list $mode [string toupper $corner]]
+    foreach check {setup hold} {
+      foreach results [list $before $after] {
+        if {![dict exists $results $mode $corner]} {
+          lappend row "-"
+          continue
+        }
+        set slack [dict get $results $mode $corner ${check}_slack]
+        set failing [dict get $results $mode $corner ${check}_failing]
+        lappend row [expr {$slack > 1e6 ? "none" : [format "%.1f (%d)" $slack $failing]}]
+      }
+      incr misses [dict get $after $mode $corner ${check}_failing]
+    }
+    puts $file [format "%-12s %-6s %14s %14s %14s %14s" {*}$row]
+  }
+}
+puts $file ""
+puts $file "Worst slack, with the number of failing endpoints in parentheses."
+puts $file "Buffers added: [join [lmap {mode count} $buffers {expr {"$mode $count"}}] {, }]"
+puts $file "Nets rerouted: [llength $rerouted], detailed-route rounds: $rounds, violations left: $markers"
+puts $file "Run time: [expr {([clock seconds] - $started + 30) / 60}] min"
+close $file
+
+if {$markers > 0 || $misses > 0} {
+  error "ECO left $markers routing violations and $misses failing endpoints, see $eco_reports"
+}

@@ -9,51 +9,65 @@ AXI4-Stream port. It is one flat ASAP7 block, `courser_fft`, closed at 1.2 GHz
 in three modes (`long_range`, `short_range`, `scan_shift`), with 12 SRAM
 macros.
 
-![Placement of courser_fft](doc/images/placement.png)
+![Routed layout of courser_fft](doc/images/routed.png)
 
-*Placement after repair, run r02 (commit 414b85d): 406 x 102 um, pixel
-buffers along the south edge, coarse-power banks at the north-west, twiddle
-table and detection FIFO at the east end.*
+*Routed layout, run r03 (commit e6c0375), M4 (green), M5 (blue), M6 (red)
+and M7 (violet): 406 x 102 um, pixel buffers along the south edge,
+coarse-power banks at the north-west, twiddle table and detection FIFO at the
+east end.*
 
-**Status: not signed off.** The design is placed at full size with its
-clock tree built and setup met after the tree. Routing, GDS and the whole sign-off run are still open (see
-[Open items](#open-items)).
+**Status: not signed off.** The block is routed with no router violation and
+streamed to GDS, and the whole sign-off run has been made on it in all three
+modes (run r03): `SIGNOFF FAIL`, with 22 checks passed and 6 failed (rtl,
+crossings, ir, slack, clocks, electrical). DRC and LVS pass. The open items
+are listed below and in `signoff/pending`. The RTL is frozen at commit
+541489e (specification, section RTL freeze).
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate, one bin per pixel | 1,024 cycles per pixel | 1,024 | bench workload run, commit 961776d |
-| Latency, last sample to last record | 2,600 cycles | 2,509 (workload); 2,646 behind a zero segment | bench workload run; coarse-spectrum unit bench |
-| Setup at SS, long_range, after placement | WNS >= -42 ps (trial) | +12.9 ps, no failing endpoint | r02, commit 414b85d |
-| clk_eng insertion, every corner | 350 ps | 459 (SS), 353 (TT), 302 (FF) ps | r02 tree, long_range |
-| clk_eng skew | 80 ps | 38 (SS), 30 (TT), 34 (FF) ps | r02 tree, long_range |
-| Setup and hold after the tree, long_range | 0 | setup 0 failing; hold -1.0 ps on 3 endpoints (estimated wires) | r02 |
-| Utilization | 54% | 53% at placement | r02 |
-| Outline | 4:1 | 406.08 x 101.52 um | r02 |
-| SLVT share | at most 32% | 10.0% at placement | r02, `scripts/slvt_share.py` |
-| Global-route overflow | 0 | 0 | r02 |
-| Clock switching, 20 switches each way | no phase under 417 ps, no sample lost | 417 ps shortest phase, none lost | `make check-switch`, commit 668ed1b |
-| Four-state outputs after reset | none unknown | none unknown | `make check-reset-x`, commit 668ed1b |
-| Scan shift through 8 chains | every chain | pass on the placed netlist of the first run | `make check-scan`, tree of 07:06 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `signoff --only mutants`, commit 961776d |
-| Line and branch coverage | 90% | passes | `signoff --only coverage`, commit 541489e |
-| Hold at FF, IR drop, DRC, LVS, slew, routed timing | see the specification | not run yet | |
+| Sustained rate, one bin per pixel | 1,024 cycles per pixel | 1,024 | sign-off bench, run r03 |
+| Latency, last sample to last record | 2,600 cycles | 2,509 (workload); 2,646 behind a zero segment | sign-off bench, r03; coarse-spectrum unit bench |
+| Setup, every mode, SS/TT/FF | slack >= 0 | +14.6 ps worst (long_range, SS) | sign-off, r03 |
+| Hold, long_range and short_range | slack >= 0 | +1.5 ps worst (FF) | sign-off, r03 |
+| Hold, scan_shift | slack >= 0 | -95.8 ps (SS), 32 to 63 endpoints | sign-off, r03 |
+| clk_eng insertion, every corner, both rates | 350 ps | 458.4 (SS), 361.2 (TT), 312.9 (FF) ps | `make check-clock`, r03 |
+| clk_eng skew | 80 ps | 51.6 ps worst (FF) | `make check-clock`, r03 |
+| Clock-pin slew at TT | 60 ps | 133.9 ps on one synchronizer, 24 pins over | sign-off clocks, r03 |
+| Slew, every pin | Liberty and SDC | 528 pins over at SS, all on the scan-enable network | sign-off electrical, r03 |
+| Static IR drop | 3% | 3.41% VDD, 3.45% VSS at the 64x21 banks (estimate, typical-only SRAM views) | sign-off ir, r03 |
+| DRC, LVS, routing | no violation | pass (deck on 91 of 451 windows) | sign-off, r03 |
+| Power, workload | none | 134.1 mW, 71.7 mW of it in the macros (estimate) | sign-off power, r03 |
+| Utilization | 54% | 55.6% | `make check-layout`, r03 |
+| Outline | 4:1 | 406.08 x 101.52 um | r03 |
+| SLVT share | at most 32% | 10.6% | `make check-slvt-final`, r03 |
+| Scan shift through 8 chains | every chain | pass on the final netlist | `make check-scan-final`, r03 |
+| Clock switching, 20 switches each way | no phase under 417 ps, no sample lost | 417 ps shortest phase, none lost | `make check-switch`, commit 3171f71 |
+| Four-state outputs after reset | none unknown | none unknown | `make check-reset-x`, commit 3171f71 |
+| Resets in every cycle of a transfer | block recovers | 2,311 cases pass (3 seeds) | `make check-reset-sweep`, commit 3171f71 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off mutants, r03 |
+| Line and branch coverage | 90% | 99.88% and 99.76% | sign-off coverage, commit 03ae3f1 |
 
-Cells: 93,504 at synthesis with LANE_GROUPS = 2 (the plan assumed about
-50,000; the specification's Size section gives the breakdown).
+Cells: 93,422 at synthesis and 102,502 in the final layout with LANE_GROUPS
+= 2 (the plan assumed about 50,000; the specification's Size section gives
+the breakdown). Run records are in `runs/`.
 
 ## Open items
 
-- The clock tree misses its insertion budget at SS and TT (459 and 353 ps
-  against 350); the trunk takes 241 ps of its 130 ps share, because the strip
-  grew to 406 um with the cell count.
-- Hold after the tree misses by 1.0 ps on 3 endpoints (estimated wires).
+- RTL against the final netlist (sign-off rtl): 1,466 of 15,467 registers
+  are not paired, because synthesis turns the FFT delay lines into widened
+  memories. A synthesis that maps the arrays to flops first passes the check
+  on its netlist; it restarts the flow and waits for the next pass.
+- Static IR drop of 3.4% at the two 64x21 banks against 3%: their M4 bars
+  meet one M5 strap of each net. A finer macro grid over them is planned,
+  which also restarts the flow at the floorplan.
+- clk_eng insertion is 458 ps at SS against 350; the trunk takes about 250 ps
+  of its 130 ps share across the 406 um strip. Skew meets its budget.
 - A pixel that waits behind the FFT's zero segment in full-rate traffic can
   see 2,646 cycles of latency against 2,600 (specification, section Latency
   and throughput).
-- Not yet built: routing, GDS, the hand-off views, `make signoff`, static IR
-  drop, hold repair.
+- Not yet built: the hand-off views (timing models and abstract).
 
 ## Using the repository
 
@@ -67,13 +81,24 @@ The test command, which CI runs, is:
     make ci
 
 It checks that the bench vectors match the reference model, runs sign-off's
-lock, design, bench and mutant checks, runs the flow through global
+lock, design, bench, mutant and coverage checks, runs the flow through global
 placement, runs sign-off's early checks on the placed database, holds the
 placement to the floorplan with `scripts/check_floorplan.py`, and runs the
-clock switching test and the four-state reset check. The flow stages are
-`make synth`, `make floorplan`, `make place` and `make cts`; each reruns only
-when the content of its inputs changes. `build/` should be a link to a folder
+clock switching test, the four-state reset check and the reset sweep. The flow
+stages are `make synth`, `make floorplan`, `make global_place`, `make place`,
+`make cts`, `make route`, `make eco` and `make final`; each reruns only when
+the content of its inputs changes. `build/` should be a link to a folder
 outside the checkout.
+
+    make signoff
+
+builds the layout from a clean checkout to GDS (about four hours on four
+threads), runs the whole sign-off (`signoff run signoff/courser_fft.toml`,
+about 35 minutes with eight jobs) and then the project's own checks of the
+final layout: the clk_eng insertion and skew check, the scan shift through
+every chain on the final netlist, the SLVT share, the floorplan check, the
+clock switching test, the four-state reset check and the reset sweep. Every
+step runs, and the target fails if any failed.
 
 | Folder | Contents |
 |---|---|
