@@ -77,7 +77,7 @@ specification, each reviewed the same way.
      - Each gate's enable is forced on while the engine reset is asserted;
        the minimum reset length counts those cycles.
      - Bench run reset_engine (reset in mid-pass, then a pass); the
-       four-state reset check on the group outputs.
+       four-state reset check on the group outputs; the reset sweep.
    * - R8
      - Rate state split across the two resets: an engine reset alone returns
        the mux to clk_lr while the front end stays on short range.
@@ -85,7 +85,8 @@ specification, each reviewed the same way.
      - After an engine reset the requested rate is restored before
        ``sample_ready`` can rise; at the release of a fabric reset CTRL.RATE
        is loaded from the reported selection.
-     - Bench runs reset_engine and reset_fabric in short range.
+     - Bench runs reset_engine and reset_fabric in short range; the reset
+       sweep, with the even seeds in short range.
    * - R9
      - Handshakes reset on one side only leave a toggle with the wrong
        parity, and a request outstanding at an engine reset never ends.
@@ -93,7 +94,11 @@ specification, each reviewed the same way.
      - Each channel resets as a whole through synchronizers; an outstanding
        request gets ERROR when the engine reset is seen.
      - Bench runs reset_fabric and reset_engine (configuration writes before
-       the reset, an access after it).
+       the reset, an access after it); the reset sweep, which asserts each
+       reset and both at their minimum lengths in every cycle of a
+       configuration write, a readback, both rate requests and a record
+       crossing the FIFO, from random start states, and catches a channel
+       cleared at one end only.
    * - R10
      - An engine reset in mid-packet leaves the stream packet open; a flush
        that clears the port slice drops a valid beat.
@@ -101,7 +106,8 @@ specification, each reviewed the same way.
      - The flush stays behind the port slice; an open packet is closed by
        one ABORTED record with tlast.
      - Bench run reset_engine with ``m_axis_tready`` low, under stream
-       protocol checks.
+       protocol checks; the reset sweep with records queued in the port
+       slice and the FIFO.
    * - R11
      - The drain condition misses the front of the pipeline, so a switch can
        go ahead with a partial pixel.
@@ -146,7 +152,7 @@ specification, each reviewed the same way.
      - Replaced on the sample port by S5. ``m_axis_tvalid`` clears
        asynchronously and stays out of the scan chains.
      - Bench reset runs, with a check that no beat is taken while a reset
-       is asserted.
+       is asserted; the reset sweep.
    * - S1
      - The flag rule divides bins b and b+1 at fine frequency 8b+4, but
        group b covers only to 8b+3.5: a tone at 83.8 flags bin 10 and its

@@ -60,6 +60,23 @@ Hold fails in scan_shift only.
      - -82.4
      - -76.8
 
+The slack check's own lines at SS and FF:
+
+.. code-block:: text
+
+   pass setup/long_range/SS: 0.01461 ns (at least 0), sample_valid to u_ingress.head[1]_reg/D
+   pass hold/long_range/SS: 0.019009 ns (at least 0), u_scheduler.bin_mask[273]_reg/QN to u_coarse_fft.u_stage5.g_complex.line_im[0][0]_reg/SI
+   pass setup/long_range/FF: 0.20312 ns (at least 0), sample_valid to u_ingress.head[9]_reg/D
+   pass hold/long_range/FF: 0.001458 ns (at least 0), g_group[0].u_group.g_lane[3].u_lane.rows[17]_reg/QN to g_group[0].u_group.g_lane[3].u_lane.term[1]_reg/SI
+   pass setup/short_range/SS: 0.25227 ns (at least 0), u_ahb_regs.request_addr[1]_reg/QN to u_config_sync.response_data[9]_reg/D
+   pass hold/short_range/SS: 0.019009 ns (at least 0), u_scheduler.bin_mask[273]_reg/QN to u_coarse_fft.u_stage5.g_complex.line_im[0][0]_reg/SI
+   pass setup/short_range/FF: 0.44304 ns (at least 0), sample_valid to u_ingress.head[9]_reg/D
+   pass hold/short_range/FF: 0.001458 ns (at least 0), g_group[0].u_group.g_lane[3].u_lane.rows[17]_reg/QN to g_group[0].u_group.g_lane[3].u_lane.term[1]_reg/SI
+   pass setup/scan_shift/SS: 0.54707 ns (at least 0), u_ahb_regs.select_sr_reg/QN to u_clock_mux.u_lr_select.stage[0]_reg/D
+   fail hold/scan_shift/SS: -0.095786 ns (at least 0), u_fifo.rd_ptr_gray[3]_reg/QN to u_fifo.u_rd_ptr_sync.stage[3]_reg/D; 32 of 32558 endpoints miss, by 1.282 ns in all
+   pass setup/scan_shift/FF: 0.6765 ns (at least 0), u_ahb_regs.select_sr_reg/QN to u_clock_mux.u_lr_select.stage[0]_reg/D
+   fail hold/scan_shift/FF: -0.076796 ns (at least 0), u_fifo.rd_ptr_gray[3]_reg/QN to u_fifo.u_rd_ptr_sync.stage[3]_reg/D; 63 of 32558 endpoints miss, by 1.348 ns in all
+
 Six checks failed. Each is taken in turn below.
 
 Hold in scan_shift
@@ -68,7 +85,7 @@ Hold in scan_shift
 .. code-block:: text
 
    fail hold/scan_shift/SS: -0.095786 ns (at least 0), u_fifo.rd_ptr_gray[3]_reg/QN to u_fifo.u_rd_ptr_sync.stage[3]_reg/D; 32 of 32558 endpoints miss, by 1.282 ns in all
-   fail hold/scan_shift/FF: -0.076796 ns (at least 0), u_fifo.rd_ptr_gray[3]_reg/QN to u_fifo.u_rd_ptr_sync.stage[3]_reg/D; 63 of 32558 endpoints miss, by 1.282 ns in all
+   fail hold/scan_shift/FF: -0.076796 ns (at least 0), u_fifo.rd_ptr_gray[3]_reg/QN to u_fifo.u_rd_ptr_sync.stage[3]_reg/D; 63 of 32558 endpoints miss, by 1.348 ns in all
 
 In shift, clk_scan clocks both domains, so the crossings between clk_fab and
 clk_eng become paths of one clock, and the D pins of the scan flops keep their

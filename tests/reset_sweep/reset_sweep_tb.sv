@@ -18,6 +18,7 @@ module reset_sweep_tb;
   localparam int SWITCH_LIMIT = 4000;
   localparam int RECORD_LIMIT = 8000;
   localparam int QUIET_CYCLES = 300;
+  localparam int PAUSE_LIMIT = 2000;
 
   localparam int MAX_FAILED_CASES = 40;
 
@@ -51,18 +52,30 @@ module reset_sweep_tb;
   localparam int T_RATE = 2;
   localparam int T_RECORD = 3;
   localparam int T_STALLED = 4;
+  localparam int T_QUEUED = 5;
 
   // In the stalled record transfer m_axis_tready is low from the traffic
   // pixel's start until this many clk_fab cycles after its first record
   // entered the FIFO, so both records wait in the FIFO and the port slice.
   localparam int STALL_CYCLES = 50;
 
+  // The queued record transfer puts an empty pixel ahead of the traffic pixel
+  // and another behind it, and starts when the second empty record enters the
+  // FIFO. m_axis_tready is low until this many clk_fab cycles later. The port
+  // slice then holds the first empty record and the first traffic record, the
+  // head register the second traffic record, and the macro the second empty
+  // record. The stall outlasts the time an engine reset is seen, so a flush
+  // that misses the macro lets its record out afterwards.
+  localparam int QUEUE_STALL_CYCLES = 60;
+
+  localparam logic [31:0] CTRL_ABORT = 32'h100;
+
   localparam int R_NONE = -1;
   localparam int R_ENG = 0;
   localparam int R_FAB = 1;
   localparam int R_BOTH = 2;
 
-  string transfer_name [5] = '{"config", "readback", "rate", "record", "stalled record"};
+  string transfer_name [6] = '{"config", "readback", "rate", "record", "stalled record", "queued record"};
   string reset_name [3] = '{"rst_eng_n", "rst_fab_n", "both"};
   string range_name [2] = '{"lr", "sr"};
   string result_name [2] = '{"ok", "FAIL"};
@@ -271,24 +284,32 @@ module reset_sweep_tb;
   endtask
 
   // Sample source
-  // Between pixels it offers stray beats without a pixel start, which the
-  // engine drops. It runs on the clock that the main sequence names.
+  // Pixels leave in the order they were queued, each with the clean pixel's
+  // samples or with zeros, which give an empty record. A pixel can stop after
+  // some of its samples and then stays open in the engine. Between pixels the
+  // source offers stray beats without a pixel start, which the engine drops.
+  // It runs on the clock that the main sequence names.
   bit          source_sr = 0;
   bit          source_stray = 0;
-  int          queue_next = PIXEL_SAMPLES;
-  logic [11:0] queue_id;
+  bit          source_holding = 0;
+  bit          source_stray_beat = 0;
+  logic [11:0] queue_id [$];
+  bit          queue_zero [$];
+  int          queue_stop [$];
+  int          queue_next = 0;
   int          pixels_closed = 0;
 
-  task automatic queue_pixel(input logic [11:0] id);
-    queue_id = id;
-    queue_next = 0;
-  endtask
+  function automatic void queue_pixel(input logic [11:0] id, input bit zero, input int stop);
+    queue_id.push_back(id);
+    queue_zero.push_back(zero);
+    queue_stop.push_back(stop);
+  endfunction
+
+  function automatic bit source_paused(input logic [11:0] id);
+    return queue_id.size() == 1 && queue_id[0] == id && queue_next == queue_stop[0] && !source_holding;
+  endfunction
 
   initial begin
-    bit holding;
-    int held;
-    holding = 0;
-    held = -1;
     forever begin
       if (source_sr) begin
         @(posedge clk_sr);
@@ -297,44 +318,50 @@ module reset_sweep_tb;
       end
 
       if (sample_valid && sample_ready) begin
-        holding = 0;
-        if (held >= 0) begin
+        source_holding = 0;
+        if (!source_stray_beat && queue_id.size() > 0) begin
           queue_next++;
           if (queue_next == PIXEL_SAMPLES) begin
             pixels_closed++;
+            queue_next = 0;
+            queue_id.delete(0);
+            queue_zero.delete(0);
+            queue_stop.delete(0);
           end
         end
       end
 
-      if (!holding) begin
-        if (queue_next < PIXEL_SAMPLES) begin
-          held = queue_next;
-          holding = 1;
+      #(HOLD_PS);
+      if (!source_holding) begin
+        if (queue_id.size() > 0) begin
+          if (queue_next < queue_stop[0]) begin
+            source_holding = 1;
+            source_stray_beat = 0;
+            sample_pixel_start = queue_next == 0;
+            sample_pixel_id = queue_id[0];
+            sample_data = queue_zero[0] ? 16'h0000 : pixel_sample[queue_next];
+          end
         end else if (source_stray && random_below(100) < 20) begin
-          held = -1;
-          holding = 1;
+          source_holding = 1;
+          source_stray_beat = 1;
+          sample_pixel_start = 1'b0;
+          sample_pixel_id = 12'(random_below(4096));
+          sample_data = 16'(random_below(65536));
         end
       end
-
-      #(HOLD_PS);
-      sample_valid = holding;
-      if (holding && held >= 0) begin
-        sample_pixel_start = held == 0;
-        sample_pixel_id = queue_id;
-        sample_data = pixel_sample[held];
-      end else if (holding) begin
-        sample_pixel_start = 1'b0;
-        sample_pixel_id = 12'(random_below(4096));
-        sample_data = 16'(random_below(65536));
-      end
+      sample_valid = source_holding;
     end
   end
 
   // Stream sink
-  // The traffic pixel's records are judged by framing and content, and the
-  // clean pixel after the recovery must give exactly its one record.
+  // The traffic pixel's records are judged by framing and content, the empty
+  // pixels around it by order, and the clean pixel after the recovery must
+  // give exactly its one record.
   bit          traffic_active = 0;
+  bit          queued = 0;
   logic [11:0] traffic_id;
+  logic [11:0] empty_id [2];
+  bit          empty_seen [2];
   int          traffic_position = 0;
   bit          traffic_first_seen = 0;
   bit          traffic_done = 0;
@@ -347,6 +374,7 @@ module reset_sweep_tb;
   bit          eng_reset_hit = 0;
   bit          fab_reset_hit = 0;
   longint      last_record_edge = 0;
+  longint      fab_reset_time = 0;
 
   // The engine reset's flush stays behind the port slice, so only the
   // records in the slice when the flush starts may still leave, and the
@@ -355,6 +383,25 @@ module reset_sweep_tb;
   logic [64:0] slice_record [0:1];
   int          slice_count = 0;
   int          slice_next = 0;
+
+  // Time each record of the case entered the detection FIFO. A fabric reset
+  // flushes the FIFO and clears the port slice, so no record that entered
+  // before rst_fab_n fell may leave after it.
+  longint      entered [logic [64:0]];
+
+  function automatic void judge_after_reset(input logic [64:0] beat);
+    if (eng_reset_hit && fab_reset_hit) begin
+      fail($sformatf("record %017h of a pixel that both resets discarded", beat));
+    end else if (flushed) begin
+      if (slice_next < slice_count && beat == slice_record[slice_next]) begin
+        slice_next++;
+      end else begin
+        fail($sformatf("record %017h left after the engine reset flushed the FIFO", beat));
+      end
+    end else if (fab_reset_hit && entered.exists(beat) && entered[beat] < fab_reset_time) begin
+      fail($sformatf("record %017h entered the FIFO before the fabric reset and left after it", beat));
+    end
+  endfunction
 
   function automatic logic [64:0] with_id(input logic [64:0] record, input logic [11:0] id);
     logic [64:0] result;
@@ -378,15 +425,7 @@ module reset_sweep_tb;
       traffic_seen = {traffic_seen, "A"};
       return;
     end
-    if (eng_reset_hit && fab_reset_hit) begin
-      fail($sformatf("record %017h of a pixel that both resets discarded", beat));
-    end else if (flushed) begin
-      if (slice_next < slice_count && beat == slice_record[slice_next]) begin
-        slice_next++;
-      end else begin
-        fail($sformatf("record %017h left after the engine reset flushed the FIFO", beat));
-      end
-    end
+    judge_after_reset(beat);
     position = traffic_position;
     if (!packet_open) begin
       position = 0;
@@ -410,6 +449,32 @@ module reset_sweep_tb;
     end
   endfunction
 
+  // An empty pixel gives one record, the first ahead of the traffic pixel's
+  // records and the second behind them
+  function automatic void empty_record(input logic [64:0] beat, input int which);
+    logic [64:0] expected;
+    expected = {1'b1, beat[63:52], 52'h1};
+    if (beat !== expected) begin
+      fail($sformatf("empty record is %017h, expected %017h", beat, expected));
+    end
+    if (packet_open) begin
+      fail($sformatf("empty record %017h inside the open packet of pixel 0x%03h", beat, packet_id));
+    end
+    if (empty_seen[which]) begin
+      fail($sformatf("empty pixel gives a further record %017h", beat));
+    end
+    if (which == 0 && traffic_first_seen) begin
+      fail($sformatf("first empty record %017h behind a traffic record", beat));
+    end
+    if (which == 1 && !traffic_done) begin
+      fail($sformatf("second empty record %017h ahead of the traffic pixel's last record", beat));
+    end
+    judge_after_reset(beat);
+    empty_seen[which] = 1;
+    traffic_seen = {traffic_seen, "e"};
+    packet_open = 0;
+  endfunction
+
   function automatic void record_taken(input logic [64:0] beat);
     logic [11:0] id;
     logic [64:0] expected;
@@ -420,6 +485,8 @@ module reset_sweep_tb;
     end
     if (traffic_active && id == traffic_id) begin
       traffic_record(beat);
+    end else if (traffic_active && queued && (id == empty_id[0] || id == empty_id[1])) begin
+      empty_record(beat, id == empty_id[1] ? 1 : 0);
     end else if (clean_active && id == clean_id) begin
       expected = with_id(pixel_record[0], clean_id);
       expected[64] = 1'b1;
@@ -493,12 +560,15 @@ module reset_sweep_tb;
   // Either reset reaches the engine through a two-stage synchronizer, and
   // sample_ready follows two flops later, so from the fifth clk_eng edge of
   // an engine reset, and from the fifth after a fabric reset until software
-  // sets ENABLE again, sample_ready must be low and no beat is taken. After
-  // an engine reset it may rise only once the mux runs the requested clock
+  // sets ENABLE again, sample_ready must be low and no beat is taken. The
+  // same holds from a write of ENABLE = 0 during an engine reset, because the
+  // engine may only take the bundle sent after the reset. After an engine
+  // reset sample_ready may rise only once the mux runs the requested clock
   // again.
   int eng_reset_edges = 0;
-  int fab_reset_edges = 0;
+  int ready_low_edges = 0;
   bit ready_low = 0;
+  string ready_low_cause;
   bit rate_watch = 0;
   bit rate_watch_both = 0;
 
@@ -511,9 +581,9 @@ module reset_sweep_tb;
         end
       end
       if (ready_low) begin
-        fab_reset_edges++;
-        if (fab_reset_edges >= 5 && sample_ready) begin
-          fail("sample_ready high after the fabric reset before ENABLE was written");
+        ready_low_edges++;
+        if (ready_low_edges >= 5 && sample_ready) begin
+          fail($sformatf("sample_ready high after %s and before ENABLE was set again", ready_low_cause));
         end
       end
       if (rate_watch && rst_eng_n && sample_ready && dut.selected_sr != (rate_requested && !rate_watch_both)) begin
@@ -718,12 +788,43 @@ module reset_sweep_tb;
     if (random_below(2) == 1) begin
       reg_expect(ADDR_PIXELS, 32'(pixels_closed), "PIXELS before the case");
     end
+
+    // The last request before the case is an ABORT with no pixel open, which
+    // has no effect. A request channel that takes it a second time after a
+    // reset aborts the open clean pixel. The counter read above leaves the
+    // request toggles at either level when the reset comes.
+    reg_write(ADDR_CTRL, CTRL_ABORT | {30'd0, rate, 1'b1});
+    wait_clear(STATUS_CONFIG_BUSY, CONFIG_LIMIT, "ABORT before the case", status, cycles);
+  endtask
+
+  // Clean pixel
+  // Before every transfer but the rate change it is opened and stopped after
+  // a random number of samples, so a fabric reset meets an open pixel that
+  // must stay open and closed to new samples. It continues in the recovery,
+  // or starts again after an engine reset, which discards it.
+  bit clean_opened = 0;
+
+  function automatic void open_clean();
+    queue_pixel(clean_id, 1'b0, 32 + int'(random_below(960)));
+    clean_opened = 1;
+  endfunction
+
+  task automatic wait_paused();
+    int cycles;
+    cycles = 0;
+    while (!source_paused(clean_id) && cycles < PAUSE_LIMIT) begin
+      @(posedge clk_fab);
+      cycles++;
+    end
+    if (!source_paused(clean_id)) begin
+      fail($sformatf("the clean pixel is not stopped after %0d samples", queue_next));
+    end
   endtask
 
   // Transfers under test
   // Each marks its start at the address phase of its AHB transfer, or at the
-  // clk_eng edge where the detection FIFO takes the traffic pixel's first
-  // record. It stops at the reset, and marks its end when it completes.
+  // clk_eng edge where the detection FIFO takes the record it watches. It
+  // stops at the reset, and marks its end when it completes.
   bit     cut = 0;
   bit     record_watch = 0;
   longint end_lr;
@@ -732,13 +833,23 @@ module reset_sweep_tb;
   longint end_eng;
   int     transfer_settle = 0;
 
+  // The record transfers start when the FIFO takes the traffic pixel's first
+  // record, or in the queued transfer the second empty record.
+  logic [11:0] watch_id;
+
   always @(posedge clk_eng) begin
-    if (record_watch && dut.rec_valid && dut.rec_ready) begin
-      record_watch = 0;
-      if (dut.rec_data[63:52] != traffic_id) begin
-        fail($sformatf("first record into the FIFO is of pixel 0x%03h, not the traffic pixel", dut.rec_data[63:52]));
+    logic [11:0] id;
+    if (traffic_active && dut.rec_valid && dut.rec_ready) begin
+      id = dut.rec_data[63:52];
+      entered[{dut.rec_last, dut.rec_data}] = $time;
+      if (record_watch && id == watch_id) begin
+        record_watch = 0;
+        mark_start();
+      end else if (record_watch && !(queued && (id == empty_id[0] || id == traffic_id))) begin
+        record_watch = 0;
+        fail($sformatf("record of pixel 0x%03h enters the FIFO ahead of pixel 0x%03h", id, watch_id));
+        mark_start();
       end
-      mark_start();
     end
   end
 
@@ -819,41 +930,50 @@ module reset_sweep_tb;
 
       default: begin
         traffic_active = 1;
+        queued = transfer == T_QUEUED;
+        watch_id = queued ? empty_id[1] : traffic_id;
         record_watch = 1;
-        if (transfer == T_STALLED) begin
+        if (transfer != T_RECORD) begin
           m_axis_tready = 1'b0;
         end
-        queue_pixel(traffic_id);
+        if (queued) begin
+          queue_pixel(empty_id[0], 1'b1, PIXEL_SAMPLES);
+        end
+        queue_pixel(traffic_id, 1'b0, PIXEL_SAMPLES);
+        if (queued) begin
+          queue_pixel(empty_id[1], 1'b1, PIXEL_SAMPLES);
+        end
+        open_clean();
         cycles = 0;
         while (!started && cycles < RECORD_LIMIT) begin
           @(posedge clk_fab);
           cycles++;
         end
         if (!started) begin
-          fail("the traffic pixel's first record never reaches the detection FIFO");
+          fail($sformatf("the first record of pixel 0x%03h never reaches the detection FIFO", watch_id));
           record_watch = 0;
           start_failed = 1;
           started = 1;
         end
 
         // The stall ends on time whatever the resets do
-        if (transfer == T_STALLED) begin
-          repeat (STALL_CYCLES) begin
+        if (transfer != T_RECORD) begin
+          repeat (queued ? QUEUE_STALL_CYCLES : STALL_CYCLES) begin
             @(posedge clk_fab);
           end
           #(HOLD_PS);
           m_axis_tready = 1'b1;
         end
         cycles = 0;
-        while (!cut && !traffic_done && cycles < RECORD_LIMIT) begin
+        while (!cut && !(traffic_done && (!queued || empty_seen[1])) && cycles < RECORD_LIMIT) begin
           @(posedge clk_fab);
           cycles++;
         end
         if (!cut) begin
-          if (traffic_done) begin
+          if (traffic_done && (!queued || empty_seen[1])) begin
             mark_end();
           end else begin
-            fail("the traffic pixel's records never leave the stream port");
+            fail("the transfer's records never leave the stream port");
           end
         end
       end
@@ -904,9 +1024,11 @@ module reset_sweep_tb;
     if (kind != R_ENG) begin
       rst_fab_n = 1'b0;
       fab_reset_hit = 1;
+      fab_reset_time = $time;
       packet_open = 0;
       ready_low = 1;
-      fab_reset_edges = 0;
+      ready_low_edges = 0;
+      ready_low_cause = "the fabric reset";
     end
   endfunction
 
@@ -957,6 +1079,19 @@ module reset_sweep_tb;
       ahb(1'b0, ADDR_PIXELS, '0, 1'b0, data, error, cut_short, waits);
       if (!error) begin
         fail("engine read during the engine reset did not get ERROR");
+      end
+
+      // Half the engine resets clear ENABLE while they are seen. The engine
+      // may only take the bundle sent after the reset, so from here on
+      // sample_ready must stay low until ENABLE is set again.
+      if (random_below(2) == 1) begin
+        reg_write(ADDR_CTRL, {30'd0, rate_requested, 1'b0});
+        reg_read(ADDR_STATUS, status);
+        if (status[2]) begin
+          ready_low = 1;
+          ready_low_edges = 5;
+          ready_low_cause = "ENABLE was cleared during the engine reset";
+        end
       end
     end
 
@@ -1105,13 +1240,24 @@ module reset_sweep_tb;
 
     // Clean pixel
     clean_active = 1;
-    queue_pixel(clean_id);
+    if (!clean_opened) begin
+      queue_pixel(clean_id, 1'b0, PIXEL_SAMPLES);
+    end else if (!source_paused(clean_id)) begin
+      fail("the clean pixel was not stopped when the case ended");
+    end else begin
+      if (kind == R_ENG || kind == R_BOTH) begin
+        queue_next = 0;
+      end
+      queue_stop[0] = PIXEL_SAMPLES;
+    end
     cycles = 0;
     while (clean_count == 0 && cycles < RECORD_LIMIT) begin
       @(posedge clk_fab);
       cycles++;
     end
-    if (clean_count == 0) begin
+    if (clean_count == 0 && queue_id.size() == 0) begin
+      fail("no record of the clean pixel, although all its samples were taken");
+    end else if (clean_count == 0) begin
       fail($sformatf("no record of the clean pixel (%0d of %0d samples taken)", queue_next, PIXEL_SAMPLES));
     end
     while (fab_edges - last_record_edge < QUIET_CYCLES) begin
@@ -1136,7 +1282,12 @@ module reset_sweep_tb;
     rst_eng_n = 1'b0;
     rst_fab_n = 1'b0;
     eng_reset_edges = 0;
-    queue_next = PIXEL_SAMPLES;
+    queue_id.delete();
+    queue_zero.delete();
+    queue_stop.delete();
+    queue_next = 0;
+    source_holding = 0;
+    sample_valid = 1'b0;
     pixels_closed = 0;
     packet_open = 0;
     m_axis_tready = 1'b1;
@@ -1166,8 +1317,15 @@ module reset_sweep_tb;
     string label;
     case_errors = 0;
     case_count++;
-    traffic_id = id_base + 12'(2 * case_count);
+    traffic_id = id_base + 12'(4 * case_count);
     clean_id = traffic_id + 12'd1;
+    empty_id[0] = traffic_id + 12'd2;
+    empty_id[1] = traffic_id + 12'd3;
+    empty_seen[0] = 0;
+    empty_seen[1] = 0;
+    queued = 0;
+    clean_opened = 0;
+    entered.delete();
     traffic_position = 0;
     traffic_first_seen = 0;
     traffic_done = 0;
@@ -1183,6 +1341,10 @@ module reset_sweep_tb;
     start_failed = 0;
 
     setup(rate);
+    if (transfer == T_CONFIG || transfer == T_READ) begin
+      open_clean();
+      wait_paused();
+    end
     fork
       run_transfer(transfer, rate);
       begin
@@ -1310,6 +1472,9 @@ module reset_sweep_tb;
     if (only == "" || only == "record") begin
       sweep(T_RECORD, range);
       sweep(T_STALLED, range);
+    end
+    if (only == "" || only == "queued") begin
+      sweep(T_QUEUED, range);
     end
 
     if (failed_cases == 0 && errors == 0) begin
