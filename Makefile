@@ -31,7 +31,7 @@ CTS_INPUTS = $(BUILD)/place/3_place.odb $(OPENROAD_SETTINGS) flow/cts.tcl flow/s
   flow/timing_report.tcl $(CONSTRAINTS)
 ROUTE_INPUTS = $(BUILD)/cts/4_cts.odb $(OPENROAD_SETTINGS) flow/route.tcl $(CONSTRAINTS)
 ECO_INPUTS = $(BUILD)/route/5_route.odb $(OPENROAD_SETTINGS) flow/eco.tcl flow/eco_electrical.tcl $(CONSTRAINTS)
-FINAL_INPUTS = $(BUILD)/eco/5_eco.odb $(OPENROAD_SETTINGS) flow/final.tcl flow/stream.py flow/picture.py \
+FINAL_INPUTS = $(BUILD)/route/5_route.odb $(OPENROAD_SETTINGS) flow/final.tcl flow/stream.py flow/picture.py \
   flow/timing_report.tcl $(CONSTRAINTS)
 
 # run_stage name, inputs, command
@@ -81,11 +81,13 @@ cts: place
 route: cts
 	$(call run_stage,route,$(ROUTE_INPUTS),$(OPENROAD) flow/route.tcl)
 
-# Hold and last setup repair on the routed database, with its own routing round
+# Hold repair in every mode and the electrical repairs on the routed
+# database, with a routing round of its own. Not yet in the chain to final:
+# its first run stopped on pins without access (DRT-1231), see run r04.
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),$(OPENROAD) flow/eco.tcl)
 
-final: eco
+final: route
 	$(call run_stage,final,$(FINAL_INPUTS),$(OPENROAD) flow/final.tcl \
 	  && for mode in long_range short_range; do \
 	    TIMING_STAGE=final TIMING_MODE=$$mode $(OPENROAD) flow/timing_report.tcl || exit 1; done)

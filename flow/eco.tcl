@@ -69,41 +69,20 @@ switch $step {
   }
 
   repair {
-    # Hold repair in one mode, setup guarded at SS. The first mode makes the
-    # electrical edits of the stage beforehand, so that every repair sees
-    # their clock buffers. Nets changed since the extraction (ECO_CHANGED)
-    # get a placement estimate, every other net the extracted parasitics.
+    # Hold repair in one mode, setup guarded at SS. Nets made by an earlier
+    # mode's repair keep their placement estimate, every other net gets the
+    # extracted one. The nets that those repairs split still name their old
+    # loads in the SPEF (STA-1651), which only drops those pins.
     set mode $::env(ECO_MODE)
     set stage_corners {ss ff}
     source flow/load.tcl
     set ::clock_tree_built 1
     load_stage $::env(ECO_DB) constraints/$mode.sdc
     set block [ord::get_db_block]
-    set changed {}
-    if {$::env(ECO_ELECTRICAL)} {
-      source flow/eco_electrical.tcl
-      set changed $::eco_touched_nets
-    } elseif {[file exists $::env(ECO_CHANGED)]} {
-      set in [open $::env(ECO_CHANGED)]
-      set changed [read $in]
-      close $in
-    }
-
-    # The SPEF still names the old pins of a changed net (STA-1651), the
-    # removed cells (STA-1648) and their nets (STA-1650), so each changed net
-    # gets its estimate again after the SPEF is read.
     estimate_parasitics -placement
-    suppress_message STA 1648
-    suppress_message STA 1650
     suppress_message STA 1651
     foreach corner $stage_corners {
       read_spef -corner $corner $::env(ECO_SPEF)
-    }
-    foreach name $changed {
-      set net [get_nets -quiet $name]
-      if {$net ne ""} {
-        est::estimate_parasitic_net $net
-      }
     }
 
     # The delay cells are let in here, although the flow bars the xp sizes.
@@ -167,16 +146,6 @@ switch $step {
     puts $file [list instances $instances nets $nets pins [lsort -unique $pins] ports $ports resized $resized]
     close $file
 
-    foreach record [concat $instances $resized] {
-      foreach iterm [[$block findInst [lindex $record 0]] getITerms] {
-        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-          lappend changed [[$iterm getNet] getName]
-        }
-      }
-    }
-    set file [open $::env(ECO_CHANGED) w]
-    puts $file [lsort -unique $changed]
-    close $file
     write_db $::env(ECO_RESULT)
     exit
   }
@@ -281,15 +250,11 @@ set before [time_layout [file normalize $build/route/5_route.odb] route {ss ff}]
 
 # Hold repair, one mode after the other on the previous mode's database
 set database [file normalize $build/route/5_route.odb]
-set electrical 1
-file delete $out/changed_nets.txt
 foreach mode $modes {
   set settings [list ECO_STEP repair ECO_MODE $mode ECO_DB $database ECO_SPEF $out/route.spef \
-    ECO_RESULT $out/repair_$mode.odb ECO_EDITS $out/repair_$mode.tcl ECO_ELECTRICAL $electrical \
-    ECO_CHANGED $out/changed_nets.txt]
+    ECO_RESULT $out/repair_$mode.odb ECO_EDITS $out/repair_$mode.tcl]
   run_sessions [list [list repair_$mode 4 $settings]]
   set database $out/repair_$mode.odb
-  set electrical 0
 }
 
 # Routed database
