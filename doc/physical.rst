@@ -484,7 +484,10 @@ beside each register that a clock reaches over a long wire, and rebuilds the
 upper levels of the scan-enable network as a placed tree
 (``flow/eco_electrical.tcl``). The edits are replayed in one session inside
 an incremental global route, only the new and resized cells are legalized,
-and the nets that changed are routed again.
+and the nets that changed are routed again. Its first run (r04) brought hold
+to +5 ps in every mode before routing, and then stopped twice in detailed
+routing on a pin that a new neighbour had left without access (DRT-1231).
+Until it routes, the final stage reads the routed database directly.
 
 With extracted parasitics the tree stays close to the estimate. ``make
 check-clock`` (``flow/clock_report.tcl`` with ``CLOCK_STAGE=final``) extracts
@@ -639,7 +642,7 @@ Running the flow
      - ``build/flow/route/5_route.odb``
    * - ``make eco``
      - Hold repair in every mode, clock port buffers, scan-enable tree,
-       incremental route
+       incremental route (not yet in the chain to ``make final``)
      - ``build/flow/eco/5_eco.odb``
    * - ``make final``
      - Fill, final database, DEF, netlist, GDS, timing reports in both

@@ -48,3 +48,13 @@ in ps.
      - 0 (router), deck passes
      - 102,502
      - 406.08 x 101.52
+   * - r04
+     - ee8fd95
+     - ECO stopped in detailed routing (DRT-1231)
+     - +14.6 before the ECO
+     - 0
+     - +5.0 after repair, not routed
+     - 0
+     - not finished
+     - 102,502 before the ECO
+     - 406.08 x 101.52

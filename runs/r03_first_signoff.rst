@@ -25,6 +25,14 @@ utilization of 55.6%.
    PASS  equiv        6 of 6 items passed, 204 s
    SIGNOFF FAIL courser_fft (not signed off): 22 passed; failed: rtl, crossings, ir, slack, clocks, electrical
 
+A second whole run on the same layout (the DEF and netlist were rebuilt by
+``make final`` and match byte for byte), with the reset echo crossings listed
+and the misses below in ``signoff/pending``, took 23 minutes with ten jobs:
+
+.. code-block:: text
+
+   SIGNOFF OPEN courser_fft (not signed off): 23 passed; open: rtl, ir, slack, clocks, electrical
+
 Setup is met in every mode and corner, and so is hold in the two rate modes.
 Hold fails in scan_shift only.
 
@@ -89,8 +97,14 @@ Hold in scan_shift
 
 In shift, clk_scan clocks both domains, so the crossings between clk_fab and
 clk_eng become paths of one clock, and the D pins of the scan flops keep their
-hold checks. The flow repaired hold on the shift paths only (SI pins). The
-fix is the hold repair of the ECO stage in all three modes (run r04).
+hold checks. The flow never saw these misses. In the kit's Liberty an ICG
+passes its rising edge only under a condition on ENA and SE, so with SE held
+at 1 OpenSTA passes no edge through the clock gates, and every gated register
+was left untimed in the flow's shift session (worst hold +7.4 ps there).
+Sign-off drops that condition. The ECO stage times with a run-time copy of
+the sequential views without it, and its repair brings every mode to +5 ps
+(run r04). The lasting fix is to give the tree stage's shift session the same
+view, so that the misses are repaired before routing.
 
 Electrical and clocks
 ---------------------

@@ -19,9 +19,13 @@ east end.*
 **Status: not signed off.** The block is routed with no router violation and
 streamed to GDS, and the whole sign-off run has been made on it in all three
 modes (run r03): `SIGNOFF FAIL`, with 22 checks passed and 6 failed (rtl,
-crossings, ir, slack, clocks, electrical). DRC and LVS pass. The open items
-are listed below and in `signoff/pending`. The RTL is frozen at commit
-541489e (specification, section RTL freeze).
+crossings, ir, slack, clocks, electrical). With the reset echo crossings
+listed, a second whole run on the same layout gives `SIGNOFF OPEN`: 23 checks
+pass, DRC and LVS among them, and rtl, ir, slack, clocks and electrical stay
+open. The open items are listed below and in `signoff/pending`. The ECO stage that repairs the
+hold, slew and clock-port misses stopped in detailed routing on its first run
+(r04), so r03 stays the layout of record. The RTL is frozen at commit 541489e
+(specification, section RTL freeze).
 
 ## Targets and measured results
 
@@ -43,17 +47,27 @@ are listed below and in `signoff/pending`. The RTL is frozen at commit
 | Outline | 4:1 | 406.08 x 101.52 um | r03 |
 | SLVT share | at most 32% | 10.6% | `make check-slvt-final`, r03 |
 | Scan shift through 8 chains | every chain | pass on the final netlist | `make check-scan-final`, r03 |
-| Clock switching, 20 switches each way | no phase under 417 ps, no sample lost | 417 ps shortest phase, none lost | `make check-switch`, commit 3171f71 |
-| Four-state outputs after reset | none unknown | none unknown | `make check-reset-x`, commit 3171f71 |
-| Resets in every cycle of a transfer | block recovers | 2,311 cases pass (3 seeds) | `make check-reset-sweep`, commit 3171f71 |
+| Clock switching, 20 switches each way | no phase under 417 ps, no sample lost | 417 ps shortest phase, none lost | `make check-switch`, commit 30968f9 |
+| Four-state outputs after reset | none unknown | none unknown | `make check-reset-x`, commit 30968f9 |
+| Resets in every cycle of a transfer | block recovers | 3,363 cases pass (3 seeds); 8 of 10 planted reset faults caught | `make check-reset-sweep`, commit 30968f9 |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off mutants, r03 |
-| Line and branch coverage | 90% | 99.88% and 99.76% | sign-off coverage, commit 03ae3f1 |
+| Line and branch coverage | 90% | 100% and 100%, with 6 unreachable points excluded with reasons (99.77% and 99.51% without) | sign-off coverage, second r03 run |
 
 Cells: 93,422 at synthesis and 102,502 in the final layout with LANE_GROUPS
 = 2 (the plan assumed about 50,000; the specification's Size section gives
 the breakdown). Run records are in `runs/`.
 
 ## Open items
+
+- The ECO stage (`make eco`, `flow/eco.tcl`) repairs hold in scan_shift,
+  buffers the clock ports and the clock mux's registers, and rebuilds the
+  scan-enable tree, which would clear the slack, clocks and electrical misses
+  of r03. Its first run stopped twice in detailed routing on pins left
+  without access (DRT-1231, `runs/r04_eco_stopped.rst`); pin access is to be
+  checked right after legalization in the next run. The shift hold misses
+  should be repaired before routing instead: the flow's shift session left
+  the gated registers untimed, because the kit's ICG view passes no edge with
+  SE held at 1, and sign-off drops that condition.
 
 - RTL against the final netlist (sign-off rtl): 1,466 of 15,467 registers
   are not paired, because synthesis turns the FFT delay lines into widened
@@ -68,6 +82,12 @@ the breakdown). Run records are in `runs/`.
   see 2,646 cycles of latency against 2,600 (specification, section Latency
   and throughput).
 - Not yet built: the hand-off views (timing models and abstract).
+- Known weaknesses of the tests: six drawn mutants survive the bench (three
+  of 30 and three of 20, listed in the sign-off log), among them a stuck
+  group-busy bit in the engine-idle condition and a stuck restore condition
+  in the rate logic. The reset sweep cannot see a synchronizer replaced by a
+  wire, nor a configuration sent before the rate restore (no test at the pins
+  can). The DRC deck ran on 91 of the die's 451 windows.
 
 ## Using the repository
 
@@ -86,13 +106,14 @@ placement, runs sign-off's early checks on the placed database, holds the
 placement to the floorplan with `scripts/check_floorplan.py`, and runs the
 clock switching test, the four-state reset check and the reset sweep. The flow
 stages are `make synth`, `make floorplan`, `make global_place`, `make place`,
-`make cts`, `make route`, `make eco` and `make final`; each reruns only when
-the content of its inputs changes. `build/` should be a link to a folder
+`make cts`, `make route` and `make final`, and `make eco` runs the ECO stage
+on the routed database; each reruns only when the content of its inputs
+changes. `build/` should be a link to a folder
 outside the checkout.
 
     make signoff
 
-builds the layout from a clean checkout to GDS (about four hours on four
+builds the layout from a clean checkout to GDS (about three hours on four
 threads), runs the whole sign-off (`signoff run signoff/courser_fft.toml`,
 about 35 minutes with eight jobs) and then the project's own checks of the
 final layout: the clk_eng insertion and skew check, the scan shift through
