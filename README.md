@@ -22,9 +22,9 @@ modes (run r03): `SIGNOFF FAIL`, with 22 checks passed and 6 failed (rtl,
 crossings, ir, slack, clocks, electrical). With the reset echo crossings
 listed, a second whole run on the same layout gives `SIGNOFF OPEN`: 23 checks
 pass, DRC and LVS among them, and rtl, ir, slack, clocks and electrical stay
-open. The open items are listed below and in `signoff/pending`. The ECO stage that repairs the
-hold, slew and clock-port misses stopped in detailed routing on its first run
-(r04), so r03 stays the layout of record. The RTL is frozen at commit 541489e
+open. The open items are listed below and in `signoff/pending`. The ECO
+stage that repairs the hold, slew and clock-port misses stopped in detailed
+routing on its first run (r04), so r03 stays the layout of record. The RTL is frozen at commit 541489e
 (specification, section RTL freeze).
 
 ## Targets and measured results
@@ -68,7 +68,6 @@ the breakdown). Run records are in `runs/`.
   should be repaired before routing instead: the flow's shift session left
   the gated registers untimed, because the kit's ICG view passes no edge with
   SE held at 1, and sign-off drops that condition.
-
 - RTL against the final netlist (sign-off rtl): 1,466 of 15,467 registers
   are not paired, because synthesis turns the FFT delay lines into widened
   memories. A synthesis that maps the arrays to flops first passes the check
@@ -85,9 +84,9 @@ the breakdown). Run records are in `runs/`.
 - Known weaknesses of the tests: six drawn mutants survive the bench (three
   of 30 and three of 20, listed in the sign-off log), among them a stuck
   group-busy bit in the engine-idle condition and a stuck restore condition
-  in the rate logic. The reset sweep cannot see a synchronizer replaced by a
-  wire, nor a configuration sent before the rate restore (no test at the pins
-  can). The DRC deck ran on 91 of the die's 451 windows.
+  in the rate logic. The reset sweep does not catch a synchronizer replaced
+  by a wire (RTL simulation has no metastability), nor a configuration sent
+  before the rate restore, for which no case at the pins was found. The DRC deck ran on 91 of the die's 451 windows.
 
 ## Using the repository
 
