@@ -8,9 +8,9 @@ took 32 minutes.
 
 Routing was clean on the first attempt. The global route has no overflow,
 with M2 at 47% of its tracks, M3 at 37% and M4 at 31%. The detailed router
-ended with 0 violations after 106 minutes, on 557,555 um of signal wire and
-983,004 vias, nothing above M7. The final layout has 102,502 cells and a
-utilization of 55.6%.
+ended with 0 violations, on 557,555 um of signal wire and 983,004 vias,
+nothing above M7, and the route stage took 106 minutes. The final layout has
+102,502 cells and a utilization of 55.6%.
 
 .. code-block:: text
 
