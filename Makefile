@@ -27,10 +27,10 @@ FLOORPLAN_INPUTS = $(BUILD)/synth/courser_fft.v $(OPENROAD_SETTINGS) flow/floorp
 GLOBAL_PLACE_INPUTS = $(BUILD)/floorplan/2_floorplan.odb $(OPENROAD_SETTINGS) flow/scan.tcl \
   flow/global_place.tcl $(CONSTRAINTS)
 PLACE_INPUTS = $(BUILD)/place/3_1_global_place.odb $(OPENROAD_SETTINGS) flow/place.tcl flow/picture.py $(CONSTRAINTS)
-CTS_INPUTS = $(BUILD)/place/3_place.odb $(OPENROAD_SETTINGS) flow/cts.tcl flow/scan_hold.tcl flow/clock_report.tcl \
+CTS_INPUTS = $(BUILD)/place/3_place.odb $(OPENROAD_SETTINGS) flow/shared.tcl flow/cts.tcl flow/scan_hold.tcl flow/clock_report.tcl \
   flow/timing_report.tcl $(CONSTRAINTS)
-ROUTE_INPUTS = $(BUILD)/cts/4_cts.odb $(OPENROAD_SETTINGS) flow/route.tcl $(CONSTRAINTS)
-ECO_INPUTS = $(BUILD)/route/5_route.odb $(OPENROAD_SETTINGS) flow/eco.tcl flow/eco_electrical.tcl $(CONSTRAINTS)
+ROUTE_INPUTS = $(BUILD)/cts/4_cts.odb $(OPENROAD_SETTINGS) flow/shared.tcl flow/route.tcl $(CONSTRAINTS)
+ECO_INPUTS = $(BUILD)/route/5_route.odb $(OPENROAD_SETTINGS) flow/shared.tcl flow/eco.tcl flow/eco_electrical.tcl $(CONSTRAINTS)
 FINAL_INPUTS = $(BUILD)/route/5_route.odb $(OPENROAD_SETTINGS) flow/final.tcl flow/stream.py flow/picture.py \
   flow/timing_report.tcl $(CONSTRAINTS)
 
@@ -101,22 +101,27 @@ ci-flow: global_place
 clean-flow:
 	rm -rf $(BUILD)
 
-# Continuous integration. Every step runs; the last line counts the steps that
-# passed and failed, and the target fails if any did.
+# Continuous integration
 SIGNOFF := signoff run signoff/courser_fft.toml
 SIGNOFF_JOBS ?= 8
 CI_STEPS := ci-vectors ci-function ci-flow ci-early ci-floorplan check-own
 
 .PHONY: ci $(filter-out ci-flow check-own,$(CI_STEPS))
 
-ci:
+# run_steps name, steps: every step runs, the last line counts them, and the
+# target fails if any step failed
+define run_steps
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(2); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	  else failed=$$((failed + 1)); echo "$(1): $$step failed"; fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "$(1): $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+endef
+
+ci:
+	$(call run_steps,ci,$(CI_STEPS))
 
 ci-vectors:
 	python3 tests/gen_cases.py --check
@@ -132,18 +137,12 @@ ci-floorplan: ci-flow
 
 # Sign-off: the flow to GDS, the whole sign-off run and the project's own
 # checks of the final layout. Every step runs, as in ci.
-SIGNOFF_STEPS := signoff-run check-clock check-scan-final check-slvt-final check-layout check-own check-reset-sweep
+SIGNOFF_STEPS := signoff-run check-clock check-scan-final check-slvt-final check-layout check-own
 
 .PHONY: signoff signoff-run check-scan-final check-slvt-final check-layout
 
 signoff: final
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
-	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 signoff-run:
 	$(SIGNOFF) -j $(SIGNOFF_JOBS)

@@ -3,6 +3,7 @@
 # trees, and padding to balance; then timing repair with the tree in place
 set stage_corners {ss ff}
 source flow/load.tcl
+source flow/shared.tcl
 
 set out $build/cts
 file mkdir $out $reports
@@ -234,27 +235,6 @@ for {set branch 0} {$branch < [llength $branch_x]} {incr branch} {
   }
 }
 
-# Sinks cut in halves across their longer side until no part has more than
-# limit, so that no tap's tree is much deeper than the others
-proc split_sinks {iterms limit} {
-  if {[llength $iterms] <= $limit} {
-    return [list $iterms]
-  }
-  set points {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend points [list $iterm $x $y]
-  }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
-  set half [expr {[llength $points] / 2}]
-  set first [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
-  set second [lmap point [lrange $points $half end] {lindex $point 0}]
-  return [concat [split_sinks $first $limit] [split_sinks $second $limit]]
-}
 set tap_sinks 400
 
 # Taps: the ungated sinks of each region behind buffers, beside the gates of
@@ -262,7 +242,7 @@ set tap_sinks 400
 set tap_nets {}
 foreach region [array names region_sinks] {
   set part 0
-  foreach sinks [split_sinks $region_sinks($region) $tap_sinks] {
+  foreach sinks [split_by_place $region_sinks($region) $tap_sinks] {
     lassign [centroid $sinks] x y
     set tap [new_buffer clock_tap_${region}_$part $tap_master $x $y $branch_net($region)]
     set net [[$tap findITerm Y] getNet]
@@ -320,7 +300,7 @@ foreach gate $gates {
   foreach item $regions {
     set region [lindex $item 0]
     set part 0
-    foreach sinks [split_sinks $gated_sinks($gate,$region) $tap_sinks] {
+    foreach sinks [split_by_place $gated_sinks($gate,$region) $tap_sinks] {
       lassign [centroid $sinks] x y
       if {$first} {
         set copy $gate

@@ -5,6 +5,7 @@
 # run as child sessions of this script (ECO_STEP). The repairs are recorded as
 # edits and replayed here inside one incremental global route.
 source flow/setup.tcl
+source flow/shared.tcl
 
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "stage"}]
 set out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$build/eco"}]
@@ -406,16 +407,7 @@ while 1 {
 }
 write_db $out/5_eco.odb
 
-# Markers left by the router
-set markers 0
-if {[file exists $eco_reports/eco_drc.rpt]} {
-  set in [open $eco_reports/eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $in]]
-  close $in
-}
-set file [open $eco_reports/eco_drc_count.txt w]
-puts $file "Detailed-route violations: $markers"
-close $file
+set markers [count_router_markers $eco_reports/eco_drc.rpt $eco_reports/eco_drc_count.txt]
 
 # Timing of the repaired layout
 set after [time_layout [file normalize $out/5_eco.odb] eco {ss tt ff}]

@@ -94,23 +94,6 @@ proc eco_electrical::move_loads {iterms net} {
   }
 }
 
-# Loads cut in halves across their longer side until no part has more than limit
-proc eco_electrical::split_loads {iterms limit} {
-  if {[llength $iterms] <= $limit} {
-    return [list $iterms]
-  }
-  set points [lmap iterm $iterms {concat $iterm [center $iterm]}]
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set points [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
-  set half [expr {[llength $points] / 2}]
-  set first [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
-  set second [lmap point [lrange $points $half end] {lindex $point 0}]
-  return [concat [split_loads $first $limit] [split_loads $second $limit]]
-}
-
 proc eco_electrical::port_y {port} {
   set block [ord::get_db_block]
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
@@ -273,7 +256,7 @@ proc eco_electrical::scan_enable_tree {} {
     set groups {}
     foreach row {0 1} {
       if {[info exists part($column,$row)]} {
-        lappend groups {*}[split_loads $part($column,$row) $leaf_loads]
+        lappend groups {*}[split_by_place $part($column,$row) $leaf_loads]
       }
     }
     if {![llength $groups]} continue

@@ -2,6 +2,7 @@
 # to M7 over the M1 pins
 set stage_corners {ss ff}
 source flow/load.tcl
+source flow/shared.tcl
 
 set out $build/route
 file mkdir $out $reports
@@ -58,13 +59,4 @@ write_db $out/5_1_global_route.odb
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 write_db $out/5_route.odb
 
-# Markers left by the router
-set markers 0
-if {[file exists $reports/route_drc.rpt]} {
-  set in [open $reports/route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $in]]
-  close $in
-}
-set file [open $reports/route_drc_count.txt w]
-puts $file "Detailed-route violations: $markers"
-close $file
+count_router_markers $reports/route_drc.rpt $reports/route_drc_count.txt

@@ -1,0 +1,42 @@
+# Procedures that more than one stage uses
+
+# Pins cut in halves across their longer side until no part has more than
+# limit. A pin without shapes counts at its cell's centre.
+proc split_by_place {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $points] / 2}]
+  set first [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
+  set second [lmap point [lrange $points $half end] {lindex $point 0}]
+  return [concat [split_by_place $first $limit] [split_by_place $second $limit]]
+}
+
+# Markers in a detailed router's report, counted into a file of their own
+proc count_router_markers {report count_file} {
+  set markers 0
+  if {[file exists $report]} {
+    set in [open $report]
+    set markers [regexp -all -line {^\s*violation type} [read $in]]
+    close $in
+  }
+  set file [open $count_file w]
+  puts $file "Detailed-route violations: $markers"
+  close $file
+  return $markers
+}
