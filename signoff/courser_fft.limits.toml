@@ -142,3 +142,9 @@ max = 1024
 [[goal]]
 figure = "bench_latency_cycles"
 max = 2600
+
+# Outline at RTL freeze: 4:1, standard cells and macros of the frozen design
+# at 54% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 42500
