@@ -18,21 +18,21 @@ SDC_LONG_RANGE ?= constraints/long_range.sdc
 export RTL_FILES SDC_LONG_RANGE
 
 SETTINGS := flow/setup.tcl
-OPENROAD_SETTINGS := $(SETTINGS) flow/load.tcl
+OPENROAD_SETTINGS := $(SETTINGS) flow/load.tcl flow/shared.tcl
 CONSTRAINTS = $(SDC_LONG_RANGE) $(filter-out $(SDC_LONG_RANGE),$(wildcard constraints/*.sdc constraints/*.tcl))
 
 SYNTH_INPUTS = $(RTL_FILES) $(SETTINGS) flow/synth.tcl
 FLOORPLAN_INPUTS = $(BUILD)/synth/courser_fft.v $(OPENROAD_SETTINGS) flow/floorplan.tcl flow/scan.tcl \
   flow/scan_exclude.txt flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 GLOBAL_PLACE_INPUTS = $(BUILD)/floorplan/2_floorplan.odb $(OPENROAD_SETTINGS) flow/scan.tcl \
-  flow/global_place.tcl $(CONSTRAINTS)
+  flow/electrical.tcl flow/global_place.tcl $(CONSTRAINTS)
 PLACE_INPUTS = $(BUILD)/place/3_1_global_place.odb $(OPENROAD_SETTINGS) flow/place.tcl flow/picture.py $(CONSTRAINTS)
-CTS_INPUTS = $(BUILD)/place/3_place.odb $(OPENROAD_SETTINGS) flow/shared.tcl flow/cts.tcl flow/scan_hold.tcl flow/clock_report.tcl \
-  flow/timing_report.tcl $(CONSTRAINTS)
+CTS_INPUTS = $(BUILD)/place/3_place.odb $(OPENROAD_SETTINGS) flow/shared.tcl flow/electrical.tcl flow/cts.tcl flow/scan_hold.tcl \
+  flow/clock_report.tcl flow/timing_report.tcl flow/timing_reports.sh $(CONSTRAINTS)
 ROUTE_INPUTS = $(BUILD)/cts/4_cts.odb $(OPENROAD_SETTINGS) flow/shared.tcl flow/route.tcl $(CONSTRAINTS)
-ECO_INPUTS = $(BUILD)/route/5_route.odb $(OPENROAD_SETTINGS) flow/shared.tcl flow/eco.tcl flow/eco_electrical.tcl $(CONSTRAINTS)
+ECO_INPUTS = $(BUILD)/route/5_route.odb $(OPENROAD_SETTINGS) flow/shared.tcl flow/eco.tcl flow/electrical.tcl $(CONSTRAINTS)
 FINAL_INPUTS = $(BUILD)/route/5_route.odb $(OPENROAD_SETTINGS) flow/final.tcl flow/stream.py flow/picture.py \
-  flow/timing_report.tcl $(CONSTRAINTS)
+  flow/timing_report.tcl flow/timing_reports.sh $(CONSTRAINTS)
 
 # run_stage name, inputs, command
 define run_stage
@@ -74,9 +74,8 @@ place: global_place
 # Both rate modes are reported after the tree, each in a session of its own.
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/scan_hold.tcl \
-	  && for mode in long_range short_range; do \
-	    CLOCK_MODE=$$mode $(OPENROAD) flow/clock_report.tcl \
-	    && TIMING_STAGE=cts TIMING_MODE=$$mode $(OPENROAD) flow/timing_report.tcl || exit 1; done)
+	  && for mode in long_range short_range; do CLOCK_MODE=$$mode $(OPENROAD) flow/clock_report.tcl || exit 1; done \
+	  && flow/timing_reports.sh cts)
 
 route: cts
 	$(call run_stage,route,$(ROUTE_INPUTS),$(OPENROAD) flow/route.tcl)
@@ -88,9 +87,7 @@ eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),$(OPENROAD) flow/eco.tcl)
 
 final: route
-	$(call run_stage,final,$(FINAL_INPUTS),$(OPENROAD) flow/final.tcl \
-	  && for mode in long_range short_range; do \
-	    TIMING_STAGE=final TIMING_MODE=$$mode $(OPENROAD) flow/timing_report.tcl || exit 1; done)
+	$(call run_stage,final,$(FINAL_INPUTS),$(OPENROAD) flow/final.tcl && flow/timing_reports.sh final)
 
 # Synthesis through global placement. The floorplan stage stops on an illegal
 # macro or a floating supply pin, and this target on any constraint problem.
@@ -133,7 +130,7 @@ ci-early: ci-flow
 	$(SIGNOFF) --early $(BUILD)/place/3_1_global_place.odb -j $(SIGNOFF_JOBS)
 
 ci-floorplan: ci-flow
-	python3 scripts/check_floorplan.py $(BUILD)/place/3_1_global_place.odb --chains
+	python3 scripts/check_floorplan.py $(BUILD)/place/3_1_global_place.odb --chains --planned
 
 # Sign-off: the flow to GDS, the whole sign-off run and the project's own
 # checks of the final layout. Every step runs, as in ci.

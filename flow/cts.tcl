@@ -481,6 +481,12 @@ estimate_parasitics -placement
 report_cts -out_file $reports/cts_tree.txt
 write_db $out/4_1_tree.odb
 
+# Registers far from their clock driver
+# The tree builder can leave a register at the end of a long wire on an upper
+# level of its tree, which slows its clock edge. It gets a buffer beside it.
+source flow/electrical.tcl
+electrical::far_registers
+
 # Constraints again, now with the tree's latencies
 set ::clock_tree_built 1
 read_sdc $sdc_long_range

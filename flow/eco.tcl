@@ -37,7 +37,7 @@ switch $step {
     set corner $::env(ECO_CORNER)
     suppress_message STA 1212
     foreach lib [concat $libs($corner) $macro_libs] {
-      read_liberty $lib
+      read_liberty [signoff_view $lib]
     }
     read_db $::env(ECO_DB)
     read_spef $::env(ECO_SPEF)
@@ -216,35 +216,6 @@ set started [clock seconds]
 file delete -force $out/kit $out/timing
 file mkdir $out $eco_reports
 
-# Sign-off's view of the kit
-# OpenSTA passes no rising edge through a clock gate whose ENA or SE is held
-# at 1: the condition on its falling arc disables the plain arc. In scan_shift
-# that leaves every gated register untimed, so sign-off drops the condition,
-# and so does this copy of the kit. Its other files are links to the installed
-# ones.
-set kit $out/kit/platforms/asap7
-file mkdir $kit/lib/NLDM
-foreach entry [glob -directory $platform *] {
-  if {[file tail $entry] ne "lib"} {
-    file link -symbolic $kit/[file tail $entry] $entry
-  }
-}
-foreach file [glob -directory $lib_dir *] {
-  set copy $kit/lib/NLDM/[file tail $file]
-  if {[string match *_SEQ_*.lib $file]} {
-    set in [open $file]
-    set text [read $in]
-    close $in
-    regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
-    set fixed [open $copy w]
-    puts -nonewline $fixed $text
-    close $fixed
-  } else {
-    file link -symbolic $copy $file
-  }
-}
-set ::env(FLOW_HOME) [file normalize $out/kit]
-
 # Timing of the routed layout. TT is left out here to save a round of
 # sessions, the verdict at the end covers it.
 set before [time_layout [file normalize $build/route/5_route.odb] route {ss ff}]
@@ -278,7 +249,8 @@ set electrical_names {}
 foreach inst [$block getInsts] {
   dict set electrical_names [$inst getName] 1
 }
-source flow/eco_electrical.tcl
+source flow/electrical.tcl
+set ::eco_touched_nets [electrical::repair]
 
 # Replay of the repairs
 set added {}

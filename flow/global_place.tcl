@@ -12,6 +12,12 @@ set block [ord::get_db_block]
 global_placement -density $place_density -overflow 0.3 -skip_io
 scan_stitch 7 $reports/scan_chains.txt
 
+# The scan enable is constant in every mode, so the repair never sees its
+# slew: it gets a placed tree here. The clock ports get their buffers too.
+source flow/electrical.tcl
+electrical::scan_enable_tree
+electrical::port_buffers
+
 # Ports get buffers, which the timing-driven placement places with the rest.
 buffer_ports
 

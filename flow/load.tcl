@@ -1,5 +1,6 @@
 # Libraries, layers and the design for an openroad stage
 source flow/setup.tcl
+source flow/shared.tcl
 set_thread_count $threads
 
 if {![info exists stage_corners]} {
@@ -9,7 +10,7 @@ source $platform/liberty_suppressions.tcl
 define_corners {*}$stage_corners
 foreach corner $stage_corners {
   foreach lib [concat $libs($corner) $macro_libs] {
-    read_liberty -corner $corner $lib
+    read_liberty -corner $corner [signoff_view $lib]
   }
 }
 

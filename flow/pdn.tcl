@@ -20,9 +20,19 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Macro supply pins are M4 bars under the M5 straps.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+set wide_macros [lsearch -all -inline -not $macro_masters fakeram7_64x21]
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $wide_macros \
   -orient {R0 MY} -halo [list $row_halo $row_halo $row_halo $row_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# The 64x21 banks are 5.5 um wide, so the core pitch puts one strap of each
+# net across their M4 bars, and the whole bank current goes through it. They
+# get their own M5 straps at a fifth of that pitch, tied to the M6 straps.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram7_64x21 \
+  -orient {R0 MY} -halo [list $row_halo $row_halo $row_halo $row_halo]
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 

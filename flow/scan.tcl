@@ -195,8 +195,8 @@ proc scan_drop_dangling {net} {
   }
 }
 
-# A buffer for each run of loads along the chains, so that the enable is a
-# tree before the timing-driven placement, which repairs a net of 15,000 loads
+# A buffer for each run of loads along the chains, the lowest level of the
+# enable's tree. The timing-driven placement repairs a net of 15,000 loads
 # only very slowly. Buffers and nets get distinct names, because a netlist in
 # which a wire and a cell share a name is rejected by Yosys.
 proc scan_enable_level {net iterms group level} {
@@ -314,8 +314,7 @@ proc scan_stitch {engine_chains report_file} {
       lappend loads [[lindex $flop 0] findITerm SE]
     }
   }
-  set inputs [scan_enable_level $enable $loads 24 0]
-  scan_enable_level $enable $inputs 24 1
+  scan_enable_level $enable $loads 24 0
 
   utl::info FLW 104 "Stitched [llength $chains] chains: [lmap chain $chains {llength $chain}] flops"
 }

@@ -57,9 +57,10 @@ set sdc_long_range [expr {[info exists ::env(SDC_LONG_RANGE)] ? $::env(SDC_LONG_
 
 # Floorplan
 # Utilization counts standard cells and macros over the core. The cells that
-# the tree, hold and repair add come on top of the scan netlist.
+# the tree, hold and repair add come on top of the scan netlist: 1,311 um2 in
+# run r03, against 630 planned.
 set target_utilization 0.54
-set added_buffers 7000
+set added_buffers 14600
 set added_buffer_area 0.09
 set aspect_ratio 0.25
 set core_margin 2.16

@@ -40,3 +40,29 @@ proc count_router_markers {report count_file} {
   close $file
   return $markers
 }
+
+# Clock gates as sign-off times them
+# OpenSTA passes no rising edge through a clock gate whose ENA or SE is held
+# at 1, because the condition on its falling arc disables the plain arc. In
+# scan_shift that leaves every gated register untimed. Sign-off drops the
+# condition, and so does this run-time copy of the kit's sequential views.
+proc signoff_view {lib} {
+  global build
+  if {![string match *_SEQ_*.lib $lib]} {
+    return $lib
+  }
+  set copy $build/kit/[file tail $lib]
+  set in [open $lib]
+  set text [read $in]
+  close $in
+  set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {!$count} {
+    utl::error FLW 110 "No clock gate condition to drop in $lib"
+  }
+  file mkdir $build/kit
+  set out [open $copy.[pid] w]
+  puts -nonewline $out $text
+  close $out
+  file rename -force $copy.[pid] $copy
+  return $copy
+}

@@ -13,6 +13,13 @@ foreach lib [concat $libs(ss) $macro_libs] {
 read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design {*}$rtl_files
 hierarchy -check -top $design
 
+# The FFT delay lines become flops here, one per register of the RTL. Left to
+# synth, their arrays merge into wider memories and the flops no longer pair
+# with the RTL's registers in the equivalence check.
+yosys proc -norom
+memory_collect
+memory_map
+
 # Keep the units that the top instantiates, and flatten everything below them
 set units [tee -q -s result.string select -list-mod $design/c:* %M =A:blackbox %d]
 foreach unit $units {

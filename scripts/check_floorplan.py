@@ -12,10 +12,10 @@ from pathlib import Path
 ASPECT = 4.0
 ASPECT_TOLERANCE = 0.02
 UTILIZATION_TARGET = 54.0
-# At placement the tree, hold and repair buffers that the core was sized for
-# are still missing (1.5 to 2.5 points), and repair after the tree can add a
-# few points more.
-UTILIZATION_RANGE = (50.0, 58.0)
+# Before the tree, the tree, hold and repair cells that the core was sized
+# for are missing, so a placed database is checked with their planned area
+# added (--planned).
+UTILIZATION_RANGE = (53.0, 55.0)
 TOP_ROUTING_LAYER = 7
 # A macro may sit up to one M4 track pitch off its edge, where flush would
 # put its pins off the tracks (the 64x21 banks on the north edge).
@@ -38,7 +38,8 @@ CHAINS = 8
 FABRIC_CHAIN = 7
 SOURCE_CLOCKS = {"clk_lr", "clk_sr", "clk_fab", "clk_scan"}
 
-SETTINGS = ["target_utilization", "aspect_ratio", "row_halo", "signal_layers", "clock_layers"]
+SETTINGS = ["target_utilization", "added_buffers", "added_buffer_area", "aspect_ratio", "row_halo", "signal_layers",
+            "clock_layers"]
 
 
 class Unreadable(Exception):
@@ -82,7 +83,7 @@ def box_um(block, box):
     return tuple(microns(block, value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
 
 
-def check_outline(block, settings):
+def check_outline(block, settings, planned):
     die = box_um(block, block.getDieArea())
     core = box_um(block, block.getCoreArea())
     width, height = die[2] - die[0], die[3] - die[1]
@@ -102,10 +103,12 @@ def check_outline(block, settings):
             macros += area
         else:
             cells += area
-    percent = 100 * (cells + macros) / core_area
+    added = float(settings["added_buffers"]) * float(settings["added_buffer_area"]) if planned else 0.0
+    percent = 100 * (cells + macros + added) / core_area
     low, high = UTILIZATION_RANGE
     report("utilization", low <= percent <= high,
-           f"{percent:.1f}% (cells {cells:,.0f} um2, macros {macros:,.0f} um2, core {core_area:,.0f} um2); "
+           f"{percent:.1f}% (cells {cells:,.0f} um2, macros {macros:,.0f} um2"
+           f"{f', planned tree and repair cells {added:,.0f} um2' if planned else ''}, core {core_area:,.0f} um2); "
            f"plan {UTILIZATION_TARGET:g}%, accepted {low:g} to {high:g}; flow target_utilization {settings['target_utilization']}")
     return die, core
 
@@ -323,6 +326,8 @@ def main():
     parser.add_argument("odb", type=Path, help="placed or later database")
     parser.add_argument("--settings", type=Path, default=Path("flow/setup.tcl"), help="the flow's Tcl settings")
     parser.add_argument("--chains", action="store_true", help="fail if the scan chains are not stitched yet")
+    parser.add_argument("--planned", action="store_true",
+                        help="add the planned area of the tree, hold and repair cells (database before the tree)")
     args = parser.parse_args()
 
     try:
@@ -354,7 +359,7 @@ def main():
         if block.getDieArea().dx() == 0 or not any(True for _ in block.getRows()):
             raise Unreadable(f"{args.odb} has no floorplan")
 
-        die, core = check_outline(block, settings)
+        die, core = check_outline(block, settings, args.planned)
         check_ports(block, die)
         check_macros(block, core, halo)
         check_chains(block, args.chains)

@@ -1,6 +1,7 @@
-# Clock port buffers and the scan enable tree, as netlist edits inside the ECO's incremental route
+# Clock port buffers, far clock sinks and the scan enable tree, as netlist
+# edits on a placed database; each proc returns the nets it touched
 
-namespace eval eco_electrical {
+namespace eval electrical {
   variable clock_ports {clk_lr clk_sr clk_scan clk_fab}
   variable port_master BUFx12f_ASAP7_75t_SL
   variable sink_master BUFx4f_ASAP7_75t_SL
@@ -12,11 +13,11 @@ namespace eval eco_electrical {
   variable scan_spread 80.0
 }
 
-proc eco_electrical::micron {value} {
+proc electrical::micron {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-proc eco_electrical::center {iterm} {
+proc electrical::center {iterm} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -27,7 +28,7 @@ proc eco_electrical::center {iterm} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-proc eco_electrical::centroid {iterms} {
+proc electrical::centroid {iterms} {
   set x 0.0
   set y 0.0
   foreach iterm $iterms {
@@ -39,7 +40,7 @@ proc eco_electrical::centroid {iterms} {
 }
 
 # Width plus height of the box around the pins
-proc eco_electrical::spread {iterms} {
+proc electrical::spread {iterms} {
   set xs {}
   set ys {}
   foreach iterm $iterms {
@@ -50,7 +51,7 @@ proc eco_electrical::spread {iterms} {
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-proc eco_electrical::loads {net} {
+proc electrical::loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -60,17 +61,17 @@ proc eco_electrical::loads {net} {
   return $loads
 }
 
-proc eco_electrical::is_register {iterm} {
+proc electrical::is_register {iterm} {
   return [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]
 }
 
-proc eco_electrical::is_buffer {iterm} {
+proc electrical::is_buffer {iterm} {
   return [string match BUF* [[[$iterm getInst] getMaster] getName]]
 }
 
 # A placed buffer on input_net, driving a new net named after it. A wire and a
 # cell of one name are rejected by Yosys, hence the suffix.
-proc eco_electrical::new_buffer {name master x y input_net} {
+proc electrical::new_buffer {name master x y input_net} {
   set block [ord::get_db_block]
   if {[$block findInst $name] ne "NULL"} {
     utl::error FLW 170 "Instance $name exists already"
@@ -85,7 +86,7 @@ proc eco_electrical::new_buffer {name master x y input_net} {
   return $inst
 }
 
-proc eco_electrical::move_loads {iterms net} {
+proc electrical::move_loads {iterms net} {
   foreach iterm $iterms {
     if {[$iterm getNet] ne "NULL"} {
       $iterm disconnect
@@ -94,7 +95,7 @@ proc eco_electrical::move_loads {iterms net} {
   }
 }
 
-proc eco_electrical::port_y {port} {
+proc electrical::port_y {port} {
   set block [ord::get_db_block]
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   return [expr {double([$box yMin] + [$box yMax]) / 2 / [$block getDbUnitsPerMicron]}]
@@ -106,7 +107,7 @@ proc eco_electrical::port_y {port} {
 # SLVT edge. The mux's own registers lie some 25 um in from the pins, and that
 # wire alone slows their edge past the typical limit, so they get a small
 # buffer of their own beside them.
-proc eco_electrical::port_buffers {} {
+proc electrical::port_buffers {} {
   variable clock_ports
   variable port_master
   variable sink_master
@@ -143,7 +144,7 @@ proc eco_electrical::port_buffers {} {
 # end of a long wire (u_selected_sync in clk_fab, 137 um away, where no other
 # register is more than 60 um from its driver). It gets a small clock buffer
 # beside it, a level like the leaf buffers of its tree.
-proc eco_electrical::far_registers {} {
+proc electrical::far_registers {} {
   variable sink_master
   variable far_distance
   set block [ord::get_db_block]
@@ -191,7 +192,7 @@ proc eco_electrical::far_registers {} {
 # depth of the chain.
 
 # Loads below net that lose their driver, as {pins buffers_removed}
-proc eco_electrical::dissolve {net} {
+proc electrical::dissolve {net} {
   variable scan_spread
   set freed {}
   set removed 0
@@ -216,7 +217,7 @@ proc eco_electrical::dissolve {net} {
   return [list $freed $removed]
 }
 
-proc eco_electrical::scan_enable_tree {} {
+proc electrical::scan_enable_tree {} {
   variable port_master
   variable spine_master
   variable leaf_master
@@ -278,9 +279,8 @@ proc eco_electrical::scan_enable_tree {} {
   return $touched
 }
 
-proc eco_electrical::repair {} {
+proc electrical::repair {} {
   set touched [concat [port_buffers] [far_registers] [scan_enable_tree]]
   return [lsort -unique [lmap net $touched {$net getName}]]
 }
 
-set ::eco_touched_nets [eco_electrical::repair]
