@@ -1491,6 +1491,54 @@ module courser_fft_tb;
     check_counters(dropped_bins, records);
   endtask
 
+  // Engine resets in short range with ENABLE left set. The bundle is sent
+  // again only after the mux is back on clk_sr, so a STATUS read that still
+  // shows RATE_SELECTED low must complete before sample_ready rises. Each
+  // reset ends 1.1 ns later than the one before, so the releases cover the
+  // 10 ns over which the three clock phases repeat.
+  bit restore_watch = 0;
+  bit restore_ready_rose = 0;
+
+  always @(posedge sample_ready) begin
+    if (restore_watch) begin
+      restore_ready_rose = 1;
+    end
+  end
+
+  task automatic reset_keep_enable();
+    logic [31:0] status;
+    int polls;
+    for (int attempt = 0; attempt < 10; attempt++) begin
+      @(posedge clk_fab);
+      #0.3;
+      rst_eng_n = 1'b0;
+      model_reset();
+      #(eng_reset_ns + 1.1 * attempt);
+      rst_eng_n = 1'b1;
+      restore_ready_rose = 0;
+      restore_watch = 1;
+
+      polls = 0;
+      do begin
+        reg_read(ADDR_STATUS, status);
+        if (status[0] != 1'b1 && restore_ready_rose) begin
+          fail($sformatf("sample_ready rose after the engine reset while STATUS still reads 0x%08h", status));
+        end
+        polls++;
+      end while (status[3:0] != STATUS_RATE_SELECTED && polls < 200);
+      if (status[3:0] != STATUS_RATE_SELECTED) begin
+        fail($sformatf("rate restore with ENABLE set: STATUS still 0x%08h", status));
+      end
+      restore_watch = 0;
+
+      fab_cycles(10);
+      if (!sample_ready) begin
+        fail("sample_ready low after the rate restore with ENABLE set");
+      end
+      reg_expect(ADDR_CTRL, CTRL_RATE | CTRL_ENABLE, "CTRL after an engine reset with ENABLE set");
+    end
+  endtask
+
   task automatic test_reset_engine();
     logic [11:0] mask;
     note_clean_ids("cap");
@@ -1539,9 +1587,10 @@ module courser_fft_tb;
       end
     end
 
-    // Clean case in short range
+    // Clean case in short range, after engine resets that leave ENABLE set
     read_case("cap");
     configure(CTRL_RATE | CTRL_ENABLE);
+    reset_keep_enable();
     expect_case();
     queue_beats(12'h000, 0);
     wait_records();
