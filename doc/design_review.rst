@@ -85,8 +85,10 @@ specification, each reviewed the same way.
      - After an engine reset the requested rate is restored before
        ``sample_ready`` can rise; at the release of a fabric reset CTRL.RATE
        is loaded from the reported selection.
-     - Bench runs reset_engine and reset_fabric in short range; the reset
-       sweep, with the even seeds in short range.
+     - Bench runs reset_engine and reset_fabric in short range, and engine
+       resets with ENABLE left set, after which ``sample_ready`` may not rise
+       while STATUS still shows clk_lr; the reset sweep, with the even seeds
+       in short range.
    * - R9
      - Handshakes reset on one side only leave a toggle with the wrong
        parity, and a request outstanding at an engine reset never ends.

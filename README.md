@@ -50,7 +50,7 @@ routing on its first run (r04), so r03 stays the layout of record. The RTL is fr
 | Clock switching, 20 switches each way | no phase under 417 ps, no sample lost | 417 ps shortest phase, none lost | `make check-switch`, commit 30968f9 |
 | Four-state outputs after reset | none unknown | none unknown | `make check-reset-x`, commit 30968f9 |
 | Resets in every cycle of a transfer | block recovers | 3,363 cases pass (3 seeds); 8 of 10 planted reset faults caught | `make check-reset-sweep`, commit 30968f9 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off mutants, r03 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off mutants, commit ed1c4d8 |
 | Line and branch coverage | 90% | 100% and 100%, with 6 unreachable points excluded with reasons (99.77% and 99.51% without) | sign-off coverage, second r03 run |
 
 Cells: 93,422 at synthesis and 102,502 in the final layout with LANE_GROUPS
@@ -81,12 +81,22 @@ the breakdown). Run records are in `runs/`.
   see 2,646 cycles of latency against 2,600 (specification, section Latency
   and throughput).
 - Not yet built: the hand-off views (timing models and abstract).
-- Known weaknesses of the tests: six drawn mutants survive the bench (three
-  of 30 and three of 20, listed in the sign-off log), among them a stuck
-  group-busy bit in the engine-idle condition and a stuck restore condition
-  in the rate logic. The reset sweep does not catch a synchronizer replaced
-  by a wire (RTL simulation has no metastability), nor a configuration sent
-  before the rate restore, for which no case at the pins was found. The DRC deck ran on 91 of the die's 451 windows.
+- Known weaknesses of the tests: five drawn mutants survive the bench, three
+  of 30 and two of 20 in the sign-off run at commit ed1c4d8. Three of them
+  change no output, although the sign-off proof does not settle them in its
+  time. Mutant 28 negates a Booth digit of finalize that only ever reads
+  copies of the cosine's sign bit and is therefore zero. Mutant 99 lets
+  prev_power load outside a scan, whose looks come in consecutive cycles.
+  Mutant 100 drops a term of zoom_group's room that issued_last already
+  covers in the one step that reads it. The other two move an event by one
+  clock cycle and change no specified behaviour. Mutant 19 lets the engine
+  report idle one clk_eng cycle early after a record dropped by a fabric
+  reset, when no pass is queued or running any more, and mutant 21 restarts
+  clk_sr one cycle sooner after an engine reset in short range, which only
+  metastability would punish. The reset sweep does not catch a synchronizer
+  replaced by a wire either, nor a configuration sent before the rate
+  restore, which the bench's reset_engine run catches. The DRC deck ran on
+  91 of the die's 451 windows.
 
 ## Using the repository
 
