@@ -76,8 +76,11 @@ place_cell $mux_or [expr {$core_x0 + 3.0}] $mux_y
 set fab_mux [db_inst $fab_test_mux]
 $fab_mux swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
 
-# clk_fab gets a root buffer beside its test mux. Without it the tree builder
-# copies the AO22 and leaves the copy's net without a tree.
+# clk_fab gets a root buffer beside its test mux, and repeaters from there to
+# the middle of its registers at the east end, where its tree starts. A tree
+# root far from its sinks is copied by the tree builder, which leaves the
+# copy's net without a tree.
+source flow/electrical.tcl
 set fab_root_net [[output_iterm $fab_mux] getNet]
 set fab_sinks {}
 foreach iterm [$fab_root_net getITerms] {
@@ -86,10 +89,22 @@ foreach iterm [$fab_root_net getITerms] {
   }
 }
 lassign [$fab_mux getLocation] fab_x fab_y
-set fab_root [new_buffer clock_fab_root $clock_root_buffer [expr {double($fab_x) / $dbu + 1.0}] [expr {double($fab_y) / $dbu}] $fab_root_net]
+set fab_x [expr {double($fab_x) / $dbu + 1.0}]
+set fab_y [expr {double($fab_y) / $dbu}]
+set fab_root [new_buffer clock_fab_root $clock_root_buffer $fab_x $fab_y $fab_root_net]
+lassign [electrical::centroid $fab_sinks] sink_x sink_y
+set fab_hop 100.0
+set hops [expr {int(ceil((abs($sink_x - $fab_x) + abs($sink_y - $fab_y)) / $fab_hop))}]
+set fab_tree_net [[$fab_root findITerm Y] getNet]
+for {set hop 1} {$hop <= $hops} {incr hop} {
+  set x [expr {$fab_x + ($sink_x - $fab_x) * $hop / $hops}]
+  set y [expr {$fab_y + ($sink_y - $fab_y) * $hop / $hops}]
+  set repeater [new_buffer clock_fab_$hop $clock_root_buffer $x $y $fab_tree_net]
+  set fab_tree_net [[$repeater findITerm Y] getNet]
+}
 foreach iterm $fab_sinks {
   $iterm disconnect
-  $iterm connect [[$fab_root findITerm Y] getNet]
+  $iterm connect $fab_tree_net
 }
 
 # Every other clock gate in SLVT too
@@ -337,7 +352,7 @@ estimate_parasitics -placement
 # Trees below the taps and the gates
 # Only the listed nets get a tree, so the trunk keeps its shape and the mux
 # inputs get no buffer.
-set tree_nets [lmap net [concat $tap_nets $gate_nets [list [[$fab_root findITerm Y] getNet]]] {$net getName}]
+set tree_nets [lmap net [concat $tap_nets $gate_nets [list $fab_tree_net]] {$net getName}]
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 -repair_clock_nets
 
@@ -366,6 +381,13 @@ foreach root_net [concat $tap_nets $gate_nets] {
   incr removed
 }
 utl::info FLW 152 "Removed $removed root buffers below the taps and gates"
+
+# A copied tree root drives its sinks with no tree below it
+foreach net [$block getNets] {
+  if {[string match clonenet* [$net getName]] && [llength [$net getITerms]] > 2} {
+    utl::warn FLW 154 "The tree builder copied the driver of [$net getName]"
+  }
+}
 
 # SRAM clock pins to the leaf whose buffer is nearest
 foreach item $sram_clocks {

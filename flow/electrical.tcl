@@ -8,6 +8,7 @@ namespace eval electrical {
   variable spine_master BUFx12f_ASAP7_75t_R
   variable leaf_master BUFx6f_ASAP7_75t_R
   variable leaf_loads 16
+  variable group_loads 16
   variable columns 8
   variable far_distance 100.0
   variable scan_spread 80.0
@@ -140,13 +141,14 @@ proc electrical::port_buffers {} {
 }
 
 # Registers far from their clock driver
-# The tree builder can leave a register on a net of its upper levels, at the
+# The tree builder can leave registers on a net of its upper levels, at the
 # end of a long wire (u_selected_sync in clk_fab, 137 um away, where no other
-# register is more than 60 um from its driver). It gets a small clock buffer
-# beside it, a level like the leaf buffers of its tree.
+# register is more than 60 um from its driver). They get small clock buffers
+# beside them, in groups by place, a level like the leaf buffers of their tree.
 proc electrical::far_registers {} {
   variable sink_master
   variable far_distance
+  variable group_loads
   set block [ord::get_db_block]
   set touched {}
   set index 0
@@ -168,16 +170,15 @@ proc electrical::far_registers {} {
         lappend far $iterm
       }
     }
-    foreach iterm $far {
-      set buffer [new_buffer clock_sink_$index $sink_master {*}[center $iterm] $net]
-      move_loads [list $iterm] [[$buffer findITerm Y] getNet]
+    if {![llength $far]} continue
+    foreach group [split_by_place $far $group_loads] {
+      set buffer [new_buffer clock_sink_$index $sink_master {*}[centroid $group] $net]
+      move_loads $group [[$buffer findITerm Y] getNet]
       lappend touched [[$buffer findITerm Y] getNet]
-      utl::info FLW 172 "[[$iterm getInst] getName] gets [$buffer getName] on [$net getName]"
       incr index
     }
-    if {[llength $far]} {
-      lappend touched $net
-    }
+    utl::info FLW 172 "[llength $far] registers on [$net getName] more than $far_distance um from its driver get $index buffers in all"
+    lappend touched $net
   }
   return $touched
 }
