@@ -100,8 +100,6 @@ module coarse_fft (
   logic        start_drain;
   logic        next_queued;
   logic        next_ready;
-  logic        next_close;
-  logic [6:0]  drain_wait;
 
   // Segment tags on their way to the output
   tag_t       tag_front;
@@ -292,28 +290,15 @@ module coarse_fft (
   end
 
   // Feeder decisions at a segment boundary. After a pixel's last segment the
-  // next pixel's words or token are waited for when its first segment is
-  // complete or the pixel is aborted. With at most 15 words of that segment
-  // missing, the drain is also held for up to 64 cycles, because a zero
-  // segment started then would delay the next pixel by more than the hold
-  // delays this one.
+  // next pixel's words or token are only waited for when they are sure to
+  // come within a few cycles: its first segment is complete, or it is aborted.
   assign next_queued = feed_pixel != queue_tail;
   assign next_ready  = next_queued
                        && (feed_pixel != newest || first_written || queue_aborted[feed_pixel[2:0]]);
   assign start_word  = !zero_fill && position == '0 && head_word;
   assign start_token = !zero_fill && position == '0 && head_token;
-  assign next_close   = next_queued && feed_pixel == newest && !queue_aborted[feed_pixel[2:0]]
-                       && written_now >= 9'd17;
   assign start_drain = !zero_fill && position == '0 && !head_word && !head_token && drain_pending
-                       && !next_ready && !(next_close && !drain_wait[6]);
-
-  always_ff @(posedge clk) begin
-    if (rst || !drain_pending) begin
-      drain_wait <= '0;
-    end else if (!drain_wait[6] && position == '0 && !zero_fill) begin
-      drain_wait <= drain_wait + 1'b1;
-    end
-  end
+                       && !next_ready;
 
   // A sample enters from the head word, or a zero while filling or draining
   assign feed      = zero_fill || start_token || start_drain || head_word;
