@@ -156,4 +156,19 @@ check-slvt-final:
 check-layout:
 	python3 scripts/check_floorplan.py $(BUILD)/final/6_final.odb --chains
 
+# Hand-off views of the final layout as it stands in $(BUILD)/final. These
+# targets never run the flow. LAYOUT_RUN names the run and commit that built
+# the layout, for the pin order.
+LAYOUT_RUN ?= r03 (commit e6c0375)
+HANDOFF := build/handoff
+
+.PHONY: handoff pins
+
+handoff:
+	LAYOUT_RUN="$(LAYOUT_RUN)" flow/handoff.sh $(BUILD)/final $(HANDOFF)
+
+# doc/pins.csv and doc/pins.rst from the last hand-off
+pins:
+	python3 scripts/pin_order.py $(HANDOFF)/pin_shapes.csv doc --run "$(LAYOUT_RUN)"
+
 include tests/checks.mk
