@@ -1,6 +1,6 @@
 # Own checks of what sign-off does not measure: clock switching, resets,
-# scan shift, SLVT share and the clk_eng tree. Each fails when an input is
-# missing.
+# scan shift, SLVT share, the clk_eng tree and the hand-off views. Each fails
+# when an input is missing.
 
 CHECKS_BUILD := build/checks
 
@@ -22,7 +22,10 @@ CLOCK_DB ?= build/flow/final/6_final.odb
 SLVT_DB ?= build/flow/place/3_place.odb
 SLVT_LIMIT ?= 32
 
-.PHONY: check-own check-switch check-reset-x check-scan check-slvt check-clock check-reset-sweep
+# Hand-off views, as make handoff writes them
+HANDOFF_VIEWS ?= build/handoff
+
+.PHONY: check-own check-switch check-reset-x check-scan check-slvt check-clock check-reset-sweep check-handoff
 
 check-own: check-switch check-reset-x check-reset-sweep
 
@@ -43,3 +46,6 @@ check-clock:
 
 check-reset-sweep:
 	tests/reset_sweep/run.sh $(CHECKS_BUILD)/reset_sweep $(SWEEP_SEEDS)
+
+check-handoff:
+	tests/handoff/run.sh $(HANDOFF_VIEWS) $(CHECKS_BUILD)/handoff
