@@ -15,4 +15,5 @@ hand-off notes.
    physical
    constraints
    integration
+   pins
    design_review
