@@ -2,20 +2,24 @@ Integration notes
 =================
 
 These notes are for the engineer who places ``courser_fft`` in the quadrant
-column of the lidar SoC. The block is one flat hardened level with 12 SRAM
-macros inside, so the chip sees only its ports, its supply straps and its
-timing views.
+column of the lidar SoC. The block is one flat hardened level, 406.08 x
+101.52 um, with 12 SRAM macros inside, so the chip sees only its pins, its
+supply straps and its views. The layout of record is run r03 (commit
+e6c0375), and every figure below names the run that made it. The views are
+rebuilt from each new layout, and the next one will be run r05.
 
 Placement and pins
 ------------------
 
 The block is a 4:1 strip whose north and south edges abut the neighbouring
-engines. Clock pins, the sample port, ``rst_eng_n`` and the scan pins are on
-the west edge, next to the front-end clock generator and the sample source.
-The AHB-Lite port, the stream port and ``rst_fab_n`` are on the east edge,
-towards the fabric. Pin order follows bus bit order. Signals use M1 to M7; the
-supply straps on the top layer of the block grid are its supply pins, and the
-chip grid feeds them from above.
+engines. Clock pins, the sample port, ``rst_eng_n``, ``test_mode`` and the
+scan pins are on the west edge, next to the front-end clock generator and the
+sample source. The AHB-Lite port, the stream port and ``rst_fab_n`` are on the
+east edge, towards the fabric. Every signal pin is on M4, and bus bits rise
+from south to north. :doc:`pins` lists every pin with its edge, order and
+position, generated from the final database. Signals inside the block use M1
+to M7, and the abstract blocks all of them over the whole outline, so the chip
+routes over the block on M8 and M9 only.
 
 Clocks
 ------
@@ -25,55 +29,484 @@ Clocks
 
    * - Clock
      - Frequency
+     - Source
      - Relation
-     - Notes
+     - Registers
    * - clk_lr
      - 1.2 GHz
+     - front-end clock generator
      - asynchronous to clk_sr and clk_fab
-     - long-range sample clock
+     - engine in long range
    * - clk_sr
      - 800 MHz
+     - front-end clock generator
      - asynchronous to clk_lr and clk_fab
-     - short-range sample clock; may be stopped while long range is selected
+     - engine in short range, and may be stopped while long range is selected
    * - clk_fab
      - 500 MHz
+     - SoC fabric
      - asynchronous to both sample clocks
-     - must run whenever the block is used; it sequences rate changes
+     - control, FIFO read side and stream port. It must run whenever the
+       block is used, because it sequences rate changes.
    * - clk_scan
      - 100 MHz
+     - tester
      - used only with ``test_mode`` high
-     - every scanned flop shifts on it
+     - every scanned flop
 
-clk_eng, the engine clock, is made inside the block by a glitch-free mux. The
-sample source must be clocked by the selected clock, which software reads in
-STATUS.RATE_SELECTED. The chip's constraints should time the sample port to
-clk_lr in long range and to clk_sr in short range, as the block's own modes
-do, and bound every crossing into the block as asynchronous.
+clk_eng, the engine clock, is made inside the block by a glitch-free mux from
+clk_lr or clk_sr. The sample source must be clocked by the selected clock,
+which software reads in STATUS.RATE_SELECTED. The chip's constraints should
+time the sample port to clk_lr in long range and to clk_sr in short range, as
+the block's own modes do, and bound every crossing into the block as
+asynchronous. The only inner names in the block's constraints are the mux's
+three ICG cells and the clk_fab test mux (constraints, section The clock mux).
+
+Ports and budgets
+-----------------
+
+Every port is registered at the pin. A budget is the part of the period that
+the block leaves outside, counted from the mean clock arrival at the block's
+registers. Every minimum delay is 0, inputs are timed with a ``BUFx4_ASAP7_75t_R``
+driver and outputs with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Outside, max (ps)
+   * - ``sample_valid``, ``sample_data[15:0]``, ``sample_pixel_start``,
+       ``sample_pixel_id[11:0]`` in, ``sample_ready`` out
+     - west
+     - clk_lr (long range), clk_sr (short range)
+     - 333.33 at clk_lr, 500 at clk_sr (40%)
+   * - ``ahb_*``, ``m_axis_*``
+     - east
+     - clk_fab
+     - 1,000
+   * - ``scan_in[7:0]`` in, ``scan_out[7:0]`` out
+     - west
+     - clk_scan (shift)
+     - 4,000 (40%)
+   * - ``rst_eng_n``, ``rst_fab_n``
+     - west, east
+     - none
+     - asynchronous, released within one clk_lr period (833 ps)
+   * - ``test_mode``, ``scan_en``
+     - west
+     - none
+     - static within a mode
 
 Resets
 ------
 
 ``rst_eng_n`` and ``rst_fab_n`` are asynchronous, active low, and may be
-asserted alone or together. Their minimum low times and their effects are in
-the specification, section Resets. The sample source need not be reset with
-the engine: ``sample_ready`` only ever changes on an edge of the selected
-clock. The stream sink should share ``rst_fab_n``, because ``m_axis_tvalid``
-clears as that reset is asserted.
+asserted alone or together. Both domains reset synchronously inside, through
+reset synchronizers.
 
-Bring-up sequence
------------------
+.. list-table::
+   :header-rows: 1
 
-1. Release both resets. CTRL.RATE then equals the reported selection, which is
+   * - Reset
+     - Minimum low time
+     - Domain
+     - Notes
+   * - ``rst_eng_n``
+     - 64 ns (51 clk_sr cycles)
+     - clk_lr, clk_sr, clk_eng
+     - ``sample_ready`` falls by the fourth edge of the selected clock, and the
+       mux returns to clk_lr while the reset lasts
+   * - ``rst_fab_n``
+     - 32 ns (16 clk_fab cycles)
+     - clk_fab
+     - ``m_axis_tvalid`` clears as the reset is asserted, and CTRL.RATE reloads
+       from the reported selection at the release
+
+The minimum lengths cover the synchronizers, a clock switch back to clk_lr
+and the handshake channels (specification, section Resets). The sample source
+need not be reset with the engine, because ``sample_ready`` only ever changes
+on an edge of the selected clock. The stream sink should share ``rst_fab_n``.
+
+Bring-up and rate change
+------------------------
+
+.. list-table:: Registers used here (interface, section AHB-Lite)
+   :header-rows: 1
+
+   * - Offset
+     - Register
+     - Fields
+   * - 0x0004
+     - CTRL
+     - [0] ENABLE, [1] RATE (0 long range, 1 short range), [8] ABORT
+   * - 0x0008
+     - STATUS
+     - [0] RATE_SELECTED, [1] SWITCHING, [2] ENGINE_RESET, [3] CONFIG_BUSY
+   * - 0x000C
+     - THRESHOLD
+     - [20:0] coarse power threshold
+   * - 0x0010
+     - BIN_CAP
+     - [6:0] most bins resolved per pixel
+   * - 0x1000 + 8t, 0x1004 + 8t
+     - TABLE_COS[t], TABLE_SIN[t]
+     - coefficient table, t = 0 to 255
+
+After power-up, software brings the block up as follows.
+
+#. Release both resets. CTRL.RATE then equals the reported selection, which is
    long range after power-up.
-2. Load the coefficient table: for t = 0 to 255 write TABLE_COS[t] and then
+#. Load the coefficient table: for t = 0 to 255 write TABLE_COS[t] and then
    TABLE_SIN[t] with cos and sin of 2 pi t / 1024 in Q1.16 (rounded to
    nearest). The table keeps its contents through both resets.
-3. Write THRESHOLD and BIN_CAP, then CTRL.ENABLE = 1.
-4. Poll STATUS until CONFIG_BUSY is 0; samples are then accepted.
+#. Write THRESHOLD and BIN_CAP, then CTRL.ENABLE = 1.
+#. Poll STATUS until CONFIG_BUSY is 0. Samples are then accepted.
 
-To change the rate, write CTRL.RATE, wait for STATUS.SWITCHING to fall, move
-the sample source to the clock that STATUS.RATE_SELECTED names, and set
-CTRL.ENABLE again. A source that stopped in mid-pixel needs CTRL.ABORT first.
+To change the rate, software runs this sequence. Both sample clocks must run
+until it ends.
+
+#. Write CTRL.RATE with the new rate. The engine takes the rest of the open
+   pixel, if any, drains, and switches the mux.
+#. Poll STATUS until SWITCHING reads 0. Hardware has then cleared
+   CTRL.ENABLE, and RATE_SELECTED shows the new rate.
+#. Move the sample source to the clock that RATE_SELECTED names.
+#. Write CTRL.ENABLE = 1.
+
+A source that stopped in mid-pixel never lets step 1 finish, so software then
+writes CTRL.ABORT = 1, which aborts and counts the partial pixel. A rate
+request during a switch is taken when the switch ends, and writing the rate
+that is already selected does nothing (interface, section Rate change).
+
+Power
+-----
+
+The block has one supply pin of each net, VDD and VSS, made of its M7 straps:
+0.544 um wide, 10.8 um apart on each net, 37 of VDD and 38 of VSS, each from
+y = 2.151 to 99.369 um (run r03). They alternate from the west, VSS first, and
+:doc:`pins` gives each one's position. The chip grid should drop onto every
+strap from M8. Below M7 the grid has M5 and M6 straps at 5.4 um and the rails
+on M1 and M2 (floorplan and clocking, section Power grid).
+
+The static IR-drop budget is 3% of the supply on each rail inside the block.
+Sign-off's power and drop analysis takes the macros' power from this model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Power each (mW)
+   * - fakeram_256x64 (pixel buffers)
+     - 8
+     - 3
+   * - fakeregfile_128x64 (detection FIFO)
+     - 1
+     - 2
+   * - fakeram7_256x34 (twiddle table)
+     - 1
+     - 2
+   * - fakeram7_64x21 (coarse power banks)
+     - 2
+     - 1
+
+Sign-off of run r03 gives 134.1 mW on the workload, 71.7 mW of it in the
+macros, and a static drop of 3.41% on VDD and 3.45% on VSS at the two 64x21
+banks, over the budget. The worst standard cell sees 2.1%. All three figures
+rest on the macros' typical-only views and are estimates. The chip's own drop
+down to the M7 straps comes on top.
+
+Timing views
+------------
+
+Each timing model is one Liberty cell, ``courser_fft``, for one mode at one
+corner, written by OpenSTA's ``write_timing_model`` from the extracted final
+layout in a session of its own, with the clocks propagated and no driving cell
+on any port. A model carries setup and hold of every timed input against its
+clock pin, clock to output of every registered output, and the clock tree's
+insertion to the registers. Load the model of the mode that the chip is in,
+at the corner being timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock pins with arcs
+     - Ports timed
+   * - long_range
+     - clk_lr, clk_fab
+     - sample port on clk_lr, AHB-Lite and stream on clk_fab
+   * - short_range
+     - clk_sr, clk_fab
+     - sample port on clk_sr, AHB-Lite and stream on clk_fab
+   * - scan_shift
+     - clk_scan
+     - ``scan_in`` and ``scan_out`` on clk_scan
+
+.. list-table:: Timing models in long_range, run r03, written at commit 8daa9f2 (ps, worst port of each group, outputs at 5 fF)
+   :header-rows: 1
+
+   * - Corner
+     - clk_lr insertion
+     - Sample inputs, setup and hold
+     - ``sample_ready``, clock to output
+     - clk_fab insertion
+     - AHB-Lite and stream inputs, setup and hold
+     - AHB-Lite and stream, clock to output
+   * - SS
+     - 6.7 to 452.8
+     - -14.7, 292.7
+     - 540.5
+     - 290.1 to 355.8
+     - 102.5, 214.0
+     - 447.1 to 605.3
+   * - TT
+     - 7.1 to 361.6
+     - -30.0, 232.7
+     - 414.8
+     - 240.4 to 296.9
+     - 39.0, 186.0
+     - 353.8 to 458.0
+   * - FF
+     - 7.7 to 317.3
+     - -40.3, 204.7
+     - 346.8
+     - 212.2 to 267.0
+     - 15.5, 175.0
+     - 304.7 to 383.4
+
+The short_range models give the same figures on clk_sr within 1 ps, and the
+scan_shift models put 288.6 to 454.0 ps of insertion on clk_scan at SS. The
+hold requirements at the pins are large because the block's registers see
+the clock 210 to 455 ps after its pin, by clock and corner, so the chip's tree must deliver the
+block's clock pins that much ahead of the registers that drive and take its
+ports. The shortest clk_lr insertion, 7 ps, is that of the clock mux's own
+registers, which sit on the port net. The models carry the derates of the mode
+SDCs, 5% on cells and nets and 10% on the macros.
+
+The kit's clock gates pass no edge in OpenSTA when their enable is held at 1,
+because a condition on their falling arc disables the plain one. In
+scan_shift that leaves every gated register untimed, and the models then lack
+the arcs of seven of the eight scan inputs. Sign-off drops that condition, and
+so does the run-time copy of the kit's sequential views that the models are
+written with.
+
+The SRAM macros have a typical view only, which every corner reads with a 10%
+derate. No port path of the r03 models starts or ends at a macro, so no arc
+of theirs rests on that view. The header comment of each model says so, and a
+model of a later layout where some port path does is marked there as an
+estimate.
+
+The hand-off SDCs are written by OpenSTA's ``write_sdc`` from the mode SDCs on
+the final netlist, so they stand alone. Their clocks are ideal and every port
+budget is on its plain clock, which is how the budgets read before the tree.
+In the block's own timing the same budgets count from the mean clock arrival
+at its registers, through a register clock pin as reference, and we leave
+that name out of the hand-off. The timing models carry the insertion that
+this needs.
+
+Status
+------
+
+The block is not signed off. The second whole sign-off run on the layout of
+run r03 ends ``SIGNOFF OPEN``: 23 checks pass, and rtl, ir, slack, clocks and
+electrical stay open (README, section Open items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Standing, run r03
+   * - Setup, every mode and corner
+     - passes, +14.6 ps worst (long_range, SS)
+   * - Hold, long_range and short_range
+     - passes, +1.5 ps worst (FF)
+   * - Hold, scan_shift
+     - open, -95.8 ps at SS on 32 endpoints
+   * - Clock-pin slew, port buffers, scan-enable slew
+     - open (sign-off clocks and electrical)
+   * - DRC, LVS, routing, equivalence, gate-level simulation
+     - pass
+   * - Static IR drop
+     - open, and an estimate (typical-only SRAM views)
+   * - Power
+     - estimate (typical-only SRAM views)
+   * - Timing models
+     - written from the flow's extraction with the platform's rules, not
+       sign-off's. They describe the layout that sign-off timed but are not
+       sign-off output.
+   * - Abstract, netlists, GDS
+     - written from the database that sign-off checked
+   * - SPEF
+     - the flow's extraction of that database, not sign-off's
+
+Views and how to rebuild them
+-----------------------------
+
+``make handoff`` writes every view into ``build/handoff/`` from the final
+layout in ``build/flow/final/``. It never runs the flow, and it stops at once
+if ``6_final.odb`` or ``6_final.gds`` is missing. For a new layout, name its
+run as ``make handoff LAYOUT_RUN="r05 (commit ...)"``. On the r03 layout it
+took 11 minutes and at most 1.6 GB. Nothing that it writes is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``build/handoff/``
+     - Written by
+   * - GDS
+     - ``courser_fft.gds``
+     - copy of the final stage's GDS
+   * - Abstract
+     - ``courser_fft.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` (``flow/handoff.tcl``):
+       pins on their layers, obstructions on M1 to M7 over the outline
+   * - Netlist, without and with supply pins
+     - ``courser_fft.v``, ``courser_fft_supply.v``
+     - ``write_verilog``, fillers left out
+   * - Parasitics
+     - ``courser_fft.spef``
+     - ``extract_parasitics`` with the platform's ``rcx_patterns.rules``
+   * - Constraints, one per mode
+     - ``sdc/MODE.sdc``
+     - ``write_sdc`` (``flow/handoff_timing.tcl``)
+   * - Timing models, each mode at SS, TT and FF
+     - ``lib/courser_fft_MODE_CORNER.lib``
+     - ``write_timing_model`` (``flow/handoff_timing.tcl``)
+   * - Routed database
+     - ``courser_fft.odb``
+     - copy of the final stage's database
+   * - Pin order
+     - ``pins.csv``, ``pins.rst``, from ``pin_shapes.csv``
+     - ``scripts/pin_order.py``
+   * - Checksums
+     - ``SHA256SUMS``
+     - ``flow/handoff.sh``
+
+The platform has one extraction rules file, so one SPEF serves SS, TT and FF
+alike and the corners differ only in their cell libraries. The timing models
+are written from that SPEF.
+
+``make pins`` writes :doc:`pins` and ``doc/pins.csv`` from the last
+hand-off. The generator fails, and writes nothing, if a pin is missing, not on
+M4, off its edge or out of the planned order, or if a bus's bits do not rise
+from south to north. The plan is that of the floorplan (floorplan and
+clocking, section Pins), which the interface's edges (interface, section
+Ports) agree with. Given ``tests/cases/handoff/pins_bit_swap.csv``, the r03
+pins with ``sample_data[3]`` and ``sample_data[4]`` swapped, it stops with:
+
+.. code-block:: text
+
+   FAIL pin order: west edge, place 19 from the south: sample_data[4], planned sample_data[3]
+   FAIL pin order: sample_data bits do not rise from south to north
+
+``make check-handoff`` reads the views back in the tools that will use them
+(``tests/handoff/run.sh``). It fails on a missing view, on any view that does
+not load, and on any warning or error in the tools' logs. Two warnings are
+allowed: the tap cells have no Liberty view, and the netlist with supply pins
+is linked against LEF alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tool
+     - What is read
+     - Checked
+   * - OpenROAD
+     - the kit's technology LEF, the abstract, the nine models, the database
+     - the abstract is a block of the database's size, 212 signal pins on M4,
+       VDD and VSS on M7, obstructions on M1 to M7. Each model holds the cell
+       alone, with exactly the abstract's signal pins.
+   * - OpenROAD
+     - the netlist with supply pins against the kit's LEF
+     - links, as many instances as the database without fillers, no supply pin
+       unconnected
+   * - OpenSTA
+     - the netlist, the SPEF, each mode's SDC and models
+     - no unmatched name in the SDC, no ``source`` and no tool or build path,
+       no inner name but the clock mux cells. Each model has the mode's clock
+       pins and their setup, hold and clock-to-output arcs on every timed port.
+   * - KLayout
+     - the GDS
+     - one top cell, ``courser_fft``, within the abstract's outline
+
+On the views of run r03 every step passes (commit 6886533), in 48 s and under
+1 GB. The abstract, the nine models and the database load in OpenROAD, and the
+netlist with supply pins links with 107,713 instances and no open supply pin. Each SDC
+reads on the final netlist, and the SPEF on it, without a warning. Each rate
+mode's models have 61 arcs on the engine clock and 190 on clk_fab, and each
+scan_shift model 24 on clk_scan.
+
+The check was seen to fail on two bad inputs, each put into a copy of the r03
+views. With the abstract cut to its first 1,000 lines, the LEF parser stops
+(LEFPARS-1, then ODB-0292) and every OpenROAD step fails. With
+``tests/cases/handoff/missing_pin.sdc`` as the long_range SDC, OpenSTA warns
+``port 'sample_strobe' not found`` and the long_range step fails. The second
+case runs as follows, and the first likewise with a cut abstract.
+
+.. code-block:: text
+
+   mkdir -p build/bad_views && cp -as $PWD/build/handoff/. build/bad_views/
+   rm build/bad_views/sdc/long_range.sdc
+   cp tests/cases/handoff/missing_pin.sdc build/bad_views/sdc/long_range.sdc
+   tests/handoff/run.sh build/bad_views build/checks/bad_views
+
+Clock switching test
+--------------------
+
+``make check-switch`` (``tests/clock_switch/run.sh``, seeds in
+``SWITCH_SEEDS``, 1 to 4 by default) builds the whole top from the RTL in
+Verilator with the kit's cell models for the clock mux cells, and runs one
+simulation per seed. Each seed draws the phases of clk_lr, clk_sr and clk_fab
+and the times of the rate requests. The bench streams pixels while it
+switches twenty times to clk_sr and twenty times back, half of the requests in
+mid-pixel and half after a pixel's last sample. It fails on any clk_eng high
+or low phase under 417 ps (half the bench's clk_lr period of 834 ps), on a
+clk_eng edge that no source edge made, on ``sample_ready`` rising before
+ENABLE is set again, and on fewer than twenty switches each way. It also fails
+on a lost or duplicated sample. A lost sample leaves its pixel short, so the
+next start aborts it, and a duplicated one closes the pixel early, so a later
+sample is dropped. The bench compares the PIXELS, ABORTS and DROPPED_SAMPLES
+counters and every pixel's records with what it sent.
+
+.. list-table:: Clock switching, commit 10e7704 (RTL, macro models and bench as at the RTL freeze, commit 541489e)
+   :header-rows: 1
+
+   * - Seed
+     - clk_eng edges
+     - Shortest phase, high and low (ps)
+     - Pixels sent and received
+     - Records
+     - Result
+   * - 1
+     - 232,087
+     - 417, 417
+     - 79, 79
+     - 158
+     - pass
+   * - 2
+     - 235,640
+     - 417, 417
+     - 81, 81
+     - 162
+     - pass
+   * - 3
+     - 245,993
+     - 417, 417
+     - 87, 87
+     - 174
+     - pass
+   * - 4
+     - 237,084
+     - 417, 417
+     - 81, 81
+     - 162
+     - pass
+
+The test runs on the RTL only. No run on the final netlist has been made, so
+the mux's timing in the layout is covered by static timing alone.
 
 Test
 ----
@@ -88,11 +521,29 @@ output, and each stage takes the inverted output of the one before, so a bit
 is inverted once at every flop it passes. The chain report that the flow
 writes lists each chain's flops in shift order.
 
-Views
------
+Known weaknesses
+----------------
 
-The hand-off views (GDS, LEF, Liberty at the slow, typical and fast corners,
-each written in a session of its own from constraints without a driving cell,
-the final netlist, SPEF at each corner, and the three mode SDCs) come from the
-routed database, which is not built yet. Until then the mode SDCs in
-``constraints/`` are the only view that can be taken.
+- The block is not signed off (see `Status`_), and hold in scan_shift misses by
+  up to 96 ps in run r03. The ECO stage that repairs it has not yet routed.
+- Static IR drop at the two 64x21 banks is over its budget, and like the
+  power figure it rests on typical-only SRAM views.
+- clk_eng insertion is 458 ps at SS against the plan's 350 ps (run r03). The
+  models carry it, so the chip's clock tree must allow for it. The clock
+  mux's own registers sit on the clk_lr and clk_sr port nets, so each of
+  these pins has sinks from 7 to 453 ps at SS.
+- The timing models hold scalar setup and hold values, so they do not follow
+  the slew at the chip's input pins, and they come from the flow's
+  extraction, not sign-off's.
+- The hand-off SDCs have ideal clocks. Read on the final netlist with the
+  clocks propagated, they charge the insertion to the port budgets, which the
+  block's own timing does not.
+- The abstract's obstructions cover the pins' own M4 shapes. No chip-level
+  route on this abstract has been tried.
+- The GDS has no layout for the four SRAM masters, which the kit ships as
+  abstracts only.
+- The clock switching test runs on the RTL, and no netlist simulation of a
+  switch has been made.
+- A pixel that waits behind the FFT's zero segment in full-rate traffic can
+  see 2,646 cycles of latency against 2,600 (specification, section Latency
+  and throughput).

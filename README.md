@@ -51,6 +51,7 @@ routing on its first run (r04), so r03 stays the layout of record. The RTL is fr
 | Four-state outputs after reset | none unknown | none unknown | `make check-reset-x`, commit 30968f9 |
 | Resets in every cycle of a transfer | block recovers | 3,363 cases pass (3 seeds); 8 of 10 planted reset faults caught | `make check-reset-sweep`, commit 30968f9 |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off mutants, r03 |
+| Hand-off views read back | every view loads, no unmatched SDC name | pass | `make check-handoff`, r03 |
 | Line and branch coverage | 90% | 100% and 100%, with 6 unreachable points excluded with reasons (99.77% and 99.51% without) | sign-off coverage, second r03 run |
 
 Cells: 93,422 at synthesis and 102,502 in the final layout with LANE_GROUPS
@@ -80,7 +81,9 @@ the breakdown). Run records are in `runs/`.
 - A pixel that waits behind the FFT's zero segment in full-rate traffic can
   see 2,646 cycles of latency against 2,600 (specification, section Latency
   and throughput).
-- Not yet built: the hand-off views (timing models and abstract).
+- The hand-off views (`make handoff`) are built from the r03 layout and read
+  back clean (`make check-handoff`), but they carry the open items above
+  until a layout passes (integration notes, section Status).
 - Known weaknesses of the tests: six drawn mutants survive the bench (three
   of 30 and three of 20, listed in the sign-off log), among them a stuck
   group-busy bit in the engine-idle condition and a stuck restore condition
