@@ -2,10 +2,9 @@
 source flow/setup.tcl
 set_thread_count $threads
 
-set final $build/final
+# The hand-off's own copy of the routed database
 set out [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
-file mkdir $out
-read_db $final/6_final.odb
+read_db $out/$design.odb
 set block [ord::get_db_block]
 
 # Pins as placed, one line per shape, for the pin order
