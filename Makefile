@@ -27,7 +27,7 @@ FLOORPLAN_INPUTS = $(BUILD)/synth/courser_fft.v $(OPENROAD_SETTINGS) flow/floorp
 GLOBAL_PLACE_INPUTS = $(BUILD)/floorplan/2_floorplan.odb $(OPENROAD_SETTINGS) flow/scan.tcl \
   flow/electrical.tcl flow/global_place.tcl $(CONSTRAINTS)
 PLACE_INPUTS = $(BUILD)/place/3_1_global_place.odb $(OPENROAD_SETTINGS) flow/place.tcl flow/picture.py $(CONSTRAINTS)
-CTS_INPUTS = $(BUILD)/place/3_place.odb $(OPENROAD_SETTINGS) flow/shared.tcl flow/electrical.tcl flow/cts.tcl flow/scan_hold.tcl \
+CTS_INPUTS = $(BUILD)/place/3_place.odb $(OPENROAD_SETTINGS) flow/shared.tcl flow/electrical.tcl flow/cts.tcl flow/hold.tcl \
   flow/clock_report.tcl flow/timing_report.tcl flow/timing_reports.sh $(CONSTRAINTS)
 ROUTE_INPUTS = $(BUILD)/cts/4_cts.odb $(OPENROAD_SETTINGS) flow/shared.tcl flow/route.tcl $(CONSTRAINTS)
 ECO_INPUTS = $(BUILD)/route/5_route.odb $(OPENROAD_SETTINGS) flow/shared.tcl flow/eco.tcl flow/electrical.tcl $(CONSTRAINTS)
@@ -73,7 +73,8 @@ place: global_place
 
 # Both rate modes are reported after the tree, each in a session of its own.
 cts: place
-	$(call run_stage,cts,$(CTS_INPUTS),$(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/scan_hold.tcl \
+	$(call run_stage,cts,$(CTS_INPUTS),$(OPENROAD) flow/cts.tcl \
+	  && for mode in long_range short_range scan_shift; do HOLD_MODE=$$mode $(OPENROAD) flow/hold.tcl || exit 1; done \
 	  && for mode in long_range short_range; do CLOCK_MODE=$$mode $(OPENROAD) flow/clock_report.tcl || exit 1; done \
 	  && flow/timing_reports.sh cts)
 
