@@ -230,8 +230,74 @@ clk_eng leaves the glitch-free mux near the clock pins and must reach every
 engine register within 350 ps of insertion and 80 ps of skew at every corner
 in both rate modes. The plan splits the insertion into at most 90 ps from the
 pins through the mux, 130 ps of trunk and 110 ps below each tap, where the
-group clock gates are one of the tree levels. ``flow/cts.tcl`` builds the
-tree in these steps.
+group clock gates are one of the tree levels.
+
+Trunk budget
+~~~~~~~~~~~~
+
+The trunk carries clk_eng about 400 um from the mux to a tap in any column:
+200 um to the middle of the strip, then 100, 50 and 25 um along x to the
+column centre, and about 25 um in y into the region. Over that distance the
+wire sets the delay, so the budget starts from the platform's layer figures
+(``setRC.tcl``) and the SS Liberty of the SLVT buffers.
+
+.. list-table:: Clock wire, per 100 um
+   :header-rows: 1
+
+   * - Wire
+     - Resistance (ohm)
+     - Capacitance (fF)
+   * - M5, as the flow estimates every clock net
+     - 1930
+     - 17.2
+   * - M6
+     - 1186
+     - 17.6
+   * - M6 wide rule (0.16 um)
+     - 237
+     - about 20
+
+The wide wire's resistance is the platform's M6 figure scaled by the width.
+Its capacitance is our estimate from the coupling and ground terms of the
+kit's extraction rules at the wide-wire spacing, since the rules hold only
+the minimum width.
+
+.. list-table:: Repeated line at SS: one buffer and its wire to the next buffer, ps (ps per 100 um)
+   :header-rows: 1
+
+   * - Buffer
+     - M5, 100 um
+     - M6, 150 um
+     - M6 wide, 200 um
+   * - BUFx12f
+     - 40.6 (40.6)
+     - 49.7 (33.1)
+     - 42.7 (21.4)
+   * - BUFx16f
+     - 43.0 (43.0)
+     - 51.7 (34.5)
+     - 42.3 (21.2)
+   * - BUFx24
+     - 47.8 (47.8)
+     - 56.6 (37.7)
+     - 44.8 (22.4)
+
+Each column gives the spacing that was fastest between 50 and 300 um for
+that wire (``scripts/repeater_study.py``, which prints the whole sweep). At
+these spacings the slew at the next input is 60 ps on M5, 80 ps on M6 and
+57 ps on the wide wire. Longer thin wires are slower per um, and their slew
+grows quickly (113 ps after 150 um of M5).
+
+For 400 um this gives at least 162 ps on M5, 133 ps on M6 and 85 ps on the
+wide wire, before any branching. A branch buffer drives two wires, and the
+column net carries about ten taps and gates, whose clock pins are 1 to 4 fF
+each, so the tree as built adds roughly 40 to 60 ps to the bare line. The
+trunk budget of 130 ps can therefore be met only on the wide wire, and only
+with few stages. On M5 the trunk stays near 240 ps whatever the
+topology, which is what the flow's placement estimate shows, since it puts
+every clock net on M5.
+
+``flow/cts.tcl`` builds the tree in these steps.
 
 #. The mux's ICGs and OR, which the RTL instantiates as RVT x2 cells, become
    ``ICGx4_ASAP7_75t_SL`` and ``OR3x4_ASAP7_75t_SL`` and are placed at the
@@ -242,10 +308,14 @@ tree in these steps.
 #. The SRAM clock pins are taken off their nets, so that the tree builder
    does not put them on a macro tree of their own.
 #. The core is cut into 8 columns and 2 rows, 16 regions of about 50 x 49 um.
-   A spine of four BUFx16f buffers runs east at y = 60.8 um, between the
-   south and north macros, and four BUFx24 branch buffers hang on it, each
-   serving two columns. The last branch is the spine's end; the others come
-   off the spine after their own x.
+   Two BUFx16f repeaters take clk_eng from the mux to the middle of the
+   strip, and an H-tree of BUFx24 branch buffers along y = 60.8 um, between
+   the south and north macros, splits it three times (1, 2 and 4 buffers)
+   down to the column centres. Every column is thus the same wire length and
+   the same five cells from the mux. The trunk nets take the non-default
+   rule ``clock_trunk``: 0.12 um on M4 and M5 and 0.16 um on M6 and M7, the
+   first wide entry of each layer's width table, at the wide-wire spacing of
+   0.072 um.
 #. In every region the ungated sinks hang on BUFx24 tap buffers at their
    centroid, one for every 400 sinks at most (a larger set is halved across
    its longer side). Each clock gate gets a copy in every region where it has
@@ -260,10 +330,11 @@ tree in these steps.
    drives, and the flow removes it.
 #. Each SRAM clock pin joins the leaf of its own flops whose buffer is
    nearest.
-#. The branches that leave the spine early and the taps whose trees are
-   shallow get BUFx2 padding in front of their inputs, until their latest
-   sink is within 20 ps of the latest sink of all. The target is taken once
-   per level (branches, then taps), so that it cannot creep up.
+#. The taps whose trees are shallow get BUFx2 padding in front of their
+   inputs, until their latest sink is within 30 ps of the latest sink behind
+   an unpadded tap. The target is taken afresh in every round, because a pad
+   takes a gate's large clock pin off the column net and so makes the
+   unpadded taps earlier.
 
 Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``, 19 ohm/um
 against the platform's 51), and clock nets route on M4 to M7. In run r02 the

@@ -1,6 +1,6 @@
-# Clock tree: the clk_eng mux at the west pins, a spine and four branches to
+# Clock tree: the clk_eng mux at the west pins, an H-tree along the strip to
 # the taps of sixteen regions, the clock gates as taps beside them, local
-# trees, and padding to balance; then timing repair with the tree in place
+# trees, and padding of the shallow taps; then timing repair with the tree in place
 set stage_corners {ss ff}
 source flow/load.tcl
 source flow/shared.tcl
@@ -180,57 +180,77 @@ proc centroid {iterms} {
 }
 
 # Trunk
-# A spine of strong buffers runs east along the middle of the strip, clear of
-# the macros on both edges, and four branch buffers hang on it, each serving
-# two columns of taps. The east branch ends the spine; the others come off
-# earlier and are padded to it once the trees below are built.
-set spine_master BUFx16f_ASAP7_75t_SL
+# Two repeaters carry clk_eng from the mux to the middle of the strip, where
+# an H-tree along x splits it in three levels of branch buffers down to the
+# column centres. Every column is the same wire length and the same number of
+# cells from the mux, so the trunk needs no padding. The trunk nets take a
+# wide rule on M4 to M7, the first wide entry of each layer's width table
+# (0.12 um on M4 and M5, 0.16 um on M6 and M7) at the wide-wire spacing,
+# since the router may put them on any clock layer.
+set repeater_master BUFx16f_ASAP7_75t_SL
 set branch_master BUFx24_ASAP7_75t_SL
 set tap_master BUFx24_ASAP7_75t_SL
 set trunk_y [expr {($core_y0 + $core_y1) / 2 + 10.0}]
-set column_x {}
-for {set column 0} {$column < $tap_columns} {incr column} {
-  lappend column_x [expr {$core_x0 + ($column + 0.5) * $column_width}]
-}
-set branch_x {}
-for {set branch 0} {$branch < $tap_columns / 2} {incr branch} {
-  lappend branch_x [expr {([lindex $column_x [expr {2 * $branch}]] + [lindex $column_x [expr {2 * $branch + 1}]]) / 2}]
+set strip_width [expr {$core_x1 - $core_x0}]
+set middle [expr {($core_x0 + $core_x1) / 2}]
+set trunk_nets {}
+
+set net $clk_eng
+set repeater_start [expr {$core_x0 + 5.0}]
+set repeater_x [list $repeater_start [expr {($repeater_start + $middle) / 2}]]
+foreach x $repeater_x node {0 1} {
+  set y [expr {$node == 0 ? $mux_y : $trunk_y}]
+  set buffer [new_buffer clock_spine_$node $repeater_master $x $y $net]
+  set net [[$buffer findITerm Y] getNet]
+  lappend trunk_nets $net
 }
 
-# Spine nodes evenly from the mux to the last branch, which hangs on the
-# last node but one; each other branch hangs on the node after its own x.
-set spine_start [expr {$core_x0 + 5.0}]
-set spine_nodes 4
-set spine_step [expr {([lindex $branch_x end] - $spine_start) / $spine_nodes}]
-set spine {}
-set net $clk_eng
-for {set node 0} {$node < $spine_nodes} {incr node} {
-  set buffer [new_buffer clock_spine_$node $spine_master [expr {$spine_start + $node * $spine_step}] $trunk_y $net]
-  lappend spine $buffer
-  set net [[$buffer findITerm Y] getNet]
+# Branch levels
+# A node at level k sits at the centre of its share of the strip and feeds
+# the two halves of that share.
+set level_nodes [list [list $middle $net]]
+set branch_count 0
+for {set level 0} {$level < 3} {incr level} {
+  set offset [expr {$strip_width / pow(2, $level + 2)}]
+  set next_nodes {}
+  foreach item $level_nodes {
+    lassign $item x input_net
+    set buffer [new_buffer clock_branch_$branch_count $branch_master $x $trunk_y $input_net]
+    incr branch_count
+    set net [[$buffer findITerm Y] getNet]
+    lappend trunk_nets $net
+    if {$level == 2} {
+      foreach side {-1 1} {
+        set column_net([expr {int(($x + $side * $offset - $core_x0) / $strip_width * $tap_columns)}]) $net
+      }
+    } else {
+      lappend next_nodes [list [expr {$x - $offset}] $net] [list [expr {$x + $offset}] $net]
+    }
+  }
+  set level_nodes $next_nodes
 }
-set branches {}
-for {set branch 0} {$branch < [llength $branch_x]} {incr branch} {
-  set x [lindex $branch_x $branch]
-  set node [expr {min($spine_nodes - 1, int(ceil(($x - $spine_start) / $spine_step)))}]
-  set buffer [new_buffer clock_branch_$branch $branch_master $x $trunk_y [[[lindex $spine $node] findITerm Y] getNet]]
-  lappend branches $buffer
-  foreach column [list [expr {2 * $branch}] [expr {2 * $branch + 1}]] {
-    foreach row {0 1} {
-      set region [expr {$row * $tap_columns + $column}]
-      set branch_net($region) [[$buffer findITerm Y] getNet]
-      set loads {}
-      if {[info exists region_sinks($region)]} {
-        set loads $region_sinks($region)
+
+create_ndr -name clock_trunk -width {M2:M3 *1 M4:M5 0.12 M6:M7 0.16} -spacing {M2:M3 *1 M4:M7 0.072}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Tap points of each region
+for {set column 0} {$column < $tap_columns} {incr column} {
+  foreach row {0 1} {
+    set region [expr {$row * $tap_columns + $column}]
+    set branch_net($region) $column_net($column)
+    set loads {}
+    if {[info exists region_sinks($region)]} {
+      set loads $region_sinks($region)
+    }
+    foreach gate $gates {
+      if {[info exists gated_sinks($gate,$region)]} {
+        lappend loads {*}$gated_sinks($gate,$region)
       }
-      foreach gate $gates {
-        if {[info exists gated_sinks($gate,$region)]} {
-          lappend loads {*}$gated_sinks($gate,$region)
-        }
-      }
-      if {[llength $loads]} {
-        set tap_point($region) [centroid $loads]
-      }
+    }
+    if {[llength $loads]} {
+      set tap_point($region) [centroid $loads]
     }
   }
 }
@@ -391,10 +411,13 @@ foreach item $sram_clocks {
 }
 
 # Padding
-# The branches that leave the spine early, and the taps whose trees are
-# shallow, get buffers in front of their inputs until their latest sink is
-# within pad_step of the latest sink of all, first by branch, then by tap.
-# The target is taken once per level, so that it never creeps up.
+# The trunk is balanced, so only the taps whose trees are shallow get buffers
+# in front of their inputs, and only until their latest sink is within
+# pad_window of the latest sink behind a tap without padding. The target is
+# taken afresh in every round: a pad takes a gate's large clock pin off the
+# column net, so the unpadded taps get earlier as padding goes on. The window
+# is wider than one pad, so that padding never reaches past the deepest tree;
+# it leaves that much skew, well inside the budget of 80 ps.
 proc tree_sinks {net} {
   set sinks {}
   set nets [list $net]
@@ -429,50 +452,48 @@ proc latest_arrival {pins} {
 }
 
 set pad_master BUFx2_ASAP7_75t_SL
-set pad_step 20.0
-set pads 0
-foreach level {branch tap} {
-  set roots {}
-  if {$level eq "branch"} {
-    foreach branch $branches {
-      lappend roots [list [$branch findITerm A] [tree_sinks [[$branch findITerm Y] getNet]]]
-    }
-  } else {
-    foreach net [concat $tap_nets $gate_nets] {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set inst [$iterm getInst]
-        }
-      }
-      set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
-      lappend roots [list $input [tree_sinks $net]]
+set pad_window 30.0
+set roots {}
+foreach net [concat $tap_nets $gate_nets] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
     }
   }
-  set target ""
-  for {set round 0} {$round < 12} {incr round} {
-    estimate_parasitics -placement
-    set arrivals {}
-    foreach root $roots {
-      lappend arrivals [latest_arrival [lindex $root 1]]
-    }
-    if {$target eq ""} {
-      set target [tcl::mathfunc::max {*}$arrivals]
-    }
-    set added 0
-    foreach root $roots arrival $arrivals {
-      if {$target - $arrival <= $pad_step} continue
-      set input [lindex $root 0]
-      lassign [$input getAvgXY] found x y
-      set pad [new_buffer clock_pad_$pads $pad_master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$input getNet]]
-      $input disconnect
-      $input connect [[$pad findITerm Y] getNet]
-      incr pads
-      incr added
-    }
-    if {!$added} break
-  }
+  set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+  lappend roots [list $input [tree_sinks $net]]
 }
-utl::info FLW 153 "Padded the branches and taps with $pads buffers"
+set pads 0
+set padded {}
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  set arrivals {}
+  set unpadded {}
+  foreach root $roots index [lsearch -all $roots *] {
+    set arrival [latest_arrival [lindex $root 1]]
+    lappend arrivals $arrival
+    if {$index ni $padded} {
+      lappend unpadded $arrival
+    }
+  }
+  set target [tcl::mathfunc::max {*}$unpadded]
+  utl::info FLW 154 [format "Padding round %d: latest sink %.1f to %.1f ps, target %.1f ps" $round \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+  set added 0
+  foreach root $roots arrival $arrivals index [lsearch -all $roots *] {
+    if {$target - $arrival <= $pad_window} continue
+    set input [lindex $root 0]
+    lassign [$input getAvgXY] found x y
+    set pad [new_buffer clock_pad_$pads $pad_master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$input getNet]]
+    $input disconnect
+    $input connect [[$pad findITerm Y] getNet]
+    lappend padded $index
+    incr pads
+    incr added
+  }
+  if {!$added} break
+}
+utl::info FLW 153 "Padded the taps with $pads buffers"
 
 global_connect
 detailed_placement
@@ -480,6 +501,9 @@ check_placement -verbose
 estimate_parasitics -placement
 report_cts -out_file $reports/cts_tree.txt
 write_db $out/4_1_tree.odb
+if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY)} {
+  exit
+}
 
 # Constraints again, now with the tree's latencies
 set ::clock_tree_built 1
