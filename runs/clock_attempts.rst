@@ -1,0 +1,167 @@
+clk_eng distribution: attempts at the tree stage
+===============================================
+
+Each attempt is judged on the placed database of run r03
+(``build/flow/place/3_place.odb``), with only the tree part of
+``flow/cts.tcl`` run (``CTS_TREE_ONLY=1``, which stops after writing
+``4_1_tree.odb``) and the split taken by ``flow/clock_report.tcl`` on that
+database, in both rate modes at SS, TT and FF. The report estimates every
+clock net on M5 from placement, so it cannot see the wide rule of the trunk.
+A second figure, marked "wide", reads the same estimate back as a SPEF in
+which the trunk nets (``clock_spine_*`` and ``clock_branch_*`` outputs) have
+the wide M6 wire of the trunk budget (physical document, section Trunk
+budget): resistance times 0.123, capacitance times 1.166. Nothing here is
+routed, and the routed trunk will land on whatever clock layer the router
+picks, so the wide figures are a best case for the trunk and the M5 figures
+a worst case.
+
+The starting point is the tree of run r03 on this database:
+
+.. code-block:: text
+
+   corner     pins    trunk     pads    below  insertion     skew
+   ss         81.3    241.2    126.7    111.5      458.8     38.8
+   tt         54.2    199.8     94.1     90.9      353.3     30.1
+   ff         40.7    177.7     75.9     80.7      301.8     34.2
+
+The same tree with its spine and branch nets read as wide wire gives 439.0 ps
+at SS in long range (trunk 217.0), and its padding no longer matches (skew
+66.6 ps), so the spine topology gains little from the wire alone.
+
+Attempt 1: H-tree along the strip, wide trunk rule
+--------------------------------------------------
+
+Commit 8ed86ad.
+
+The spine put the east columns about 375 um of wire and five cells from the
+mux and the west columns much less, and padding then brought the early
+columns up to the late ones, so the latest sink carried both the longest
+trunk and padding. The new trunk is two BUFx16f repeaters from the mux to the
+middle of the strip and three levels of BUFx24 branch buffers (1, 2 and 4)
+along x, so that every column centre is the same wire length and the same
+five cells from the mux. The trunk nets get the non-default rule
+``clock_trunk`` (0.12 um on M4 and M5, 0.16 um on M6 and M7, spacing 0.072
+um). Taps, gate copies and the trees below them are unchanged.
+
+Padding is now needed only in front of taps whose trees are shallow. Two
+faults of the old padding showed up on the balanced trunk. Its target was
+taken once, but every pad takes a gate's large clock pin off the column net,
+so the unpadded taps got about 45 ps earlier in the first round and the
+padded ones overshot them; the target is now taken in every round from the
+unpadded taps only. And it padded to within 20 ps, one pad's delay, so a
+padded tap often ended past the target; the window is now 30 ps.
+
+.. list-table:: Steps of attempt 1, long range, SS (ps)
+   :header-rows: 1
+
+   * - Step
+     - Trunk
+     - Pads
+     - Below
+     - Insertion
+     - Skew
+     - Insertion, wide
+   * - H-tree, old padding (branches, then taps)
+     - 272.6
+     - 126.7
+     - 111.5
+     - 490.1
+     - 38.4
+     - 431.5
+   * - Padding of taps only, 30 ps window
+     - 237.7
+     - 116.4
+     - 111.1
+     - 479.8
+     - 36.3
+     - 420.8
+   * - Target from the unpadded taps, taps of at most 200 sinks
+     - 280.9
+     - 63.6
+     - 105.9
+     - 469.4
+     - 62.5
+     - 400.5
+   * - Target from the unpadded taps, taps of at most 400 sinks
+     - 246.4
+     - 61.7
+     - 121.2
+     - 453.8
+     - 44.0
+     - 390.3
+
+Smaller taps made the trees below only 5 ps shallower, but put 121 taps on
+the eight column nets instead of 73, and the heavier column nets cost 35 ps
+of trunk, so the limit of 400 sinks stays.
+
+The last step as committed, both modes:
+
+.. code-block:: text
+
+   clk_eng in long_range (from clk_lr), ps, M5 estimate
+   corner     pins    trunk     pads    below  insertion     skew
+   ss         80.9    246.4     61.7    121.2      453.8     44.0
+   tt         54.0    209.0     46.0     98.0      360.4     40.3
+   ff         40.6    190.1     37.1     86.0      312.4     39.7
+
+   clk_eng in short_range (from clk_sr), ps, M5 estimate
+   ss         65.5    246.4     61.7    121.2      438.4     44.0
+   tt         45.8    209.0     46.0     98.0      352.2     40.3
+   ff         35.5    190.1     37.1     86.0      307.3     39.7
+
+.. code-block:: text
+
+   clk_eng in long_range (from clk_lr), ps, trunk read as wide M6
+   corner     pins    trunk     pads    below  insertion     skew
+   ss         80.9    185.5     60.5    117.8      399.0     53.3
+   tt         54.0    145.8     44.8     94.7      304.3     45.5
+   ff         40.6    124.3     36.1     82.9      254.8     42.8
+
+   clk_eng in short_range (from clk_sr), ps, trunk read as wide M6
+   ss         65.5    185.5     60.5    117.8      383.6     53.3
+   tt         45.8    145.8     44.8     94.7      296.1     45.5
+   ff         35.5    124.3     36.1     82.9      249.7     42.8
+
+Insertion meets 350 ps at TT and FF in both modes on the wide trunk, and
+misses it at SS by 49 ps in long range and 34 ps in short range. On the M5
+estimate it misses at SS and TT.
+
+What limits it: on M5 the trunk is as slow as the spine's, since the
+latest path still has five cells of about 30 ps each and about 100 ps of
+thin wire. With the wide wire the trunk is 186 ps, still 56 ps over its
+budget: the column nets each carry about ten taps and gates (up to 4 fF a
+clock pin) over 150 um, and cost 30 to 60 ps after their branch buffer.
+Below a tap, the latest sink is an SRAM clock pin on a leaf of a 400-sink
+tree (117 to 121 ps). Whether the router keeps the trunk on wide wire was
+not checked in this attempt.
+
+Attempt 2: lighter column nets, gates at their own size
+-------------------------------------------------------
+
+Not committed (the change is to ``flow/cts.tcl``'s gate copies only).
+
+The column net is the heaviest stage of attempt 1. A gate or copy with more
+than 100 flops became ``ICGx8DC_ASAP7_75t_SL``, whose clock pin is 5.9 fF
+against 2.2 fF for the ICGx2 and ICGx4 and 2.3 fF for a BUFx24 tap, and a
+column net carries about ten of them. The gates were therefore left at their
+own size, with the tree builder's root buffer kept below each, on the idea
+that the gated trees are shallow and padded anyway, so the extra level would
+only replace padding.
+
+.. code-block:: text
+
+   clk_eng, M5 estimate, ps
+   mode         corner  pins    trunk     pads    below  insertion     skew
+   long_range   ss      80.9    251.3     63.2    127.9      452.3     47.0
+   long_range   tt      54.0    213.5     47.0    100.9      363.8     43.3
+   long_range   ff      40.6    194.6     38.0     87.1      319.0     41.8
+   short_range  ss      65.5    251.3     63.2    127.9      436.9     47.0
+   short_range  tt      45.8    213.5     47.0    100.9      355.6     43.3
+   short_range  ff      35.5    194.6     38.0     87.1      313.9     41.8
+
+Padding fell from 85 to 51 buffers, but insertion moved by 1.5 ps. The
+largest gated trees, with more than 300 flops, now have the gate and a
+buffer above a tree of their own, and became the deepest trees (127.9 ps
+below the tap), so they set the padding target in place of the tap buffers'
+trees. The column net gained less than the gates lost. The change was
+dropped.
