@@ -256,9 +256,12 @@ wire sets the delay, so the budget starts from the platform's layer figures
    * - M6 wide rule (0.16 um)
      - 237
      - about 20
+   * - M4 wide rule (0.12 um)
+     - 406
+     - about 21
 
-The wide wire's resistance is the platform's M6 figure scaled by the width.
-Its capacitance is our estimate from the coupling and ground terms of the
+A wide wire's resistance is the platform's figure for its layer scaled by
+the width. Its capacitance is our estimate from the coupling and ground terms of the
 kit's extraction rules at the wide-wire spacing, since the rules hold only
 the minimum width.
 
@@ -282,20 +285,32 @@ the minimum width.
      - 56.6 (37.7)
      - 44.8 (22.4)
 
-Each column gives the spacing that was fastest between 50 and 300 um for
-that wire (``scripts/repeater_study.py``, which prints the whole sweep). At
-these spacings the slew at the next input is 60 ps on M5, 80 ps on M6 and
-57 ps on the wide wire. Longer thin wires are slower per um, and their slew
-grows quickly (113 ps after 150 um of M5).
+On M5 and M6 each column gives the fastest spacing between 50 and 300 um
+(``scripts/repeater_study.py``, which prints the whole sweep), where the
+slew at the next input is 60 ps on M5 and 80 ps on M6. Longer thin wires are
+slower per um, and their slew grows quickly (113 ps after 150 um of M5). The
+wide wire is faster still at 300 um (19.4 ps per 100 um for BUFx16f, with 84
+ps of slew).
 
-For 400 um this gives at least 162 ps on M5, 133 ps on M6 and 85 ps on the
-wide wire, before any branching. A branch buffer drives two wires, and the
-column net carries about ten taps and gates, whose clock pins are 1 to 4 fF
-each, so the tree as built adds roughly 40 to 60 ps to the bare line. The
-trunk budget of 130 ps can therefore be met only on the wide wire, and only
-with few stages. On M5 the trunk stays near 240 ps whatever the
-topology, which is what the flow's placement estimate shows, since it puts
-every clock net on M5.
+For 400 um this gives at least 162 ps on M5, 133 ps on M6 and about 80 ps on
+the wide wire, before any branching. A branch buffer drives two wires, and a
+column net carries 9 to 23 taps and gates, whose clock pins are 2.2 to 5.9
+fF, so the tree as built is slower than the bare line. On the flow's
+placement estimate, which puts every clock net on M5, the trunk of the
+committed tree is 246 ps at SS (attempt 1 in the clock attempts run record,
+commit 8ed86ad, on the placement of run r03), and no topology we tried got
+it much under 240 ps. The trunk budget of 130 ps can be met only on the
+wide wire, and only with few stages.
+
+The rule does less once routed and extracted. In a routed test of two 200 um
+clock nets (``scripts/ndr_route_study.tcl``, recorded in the clock attempts
+run record), the detailed router kept the rule's width and spacing with no
+violation, but put the net on M4, the lowest clock layer. The kit's
+extraction rules hold one width per layer, so the wide wire was extracted
+with the resistance of a thin one (3695 against 3699 ohm), and only the
+wider spacing showed, as 31% less capacitance. Read that way, the trunk of
+the committed tree is 209 ps at SS with the rule on M4, and would be 188 ps
+on M6.
 
 ``flow/cts.tcl`` builds the tree in these steps.
 

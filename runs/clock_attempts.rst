@@ -11,9 +11,10 @@ A second figure, marked "wide", reads the same estimate back as a SPEF in
 which the trunk nets (``clock_spine_*`` and ``clock_branch_*`` outputs) have
 the wide M6 wire of the trunk budget (physical document, section Trunk
 budget): resistance times 0.123, capacitance times 1.166. Nothing here is
-routed, and the routed trunk will land on whatever clock layer the router
-picks, so the wide figures are a best case for the trunk and the M5 figures
-a worst case.
+routed. The last section but one shows how much of the wide reading
+survives routing and extraction: little. The SRAMs have a typical view only, so
+their clock-pin loads at SS and FF, and every insertion figure here that
+they touch, are estimates.
 
 The starting point is the tree of run r03 on this database:
 
@@ -132,8 +133,8 @@ thin wire. With the wide wire the trunk is 186 ps, still 56 ps over its
 budget: the column nets each carry about ten taps and gates (up to 4 fF a
 clock pin) over 150 um, and cost 30 to 60 ps after their branch buffer.
 Below a tap, the latest sink is an SRAM clock pin on a leaf of a 400-sink
-tree (117 to 121 ps). Whether the router keeps the trunk on wide wire was
-not checked in this attempt.
+tree (117 to 121 ps). Whether the router keeps the trunk on wide wire is
+taken up below.
 
 Attempt 2: lighter column nets, gates at their own size
 -------------------------------------------------------
@@ -165,3 +166,113 @@ buffer above a tree of their own, and became the deepest trees (127.9 ps
 below the tap), so they set the padding target in place of the tap buffers'
 trees. The column net gained less than the gates lost. The change was
 dropped.
+
+Attempt 3: SRAM clock pins off the leaves, padding given back
+-------------------------------------------------------------
+
+Not committed (the changes are to the SRAM hook-up and the padding of
+``flow/cts.tcl``).
+
+In attempt 1 the latest sink at SS was an SRAM clock pin (453.8 ps, on
+``u_buffers.g_buf[2]``), and the latest flop was behind a padded tap. A
+macro's clock pin is 25 fF in its Liberty, as much as fifty flops, and each
+one joined the leaf of its nearest flops. Moving the pins one level up, onto
+the net that drives that leaf, made things worse at once: the padding
+target rose from 441 to 497 ps, since the 25 fF then loaded every leaf
+below that net, and the run was stopped there. The pins then got a BUFx12f
+each, beside the leaf buffer and on the net that drives it, so that they sit
+at the depth of their flops behind a 2.3 fF input. In the same step, a tap
+that padding had left later than every unpadded tap gave back its last pad.
+
+.. code-block:: text
+
+   clk_eng, M5 estimate, ps
+   mode         corner  pins    trunk     pads    below  insertion     skew
+   long_range   ss      80.9    276.2     64.1    119.9      457.8     60.5
+   long_range   tt      54.0    238.4     47.8     96.3      372.5     59.4
+   long_range   ff      40.6    221.2     38.6     84.5      332.3     62.0
+   short_range  ss      65.5    276.2     64.1    119.9      442.4     60.5
+   short_range  tt      45.8    238.4     47.8     96.3      364.3     59.4
+   short_range  ff      35.5    221.2     38.6     84.5      327.2     62.0
+
+The SRAM pins are no longer the latest sinks, but insertion is 4 ps worse
+than in attempt 1 and skew 16 ps worse. The latest sink is now a flop behind
+an unpadded tap, ``clock_tap_4_0``, 39 um from its branch buffer on a column
+net with 23 loads: 35 ps of column-net wire and a 40 ps tap stage. Removing
+the pads put the shallow trees back on the column nets, whose load they had
+taken off. The changes were dropped.
+
+Does the wide rule survive routing and extraction?
+--------------------------------------------------
+
+``scripts/ndr_route_study.tcl`` routes two 200 um clock nets side by side
+in a 240 x 30 um block, one of them on ``clock_trunk`` as ``flow/cts.tcl``
+creates it, with the flow's clock layers (M4 to M7), and extracts them with
+the kit's rules as the final clock check does.
+
+.. list-table:: Two 200 um clock nets, routed and extracted (OpenRCX)
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Detailed-route violations
+     - Resistance (ohm)
+     - Capacitance (fF)
+   * - default rule
+     - M4
+     - 0
+     - 3699
+     - 21.4
+   * - ``clock_trunk``
+     - M4, written 0.12 um wide
+     - 0
+     - 3695
+     - 14.8
+
+The detailed router honours the rule: the net is written with
+``NONDEFAULTRULE clock_trunk`` at the rule's width and spacing and the route
+is clean. But it put both nets on M4, the lowest clock layer, not on M6, and
+the extraction rules hold one width per layer, so the wide wire is
+extracted with the resistance of a thin one. Only the wider spacing shows,
+as 31% less capacitance. The "wide" figures above are therefore not what
+the final clock check will see. Read with M4's extracted resistance (0.935
+of the M5 estimate) and 0.69 of its capacitance, attempt 1 gives at SS:
+
+.. code-block:: text
+
+   trunk R x 0.935, C x 0.69 (rule on M4, as extracted)
+   mode         corner  pins    trunk     pads    below  insertion     skew
+   long_range   ss      80.9    209.2     60.0    118.4      416.2     45.0
+   short_range  ss      65.5    209.2     60.0    118.4      400.7     45.0
+
+   trunk R x 0.616, C x 0.69 (rule on M6, as extracted)
+   long_range   ss      80.9    188.1     59.5    116.9      397.4     49.1
+   short_range  ss      65.5    188.1     59.5    116.9      381.9     49.1
+
+Where things stand
+------------------
+
+The committed tree (attempt 1, commit 8ed86ad) takes insertion at SS from
+458.8 to 453.8 ps on the flow's M5 estimate, and to about 416 ps in long
+range once the rule's spacing is extracted on M4, with skew at 44 to 54 ps.
+On the M5 estimate it meets 350 ps at FF in both modes and misses it at TT
+(360.4 ps in long range, 352.2 ps in short range). The extracted-rule
+figures were taken at SS only. No topology we tried gets the trunk near 130
+ps: its latest path is about 400 um of wire and five cells, which the trunk
+budget puts at 160 ps or more on M5 before any branching. What is left, in
+order of size:
+
+- The router has to put the trunk nets on M6 and M7. That is worth about
+  19 ps at SS on the extracted figures above. Width adds nothing the
+  extraction can see: the wide M6 reading (399.0 ps) is no better than M6 at
+  the rule's spacing (397.4 ps).
+- The column nets carry up to 23 taps and gates over 150 um behind one
+  branch buffer, and cost 30 to 60 ps. A fourth branch level, one buffer per
+  column, would split that load for one more cell. It was written but not
+  run, since it would have been a fourth attempt.
+- Below a tap, the trees of 400 sinks take 105 to 121 ps at SS, over their
+  110 ps budget.
+
+Not done: no routing of the full design with the new tree, no run of the
+flow after ``4_1_tree.odb`` (repair after the tree), and no check at TT or
+FF or in short range for attempts 2 and 3 beyond the tables above.
