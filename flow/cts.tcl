@@ -416,8 +416,9 @@ foreach item $sram_clocks {
 # pad_window of the latest sink behind a tap without padding. The target is
 # taken afresh in every round: a pad takes a gate's large clock pin off the
 # column net, so the unpadded taps get earlier as padding goes on. The window
-# is wider than one pad, so that padding never reaches past the deepest tree;
-# it leaves that much skew, well inside the budget of 80 ps.
+# is wider than one pad, so that no pad takes a tap past the target of its
+# round, and it leaves that much skew, well inside the budget of 80 ps. As
+# the target falls, a tap padded early can still end a little past it.
 proc tree_sinks {net} {
   set sinks {}
   set nets [list $net]
