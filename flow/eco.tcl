@@ -244,13 +244,14 @@ set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5-M7 0.15
 global_route -start_incremental
 
-# Clock port buffers, clock slews and the scan-enable tree
+# Registers far from their clock driver. The clock ports and the scan-enable
+# tree are built before routing.
 set electrical_names {}
 foreach inst [$block getInsts] {
   dict set electrical_names [$inst getName] 1
 }
 source flow/electrical.tcl
-set ::eco_touched_nets [electrical::repair]
+set ::eco_touched_nets [lmap net [electrical::far_registers] {$net getName}]
 
 # Replay of the repairs
 set added {}
@@ -310,9 +311,10 @@ foreach mode $modes {
 }
 global_connect
 
-# Legalize the new and resized cells only. A free site on either side of
-# each keeps its pins apart from the routed neighbours' access.
-set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] -left 1 -right 1
+# Legalize the new and resized cells only. Two free sites on either side of
+# each keep its pins apart from the routed neighbours' access: with one, run
+# r04 left two neighbours' pins without access (DRT-1231).
+set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] -left 2 -right 2
 set status {}
 foreach inst [$block getInsts] {
   dict set status $inst [$inst getPlacementStatus]
@@ -367,7 +369,7 @@ while 1 {
       lappend blocked [[$inst findITerm $pin] getNet]
     }
   }
-  if {$rounds == 2 || ![llength $blocked] || "NULL" in $blocked} {
+  if {$rounds == 3 || ![llength $blocked] || "NULL" in $blocked} {
     error "detailed route failed in round $rounds: $message"
   }
   foreach net $blocked {
