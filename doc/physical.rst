@@ -1,7 +1,7 @@
 Floorplan and clocking
 ======================
 
-The block is a 4:1 strip, 406.08 um wide and 101.52 um tall, with its long
+The block is a 4:1 strip, 411.48 um wide and 102.87 um tall, with its long
 north and south edges against the neighbouring engines. Data flows from west to
 east: samples, clocks and scan enter on the west edge, the pixel buffers sit in
 the middle of the south edge, and the detection FIFO, control and the stream
@@ -9,7 +9,8 @@ port are at the east end. The flow that builds it is in ``flow/`` and is run by
 ``make`` (see `Running the flow`_). Every figure below names the run it comes
 from. Run r02 is the flow on the RTL with the pipelined coarse FFT and Goertzel
 lanes, from synthesis to the clock tree, and run r03 routes that tree and
-streams the final layout.
+streams the final layout. Run r05 is the second pass from synthesis, on the
+outline and grid described here.
 
 Outline
 -------
@@ -17,34 +18,40 @@ Outline
 The outline is sized from the synthesis of the full RTL, after the scan swap,
 so that standard cells and macros fill 54% of the core on the final layout.
 The cells that the clock tree, hold repair and timing repair will add are
-counted in from the start.
+counted in from the start, at the area that run r03 added (1,311 um2, against
+630 um2 planned before it).
 
-.. list-table:: Sizing from synthesis, run r02 (LANE_GROUPS = 2)
+.. list-table:: Sizing from synthesis, run r05 (LANE_GROUPS = 2)
    :header-rows: 1
 
    * - Item
      - Count
      - Area (um2)
    * - Standard cells after the scan swap
-     - 93,504
-     - 14,004
+     - 93,526
+     - 14,000
    * - Macros
      - 12
      - 6,397
-   * - Tree, hold and repair buffers (estimate)
-     - 7,000
-     - 630
+   * - Tree, hold and repair buffers (from run r03)
+     - 14,600 at 0.09 um2
+     - 1,314
    * - Core at 54%
      -
-     - 38,947
+     - 40,207
 
 The die is exactly 4:1 and adds a margin of 2.16 um on every side of the
 core, which puts the core's lower edge on both the row grid and the M4 track
 grid, so the south macros' pins land on tracks. With whole rows (0.27 um) and
-sites (0.054 um) the core is 401.76 x 97.2 um. The planned 322 x 81 um
-assumed about 50,000 cells. The RTL synthesizes to nearly twice that, mostly
-in the coarse FFT (22,796 cells), the zoom groups (19,000 each) and
-finalize (12,100), so the strip grew with it.
+sites (0.054 um) the core is 407.16 x 98.55 um and the die 411.48 x 102.87
+um, 42,329 um2 against the goal of 42,500 um2 at RTL freeze. The planned 322 x
+81 um assumed about 50,000 cells. The RTL synthesizes to nearly twice that,
+mostly in the coarse FFT (22,796 cells), the zoom groups (19,000 each) and
+finalize (12,100), so the strip grew with it. Synthesis maps the FFT delay
+lines to flops before the generic passes (``memory_map``), so that every
+register of the RTL stays one flop and pairs with it in the equivalence
+check. ``scripts/check_floorplan.py`` accepts 53 to 55% on the final layout,
+and adds the planned area of the tree and repair cells on a placed database.
 
 Macros
 ------
@@ -166,12 +173,13 @@ the V6 cuts 34 nm apart, and the kit's DRC deck wants 45 nm. The floorplan
 stage stops if any supply pin is on no net, and ``check_power_grid`` proves
 each net in one piece. The macro powers are 3 mW for each 256x64, 2 mW for
 the 128x64 and the 256x34 and 1 mW for each 64x21, and the limit is 3% per
-rail. Sign-off's static analysis of run r03 gives 3.41% on VDD and 3.45% on
-VSS, at the two 64x21 banks, with the worst standard cell at 2.1%. The banks
-are 5.51 um wide, so their fourteen M4 supply bars meet a single M5 strap of
-each net. The drop rests on the typical-only SRAM views and is an estimate.
-A macro grid with M5 straps at a finer pitch over the banks is the planned
-fix.
+rail. The 64x21 banks are 5.51 um wide, so at the core pitch of 5.4 um their
+fourteen M4 supply bars meet a single M5 strap of each net, and sign-off's
+static analysis of run r03 gave 3.41% on VDD and 3.45% on VSS there, with the
+worst standard cell at 2.1%. The banks therefore have a macro grid of their
+own, with M5 straps of both nets at a pitch of 1.08 um (five of each net
+across a bank), tied to the M4 bars below and to the core's M6 straps above.
+The drop rests on the typical-only SRAM views and is an estimate.
 
 Taps are the platform's TAPCELL, every 25 um and at both ends of every row
 segment, so the short rows in the pin channels have taps at their ends.
@@ -210,18 +218,24 @@ order.
      - clk_fab
      - 439
 
-The enable reaches the 15,827 SE pins through two levels of buffers, one
-for every 24 flops along a chain, which the flow builds before timing-driven
-placement. The buffers are ``scan_enable_buffer_L_I`` and drive the nets
-``scan_enable_L_I``: a cell and a wire of the same name are rejected by the
-Yosys that reads the final netlist.
+The enable reaches the SE pins through a tree that the global placement
+stage builds right after stitching (``flow/electrical.tcl``). Its lowest level
+is one buffer for every 24 flops along a chain, ``scan_enable_buffer_0_I``
+driving ``scan_enable_0_I`` (a cell and a wire of the same name are rejected
+by the Yosys that reads the final netlist). Above them, a buffer at the
+scan_en port drives a spine of one BUFx12f per column, and leaf BUFx6f
+buffers of at most 16 loads each, grouped by place, take the lower buffers
+and the clock-gate test enables. In run r05 that is 8 spine and 73 leaf
+buffers for 829 loads. Because scan_en is a constant in every mode, timing
+repair never sees the slew of this network, so it has to be right as built.
+In run r03 the upper level had been grouped in chain order, each of its nets
+crossed the strip, and sign-off found 528 pins over the slew limit, 3.05 ns at
+worst.
 
-The ECO stage replaces the upper level. A buffer at the scan_en port drives
-a spine of one buffer per column, and leaf buffers of at most 16 loads each,
-grouped by place, take the clock-gate test enables and the lower buffers
-whose loads lie close together. The first level had been grouped in chain
-order, so each of its nets crossed the strip, and because scan_en is a
-constant in every mode, repair never saw the slew of 3 ns on those nets.
+The same stage buffers each clock port that meets more than one pin with a
+BUFx12f at the port, and the clock mux's own registers (23 on clk_lr and 7
+on clk_sr) get a BUFx4f beside them, so that no register hangs on a port
+net.
 
 Clock tree
 ----------
