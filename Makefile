@@ -157,7 +157,7 @@ check-layout:
 # Hand-off views of the final layout as it stands in $(BUILD)/final. These
 # targets never run the flow. LAYOUT_RUN names the run and commit that built
 # the layout, for the pin order.
-LAYOUT_RUN ?= r03 (commit e6c0375)
+LAYOUT_RUN ?= r05 (commit e8254fe)
 HANDOFF := build/handoff
 
 .PHONY: handoff pins
