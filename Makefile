@@ -99,6 +99,19 @@ ci-flow: global_place
 clean-flow:
 	rm -rf $(BUILD)
 
+# Picture of the final layout for the README, from the database as it
+# stands. The README caption names the run that built it.
+PICTURE_DB ?= $(BUILD)/final/6_final.odb
+PICTURE_BOXES := build/picture/layout_boxes.txt
+
+.PHONY: picture
+
+picture:
+	@mkdir -p $(dir $(PICTURE_BOXES))
+	rm -f $(PICTURE_BOXES)
+	PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=$(PICTURE_BOXES) openroad -no_init -no_splash -threads 1 -exit flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_picture.py -rd boxes=$(PICTURE_BOXES) -rd out=doc/images/layout.png
+
 # Continuous integration
 SIGNOFF := signoff run signoff/courser_fft.toml
 SIGNOFF_JOBS ?= 8
