@@ -2,11 +2,11 @@ Integration notes
 =================
 
 These notes are for the engineer who places ``courser_fft`` in the quadrant
-column of the lidar SoC. The block is one flat hardened level, 406.08 x
-101.52 um, with 12 SRAM macros inside, so the chip sees only its pins, its
-supply straps and its views. The layout of record is run r03 (commit
-e6c0375), and every figure below names the run that made it. The views are
-rebuilt from each new layout, and the next one will be run r05.
+column of the lidar SoC. The block is one flat hardened level, 411.48 x
+102.87 um, with 12 SRAM macros inside, so the chip sees only its pins, its
+supply straps and its views. The layout of record is run r05 (flow at
+commit e8254fe), and every figure below names the run that made it. The
+views are rebuilt from each new layout.
 
 Placement and pins
 ------------------
@@ -183,11 +183,12 @@ Power
 -----
 
 The block has one supply pin of each net, VDD and VSS, made of its M7 straps:
-0.544 um wide, 10.8 um apart on each net, 37 of VDD and 38 of VSS, each from
-y = 2.151 to 99.369 um (run r03). They alternate from the west, VSS first, and
+0.544 um wide, 10.8 um apart on each net, 38 of each, from y = 2.151 to
+100.719 um (run r05). They alternate from the west, VSS first, and
 :doc:`pins` gives each one's position. The chip grid should drop onto every
 strap from M8. Below M7 the grid has M5 and M6 straps at 5.4 um and the rails
-on M1 and M2 (floorplan and clocking, section Power grid).
+on M1 and M2, and the 64x21 banks have M5 straps of their own at 1.08 um
+(floorplan and clocking, section Power grid).
 
 The static IR-drop budget is 3% of the supply on each rail inside the block.
 Sign-off's power and drop analysis takes the macros' power from this model.
@@ -211,11 +212,11 @@ Sign-off's power and drop analysis takes the macros' power from this model.
      - 2
      - 1
 
-Sign-off of run r03 gives 134.1 mW on the workload, 71.7 mW of it in the
-macros, and a static drop of 3.41% on VDD and 3.45% on VSS at the two 64x21
-banks, over the budget. The worst standard cell sees 2.1%. All three figures
-rest on the macros' typical-only views and are estimates. The chip's own drop
-down to the M7 straps comes on top.
+Sign-off of run r05 gives 134.1 mW on the workload, and the static drop
+passes its 3% budget on both rails, with the banks' own straps. Sign-off of
+run r03, without them, gave 3.41% on VDD and 3.45% on VSS at the two banks.
+These figures rest on the macros' typical-only views and are estimates. The
+chip's own drop down to the M7 straps comes on top.
 
 Timing views
 ------------
@@ -309,27 +310,29 @@ this needs.
 Status
 ------
 
-The block is not signed off. The second whole sign-off run on the layout of
-run r03 ends ``SIGNOFF OPEN``: 23 checks pass, and rtl, ir, slack, clocks and
-electrical stay open (README, section Open items).
+The block is not signed off. The whole sign-off on the layout of run r05
+leaves slack and electrical open (README, section Open items), and every
+other check passes.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Standing, run r03
+     - Standing, run r05
    * - Setup, every mode and corner
-     - passes, +14.6 ps worst (long_range, SS)
-   * - Hold, long_range and short_range
-     - passes, +1.5 ps worst (FF)
-   * - Hold, scan_shift
-     - open, -95.8 ps at SS on 32 endpoints
-   * - Clock-pin slew, port buffers, scan-enable slew
-     - open (sign-off clocks and electrical)
-   * - DRC, LVS, routing, equivalence, gate-level simulation
+     - passes, +6.8 ps worst (long_range, SS)
+   * - Hold, every mode
+     - open: -10.5 ps at FF in long_range and short_range (92 endpoints),
+       -14.3 ps at FF in scan_shift (104), 3 to 5 ps at TT
+   * - Slew on 54 clock-gate test-enable pins
+     - open (sign-off electrical), 0.889 ns at SS against 0.32
+   * - Clock structure and clock-pin slew
+     - pass
+   * - DRC, LVS, routing, RTL against the netlist, equivalence, gate-level
+       simulation
      - pass
    * - Static IR drop
-     - open, and an estimate (typical-only SRAM views)
+     - passes, an estimate (typical-only SRAM views)
    * - Power
      - estimate (typical-only SRAM views)
    * - Timing models
@@ -432,9 +435,9 @@ is linked against LEF alone.
      - the GDS
      - one top cell, ``courser_fft``, within the abstract's outline
 
-On the views of run r03 every step passes (commit 6886533), in 48 s and under
-1 GB. The abstract, the nine models and the database load in OpenROAD, and the
-netlist with supply pins links with 107,713 instances and no open supply pin. Each SDC
+On the views of run r05 every step passes, as on those of run r03 (commit
+6886533, 48 s and under 1 GB). The abstract, the nine models and the database load in OpenROAD, and the
+netlist with supply pins links with 107,758 instances (run r05) and no open supply pin. Each SDC
 reads on the final netlist, and the SPEF on it, without a warning. Each rate
 mode's models have 61 arcs on the engine clock and 190 on clk_fab, and each
 scan_shift model 24 on clk_scan.
@@ -524,14 +527,12 @@ writes lists each chain's flops in shift order.
 Known weaknesses
 ----------------
 
-- The block is not signed off (see `Status`_), and hold in scan_shift misses by
-  up to 96 ps in run r03. The ECO stage that repairs it has not yet routed.
-- Static IR drop at the two 64x21 banks is over its budget, and like the
-  power figure it rests on typical-only SRAM views.
-- clk_eng insertion is 458 ps at SS against the plan's 350 ps (run r03). The
-  models carry it, so the chip's clock tree must allow for it. The clock
-  mux's own registers sit on the clk_lr and clk_sr port nets, so each of
-  these pins has sinks from 7 to 453 ps at SS.
+- The block is not signed off (see `Status`_). Hold misses by up to 14 ps
+  at FF after routing in run r05, and the ECO stage that repairs it has not
+  been run on that layout.
+- Static IR drop and power rest on typical-only SRAM views.
+- clk_eng insertion is 447.5 ps at SS against the plan's 350 ps (run r05).
+  The models carry it, so the chip's clock tree must allow for it.
 - The timing models hold scalar setup and hold values, so they do not follow
   the slew at the chip's input pins, and they come from the flow's
   extraction, not sign-off's.

@@ -330,10 +330,12 @@ on M6.
 
 #. The mux's ICGs and OR, which the RTL instantiates as RVT x2 cells, become
    ``ICGx4_ASAP7_75t_SL`` and ``OR3x4_ASAP7_75t_SL`` and are placed at the
-   clock pins. The clk_fab test mux becomes the SLVT AO22 and gets a BUFx24
-   root buffer beside it. Every other clock gate becomes SLVT too. Nothing is
-   inserted ahead of the mux, since no tree is built on clk_lr, clk_sr or
-   clk_scan.
+   clock pins, behind the BUFx12f port buffers that global placement put
+   in. The clk_fab test mux becomes the SLVT AO22 and gets a BUFx24 root
+   buffer beside it, and BUFx24 repeaters every 100 um carry clk_fab to the
+   centroid of its registers, where its tree starts, since the tree builder
+   copies a root that lies far from its sinks and leaves the copy without a
+   tree. Every other clock gate becomes SLVT too.
 #. The SRAM clock pins are taken off their nets, so that the tree builder
    does not put them on a macro tree of their own.
 #. The core is cut into 8 columns and 2 rows, 16 regions of about 50 x 49 um.
@@ -353,6 +355,9 @@ on M6.
    region. A gate or copy with more than 100 flops is ``ICGx8DC_ASAP7_75t_SL``.
    The gate is thus a tree level as deep as the tap buffer beside it. Sign-off's
    equivalence check passes on the final layout of run r03, copies included.
+#. Every clock gate whose test enable comes from a leaf of the scan-enable
+   tree moves to the nearest leaf, since a copy would otherwise share its
+   original's leaf across the strip (after run r05).
 #. ``clock_tree_synthesis -clk_nets`` builds a tree on every tap and gate net
    and on clk_fab, with clusters of up to 20 sinks within 25 um. The builder
    puts its own root buffer right at each root, where a tap or gate already
@@ -508,86 +513,86 @@ Timing
 
 After the tree, the SDC is read again with ``::clock_tree_built`` set to 1, so
 that the clocks are propagated and every port budget gets its reference pin.
-Setup is then repaired at SS and hold at FF, with the SRAMs' typical views in
-both corners and a hold margin of 10 ps. Hold on the shift paths is repaired
-in a second session in the scan_shift mode (``flow/scan_hold.tcl``), since
-the functional modes leave every SI pin untimed. After global routing, setup
-and hold are repaired once more with the routed parasitics.
+Setup is then repaired at SS and hold at FF in one session, with the SRAMs'
+typical views in both corners and a hold margin of 10 ps. Such a two-corner
+session misses hold that a session with the fast corner alone finds (-4.4 ps
+on AHB-Lite input paths in the first tree run of r05), so hold is repaired
+once more in each of the three modes in a session of its own at FF
+(``flow/hold.tcl``). The scan_shift session also repairs the links of the
+chains, whose SI pins the functional modes leave untimed. Every flow session
+reads the kit's sequential views without the clock-gate condition that
+leaves gated registers untimed when SE is held at 1, as sign-off does. After
+global routing, setup and hold are repaired once more in long_range with the
+routed parasitics.
 
-.. list-table:: Timing by stage, runs r02 (to the tree) and r03 (routing and final layout) (ps)
+The reports (``flow/timing_reports.sh``, ``build/flow/reports/STAGE_timing_summary.txt``)
+time each mode at each corner in a session of its own, as sign-off does.
+Placement and the tree use estimated wires, the global route its own
+parasitics, and the final layout the flow's extraction with the platform's
+rules (``extract_parasitics``), which is not sign-off's.
+
+.. list-table:: Timing by stage, run r05, worst slack (ps, failing endpoints in parentheses)
    :header-rows: 1
 
    * - Stage
      - Mode
-     - Setup WNS (SS)
-     - Setup TNS (SS)
-     - Hold WNS (FF)
-   * - Placement (ideal clocks)
-     - long_range
-     - +12.9
-     - 0
-     - not repaired yet
+     - Setup (SS)
+     - Hold (TT)
+     - Hold (FF)
    * - Tree and repair
      - long_range
-     - +2.8
-     - 0
-     - -1.0 (3 endpoints)
+     - +0.4
+     - +14.4
+     - +10.0
    * - Tree and repair
      - short_range
-     - +256.6
-     - 0
-     - -1.0 (3 endpoints)
-   * - Global route
+     - +237.8
+     - +14.4
+     - +10.0
+   * - Tree and repair
+     - scan_shift
+     - +513.1
+     - +14.4
+     - +10.0
+   * - Global route, before repair
      - long_range
-     - -27.4
-     - -253.8
-     - -5.0
-   * - Global route, after repair
-     - long_range
-     - 0 or better
-     - 0
-     - 0 or better
+     - -21.6
+     -
+     - 0 or better (two corners)
    * - Final layout
      - long_range
-     - +19.5
-     - 0
-     - -2.6 (1 endpoint)
+     - +6.8
+     - -3.4 (6)
+     - -18.9 (126)
    * - Final layout
      - short_range
-     - +267.4
-     - 0
-     - -2.6 (1 endpoint)
+     - +280.5
+     - -5.4 (8)
+     - -11.8 (107)
+   * - Final layout
+     - scan_shift
+     - +521.6
+     - -5.2 (7)
+     - -14.7 (104)
 
-Placement and the tree use estimated wires, the global route its own
-parasitics, and the final layout the flow's extraction with the platform's
-rules (``extract_parasitics``), which is not sign-off's. Each report loads SS
-and FF together, so setup is the worst of both (it binds at SS) and hold the
-worst of both (it binds at FF). The reports are
-``build/flow/reports/STAGE_MODE_timing.txt``. After the tree the three hold
-misses are AHB-Lite input paths (``u_ahb_regs.transfer_addr``), by 1 ps at
-most, and the repair after global routing clears them. On the final layout
-the flow's report shows one miss, ``u_stream.m_axis_tvalid_reg/D`` on clk_fab
-by 2.6 ps. Sign-off times each mode and corner in a session of its own, and
-on the same layout it finds hold met in both rate modes (+1.5 ps at FF) and
-32 to 63 misses in scan_shift, by up to 96 ps (run r03). In shift, clk_scan
-clocks both domains, so the paths between clk_fab and clk_eng become paths of
-one clock, and the tree stage had repaired only the SI pins. Repair after the
-tree added 5,632 hold buffers, the shift session 3 and the repair after
-global routing 456 more, against the 7,000 tree, hold and repair buffers
-that the outline allowed for.
+Hold that met by 10 ps after the tree is lost in routing: the repair after
+global routing covers long_range only, in a two-corner session. Sign-off
+finds -10.5 ps at FF in both rate modes and -14.3 ps in scan_shift, on scan
+links, sample-port skid registers and AHB-Lite inputs (run r05). Hold repair
+added 5,224 buffers in the two-corner session after the tree, 496 in the
+per-mode sessions and 238 after global routing.
 
 The ECO stage (``flow/eco.tcl``) works on the routed database. It extracts
-the layout, times every mode at SS and FF as sign-off does, and repairs hold
-mode by mode with a margin of 5 ps, in sessions of their own, since an SDC
-cannot be taken back once read. It also puts a buffer at each clock port and
-beside each register that a clock reaches over a long wire, and rebuilds the
-upper levels of the scan-enable network as a placed tree
-(``flow/eco_electrical.tcl``). The edits are replayed in one session inside
-an incremental global route, only the new and resized cells are legalized,
-and the nets that changed are routed again. Its first run (r04) brought hold
-to +5 ps in every mode before routing, and then stopped twice in detailed
-routing on a pin that a new neighbour had left without access (DRT-1231).
-Until it routes, the final stage reads the routed database directly.
+the layout, times every mode at SS, TT and FF as sign-off does, and repairs
+hold mode by mode with a margin of 5 ps, in sessions of their own, since an
+SDC cannot be taken back once read. It also buffers registers that a clock
+reaches over a long wire. The edits are replayed in one session inside an
+incremental global route, only the new and resized cells are legalized with
+two free sites on either side, and the nets that changed are routed again.
+Its first run (r04) brought hold to +5 ps in every mode before routing, and
+then stopped twice in detailed routing on a pin that a new neighbour had
+left without access (DRT-1231), with one free site. It has not been run on
+r05, so the final stage reads the routed database directly.
 
 With extracted parasitics the tree stays close to the estimate. ``make
 check-clock`` (``flow/clock_report.tcl`` with ``CLOCK_STAGE=final``) extracts
@@ -596,7 +601,10 @@ session. It fails on insertion over 350 ps, skew over 80 ps, or any register
 clock pin that it cannot place on the tree, and writes
 ``build/flow/reports/final_clock_MODE.txt``. On the layout of run r03 skew
 grows to 52 ps at FF, and insertion at TT to 361 ps in long range, so the
-check fails.
+check fails. On the layout of run r05, with the H-tree, insertion is 447.5 ps
+at SS, 371.6 ps at TT and 335.1 ps at FF in long range (447.8, 371.9 and
+335.3 ps in short range), and skew 69.3 ps at worst, so the check fails at
+SS and TT.
 
 .. list-table:: clk_eng on the final layout, run r03, extracted (ps)
    :header-rows: 1

@@ -58,3 +58,32 @@ in ps.
      - not finished
      - 102,502 before the ECO
      - 406.08 x 101.52
+   * - r05
+     - e8254fe
+     - routed, GDS, whole sign-off (open: slack, electrical)
+     - +6.8 (sign-off)
+     - 0
+     - -10.5 (rate modes, 92 endpoints); -14.3 in scan_shift
+     - 0
+     - 0 (router), deck passes
+     - 102,415
+     - 411.48 x 102.87
+
+.. list-table:: Records
+   :header-rows: 1
+
+   * - Record
+     - Subject
+   * - ``r01_first_placement.rst``, ``r02_placement_met.rst``
+     - placement and the first clock trees
+   * - ``r03_first_signoff.rst``
+     - the first routed layout and its sign-off
+   * - ``r04_eco_stopped.rst``
+     - the first ECO run, stopped in detailed routing
+   * - ``clock_attempts.rst``
+     - three designs of the clk_eng trunk at the tree stage
+   * - ``latency_zero_segment.rst``
+     - three fixes tried for the latency behind the FFT's zero segment
+   * - ``r05_second_pass.rst``
+     - the second pass from synthesis and its sign-off
+

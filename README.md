@@ -9,83 +9,102 @@ AXI4-Stream port. It is one flat ASAP7 block, `courser_fft`, closed at 1.2 GHz
 in three modes (`long_range`, `short_range`, `scan_shift`), with 12 SRAM
 macros.
 
-![Routed layout of courser_fft](doc/images/routed.png)
+![Layout of courser_fft](doc/images/layout.png)
 
-*Routed layout, run r03 (commit e6c0375), M4 (green), M5 (blue), M6 (red)
-and M7 (violet): 406 x 102 um, pixel buffers along the south edge,
-coarse-power banks at the north-west, twiddle table and detection FIFO at the
-east end.*
+*Final layout of run r05 (flow at commit e8254fe), drawn by `make picture`:
+411.5 x 102.9 um, placed standard cells shaded (fillers left out), the 12
+SRAM macros outlined, clock, sample and scan pins on the west edge, AHB-Lite
+and stream pins on the east edge.*
 
-**Status: not signed off.** The block is routed with no router violation and
-streamed to GDS, and the whole sign-off run has been made on it in all three
-modes (run r03): `SIGNOFF FAIL`, with 22 checks passed and 6 failed (rtl,
-crossings, ir, slack, clocks, electrical). With the reset echo crossings
-listed, a second whole run on the same layout gives `SIGNOFF OPEN`: 23 checks
-pass, DRC and LVS among them, and rtl, ir, slack, clocks and electrical stay
-open. The open items are listed below and in `signoff/pending`. The ECO
-stage that repairs the hold, slew and clock-port misses stopped in detailed
-routing on its first run (r04), so r03 stays the layout of record. The RTL is frozen at commit 541489e
-(specification, section RTL freeze).
+**Status: not signed off.** Run r05, the second pass from synthesis, is
+routed with no router violation and streamed to GDS, and the whole sign-off
+has been run on it in all three modes. Checks that failed on r03 and now pass
+are rtl, ir and clocks. Two checks stay open, each with a row in
+`signoff/pending`:
+
+- slack: hold misses of 10 to 14 ps at FF (92 to 104 endpoints) and 3 to 5 ps
+  at TT after routing. Setup is met everywhere, by +6.8 ps at worst.
+- electrical: 54 clock-gate test-enable pins are over the slew limit.
+
+The first sign-off run on r05 reported `SIGNOFF FAIL`, because the pending
+rows for rtl, ir and clocks no longer matched a failure and the recorded
+figures were r03's. With those rows removed and the figures recorded, the
+second run's verdict is in the runs record of r05. Two targets that the
+sign-off command does not measure also miss:
+
+- clk_eng insertion: 447.5 ps at SS and 371.6 ps at TT, against 350 ps.
+- latency behind the FFT's zero segment: 2,646 cycles, against 2,600.
+
+The RTL is frozen at commit 541489e (specification, section RTL freeze) and
+did not change in this pass.
 
 ## Targets and measured results
 
+Figures come from run r05 (flow at commit e8254fe, RTL at 541489e) unless a
+row names another source.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate, one bin per pixel | 1,024 cycles per pixel | 1,024 | sign-off bench, run r03 |
-| Latency, last sample to last record | 2,600 cycles | 2,509 (workload); 2,646 behind a zero segment | sign-off bench, r03; coarse-spectrum unit bench |
-| Setup, every mode, SS/TT/FF | slack >= 0 | +14.6 ps worst (long_range, SS) | sign-off, r03 |
-| Hold, long_range and short_range | slack >= 0 | +1.5 ps worst (FF) | sign-off, r03 |
-| Hold, scan_shift | slack >= 0 | -95.8 ps (SS), 32 to 63 endpoints | sign-off, r03 |
-| clk_eng insertion, every corner, both rates | 350 ps | 458.4 (SS), 361.2 (TT), 312.9 (FF) ps | `make check-clock`, r03 |
-| clk_eng skew | 80 ps | 51.6 ps worst (FF) | `make check-clock`, r03 |
-| Clock-pin slew at TT | 60 ps | 133.9 ps on one synchronizer, 24 pins over | sign-off clocks, r03 |
-| Slew, every pin | Liberty and SDC | 528 pins over at SS, all on the scan-enable network | sign-off electrical, r03 |
-| Static IR drop | 3% | 3.41% VDD, 3.45% VSS at the 64x21 banks (estimate, typical-only SRAM views) | sign-off ir, r03 |
-| DRC, LVS, routing | no violation | pass (deck on 91 of 451 windows) | sign-off, r03 |
-| Power, workload | none | 134.1 mW, 71.7 mW of it in the macros (estimate) | sign-off power, r03 |
-| Utilization | 54% | 55.6% | `make check-layout`, r03 |
-| Outline | 4:1 | 406.08 x 101.52 um | r03 |
-| SLVT share | at most 32% | 10.6% | `make check-slvt-final`, r03 |
-| Scan shift through 8 chains | every chain | pass on the final netlist | `make check-scan-final`, r03 |
-| Clock switching, 20 switches each way | no phase under 417 ps, no sample lost | 417 ps shortest phase, none lost | `make check-switch`, commit 30968f9 |
-| Four-state outputs after reset | none unknown | none unknown | `make check-reset-x`, commit 30968f9 |
-| Resets in every cycle of a transfer | block recovers | 3,363 cases pass (3 seeds); 8 of 10 planted reset faults caught | `make check-reset-sweep`, commit 30968f9 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off mutants, commit ed1c4d8 |
-| Hand-off views read back | every view loads, no unmatched SDC name | pass | `make check-handoff`, r03 |
-| Line and branch coverage | 90% | 100% and 100%, with 6 unreachable points excluded with reasons (99.77% and 99.51% without) | sign-off coverage, second r03 run |
+| Sustained rate, one bin per pixel | 1,024 cycles per pixel | 1,024 | sign-off bench |
+| Latency, last sample to last record | 2,600 cycles | 2,509 (workload); 2,646 behind a zero segment (2,629 measured) | sign-off bench; run record of the latency behind a zero segment |
+| Setup, every mode, SS/TT/FF | slack >= 0 | +6.8 ps worst (long_range, SS) | sign-off slack |
+| Hold, long_range and short_range | slack >= 0 | -10.5 ps (FF, 92 endpoints), -3.4 ps (TT, 6 or 7) | sign-off slack |
+| Hold, scan_shift | slack >= 0 | -14.3 ps (FF, 104 endpoints), -4.9 ps (TT, 7) | sign-off slack |
+| clk_eng insertion, every corner, both rates | 350 ps | 447.5 (SS), 371.6 (TT), 335.1 (FF) ps in long_range; 447.8, 371.9, 335.3 in short_range | `make check-clock` |
+| clk_eng skew | 80 ps | 69.3 ps worst (SS) | `make check-clock` |
+| Clock-pin slew at TT, clock structure | 60 ps | pass | sign-off clocks |
+| Slew, every pin | Liberty and SDC | 54 clock-gate SE pins over at SS, 0.889 ns worst | sign-off electrical |
+| Static IR drop | 3% | pass (estimate, typical-only SRAM views) | sign-off ir |
+| RTL against the final netlist | every register paired and equal | pass | sign-off rtl |
+| DRC, LVS, routing | no violation | pass, 0 router violations (DRC deck on 93 of the die's 462 windows) | sign-off drc, lvs, routing |
+| Power, workload | none | 134.1 mW (estimate, typical-only SRAM views) | sign-off power |
+| Utilization | 53 to 55% | 54.1% | `make check-layout` |
+| Outline | 4:1, at most 42,500 um2 | 411.48 x 102.87 um, 42,329 um2 | sign-off goals |
+| SLVT share | at most 32% | 12.1% | `make check-slvt-final` |
+| Scan shift through 8 chains | every chain | pass on the final netlist | `make check-scan-final` |
+| Clock switching, 20 switches each way | no phase under 417 ps, no sample lost | 417 ps shortest phase, none lost (seeds 1 to 4) | `make check-switch`, RTL |
+| Four-state outputs after reset | none unknown | none unknown | `make check-reset-x`, RTL |
+| Resets in every cycle of a transfer | block recovers | pass (3 seeds); 8 of 10 planted reset faults caught | `make check-reset-sweep`, RTL |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
+| Line and branch coverage | 90% | pass, with 6 unreachable points excluded with reasons | sign-off coverage |
+| Hand-off views read back | every view loads, no unmatched SDC name | see the runs record of r05 | `make check-handoff` |
 
-Cells: 93,422 at synthesis and 102,502 in the final layout with LANE_GROUPS
+Cells: 93,444 at synthesis and 102,415 in the final layout with LANE_GROUPS
 = 2 (the plan assumed about 50,000; the specification's Size section gives
 the breakdown). Run records are in `runs/`.
 
 ## Open items
 
-- The ECO stage (`make eco`, `flow/eco.tcl`) repairs hold in scan_shift,
-  buffers the clock ports and the clock mux's registers, and rebuilds the
-  scan-enable tree, which would clear the slack, clocks and electrical misses
-  of r03. Its first run stopped twice in detailed routing on pins left
-  without access (DRT-1231, `runs/r04_eco_stopped.rst`); pin access is to be
-  checked right after legalization in the next run. The shift hold misses
-  should be repaired before routing instead: the flow's shift session left
-  the gated registers untimed, because the kit's ICG view passes no edge with
-  SE held at 1, and sign-off drops that condition.
-- RTL against the final netlist (sign-off rtl): 1,466 of 15,467 registers
-  are not paired, because synthesis turns the FFT delay lines into widened
-  memories. A synthesis that maps the arrays to flops first passes the check
-  on its netlist; it restarts the flow and waits for the next pass.
-- Static IR drop of 3.4% at the two 64x21 banks against 3%: their M4 bars
-  meet one M5 strap of each net. A finer macro grid over them is planned,
-  which also restarts the flow at the floorplan.
-- clk_eng insertion is 458 ps at SS against 350; the trunk takes about 250 ps
-  of its 130 ps share across the 406 um strip. Skew meets its budget.
+- Hold after routing (sign-off slack). The tree stage meets hold by +10 ps
+  in every mode at FF, each mode timed alone. The route stage repairs hold
+  after global routing in long_range only, with SS and FF in one session,
+  and such a session misses hold that a single-corner session finds. The
+  misses are scan links (QN to SI) and sample-port inputs. The ECO stage
+  (`make eco`), which times and repairs each mode at each corner alone on
+  extracted parasitics and reroutes only what it changed, was not run on
+  r05. Its detailed-route step now leaves two free sites beside each new
+  cell, after run r04 stopped on pins left without access.
+- Test-enable slew (sign-off electrical). The tree stage copies each group
+  clock gate into the regions of its flops, and every copy takes the test
+  enable net of its original, so that leaf net of the scan-enable tree spans
+  the strip. A test-enable buffer beside each copy is the fix. The
+  scan-enable tree itself, built at global placement, and the clock-port
+  buffers now pass.
+- clk_eng insertion is 447.5 ps at SS against 350 (`clock_insertion` in
+  `signoff/pending`). Three tree designs were tried (run record of the clock
+  attempts): the trunk's latest path is about 400 um of wire and five cells,
+  about 250 ps, against a 130 ps share. The H-tree of r05 removed most of the
+  padding but made skew and the TT figure worse than r03's spine. Putting
+  the trunk on M6 and M7 is the next step, since the router kept the wide
+  trunk rule on M4.
 - A pixel that waits behind the FFT's zero segment in full-rate traffic can
-  see 2,646 cycles of latency against 2,600 (specification, section Latency
-  and throughput).
-- The hand-off views (`make handoff`) are built from the r03 layout and read
-  back clean (`make check-handoff`), but they carry the open items above
-  until a layout passes (integration notes, section Status).
+  see 2,646 cycles of latency against 2,600. Three fixes were tried and none
+  is in the design (run record of the latency behind a zero segment).
+- The hand-off views (`make handoff`) are built from the r05 layout, which is
+  not signed off, so they carry the open items above (integration notes,
+  section Status).
 - Known weaknesses of the tests: five drawn mutants survive the bench, three
-  of 30 and two of 20 in the sign-off run at commit ed1c4d8. Three of them
+  of 30 and two of 20. Three of them
   change no output, although the sign-off proof does not settle them in its
   time. Mutant 28 negates a Booth digit of finalize that only ever reads
   copies of the cosine's sign bit and is therefore zero. Mutant 99 lets
@@ -98,8 +117,8 @@ the breakdown). Run records are in `runs/`.
   clk_sr one cycle sooner after an engine reset in short range, which only
   metastability would punish. The reset sweep does not catch a synchronizer
   replaced by a wire either, nor a configuration sent before the rate
-  restore, which the bench's reset_engine run catches. The DRC deck ran on
-  91 of the die's 451 windows.
+  restore, which the bench's reset_engine run catches. The clock switching
+  test runs on the RTL only.
 
 ## Using the repository
 
@@ -130,8 +149,11 @@ threads), runs the whole sign-off (`signoff run signoff/courser_fft.toml`,
 about 35 minutes with eight jobs) and then the project's own checks of the
 final layout: the clk_eng insertion and skew check, the scan shift through
 every chain on the final netlist, the SLVT share, the floorplan check, the
-clock switching test, the four-state reset check and the reset sweep. Every
-step runs, and the target fails if any failed.
+clock switching test, the four-state reset check and the reset sweep. It
+ends by building the hand-off views into `build/handoff/` (`make handoff`)
+and reading them back (`make check-handoff`). Every step runs, and the
+target fails if any failed. `make pins` writes the pin order in `doc/` from
+the hand-off, and `make picture` the layout picture above.
 
 | Folder | Contents |
 |---|---|
