@@ -212,8 +212,9 @@ Sign-off's power and drop analysis takes the macros' power from this model.
      - 2
      - 1
 
-Sign-off of run r05 gives 134.1 mW on the workload, and the static drop
-passes its 3% budget on both rails, with the banks' own straps. Sign-off of
+Sign-off of run r05 gives 134.1 mW on the workload and a static drop of
+1.51% on VDD and 1.36% on VSS, within the 3% budget, with the banks' own
+straps. Sign-off of
 run r03, without them, gave 3.41% on VDD and 3.45% on VSS at the two banks.
 These figures rest on the macros' typical-only views and are estimates. The
 chip's own drop down to the M7 straps comes on top.

@@ -179,6 +179,8 @@ static analysis of run r03 gave 3.41% on VDD and 3.45% on VSS there, with the
 worst standard cell at 2.1%. The banks therefore have a macro grid of their
 own, with M5 straps of both nets at a pitch of 1.08 um (five of each net
 across a bank), tied to the M4 bars below and to the core's M6 straps above.
+On the layout of run r05 sign-off gives 1.51% on VDD and 1.36% on VSS, at
+their worst at a clock buffer at (125.3, 18.1) um between the pixel buffers.
 The drop rests on the typical-only SRAM views and is an estimate.
 
 Taps are the platform's TAPCELL, every 25 um and at both ends of every row

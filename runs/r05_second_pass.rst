@@ -209,3 +209,59 @@ registers are buffered. The scan-enable tree passes too. What remains of
 electrical is the clock-gate copies' test enables: every copy takes its
 original's test-enable net, a leaf of the scan-enable tree, which then spans
 the strip (0.889 ns at SS against 0.32).
+
+The project's own checks on the final layout of r05: ``make check-scan-final``
+passes (8 chains), ``make check-slvt-final`` gives 12.1% (limit 32%),
+``make check-layout`` passes 12 of 12 checks at 54.1% utilization, and
+``make check-clock`` fails as above. ``make handoff`` built every view and
+``make check-handoff`` read all of them back (72 items pass). The clock
+switching test, the four-state reset check and the reset sweep run on the
+RTL, which did not change, and passed in a clean-clone run of ``make ci`` at
+commit e6b2b12.
+
+After r05, the tree stage moves every clock gate on a scan-enable leaf to the
+nearest leaf (commit 5f2e658). On r05's placement, at the tree stage only, 45
+gates moved and the worst test-enable slew at SS fell from 1,014 to 97 ps on
+estimated wires. That change has not been routed or signed off.
+
+The second whole run, with the rows for rtl, ir and clocks removed from
+``signoff/pending`` and the figures recorded (``--record``, 36 minutes):
+
+.. code-block:: text
+
+   PASS  clocks       21 of 21 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF OPEN courser_fft (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Static IR drop is now 1.51% on VDD and 1.36% on VSS (3.41% and 3.45% in
+r03), at its worst at a clock buffer at (125.3, 18.1) um between the pixel
+buffers, no longer at the banks. It rests on the typical-only SRAM views and
+is an estimate.
+
+.. list-table:: Sign-off figures, r03 and r05
+   :header-rows: 1
+
+   * - Figure
+     - r03
+     - r05
+   * - Setup slack (ns)
+     - +0.0146
+     - +0.0068
+   * - Hold slack (ns)
+     - -0.0958
+     - -0.0143
+   * - Power (mW)
+     - 134.1
+     - 134.1
+   * - Die area (um2)
+     - 41,225
+     - 42,329
+   * - Wire length (um)
+     - 557,555
+     - 553,925
+   * - Cells at synthesis
+     - 93,422
+     - 93,444
+

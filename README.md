@@ -28,8 +28,9 @@ are rtl, ir and clocks. Two checks stay open, each with a row in
 
 The first sign-off run on r05 reported `SIGNOFF FAIL`, because the pending
 rows for rtl, ir and clocks no longer matched a failure and the recorded
-figures were r03's. With those rows removed and the figures recorded, the
-second run's verdict is in the runs record of r05. Two targets that the
+figures were r03's. With those rows removed and the figures recorded
+(`runs/signoff.csv`), the second whole run gives `SIGNOFF OPEN courser_fft
+(not signed off): 26 passed; open: slack, electrical`. Two targets that the
 sign-off command does not measure also miss:
 
 - clk_eng insertion: 447.5 ps at SS and 371.6 ps at TT, against 350 ps.
@@ -54,7 +55,7 @@ row names another source.
 | clk_eng skew | 80 ps | 69.3 ps worst (SS) | `make check-clock` |
 | Clock-pin slew at TT, clock structure | 60 ps | pass | sign-off clocks |
 | Slew, every pin | Liberty and SDC | 54 clock-gate SE pins over at SS, 0.889 ns worst | sign-off electrical |
-| Static IR drop | 3% | pass (estimate, typical-only SRAM views) | sign-off ir |
+| Static IR drop | 3% | 1.51% VDD, 1.36% VSS, worst at a clock buffer at (125.3, 18.1) um (estimate, typical-only SRAM views) | sign-off ir |
 | RTL against the final netlist | every register paired and equal | pass | sign-off rtl |
 | DRC, LVS, routing | no violation | pass, 0 router violations (DRC deck on 93 of the die's 462 windows) | sign-off drc, lvs, routing |
 | Power, workload | none | 134.1 mW (estimate, typical-only SRAM views) | sign-off power |
@@ -67,7 +68,7 @@ row names another source.
 | Resets in every cycle of a transfer | block recovers | pass (3 seeds); 8 of 10 planted reset faults caught | `make check-reset-sweep`, RTL |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
 | Line and branch coverage | 90% | pass, with 6 unreachable points excluded with reasons | sign-off coverage |
-| Hand-off views read back | every view loads, no unmatched SDC name | see the runs record of r05 | `make check-handoff` |
+| Hand-off views read back | every view loads, no unmatched SDC name | pass | `make check-handoff` |
 
 Cells: 93,444 at synthesis and 102,415 in the final layout with LANE_GROUPS
 = 2 (the plan assumed about 50,000; the specification's Size section gives
