@@ -88,9 +88,12 @@ the breakdown). Run records are in `runs/`.
 - Test-enable slew (sign-off electrical). The tree stage copies each group
   clock gate into the regions of its flops, and every copy takes the test
   enable net of its original, so that leaf net of the scan-enable tree spans
-  the strip. A test-enable buffer beside each copy is the fix. The
-  scan-enable tree itself, built at global placement, and the clock-port
-  buffers now pass.
+  the strip. Since r05 the tree stage moves every such gate to the nearest
+  leaf (commit 5f2e658), which brings the worst test-enable slew at SS from
+  1,014 to 97 ps on r05's placement, judged at the tree stage only. The flow
+  at the head of main therefore differs from the one that built r05 by this
+  change, which has not been routed or signed off. The scan-enable tree
+  itself, built at global placement, and the clock-port buffers now pass.
 - clk_eng insertion is 447.5 ps at SS against 350 (`clock_insertion` in
   `signoff/pending`). Three tree designs were tried (run record of the clock
   attempts): the trunk's latest path is about 400 um of wire and five cells,
@@ -103,7 +106,8 @@ the breakdown). Run records are in `runs/`.
   is in the design (run record of the latency behind a zero segment).
 - The hand-off views (`make handoff`) are built from the r05 layout, which is
   not signed off, so they carry the open items above (integration notes,
-  section Status).
+  section Status). Release 1.0 has not been made: it needs one `make signoff`
+  from a clean checkout with nothing open.
 - Known weaknesses of the tests: five drawn mutants survive the bench, three
   of 30 and two of 20. Three of them
   change no output, although the sign-off proof does not settle them in its
