@@ -57,11 +57,7 @@ foreach iterm [[[[db_inst $mux_gate_lr] findITerm GCLK] getNet] getITerms] {
     set mux_or [$iterm getInst]
   }
 }
-set core [$block getCoreArea]
-set core_x0 [expr {double([$core xMin]) / $dbu}]
-set core_y0 [expr {double([$core yMin]) / $dbu}]
-set core_x1 [expr {double([$core xMax]) / $dbu}]
-set core_y1 [expr {double([$core yMax]) / $dbu}]
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
 
 foreach pattern $mux_gates port {clk_lr clk_sr clk_scan} {
   set inst [db_inst $pattern]

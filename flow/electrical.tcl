@@ -113,7 +113,7 @@ proc electrical::port_buffers {} {
   variable port_master
   variable sink_master
   set block [ord::get_db_block]
-  set core_x0 [expr {double([[$block getCoreArea] xMin]) / [$block getDbUnitsPerMicron]}]
+  set core_x0 [lindex [core_box] 0]
   set touched {}
   foreach port $clock_ports {
     set net [[$block findBTerm $port] getNet]
@@ -225,12 +225,7 @@ proc electrical::scan_enable_tree {} {
   variable leaf_loads
   variable columns
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set core_x0 [expr {double([$core xMin]) / $dbu}]
-  set core_x1 [expr {double([$core xMax]) / $dbu}]
-  set core_y0 [expr {double([$core yMin]) / $dbu}]
-  set core_y1 [expr {double([$core yMax]) / $dbu}]
+  lassign [core_box] core_x0 core_y0 core_x1 core_y1
   set column_width [expr {($core_x1 - $core_x0) / $columns}]
   set middle_y [expr {($core_y0 + $core_y1) / 2}]
 
@@ -279,9 +274,3 @@ proc electrical::scan_enable_tree {} {
   utl::info FLW 173 "scan_en reaches [llength $loads] pins through a port buffer, $spines spine and $leaves leaf buffers, in place of $removed buffers"
   return $touched
 }
-
-proc electrical::repair {} {
-  set touched [concat [port_buffers] [far_registers] [scan_enable_tree]]
-  return [lsort -unique [lmap net $touched {$net getName}]]
-}
-

@@ -3,6 +3,7 @@
 # One corner a session, because with several loaded a generated clock's
 # latency mixes them and the fast model gets slow clock-to-output delays.
 source flow/setup.tcl
+source flow/shared.tcl
 
 set step $::env(HANDOFF_STEP)
 set mode $::env(HANDOFF_MODE)
@@ -12,28 +13,11 @@ set out [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/h
 # The kit's timing groups from output ports (STA-1212)
 suppress_msg 1212
 
-# Sign-off's view of the kit's clock gates
-# OpenSTA passes no rising edge through a clock gate whose ENA or SE is held
-# at 1, because the condition on its falling arc disables the plain arc. In
-# scan_shift that leaves every gated register untimed, and the scan inputs
-# without arcs in the model. Sign-off drops the condition, and so does this
-# run-time copy of the sequential views.
+# Sign-off's view of the kit's clock gates, which leaves no gated register
+# untimed in scan_shift
 set work [expr {[info exists ::env(HANDOFF_WORK)] ? $::env(HANDOFF_WORK) : "$out.work"}]
-file mkdir $work
 foreach lib [concat $libs($corner) $macro_libs] {
-  if {[string match *_SEQ_* [file tail $lib]]} {
-    set channel [open $lib]
-    set text [read $channel]
-    close $channel
-    if {![regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
-      error "no clock gate condition in $lib"
-    }
-    set lib $work/[file tail $lib]
-    set channel [open $lib w]
-    puts -nonewline $channel $text
-    close $channel
-  }
-  read_liberty $lib
+  read_liberty [signoff_view $lib $work]
 }
 read_verilog $out/$design.v
 link_design $design

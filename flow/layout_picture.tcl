@@ -1,4 +1,5 @@
 # Box listing of a layout for its picture, drawn by flow/layout_picture.py
+source flow/shared.tcl
 set database $::env(PICTURE_DB)
 set listing_file $::env(PICTURE_BOXES)
 read_db $database
@@ -23,14 +24,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      puts $listing "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-    }
-  }
-}
+list_pins $listing
 close $listing
 
 if {$macros == 0} {

@@ -58,14 +58,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   puts $listing "[expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      puts $listing "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-    }
-  }
-}
+list_pins $listing
 close $listing
 set ::env(QT_QPA_PLATFORM) offscreen
 exec klayout -z -nc -rx -r flow/picture.py -rd boxes=$out/3_place_boxes.txt -rd out=$reports/place.png 2>@1

@@ -46,23 +46,46 @@ proc count_router_markers {report count_file} {
 # at 1, because the condition on its falling arc disables the plain arc. In
 # scan_shift that leaves every gated register untimed. Sign-off drops the
 # condition, and so does this run-time copy of the kit's sequential views.
-proc signoff_view {lib} {
+proc signoff_view {lib {dir ""}} {
   global build
   if {![string match *_SEQ_*.lib $lib]} {
     return $lib
   }
-  set copy $build/kit/[file tail $lib]
+  if {$dir eq ""} {
+    set dir $build/kit
+  }
+  set copy $dir/[file tail $lib]
   set in [open $lib]
   set text [read $in]
   close $in
   set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
   if {!$count} {
-    utl::error FLW 110 "No clock gate condition to drop in $lib"
+    error "No clock gate condition to drop in $lib"
   }
-  file mkdir $build/kit
+  file mkdir $dir
   set out [open $copy.[pid] w]
   puts -nonewline $out $text
   close $out
   file rename -force $copy.[pid] $copy
   return $copy
+}
+
+# The core as {x0 y0 x1 y1} in um
+proc core_box {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  return [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $dbu}}]
+}
+
+# The signal pins' shapes, one line each, for a layout picture
+proc list_pins {listing} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        puts $listing "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
+  }
 }

@@ -63,9 +63,9 @@ row names another source.
 | Outline | 4:1, at most 42,500 um2 | 411.48 x 102.87 um, 42,329 um2 | sign-off goals |
 | SLVT share | at most 32% | 12.1% | `make check-slvt-final` |
 | Scan shift through 8 chains | every chain | pass on the final netlist | `make check-scan-final` |
-| Clock switching, 20 switches each way | no phase under 417 ps, no sample lost | 417 ps shortest phase, none lost (seeds 1 to 4) | `make check-switch`, RTL |
-| Four-state outputs after reset | none unknown | none unknown | `make check-reset-x`, RTL |
-| Resets in every cycle of a transfer | block recovers | pass (3 seeds); 8 of 10 planted reset faults caught | `make check-reset-sweep`, RTL |
+| Clock switching, 20 switches each way | no phase under 417 ps, no sample lost | 417 ps shortest phase, none lost (seeds 1 to 4) | `make check-switch` on the RTL, clean-clone CI at commit 24bff67 |
+| Four-state outputs after reset | none unknown | none unknown | `make check-reset-x` on the RTL, CI at 24bff67 |
+| Resets in every cycle of a transfer | block recovers | 3,363 cases pass (3 seeds); 8 of 10 planted reset faults caught (commit 30968f9) | `make check-reset-sweep` on the RTL, CI at 24bff67 |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
 | Line and branch coverage | 90% | pass, with 6 unreachable points excluded with reasons | sign-off coverage |
 | Hand-off views read back | every view loads, no unmatched SDC name | pass | `make check-handoff` |
