@@ -31,7 +31,7 @@ CTS_INPUTS = $(BUILD)/place/3_place.odb $(OPENROAD_SETTINGS) flow/shared.tcl flo
   flow/clock_report.tcl flow/timing_report.tcl flow/timing_reports.sh $(CONSTRAINTS)
 ROUTE_INPUTS = $(BUILD)/cts/4_cts.odb $(OPENROAD_SETTINGS) flow/shared.tcl flow/route.tcl $(CONSTRAINTS)
 ECO_INPUTS = $(BUILD)/route/5_route.odb $(OPENROAD_SETTINGS) flow/shared.tcl flow/eco.tcl flow/electrical.tcl $(CONSTRAINTS)
-FINAL_INPUTS = $(BUILD)/route/5_route.odb $(OPENROAD_SETTINGS) flow/final.tcl flow/stream.py flow/picture.py \
+FINAL_INPUTS = $(BUILD)/eco/5_eco.odb $(OPENROAD_SETTINGS) flow/final.tcl flow/stream.py flow/picture.py \
   flow/timing_report.tcl flow/timing_reports.sh $(CONSTRAINTS)
 
 # run_stage name, inputs, command
@@ -81,13 +81,13 @@ cts: place
 route: cts
 	$(call run_stage,route,$(ROUTE_INPUTS),$(OPENROAD) flow/route.tcl)
 
-# Hold repair in every mode and the electrical repairs on the routed
-# database, with a routing round of its own. Not yet in the chain to final:
-# its first run stopped on pins without access (DRT-1231), see run r04.
+# Hold repair in every mode at the fast corner and the far-register repair on
+# the routed database, with a routing round of its own; the final stage reads
+# its database.
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),$(OPENROAD) flow/eco.tcl)
 
-final: route
+final: eco
 	$(call run_stage,final,$(FINAL_INPUTS),$(OPENROAD) flow/final.tcl && flow/timing_reports.sh final)
 
 # Synthesis through global placement. The floorplan stage stops on an illegal

@@ -3,6 +3,7 @@
 set stage_corners {ss ff}
 source flow/load.tcl
 source flow/shared.tcl
+set_thread_count $route_threads
 
 set out $build/route
 file mkdir $out $reports

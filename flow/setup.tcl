@@ -72,6 +72,9 @@ set tap_distance 25
 # Placement
 set place_density 0.62
 set threads 4
+# Detailed routing (route and ECO stages) runs on eight threads: it is most of
+# the run and took 95 min on four. Results repeat only at a fixed count.
+set route_threads 8
 set signal_layers M2-M7
 set clock_layers M4-M7
 
