@@ -7,6 +7,10 @@ CHECKS_BUILD := build/checks
 # Seeds of the clock switching test (random clock phases and request times)
 SWITCH_SEEDS ?= 1 2 3 4
 
+# Final netlist for the same test at gate level, and its seeds
+SWITCH_NETLIST ?= build/flow/final/courser_fft.v
+SWITCH_NETLIST_SEEDS ?= 1 2 3 4
+
 # Stitched netlist (.v) or database (.odb, written out as Verilog first), and
 # the chain report of the same flow run
 SCAN_NETLIST ?= build/flow/place/3_place.odb
@@ -25,12 +29,15 @@ SLVT_LIMIT ?= 32
 # Hand-off views, as make handoff writes them
 HANDOFF_VIEWS ?= build/handoff
 
-.PHONY: check-own check-switch check-reset-x check-scan check-slvt check-clock check-reset-sweep check-handoff
+.PHONY: check-own check-switch check-switch-netlist check-reset-x check-scan check-slvt check-clock check-reset-sweep check-handoff
 
 check-own: check-switch check-reset-x check-reset-sweep
 
 check-switch:
 	tests/clock_switch/run.sh $(CHECKS_BUILD)/clock_switch $(SWITCH_SEEDS)
+
+check-switch-netlist:
+	NETLIST=$(SWITCH_NETLIST) tests/clock_switch/run.sh $(CHECKS_BUILD)/clock_switch_netlist $(SWITCH_NETLIST_SEEDS)
 
 check-reset-x:
 	tests/reset_x/run.sh $(CHECKS_BUILD)/reset_x

@@ -2,7 +2,6 @@
 // Rate switching of the whole top: clk_eng phases, sample stream and switch count.
 module clock_switch_tb;
 
-  localparam int SWITCHES = 20;
   localparam int MIN_PHASE_PS = 417;
   localparam int SR_PERIOD_PS = 1250;
   localparam int FAB_PERIOD_PS = 2000;
@@ -89,8 +88,12 @@ module clock_switch_tb;
     errors++;
     if (errors <= 20) begin
       $display("ERROR %0t ps: %s", $time, message);
+      $fflush();
     end
   endfunction
+
+  // Switches each way, fewer with +switches
+  int switches = 20;
 
   // Pseudo-random numbers from +seed
   int unsigned lcg = 1;
@@ -116,6 +119,7 @@ module clock_switch_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("lr_period_ps=%d", lr_period_ps));
+    void'($value$plusargs("switches=%d", switches));
     lcg = seed;
     lr_offset_ps = random_below(lr_period_ps);
     sr_offset_ps = random_below(SR_PERIOD_PS);
@@ -429,6 +433,8 @@ module clock_switch_tb;
     reg_write(ADDR_BIN_CAP, 32'd2);
     reg_write(ADDR_CTRL, CTRL_ENABLE);
     wait_status(STATUS_CONFIG_BUSY, 32'h0, "configuration", status);
+    $display("%0t ps: configured", $time);
+    $fflush();
     measuring = 1;
     source_run = 1;
     pixel_limit = 1 << 30;
@@ -438,7 +444,7 @@ module clock_switch_tb;
     mid_pixel = 0;
     after_last = 0;
     rate = 1'b0;
-    for (int i = 0; i < 2 * SWITCHES; i++) begin
+    for (int i = 0; i < 2 * switches; i++) begin
       rate = !rate;
       gap_percent = random_below(3) == 0 ? 30 : 3;
       ready_percent = random_below(2) == 0 ? 100 : 60;
@@ -457,6 +463,8 @@ module clock_switch_tb;
         @(posedge clk_fab);
       end
       switch_rate(rate);
+      $display("%0t ps: switch %0d of %0d done", $time, i + 1, 2 * switches);
+      $fflush();
     end
 
     // Last pixel, then wait for every record
@@ -487,9 +495,9 @@ module clock_switch_tb;
     if (packet_open) begin
       fail($sformatf("records of pixel 0x%03h end without m_axis_tlast", packet_id));
     end
-    if (to_sr != SWITCHES || to_lr != SWITCHES) begin
+    if (to_sr != switches || to_lr != switches) begin
       fail($sformatf("clk_eng changed source %0d times to clk_sr and %0d to clk_lr, expected %0d each",
-                     to_sr, to_lr, SWITCHES));
+                     to_sr, to_lr, switches));
     end
     if (min_high < MIN_PHASE_PS || min_low < MIN_PHASE_PS) begin
       fail($sformatf("shortest clk_eng phases: high %0t ps, low %0t ps", min_high, min_low));
