@@ -509,8 +509,89 @@ counters and every pixel's records with what it sent.
      - 162
      - pass
 
-The test runs on the RTL only. No run on the final netlist has been made, so
-the mux's timing in the layout is covered by static timing alone.
+``make check-switch-netlist`` runs the same bench on the routed netlist,
+``build/flow/final/courser_fft.v`` by default (``SWITCH_NETLIST``, seeds in
+``SWITCH_NETLIST_SEEDS``, 1 to 4 by default). Another run's netlist is given
+on the command line:
+
+.. code-block:: text
+
+   make check-switch-netlist SWITCH_NETLIST=path/to/courser_fft.v SWITCH_NETLIST_SEEDS=1
+
+The simulation has no delays. The L and SL cells are mapped onto the kit's RVT
+models, as in the scan shift test, and the SRAMs use the project's own models.
+Flops and clock gates come from ``tests/clock_switch/sequential_cells.v``,
+which has the kit's functions but updates on the clock edge. The kit's own
+sequential models are built from UDP tables that Verilator updates at once,
+so a bit passed through a whole shift register on one edge. Every flop and
+SRAM word starts random, as in the RTL run. The bench reads clk_eng by name.
+The flat netlist keeps that net at the output of the mux's OR gate, and the
+script fails if it is missing.
+
+On the netlist the test shows that the mux, its synchronizers, the engine
+reset and the whole datapath behave as the RTL does through forty switches.
+It cannot show the following:
+
+- Timing of any kind, such as the delays inside the mux, the clock tree's
+  insertion and skew, setup and hold, or the settling of the synchronizers.
+  These rest on static timing alone.
+- clk_eng at the flops. The bench watches the root of the tree, and without
+  delays every buffer passes the same waveform.
+- The units' assertions, which the netlist does not contain. Only the bench's
+  own checks act.
+- The scan path, because ``test_mode`` and ``scan_en`` are held low. The scan
+  shift test covers it.
+
+.. list-table:: Clock switching on the final netlist of run r05 (flow at commit e8254fe), bench at commit b22c129
+   :header-rows: 1
+
+   * - Seed
+     - clk_eng edges
+     - Shortest phase, high and low (ps)
+     - Pixels sent and received
+     - Records
+     - Run time (s)
+     - Result
+   * - 1
+     - 232,087
+     - 417, 417
+     - 79, 79
+     - 158
+     - 19
+     - pass
+   * - 2
+     - 235,640
+     - 417, 417
+     - 81, 81
+     - 162
+     - 20
+     - pass
+   * - 3
+     - 245,993
+     - 417, 417
+     - 87, 87
+     - 174
+     - 24
+     - pass
+   * - 4
+     - 237,084
+     - 417, 417
+     - 81, 81
+     - 162
+     - 27
+     - pass
+
+Every figure equals that of the RTL run with the same seed. The Verilator
+build of the netlist takes about 6 minutes and under 2 GB on two jobs, and is
+skipped when the netlist has not changed.
+
+The check was seen to fail on a copy of the same netlist in which the tie
+cell on the SE pin of the clk_lr gate (``u_clock_mux.u_gate_lr_7846``) was
+made a TIEHI, so the gate never closes. Seed 1 reported clk_eng low phases
+down to 1 ps and 44,359 source changes each way, received the records of 44
+of 46 pixels and ended in FAIL. It also fails on a netlist cut short (syntax error in the
+build), on a netlist without the net clk_eng, and on a seed stopped by its
+time limit (``SECONDS_PER_SEED``, 3,600 s by default).
 
 Test
 ----
@@ -544,8 +625,8 @@ Known weaknesses
   route on this abstract has been tried.
 - The GDS has no layout for the four SRAM masters, which the kit ships as
   abstracts only.
-- The clock switching test runs on the RTL, and no netlist simulation of a
-  switch has been made.
+- The clock switching test on the netlist has no delays, so the mux's timing
+  in the layout is covered by static timing alone.
 - A pixel that waits behind the FFT's zero segment in full-rate traffic can
   see 2,646 cycles of latency against 2,600 (specification, section Latency
   and throughput).
