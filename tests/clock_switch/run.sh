@@ -68,7 +68,7 @@ if [ -n "$netlist" ]; then
   fi
 fi
 
-if ! prlimit --as=5000000000 verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-TIMESCALEMOD -Wno-MODDUP -Wno-UNOPTFLAT --x-initial unique --x-assign unique \
     --top-module clock_switch_tb --Mdir "$out/obj" -o clock_switch \
     $bench $design tb/macros/*.sv $cells > "$out/build.log" 2>&1; then
