@@ -12,10 +12,10 @@ set out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$build/eco"}]
 set eco_reports [expr {[info exists ::env(ECO_OUT)] ? "$out/reports" : $reports}]
 set modes {long_range short_range scan_shift}
 
-# Margins in ps. They cover the step from the repair's estimated wires on the
-# new nets to the routed ones, and no more, since the repair already sees
-# sign-off's parasitics everywhere else.
-set eco_hold_margin 5
+# Margins in ps. The hold margin covers the step from the repair's estimated
+# wires on the new nets to the routed ones, and the change of every net's
+# wiring when the block is routed again below.
+set eco_hold_margin 8
 set eco_setup_margin 5
 
 switch $step {
@@ -355,35 +355,18 @@ foreach net [lsort -unique $touched] {
 global_route -end_incremental -congestion_report_file $eco_reports/eco_congestion.rpt
 
 # Detailed route
-# The router can stop on a pin without access (DRT-1231) on a net that was
-# not touched. That net's wires go too, and the router runs once more.
-set rounds 0
-while 1 {
-  incr rounds
-  utl::teeFileBegin $out/logs/droute_$rounds.log
-  set failed [catch {detailed_route -output_drc $eco_reports/eco_drc.rpt -verbose 1} message]
-  utl::teeFileEnd
-  if {!$failed} break
-  set in [open $out/logs/droute_$rounds.log]
-  set log [read $in]
-  close $in
-  set blocked {}
-  foreach {line inst_name pin} [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $log] {
-    set inst [$block findInst $inst_name]
-    if {$inst ne "NULL"} {
-      lappend blocked [[$inst findITerm $pin] getNet]
-    }
-  }
-  if {$rounds == 3 || ![llength $blocked] || "NULL" in $blocked} {
-    error "detailed route failed in round $rounds: $message"
-  }
-  foreach net $blocked {
-    puts "Rerouting [$net getName] after DRT-1231"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# On the routed block the router stopped on pins without access (DRT-1231) on
+# nets that were not touched, once it ripped up their wires (runs r04 and
+# r06). Every signal wire is therefore removed and the block is routed again
+# from the guides of the global route above, as the route stage routes it.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
+set rounds 1
+detailed_route -output_drc $eco_reports/eco_drc.rpt -verbose 1
 write_db $out/5_eco.odb
 
 set markers [count_router_markers $eco_reports/eco_drc.rpt $eco_reports/eco_drc_count.txt]
