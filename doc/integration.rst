@@ -542,7 +542,7 @@ It cannot show the following:
 - The scan path, because ``test_mode`` and ``scan_en`` are held low. The scan
   shift test covers it.
 
-.. list-table:: Clock switching on the final netlist of run r05 (flow at commit e8254fe), bench at commit b22c129
+.. list-table:: Clock switching on the final netlist of run r06 (commit b56e995), from ``make signoff``
    :header-rows: 1
 
    * - Seed
@@ -557,33 +557,33 @@ It cannot show the following:
      - 417, 417
      - 79, 79
      - 158
-     - 19
+     - 16
      - pass
    * - 2
      - 235,640
      - 417, 417
      - 81, 81
      - 162
-     - 20
+     - 18
      - pass
    * - 3
      - 245,993
      - 417, 417
      - 87, 87
      - 174
-     - 24
+     - 19
      - pass
    * - 4
      - 237,084
      - 417, 417
      - 81, 81
      - 162
-     - 27
+     - 18
      - pass
 
-Every figure equals that of the RTL run with the same seed. The Verilator
-build of the netlist takes about 6 minutes and under 2 GB on two jobs, and is
-skipped when the netlist has not changed.
+Every figure equals that of the RTL run with the same seed, and the final
+netlist of run r05 gave the same figures. The Verilator build of the netlist
+takes a few minutes and is skipped when the netlist has not changed.
 
 The check was seen to fail on a copy of the same netlist in which the tie
 cell on the SE pin of the clk_lr gate (``u_clock_mux.u_gate_lr_7846``) was

@@ -10,7 +10,8 @@ port are at the east end. The flow that builds it is in ``flow/`` and is run by
 from. Run r02 is the flow on the RTL with the pipelined coarse FFT and Goertzel
 lanes, from synthesis to the clock tree, and run r03 routes that tree and
 streams the final layout. Run r05 is the second pass from synthesis, on the
-outline and grid described here.
+outline and grid described here, and run r06 repeats it with the ECO stage in
+the chain.
 
 Outline
 -------
@@ -533,68 +534,77 @@ Placement and the tree use estimated wires, the global route its own
 parasitics, and the final layout the flow's extraction with the platform's
 rules (``extract_parasitics``), which is not sign-off's.
 
-.. list-table:: Timing by stage, run r05, worst slack (ps, failing endpoints in parentheses)
+.. list-table:: Timing by stage, run r06, worst slack (ps, failing endpoints in parentheses)
    :header-rows: 1
 
    * - Stage
      - Mode
      - Setup (SS)
-     - Hold (TT)
      - Hold (FF)
    * - Tree and repair
      - long_range
      - +0.4
-     - +14.4
      - +10.0
    * - Tree and repair
      - short_range
      - +237.8
-     - +14.4
      - +10.0
    * - Tree and repair
      - scan_shift
      - +513.1
-     - +14.4
      - +10.0
-   * - Global route, before repair
+   * - Routed, before the ECO
      - long_range
-     - -21.6
-     -
-     - 0 or better (two corners)
-   * - Final layout
-     - long_range
-     - +6.8
-     - -3.4 (6)
-     - -18.9 (126)
-   * - Final layout
+     - +17.3
+     - -18.6 (68)
+   * - Routed, before the ECO
      - short_range
-     - +280.5
-     - -5.4 (8)
-     - -11.8 (107)
-   * - Final layout
+     - +278.6
+     - -18.6 (66)
+   * - Routed, before the ECO
      - scan_shift
-     - +521.6
-     - -5.2 (7)
-     - -14.7 (104)
+     - +526.2
+     - -18.6 (93)
+   * - Final layout, after the ECO
+     - long_range
+     - +4.7
+     - +5.0
+   * - Final layout, after the ECO
+     - short_range
+     - +252.6
+     - +4.6
+   * - Final layout, after the ECO
+     - scan_shift
+     - +528.2
+     - +5.7
 
-Hold that met by 10 ps after the tree is lost in routing: the repair after
-global routing covers long_range only, in a two-corner session. Sign-off
-finds -10.5 ps at FF in both rate modes and -14.3 ps in scan_shift, on scan
-links, sample-port skid registers and AHB-Lite inputs (run r05). Hold repair
-added 5,224 buffers in the two-corner session after the tree, 496 in the
-per-mode sessions and 238 after global routing.
+The tree stage estimates wires, the routed layout is timed on the ECO stage's
+extraction, and the final layout on the final stage's. Hold that met by
+10 ps after the tree is lost in routing, by up to 28.6 ps at FF. The ECO's
+repair logs list mostly scan links (QN to SI) and the configuration data that
+crosses from the AHB-Lite registers. The repair after global routing covers
+long_range only, in a two-corner session, and the global route's parasitics
+are far from the routed ones on these short paths.
+The ECO stage mends it on the extracted layout, with 449 buffers in run r06.
+At TT hold is +14.2 ps at worst on the final layout, and setup at FF and TT
+has over 150 ps to spare.
 
-The ECO stage (``flow/eco.tcl``) works on the routed database. It extracts
-the layout, times every mode at SS, TT and FF as sign-off does, and repairs
-hold mode by mode with a margin of 5 ps, in sessions of their own, since an
-SDC cannot be taken back once read. It also buffers registers that a clock
-reaches over a long wire. The edits are replayed in one session inside an
-incremental global route, only the new and resized cells are legalized with
-two free sites on either side, and the nets that changed are routed again.
-Its first run (r04) brought hold to +5 ps in every mode before routing, and
-then stopped twice in detailed routing on a pin that a new neighbour had
-left without access (DRT-1231), with one free site. It has not been run on
-r05, so the final stage reads the routed database directly.
+The ECO stage (``flow/eco.tcl``) works on the routed database, and the final
+stage reads its output. It extracts the layout, times every mode at SS and FF
+as sign-off does, and repairs hold mode by mode at FF alone with a margin of
+8 ps, each in a session of its own, since an SDC cannot be taken back once
+read. With SS loaded as well, OpenSTA misjudges the port budgets' reference
+arrival at FF and leaves port paths short. It also buffers registers that a
+clock reaches over a long wire. The edits are replayed in one session inside
+an incremental global route, and only the new and resized cells are legalized,
+with two free sites on either side. Every signal wire is then removed and the
+block is routed again from the guides, as the route stage routes it.
+
+An incremental detailed route, of the changed nets only, failed twice. In run
+r04 it stopped on a pin left without access (DRT-1231). In run r06 it stopped
+there once, and the second round left 259 markers, mostly clock nets against
+the rails at buffer pins and two shorts, which 60 more iterations did not
+clear (run r06 record).
 
 With extracted parasitics the tree stays close to the estimate. ``make
 check-clock`` (``flow/clock_report.tcl`` with ``CLOCK_STAGE=final``) extracts
@@ -606,7 +616,9 @@ grows to 52 ps at FF, and insertion at TT to 361 ps in long range, so the
 check fails. On the layout of run r05, with the H-tree, insertion is 447.5 ps
 at SS, 371.6 ps at TT and 335.1 ps at FF in long range (447.8, 371.9 and
 335.3 ps in short range), and skew 69.3 ps at worst, so the check fails at
-SS and TT.
+SS and TT. Run r06 gives 449.3, 376.6 and 340.0 ps in long range (449.7, 376.9
+and 340.2 ps in short range) and skew 66.5 ps at worst, with the same tree
+and the ECO's buffers.
 
 .. list-table:: clk_eng on the final layout, run r03, extracted (ps)
    :header-rows: 1
@@ -751,8 +763,8 @@ Running the flow
      - Global route, repair, detailed route
      - ``build/flow/route/5_route.odb``
    * - ``make eco``
-     - Hold repair in every mode, clock port buffers, scan-enable tree,
-       incremental route (not yet in the chain to ``make final``)
+     - Hold repair in every mode at FF on the extracted layout, far-register
+       buffers, detailed route again
      - ``build/flow/eco/5_eco.odb``
    * - ``make final``
      - Fill, final database, DEF, netlist, GDS, timing reports in both
@@ -767,4 +779,5 @@ The hash of those is kept in ``build/flow/STAGE.stamp``. Reports are in
 fails on an unconstrained endpoint, an unclocked register, a register with
 more than one clock, a timing loop or a constraint that matches nothing, and
 the floorplan stage fails on an illegal macro placement or a supply pin on no
-net. Every openroad run uses four threads, the detailed router too.
+net. Every openroad run uses four threads, except the route and ECO stages,
+which use eight.

@@ -1,0 +1,130 @@
+r06: the ECO stage in the chain
+===============================
+
+``make signoff`` in a fresh clone with an empty build folder. Synthesis
+through routing ran at commit 67291a9, and the ECO stage onwards at commit
+b56e995, whose stage inputs up to the route are the same content (the
+stamps matched). The RTL is as frozen at 541489e.
+
+Changes against r05
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Change
+     - Miss of r05
+   * - Tree
+     - every clock gate on a scan-enable leaf takes the nearest leaf
+       (commit 5f2e658)
+     - slew on 54 clock-gate SE pins, 0.889 ns at SS
+   * - Route, ECO
+     - detailed routing on eight threads
+     - 95 min of detailed routing on four
+   * - ECO
+     - in the chain, so the final stage reads its database; hold is
+       repaired in each mode at FF alone, on the routed layout's extraction
+     - hold after routing, -10.5 to -14.3 ps at FF
+
+The stages up to the tree gave r05's figures again (tree-stage timing,
+clock split and synthesis cell count equal), apart from the 45 clock gates
+that moved to a nearer scan-enable leaf. The route stage took 54 min (r05:
+108 min) and left no router violation and no overflow.
+
+Routed layout before the ECO
+----------------------------
+
+Every mode and corner timed alone on the ECO stage's extraction (ps, failing
+endpoints in parentheses):
+
+.. code-block:: text
+
+   mode         corner          setup           hold
+   long_range   SS           17.3 (0)       12.9 (0)
+   long_range   FF          224.4 (0)     -18.6 (68)
+   short_range  SS          278.6 (0)       12.9 (0)
+   short_range  FF          462.9 (0)     -18.6 (66)
+   scan_shift   SS          526.2 (0)        1.1 (0)
+   scan_shift   FF          668.1 (0)     -18.6 (93)
+
+On r05's routed layout the same sessions gave exactly sign-off's figures
+(-10.5, -14.3 and +6.8 ps), so the stage times the layout as sign-off does.
+
+First ECO: incremental route, stopped
+-------------------------------------
+
+The first ECO run (commit 67291a9) added 255 hold buffers (205 in
+long_range, 4 in short_range, 46 in scan_shift, margin 5 ps) and routed
+only the 510 nets that changed. Its first detailed-route round stopped in
+the third iteration on four pins without access (DRT-1231), three of them
+SE pins of scan flops on the scan-enable tree:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_buffers.word\[505\]_reg/SE does not have access point
+   [ERROR DRT-1231] Pin _096010_/A does not have access point
+
+The second round, with those nets unrouted too, finished, but left 259
+markers that the router could not clear in 60 iterations:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     M3     V3     M4
+   CutSpcTbl            0      0      0      2      0
+   Metal Spacing       82    167      1      0      0
+   Min Width            0      0      0      0      2
+   Rect Only            0      0      0      0      3
+   Short                0      1      0      0      1
+
+Almost all are clock nets against the rails, at the tap and leaf buffers'
+pins, and two are shorts (net8823 to net14102 on M2, a twiddle address bit
+to VSS on M4). The route stage had routed the same clock nets with no
+marker. The flow's own timing of that layout, every mode and corner alone,
+showed hold met everywhere (+3.8 ps worst at FF) and setup +17.0 ps at SS,
+so the repair itself worked. The run was stopped before sign-off.
+
+The ECO stage now removes every signal wire after placing the buffers and
+routes the block again from the guides, as the route stage does, and its
+hold margin is 8 ps to cover the change of every net's wiring.
+
+Second ECO: the block routed again
+----------------------------------
+
+At commit b56e995 the repair, with its 8 ps margin, added 449 buffers (393
+in long_range, 7 in short_range, 49 in scan_shift). After legalizing them
+the stage removed every signal wire and routed the block again from the
+guides: one round, 43 min on eight threads, 0 violations. The stage took
+56 min in all.
+
+The final stage's own timing, every mode and corner in a session of its own
+on its extraction (ps):
+
+.. code-block:: text
+
+   mode         corner   setup_ps    hold_ps  setup_n   hold_n
+   long_range   ss            4.7       25.1        0        0
+   long_range   tt          155.9       14.2        0        0
+   long_range   ff          230.5        5.0        0        0
+   short_range  ss          252.6       25.1        0        0
+   short_range  tt          408.4       14.2        0        0
+   short_range  ff          470.9        4.6        0        0
+   scan_shift   ss          528.2       25.1        0        0
+   scan_shift   tt          620.3       14.2        0        0
+   scan_shift   ff          669.8        5.7        0        0
+
+Routing the whole block again cost 3.4 ps of the 8 ps hold margin at FF and
+12.6 ps of setup at SS in long_range (17.3 before the ECO, 4.7 after).
+
+``make check-clock`` on the final layout (extracted, ps):
+
+.. code-block:: text
+
+   corner     pins    trunk     pads    below  insertion     skew
+   ss         58.8    270.8     60.7    119.8      449.3     66.5
+   tt         43.9    236.7     45.3     97.0      376.6     61.1
+   ff         36.1    220.1     36.7     86.1      340.0     59.4
+   budget       90      130        -      110        350       80
+
+Short range gives 449.7, 376.9 and 340.2 ps with the same skew. The check
+fails at SS and TT in both rate modes, as in r05 (447.5 ps at SS).
