@@ -4,8 +4,8 @@ Integration notes
 These notes are for the engineer who places ``courser_fft`` in the quadrant
 column of the lidar SoC. The block is one flat hardened level, 411.48 x
 102.87 um, with 12 SRAM macros inside, so the chip sees only its pins, its
-supply straps and its views. The layout of record is run r05 (flow at
-commit e8254fe), and every figure below names the run that made it. The
+supply straps and its views. The layout of record is run r06 (commit
+b56e995), and every figure below names the run that made it. The
 views are rebuilt from each new layout.
 
 Placement and pins
@@ -184,7 +184,7 @@ Power
 
 The block has one supply pin of each net, VDD and VSS, made of its M7 straps:
 0.544 um wide, 10.8 um apart on each net, 38 of each, from y = 2.151 to
-100.719 um (run r05). They alternate from the west, VSS first, and
+100.719 um (runs r05 and r06). They alternate from the west, VSS first, and
 :doc:`pins` gives each one's position. The chip grid should drop onto every
 strap from M8. Below M7 the grid has M5 and M6 straps at 5.4 um and the rails
 on M1 and M2, and the 64x21 banks have M5 straps of their own at 1.08 um
@@ -212,9 +212,9 @@ Sign-off's power and drop analysis takes the macros' power from this model.
      - 2
      - 1
 
-Sign-off of run r05 gives 134.1 mW on the workload and a static drop of
-1.51% on VDD and 1.36% on VSS, within the 3% budget, with the banks' own
-straps. Sign-off of
+Sign-off of run r06 gives 134.2 mW on the workload and a static drop of
+1.52% on VDD and 1.37% on VSS, within the 3% budget, with the banks' own
+straps (r05: 134.1 mW, 1.51% and 1.36%). Sign-off of
 run r03, without them, gave 3.41% on VDD and 3.45% on VSS at the two banks.
 These figures rest on the macros' typical-only views and are estimates. The
 chip's own drop down to the M7 straps comes on top.
@@ -311,22 +311,22 @@ this needs.
 Status
 ------
 
-The block is not signed off. The whole sign-off on the layout of run r05
-leaves slack and electrical open (README, section Open items), and every
-other check passes.
+The block is not signed off. The whole sign-off on the layout of run r06
+leaves electrical open (README, section Open items), and every other check
+passes.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Standing, run r05
+     - Standing, run r06
    * - Setup, every mode and corner
-     - passes, +6.8 ps worst (long_range, SS)
-   * - Hold, every mode
-     - open: -10.5 ps at FF in long_range and short_range (92 endpoints),
-       -14.3 ps at FF in scan_shift (104), 3 to 5 ps at TT
-   * - Slew on 54 clock-gate test-enable pins
-     - open (sign-off electrical), 0.889 ns at SS against 0.32
+     - passes, +4.7 ps worst (long_range, SS)
+   * - Hold, every mode and corner
+     - passes, +5.2 ps worst
+   * - Slew on 28 scan-enable pins (27 AHB-Lite register SE pins and one
+       buffer input)
+     - open (sign-off electrical), 0.416 ns at SS against 0.32
    * - Clock structure and clock-pin slew
      - pass
    * - DRC, LVS, routing, RTL against the netlist, equivalence, gate-level
@@ -436,9 +436,10 @@ is linked against LEF alone.
      - the GDS
      - one top cell, ``courser_fft``, within the abstract's outline
 
-On the views of run r05 every step passes, as on those of run r03 (commit
-6886533, 48 s and under 1 GB). The abstract, the nine models and the database load in OpenROAD, and the
-netlist with supply pins links with 107,758 instances (run r05) and no open supply pin. Each SDC
+On the views of run r06 every step passes, as on those of runs r03 and r05.
+The abstract, the nine models and the database load in OpenROAD, and the
+netlist with supply pins links with 108,195 instances (run r06) and no open
+supply pin. Each SDC
 reads on the final netlist, and the SPEF on it, without a warning. Each rate
 mode's models have 61 arcs on the engine clock and 190 on clk_fab, and each
 scan_shift model 24 on clk_scan.
@@ -609,11 +610,11 @@ writes lists each chain's flops in shift order.
 Known weaknesses
 ----------------
 
-- The block is not signed off (see `Status`_). Hold misses by up to 14 ps
-  at FF after routing in run r05, and the ECO stage that repairs it has not
-  been run on that layout.
+- The block is not signed off (see `Status`_). 28 scan-enable pins are over
+  the slew limit in run r06. Scan enable is held constant in every
+  functional mode, so this bears on shift and capture in test only.
 - Static IR drop and power rest on typical-only SRAM views.
-- clk_eng insertion is 447.5 ps at SS against the plan's 350 ps (run r05).
+- clk_eng insertion is 449.3 ps at SS against the plan's 350 ps (run r06).
   The models carry it, so the chip's clock tree must allow for it.
 - The timing models hold scalar setup and hold values, so they do not follow
   the slew at the chip's input pins, and they come from the flow's

@@ -68,6 +68,16 @@ in ps.
      - 0 (router), deck passes
      - 102,415
      - 411.48 x 102.87
+   * - r06
+     - 67291a9, b56e995
+     - routed, ECO, routed again, GDS, whole sign-off (open: electrical)
+     - +4.7 (sign-off)
+     - 0
+     - +5.2 (sign-off, every mode and corner)
+     - 0
+     - 0 (router), deck passes
+     - 102,852
+     - 411.48 x 102.87
 
 .. list-table:: Records
    :header-rows: 1
@@ -86,4 +96,6 @@ in ps.
      - three fixes tried for the latency behind the FFT's zero segment
    * - ``r05_second_pass.rst``
      - the second pass from synthesis and its sign-off
+   * - ``r06_eco_in_chain.rst``
+     - the ECO stage in the chain, from a fresh clone, and its sign-off
 

@@ -128,3 +128,41 @@ Routing the whole block again cost 3.4 ps of the 8 ps hold margin at FF and
 
 Short range gives 449.7, 376.9 and 340.2 ps with the same skew. The check
 fails at SS and TT in both rate modes, as in r05 (447.5 ps at SS).
+
+Sign-off
+--------
+
+The sign-off step of ``make signoff`` was given ``--record --release``
+together, which the command refuses (``SIGNOFF ERROR: CI and releases
+compare figures with the record; write it in a run of your own``), so
+sign-off was run by hand on the same build, first with ``--record``:
+
+.. code-block:: text
+
+   OPEN  electrical   10 of 19 items passed
+   FAIL  slack        72 of 73 items passed
+           fail pending/*: nothing fails under the pending row courser_fft:slack: remove the row
+   SIGNOFF FAIL courser_fft (not signed off): 26 passed; failed: slack; open: electrical
+
+Setup is +4.7 ps and hold +5.2 ps at worst over every mode and corner, so
+the pending row for slack was removed, and the figures went into
+``runs/signoff.csv``.
+
+Electrical leaves 28 pins over the slew limit at SS (21 at TT, 7 at FF), in
+every mode: 27 SE pins of AHB-Lite registers and the input of
+``scan_enable_buffer_0_651``, 0.416 ns at worst against 0.32. They hang on
+two leaves of the scan-enable tree, ``scan_enable_leaf_5`` and
+``scan_enable_leaf_7`` (BUFx6f), that each drive 12 loads spread over about
+300 um of the strip. The tree is built on the coarse placement that orders
+the chains, and the global placement that follows moves loads, so these two
+leaves already span the strip in the global placement's database. The same
+28 pins were among the 54 over in r05, where the pending row named only the
+clock gates. The 26 clock-gate pins are fixed by the tree-stage change,
+which moves each gate to its nearest leaf. Moving every SE pin so is the
+fix for the rest. It needs a pass from the tree stage and was not run.
+
+Own checks from ``make signoff``: scan shift through all 8 chains on the
+final netlist, SLVT share 12.1%, floorplan check 12 of 12 (utilization
+54.2%), clock switching on the RTL and on the final netlist (seeds 1 to 4),
+four-state reset check, reset sweep, hand-off views built and read back, all
+pass. ``make check-clock`` fails at SS and TT, as above.
