@@ -312,8 +312,8 @@ Status
 ------
 
 The block is not signed off. The whole sign-off on the layout of run r06
-leaves electrical open (README, section Open items), and every other check
-passes.
+gives ``SIGNOFF OPEN`` with electrical open (README, section Open items), and
+every other check passes.
 
 .. list-table::
    :header-rows: 1

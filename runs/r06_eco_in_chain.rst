@@ -146,7 +146,49 @@ sign-off was run by hand on the same build, first with ``--record``:
 
 Setup is +4.7 ps and hold +5.2 ps at worst over every mode and corner, so
 the pending row for slack was removed, and the figures went into
-``runs/signoff.csv``.
+``runs/signoff.csv``. The whole run again on commit 45a4f70, without
+``--record``:
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed
+   OPEN  electrical   10 of 19 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF OPEN courser_fft (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table:: Sign-off worst slack, run r06 (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - long_range
+     - +4.7
+     - +165.1
+     - +231.7
+     - +25.1
+     - +14.2
+     - +5.7
+   * - short_range
+     - +254.5
+     - +401.8
+     - +467.7
+     - +25.1
+     - +14.2
+     - +5.2
+   * - scan_shift
+     - +528.2
+     - +620.3
+     - +669.8
+     - +25.1
+     - +14.2
+     - +5.7
+
+Release 1.0 was not run with ``--release``, since electrical is open.
 
 Electrical leaves 28 pins over the slew limit at SS (21 at TT, 7 at FF), in
 every mode: 27 SE pins of AHB-Lite registers and the input of

@@ -28,11 +28,12 @@ which stands in `signoff/pending`:
   0.32), all on two leaves of the scan-enable tree that each drive 12 loads
   spread over about 300 um of the strip.
 
-The sign-off run with its figures recorded (`runs/signoff.csv`) reported
-`SIGNOFF FAIL courser_fft (not signed off): 26 passed; failed: slack; open:
-electrical`, because the pending row for slack no longer matched a failure.
-That row is removed. Two targets that the sign-off command does not measure
-also miss:
+The sign-off run that recorded the figures (`runs/signoff.csv`) reported
+`SIGNOFF FAIL`, only because the pending row for slack no longer matched a
+failure. With that row removed, the whole sign-off run on commit 45a4f70
+gives `SIGNOFF OPEN courser_fft (not signed off): 28 passed; open:
+electrical`, with the recorded figures matched. Two targets that the
+sign-off command does not measure also miss:
 
 - clk_eng insertion: 449.3 ps at SS and 376.6 ps at TT, against 350 ps.
 - latency behind the FFT's zero segment: 2,646 cycles, against 2,600.
@@ -50,7 +51,7 @@ names another source.
 | Sustained rate, one bin per pixel | 1,024 cycles per pixel | 1,024 | sign-off bench |
 | Latency, last sample to last record | 2,600 cycles | 2,509 (workload); 2,646 behind a zero segment (2,629 measured) | sign-off bench; run record of the latency behind a zero segment |
 | Setup, every mode, SS/TT/FF | slack >= 0 | +4.7 ps worst (long_range, SS) | sign-off slack |
-| Hold, every mode, SS/TT/FF | slack >= 0 | +5.2 ps worst | sign-off slack |
+| Hold, every mode, SS/TT/FF | slack >= 0 | +5.7 (long_range), +5.2 (short_range), +5.7 (scan_shift) ps at FF; +14.2 at TT | sign-off slack |
 | clk_eng insertion, every corner, both rates | 350 ps | 449.3 (SS), 376.6 (TT), 340.0 (FF) ps in long_range; 449.7, 376.9, 340.2 in short_range | `make check-clock` |
 | clk_eng skew | 80 ps | 66.5 ps worst (SS) | `make check-clock` |
 | Clock-pin slew at TT, clock structure | 60 ps | pass, 57.4 ps worst | sign-off clocks |
