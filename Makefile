@@ -170,7 +170,7 @@ check-layout:
 # Hand-off views of the final layout as it stands in $(BUILD)/final. These
 # targets never run the flow. LAYOUT_RUN names the run and commit that built
 # the layout, for the pin order.
-LAYOUT_RUN ?= r05 (commit e8254fe)
+LAYOUT_RUN ?= r06 (commit b56e995)
 HANDOFF := build/handoff
 
 .PHONY: handoff pins
