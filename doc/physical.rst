@@ -180,8 +180,9 @@ static analysis of run r03 gave 3.41% on VDD and 3.45% on VSS there, with the
 worst standard cell at 2.1%. The banks therefore have a macro grid of their
 own, with M5 straps of both nets at a pitch of 1.08 um (five of each net
 across a bank), tied to the M4 bars below and to the core's M6 straps above.
-On the layout of run r05 sign-off gives 1.51% on VDD and 1.36% on VSS, at
-their worst at a clock buffer at (125.3, 18.1) um between the pixel buffers.
+On the layout of run r06 sign-off gives 1.52% on VDD and 1.37% on VSS (r05:
+1.51% and 1.36%), at their worst at a clock buffer at (125.3, 18.1) um
+between the pixel buffers.
 The drop rests on the typical-only SRAM views and is an estimate.
 
 Taps are the platform's TAPCELL, every 25 um and at both ends of every row
@@ -231,6 +232,12 @@ buffers of at most 16 loads each, grouped by place, take the lower buffers
 and the clock-gate test enables. In run r05 that is 8 spine and 73 leaf
 buffers for 829 loads. Because scan_en is a constant in every mode, timing
 repair never sees the slew of this network, so it has to be right as built.
+It is not quite right yet. The tree is grouped on the coarse placement that
+orders the chains, and the global placement that follows moves loads, so two
+leaves (``scan_enable_leaf_5`` and ``scan_enable_leaf_7``) drive loads about
+300 um apart, and 28 pins at their ends exceed the slew limit at SS, 0.416
+ns at worst (run r06). Moving every load to its nearest leaf at the tree
+stage, as is done for the clock gates, would mend it, and has not been run.
 In run r03 the upper level had been grouped in chain order, each of its nets
 crossed the strip, and sign-off found 528 pins over the slew limit, 3.05 ns at
 worst.
