@@ -103,7 +103,12 @@ the breakdown). Run records are in `runs/`.
   extracted layout and then routes the whole block again. Routing only the
   changed nets failed twice (runs r04 and r06), and routing everything again
   used 3.4 ps of its 8 ps hold margin, so a layout with less margin would
-  need a second ECO round.
+  need a second ECO round. Like the route stage, the ECO stage writes its
+  router violations and the layout's timing before the repair to its reports
+  (`eco_drc_count.txt`, `eco_timing.txt`) but does not stop on them; the
+  final stage's timing reports and sign-off's routing and slack checks judge
+  the result. Its report still names the changed nets "rerouted" and counts
+  one routing round, although the whole block is routed again.
 - Known weaknesses of the tests: five drawn mutants survive the bench, three
   of 30 and two of 20. Three of them
   change no output, although the sign-off proof does not settle them in its
