@@ -361,45 +361,12 @@ foreach gate $gates {
     }
   }
 }
+
 # Test enables
-# A gate copy takes its original's test enable, a leaf of the scan-enable
-# tree, which would then span the strip (0.89 ns of slew in run r05). Every
-# gate on a leaf moves to the nearest leaf, which carries the same scan_en.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[string match scan_enable_leaf_* [$inst getName]]} {
-    lappend leaves $inst
-  }
-}
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set test_pin [$inst findITerm SE]
-  set driver ""
-  foreach iterm [[$test_pin getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || $driver ni $leaves} continue
-  lassign [$inst getLocation] x y
-  set nearest $driver
-  set nearest_distance ""
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$nearest_distance eq "" || $distance < $nearest_distance} {
-      set nearest $leaf
-      set nearest_distance $distance
-    }
-  }
-  if {$nearest ne $driver} {
-    $test_pin disconnect
-    $test_pin connect [[$nearest findITerm Y] getNet]
-    incr moved
-  }
-}
-utl::info FLW 155 "$moved clock gates take their test enable from a nearer scan-enable leaf"
+# Gate copies took their original's scan-enable leaf, and the placement has
+# moved the other loads of the tree since it was built (0.89 and 0.42 ns of
+# slew at SS in runs r05 and r06), so the leaves are built again here.
+electrical::scan_enable_leaves
 
 global_connect
 detailed_placement

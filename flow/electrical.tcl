@@ -274,3 +274,89 @@ proc electrical::scan_enable_tree {} {
   utl::info FLW 173 "scan_en reaches [llength $loads] pins through a port buffer, $spines spine and $leaves leaf buffers, in place of $removed buffers"
   return $touched
 }
+
+# Scan-enable leaves again, on the final placement
+# The tree is built on the coarse placement, and the placement after it moves
+# its loads apart: in run r06 two leaves each drove loads over about 300 um
+# and a lower buffer over 210 um (0.416 ns of slew at SS). Lower buffers
+# whose loads now spread wider than scan_spread go, and every pin below the
+# leaves is grouped by place again under new leaves, each fed by the nearest
+# spine.
+proc electrical::scan_enable_leaves {} {
+  variable leaf_master
+  variable leaf_loads
+  variable scan_spread
+  set block [ord::get_db_block]
+  set leaves {}
+  set spines {}
+  foreach inst [$block getInsts] {
+    switch -glob -- [$inst getName] {
+      scan_enable_leaf_* { lappend leaves $inst }
+      scan_enable_spine_* { lappend spines $inst }
+    }
+  }
+
+  set pool {}
+  set removed 0
+  foreach leaf $leaves {
+    set net [[$leaf findITerm Y] getNet]
+    foreach iterm [loads $net] {
+      $iterm disconnect
+      set inst [$iterm getInst]
+      if {[is_buffer $iterm] && [string match scan_enable_buffer_* [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        set below [loads $output]
+        if {[spread $below] > $scan_spread} {
+          foreach load $below {
+            $load disconnect
+            lappend pool $load
+          }
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $output
+          incr removed
+          continue
+        }
+      }
+      lappend pool $iterm
+    }
+    [$leaf findITerm A] disconnect
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+  }
+
+  set touched {}
+  set index 0
+  foreach group [split_by_place $pool $leaf_loads] {
+    lassign [centroid $group] x y
+    set nearest ""
+    foreach spine $spines {
+      lassign [center [$spine findITerm Y]] spine_x spine_y
+      set distance [expr {abs($spine_x - $x) + abs($spine_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $spine
+        set nearest_distance $distance
+      }
+    }
+    set spine_net [[$nearest findITerm Y] getNet]
+    set leaf [new_buffer scan_enable_leaf_$index $leaf_master $x $y $spine_net]
+    move_loads $group [[$leaf findITerm Y] getNet]
+    lappend touched $spine_net [[$leaf findITerm Y] getNet]
+    incr index
+  }
+  set widest 0.0
+  foreach net [lsort -unique $touched] {
+    set widest [expr {max($widest, [spread [concat [loads $net] [list [output_of $net]]]])}]
+  }
+  utl::info FLW 174 [format "scan_en: %d pins regrouped under %d leaves in place of %d, %d lower buffers removed, widest net %.1f um" \
+    [llength $pool] $index [llength $leaves] $removed $widest]
+  return [lsort -unique $touched]
+}
+
+proc electrical::output_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  utl::error FLW 175 "[$net getName] has no driver"
+}
