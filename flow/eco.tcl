@@ -1,4 +1,4 @@
-# Post-route ECO: hold repair in every mode, then an incremental route
+# Post-route ECO: setup and hold repair in every mode, then a new detailed route
 #
 # Sign-off times each mode at each corner in a session of its own, and an SDC
 # cannot be taken back once read, so extraction, timing and each mode's repair
@@ -12,11 +12,14 @@ set out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$build/eco"}]
 set eco_reports [expr {[info exists ::env(ECO_OUT)] ? "$out/reports" : $reports}]
 set modes {long_range short_range scan_shift}
 
-# Margins in ps. The hold margin covers the step from the repair's estimated
-# wires on the new nets to the routed ones, and the change of every net's
-# wiring when the block is routed again below.
+# Margins in ps. They cover the step from the repair's estimated wires on the
+# new nets to the routed ones, and the change of every net's wiring when the
+# block is routed again below: in run r06 the worst setup slack at SS fell
+# from 17.3 to 4.7 ps there. The hold repair guards setup at FF only, by the
+# smaller margin.
 set eco_hold_margin 8
-set eco_setup_margin 5
+set eco_setup_margin 20
+set eco_setup_guard 5
 
 switch $step {
   extract {
@@ -70,16 +73,17 @@ switch $step {
   }
 
   repair {
-    # Hold repair in one mode at the fast corner alone, as sign-off times it:
-    # with the slow corner loaded as well, the port budgets' reference clock
-    # arrival is misjudged at the fast corner and port paths stay short (see
-    # flow/hold.tcl). Setup at SS is therefore not guarded here; the final
-    # stage times every mode at every corner. Nets made by an earlier mode's
-    # repair keep their placement estimate, every other net gets the
-    # extracted one. The nets that those repairs split still name their old
-    # loads in the SPEF (STA-1651), which only drops those pins.
+    # Repair in one mode at one corner alone, as sign-off times it: setup at
+    # SS, hold at FF. With the slow corner loaded as well, the port budgets'
+    # reference clock arrival is misjudged at the fast corner and port paths
+    # stay short (see flow/hold.tcl), so the hold repair guards setup at FF
+    # only, and the final stage times every mode at every corner. Nets made
+    # by an earlier repair keep their placement estimate, every other net
+    # gets the extracted one. The nets that those repairs split still name
+    # their old loads in the SPEF (STA-1651), which only drops those pins.
     set mode $::env(ECO_MODE)
-    set stage_corners {ff}
+    set check $::env(ECO_CHECK)
+    set stage_corners [expr {$check eq "setup" ? "ss" : "ff"}]
     source flow/load.tcl
     set ::clock_tree_built 1
     load_stage $::env(ECO_DB) constraints/$mode.sdc
@@ -93,7 +97,9 @@ switch $step {
     # The delay cells are let in here, although the flow bars the xp sizes.
     # One HB4 does the work of three or four BUFx2, which keeps the number of
     # new cells and nets for the router small.
-    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    if {$check eq "hold"} {
+      unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    }
 
     set masters {}
     foreach inst [$block getInsts] {
@@ -104,16 +110,26 @@ switch $step {
       dict set old_nets [$net getName] 1
     }
 
+    # Setup is repaired by sizing alone. A pin swap or a removed buffer
+    # would change cells that the replay below does not record.
+    if {$check eq "setup"} {
+      repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
+        -skip_buffering -skip_buffer_removal -verbose
+      puts [format "Setup repair in %s: worst setup slack %.1f ps" $mode [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    }
+
     # A single call leaves the hardest endpoints short (RSZ-0064) and a
     # second one takes them further, so it runs until the margin is met or a
     # call gains nothing.
-    set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    for {set call 1} {$call <= 4 && $worst < $eco_hold_margin} {incr call} {
-      repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose
-      set previous $worst
+    if {$check eq "hold"} {
       set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-      puts [format "Hold repair call %d in %s: worst hold slack %.1f ps" $call $mode $worst]
-      if {$worst <= $previous} break
+      for {set call 1} {$call <= 4 && $worst < $eco_hold_margin} {incr call} {
+        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_guard -verbose
+        set previous $worst
+        set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        puts [format "Hold repair call %d in %s: worst hold slack %.1f ps" $call $mode $worst]
+        if {$worst <= $previous} break
+      }
     }
 
     # Edits: new cells with their places, new nets with every pin on them,
@@ -224,13 +240,24 @@ file mkdir $out $eco_reports
 # sessions, the verdict at the end covers it.
 set before [time_layout [file normalize $build/route/5_route.odb] route {ss ff}]
 
-# Hold repair, one mode after the other on the previous mode's database
-set database [file normalize $build/route/5_route.odb]
+# Setup repair in each mode that misses the margin at SS, then hold repair
+# in every mode, each on the previous repair's database
+set repairs {}
 foreach mode $modes {
-  set settings [list ECO_STEP repair ECO_MODE $mode ECO_DB $database ECO_SPEF $out/route.spef \
-    ECO_RESULT $out/repair_$mode.odb ECO_EDITS $out/repair_$mode.tcl]
-  run_sessions [list [list repair_$mode 4 $settings]]
-  set database $out/repair_$mode.odb
+  if {[dict get $before $mode ss setup_slack] < $eco_setup_margin} {
+    lappend repairs [list setup $mode]
+  }
+}
+foreach mode $modes {
+  lappend repairs [list hold $mode]
+}
+set database [file normalize $build/route/5_route.odb]
+foreach repair $repairs {
+  lassign $repair check mode
+  set settings [list ECO_STEP repair ECO_CHECK $check ECO_MODE $mode ECO_DB $database ECO_SPEF $out/route.spef \
+    ECO_RESULT $out/${check}_$mode.odb ECO_EDITS $out/${check}_$mode.tcl]
+  run_sessions [list [list ${check}_$mode 4 $settings]]
+  set database $out/${check}_$mode.odb
 }
 
 # Routed database
@@ -270,11 +297,14 @@ foreach inst [$block getInsts] {
 foreach name $::eco_touched_nets {
   lappend touched [$block findNet $name]
 }
-foreach mode $modes {
-  set in [open $out/repair_$mode.tcl]
+set resizes {}
+foreach repair $repairs {
+  lassign $repair check mode
+  set in [open $out/${check}_$mode.tcl]
   set edits [read $in]
   close $in
-  dict set buffers $mode [llength [dict get $edits instances]]
+  dict set buffers "$check $mode" [llength [dict get $edits instances]]
+  dict set resizes "$check $mode" [llength [dict get $edits resized]]
   foreach record [dict get $edits instances] {
     lassign $record name master x y orient
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -365,7 +395,6 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set rounds 1
 detailed_route -output_drc $eco_reports/eco_drc.rpt -verbose 1
 write_db $out/5_eco.odb
 
@@ -390,8 +419,9 @@ foreach mode $modes {
 }
 puts $file ""
 puts $file "Worst slack, with the number of failing endpoints in parentheses."
-puts $file "Buffers added: [join [lmap {mode count} $buffers {expr {"$mode $count"}}] {, }]"
-puts $file "Nets rerouted: [llength $rerouted], detailed-route rounds: $rounds, violations left: $markers"
+puts $file "Cells added: [join [lmap {repair count} $buffers {expr {"$repair $count"}}] {, }]"
+puts $file "Cells resized: [join [lmap {repair count} $resizes {expr {"$repair $count"}}] {, }]"
+puts $file "Nets with changed pins: [llength $rerouted], every signal net routed again, violations left: $markers"
 puts $file "Run time: [expr {([clock seconds] - $started + 30) / 60}] min"
 close $file
-puts "ECO: [join [lmap {mode count} $buffers {expr {"$mode $count"}}] {, }] buffers, $markers routing violations left"
+puts "ECO: [join [lmap {repair count} $buffers {expr {"$repair $count"}}] {, }] cells added, $markers routing violations left"
