@@ -173,7 +173,7 @@ check-layout:
 LAYOUT_RUN ?= r06 (commit b56e995)
 HANDOFF := build/handoff
 
-.PHONY: handoff pins
+.PHONY: handoff pins model-table
 
 handoff:
 	LAYOUT_RUN="$(LAYOUT_RUN)" flow/handoff.sh $(BUILD)/final $(HANDOFF)
@@ -181,5 +181,9 @@ handoff:
 # doc/pins.csv and doc/pins.rst from the last hand-off
 pins:
 	python3 scripts/pin_order.py $(HANDOFF)/pin_shapes.csv doc --run "$(LAYOUT_RUN)"
+
+# doc/model_table.rst from the last hand-off's timing models
+model-table:
+	python3 scripts/model_table.py $(HANDOFF)/lib doc/model_table.rst --run "$(LAYOUT_RUN)"
 
 include tests/checks.mk

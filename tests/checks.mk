@@ -29,7 +29,7 @@ SLVT_LIMIT ?= 32
 # Hand-off views, as make handoff writes them
 HANDOFF_VIEWS ?= build/handoff
 
-.PHONY: check-own check-switch check-switch-netlist check-reset-x check-scan check-slvt check-clock check-reset-sweep check-handoff
+.PHONY: check-own check-switch check-switch-netlist check-reset-x check-scan check-slvt check-clock check-reset-sweep check-handoff check-model-table
 
 check-own: check-switch check-reset-x check-reset-sweep
 
@@ -56,3 +56,6 @@ check-reset-sweep:
 
 check-handoff:
 	tests/handoff/run.sh $(HANDOFF_VIEWS) $(CHECKS_BUILD)/handoff
+
+check-model-table:
+	tests/handoff/model_table.sh $(HANDOFF_VIEWS)/lib $(CHECKS_BUILD)/model_table "$(LAYOUT_RUN)"
