@@ -246,46 +246,44 @@ at the corner being timed.
      - clk_scan
      - ``scan_in`` and ``scan_out`` on clk_scan
 
-.. list-table:: Timing models in long_range, run r03, written at commit 8daa9f2 (ps, worst port of each group, outputs at 5 fF)
-   :header-rows: 1
+.. include:: model_table.rst
 
-   * - Corner
-     - clk_lr insertion
-     - Sample inputs, setup and hold
-     - ``sample_ready``, clock to output
-     - clk_fab insertion
-     - AHB-Lite and stream inputs, setup and hold
-     - AHB-Lite and stream, clock to output
-   * - SS
-     - 6.7 to 452.8
-     - -14.7, 292.7
-     - 540.5
-     - 290.1 to 355.8
-     - 102.5, 214.0
-     - 447.1 to 605.3
-   * - TT
-     - 7.1 to 361.6
-     - -30.0, 232.7
-     - 414.8
-     - 240.4 to 296.9
-     - 39.0, 186.0
-     - 353.8 to 458.0
-   * - FF
-     - 7.7 to 317.3
-     - -40.3, 204.7
-     - 346.8
-     - 212.2 to 267.0
-     - 15.5, 175.0
-     - 304.7 to 383.4
+The figures above are those of run r06 (commit b56e995). A clock pin's
+insertion is its delay to the block's registers and macros. On clk_lr at SS it
+runs from 35.1 ps at the clock mux's own registers, which take the clock ahead
+of the mux, to 418.2 ps at the clock pin of pixel buffer 7's SRAM. In
+long_range clk_sr reaches only the mux's seven registers on its side, 27.9 to
+32.1 ps after its pin at SS, and the models show clk_lr's tree just as short
+in the other two modes. clk_fab reaches its registers 207.0 to 369.2 ps
+after the pin at SS, and clk_scan 218.6 to 420.9 ps. Every arc of the models
+is on the rising edge. The falling edge arrives later, up to 483.1 ps on
+clk_lr at SS, and no arc uses it.
 
-The short_range models give the same figures on clk_sr within 1 ps, and the
-scan_shift models put 288.6 to 454.0 ps of insertion on clk_scan at SS. The
-hold requirements at the pins are large because the block's registers see
-the clock 210 to 455 ps after its pin, by clock and corner, so the chip's tree must deliver the
-block's clock pins that much ahead of the registers that drive and take its
-ports. The shortest clk_lr insertion, 7 ps, is that of the clock mux's own
-registers, which sit on the port net. The models carry the derates of the mode
-SDCs, 5% on cells and nets and 10% on the macros.
+Hold at the pins is large because the port registers see the clock long after
+the pin while data from the pin reach them quickly. At SS a sample input must
+be held 302.1 ps after the clk_lr edge at the pin, and its setup is slightly
+negative (-11.6 ps). The chip's tree should therefore deliver the block's
+clock pins about one insertion ahead of the registers that drive and take its
+ports. Seen from registers clocked that much later, the hold requirement and
+the clock to output (up to 571.8 ps on ``sample_ready`` at SS) both shrink by
+the same amount, which is how the block's own budgets count.
+
+The arcs listed under each table belong to paths that the chip should not
+time as synchronous. Both resets in every mode, and the scan pins in the rate
+modes, have arcs from the crossing bounds (constraints, section Exceptions),
+and the chip should bound them as asynchronous, as the block's modes do. In
+scan_shift the functional outputs keep clock-to-output arcs on clk_scan
+although the mode cuts them as false paths. The tester does not strobe them
+in shift, so the chip can leave them untimed.
+
+The models carry no derate, because ``write_timing_model`` leaves
+``set_timing_derate`` out of every arc. We checked this on the netlist and
+SPEF of run r06 in long_range at SS. With the derates set to 0.5 and 1.5 the
+written model did not change, while OpenSTA's own clock latency report scaled
+with them. With the mode's derates that report gives 33.3 to 439.1 ps on
+clk_lr, exactly 0.95 and 1.05 times the model's insertion. The chip's timing
+must therefore apply derates of its own to the models' arcs, at least the 5%
+early and late on cells and nets that the block's modes use.
 
 The kit's clock gates pass no edge in OpenSTA when their enable is held at 1,
 because a condition on their falling arc disables the plain one. In
@@ -295,10 +293,11 @@ so does the run-time copy of the kit's sequential views that the models are
 written with.
 
 The SRAM macros have a typical view only, which every corner reads with a 10%
-derate. No port path of the r03 models starts or ends at a macro, so no arc
-of theirs rests on that view. The header comment of each model says so, and a
-model of a later layout where some port path does is marked there as an
-estimate.
+derate. No port path of the r06 models starts or ends at a macro, and the
+header comment of each model says so. A model of a later layout where some
+port path does is marked there as an estimate, and so is its column of the
+tables above. The insertion arcs still take the load of the SRAM clock pins at
+the end of the tree from that view.
 
 The hand-off SDCs are written by OpenSTA's ``write_sdc`` from the mode SDCs on
 the final netlist, so they stand alone. Their clocks are ideal and every port
@@ -405,6 +404,20 @@ pins with ``sample_data[3]`` and ``sample_data[4]`` swapped, it stops with:
 
    FAIL pin order: west edge, place 19 from the south: sample_data[4], planned sample_data[3]
    FAIL pin order: sample_data bits do not rise from south to north
+
+``make model-table`` writes the tables of `Timing views`_
+(``doc/model_table.rst``) from the last hand-off's nine models with
+``scripts/model_table.py``. It fails, and writes nothing, if a model is
+missing or has a line it cannot read, if a model has no cell ``courser_fft``,
+or if a group that the mode times has no setup, hold or clock-to-output arc at
+some corner. ``make check-model-table`` runs it on the models and then on a
+copy of them with ``tests/cases/handoff/model_no_sample_setup.lib`` as the
+long_range TT model, which must fail as follows. On the r06 models both steps
+behave as expected.
+
+.. code-block:: text
+
+   FAIL model table: courser_fft_long_range_tt.lib: no setup arc on any sample_* input against clk_lr
 
 ``make check-handoff`` reads the views back in the tools that will use them
 (``tests/handoff/run.sh``). It fails on a missing view, on any view that does
@@ -616,6 +629,7 @@ Known weaknesses
 - Static IR drop and power rest on typical-only SRAM views.
 - clk_eng insertion is 449.3 ps at SS against the plan's 350 ps (run r06).
   The models carry it, so the chip's clock tree must allow for it.
+- The timing models carry none of the block's derates (see `Timing views`_).
 - The timing models hold scalar setup and hold values, so they do not follow
   the slew at the chip's input pins, and they come from the flow's
   extraction, not sign-off's.
