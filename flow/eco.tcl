@@ -111,8 +111,12 @@ switch $step {
     }
 
     # Setup is repaired by sizing alone. A pin swap or a removed buffer
-    # would change cells that the replay below does not record.
+    # would change cells that the replay below does not record. The global
+    # route is opened first: without it, the first cell swap on the routed
+    # database crashes in the router's net callback (signal 11 in
+    # addDirtyNet). Only the edits leave this session.
     if {$check eq "setup"} {
+      global_route -start_incremental
       repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
         -skip_buffering -skip_buffer_removal -verbose
       puts [format "Setup repair in %s: worst setup slack %.1f ps" $mode [sta::time_sta_ui [sta::worst_slack_cmd max]]]
