@@ -148,7 +148,7 @@ ci-floorplan: ci-flow
 
 # Sign-off: the flow to GDS, the whole sign-off run and the project's own
 # checks of the final layout. Every step runs, as in ci.
-SIGNOFF_STEPS := signoff-run check-clock check-scan-final check-slvt-final check-layout check-own check-switch-netlist handoff check-handoff
+SIGNOFF_STEPS := signoff-run check-clock check-scan-final check-slvt-final check-layout check-own check-switch-netlist handoff check-handoff check-model-table
 
 .PHONY: signoff signoff-run check-scan-final check-slvt-final check-layout
 
