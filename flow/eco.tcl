@@ -77,10 +77,9 @@ switch $step {
     # SS, hold at FF. With the slow corner loaded as well, the port budgets'
     # reference clock arrival is misjudged at the fast corner and port paths
     # stay short (see flow/hold.tcl), so the hold repair guards setup at FF
-    # only, and the final stage times every mode at every corner. Nets made
-    # by an earlier repair keep their placement estimate, every other net
-    # gets the extracted one. The nets that those repairs split still name
-    # their old loads in the SPEF (STA-1651), which only drops those pins.
+    # only, and a setup repair at SS follows the hold repairs. The nets that
+    # earlier repairs split still name their old loads in the SPEF
+    # (STA-1651), which only drops those pins.
     set mode $::env(ECO_MODE)
     set check $::env(ECO_CHECK)
     set stage_corners [expr {$check eq "setup" ? "ss" : "ff"}]
@@ -94,12 +93,26 @@ switch $step {
       read_spef -corner $corner $::env(ECO_SPEF)
     }
 
-    # The delay cells are let in here, although the flow bars the xp sizes.
-    # One HB4 does the work of three or four BUFx2, which keeps the number of
-    # new cells and nets for the router small.
-    if {$check eq "hold"} {
-      unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    # Nets that earlier repairs made or split
+    # The SPEF leaves them with their pin loads alone, so each gets its
+    # placement estimate again. Without it, a delay cell that an earlier
+    # repair put on a 60 um port net read 98 ps at SS instead of 214 (run r07).
+    set estimated {}
+    foreach file $::env(ECO_PREVIOUS) {
+      set in [open $file]
+      set edits [read $in]
+      close $in
+      foreach name [dict get $edits nets] {
+        dict set estimated $name 1
+      }
+      foreach record [dict get $edits pins] {
+        dict set estimated [lindex $record 2] 1
+      }
     }
+    foreach name [dict keys $estimated] {
+      est::estimate_parasitic_net [get_nets $name]
+    }
+    puts "Nets estimated again: [dict size $estimated]"
 
     set masters {}
     foreach inst [$block getInsts] {
@@ -244,24 +257,27 @@ file mkdir $out $eco_reports
 # sessions, the verdict at the end covers it.
 set before [time_layout [file normalize $build/route/5_route.odb] route {ss ff}]
 
-# Setup repair in each mode that misses the margin at SS, then hold repair
-# in every mode, each on the previous repair's database
+# Hold repair in every mode, setup repair at SS in every mode, and hold
+# repair again for what the sizing took back, each on the previous repair's
+# database. The delay cells stay barred: one HB4 that the hold repair put on
+# the 60 um net of sample_pixel_start took 170 ps at SS and left setup at
+# -59.9 ps (run r07), where buffers of the same hold delay take about 40.
 set repairs {}
-foreach mode $modes {
-  if {[dict get $before $mode ss setup_slack] < $eco_setup_margin} {
-    lappend repairs [list setup $mode]
+foreach check {hold setup hold} {
+  foreach mode $modes {
+    lappend repairs [list [llength $repairs] $check $mode]
   }
 }
-foreach mode $modes {
-  lappend repairs [list hold $mode]
-}
 set database [file normalize $build/route/5_route.odb]
+set previous {}
 foreach repair $repairs {
-  lassign $repair check mode
+  lassign $repair index check mode
+  set name ${index}_${check}_$mode
   set settings [list ECO_STEP repair ECO_CHECK $check ECO_MODE $mode ECO_DB $database ECO_SPEF $out/route.spef \
-    ECO_RESULT $out/${check}_$mode.odb ECO_EDITS $out/${check}_$mode.tcl]
-  run_sessions [list [list ${check}_$mode 4 $settings]]
-  set database $out/${check}_$mode.odb
+    ECO_RESULT $out/$name.odb ECO_EDITS $out/$name.tcl ECO_PREVIOUS $previous]
+  run_sessions [list [list $name 4 $settings]]
+  set database $out/$name.odb
+  lappend previous $out/$name.tcl
 }
 
 # Routed database
@@ -303,12 +319,14 @@ foreach name $::eco_touched_nets {
 }
 set resizes {}
 foreach repair $repairs {
-  lassign $repair check mode
-  set in [open $out/${check}_$mode.tcl]
+  lassign $repair index check mode
+  set in [open $out/${index}_${check}_$mode.tcl]
   set edits [read $in]
   close $in
-  dict set buffers "$check $mode" [llength [dict get $edits instances]]
-  dict set resizes "$check $mode" [llength [dict get $edits resized]]
+  dict set buffers "$check $mode" [expr {[llength [dict get $edits instances]] + \
+    ([dict exists $buffers "$check $mode"] ? [dict get $buffers "$check $mode"] : 0)}]
+  dict set resizes "$check $mode" [expr {[llength [dict get $edits resized]] + \
+    ([dict exists $resizes "$check $mode"] ? [dict get $resizes "$check $mode"] : 0)}]
   foreach record [dict get $edits instances] {
     lassign $record name master x y orient
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
