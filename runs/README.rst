@@ -78,6 +78,16 @@ in ps.
      - 0 (router), deck passes
      - 102,852
      - 411.48 x 102.87
+   * - r07
+     - 74b073b, a20f38f
+     - routed, ECO, routed again, GDS; sign-off stopped after slack and electrical failed
+     - -62.5 (sign-off)
+     - -391 (sign-off, 9 endpoints)
+     - +4.4 (flow's final report)
+     - 0
+     - 0 (router), deck not run
+     - not counted
+     - 411.48 x 102.87
 
 .. list-table:: Records
    :header-rows: 1
@@ -98,4 +108,7 @@ in ps.
      - the second pass from synthesis and its sign-off
    * - ``r06_eco_in_chain.rst``
      - the ECO stage in the chain, from a fresh clone, and its sign-off
+   * - ``r07_scan_enable_leaves.rst``
+     - the scan-enable leaves built again at the tree stage, and the delay
+       cells of the hold repair that broke setup at SS
 
