@@ -232,15 +232,18 @@ buffers of at most 16 loads each, grouped by place, take the lower buffers
 and the clock-gate test enables. In run r05 that is 8 spine and 73 leaf
 buffers for 829 loads. Because scan_en is a constant in every mode, timing
 repair never sees the slew of this network, so it has to be right as built.
-It is not quite right yet. The tree is grouped on the coarse placement that
-orders the chains, and the global placement that follows moves loads, so two
-leaves (``scan_enable_leaf_5`` and ``scan_enable_leaf_7``) drive loads about
-300 um apart, and 28 pins at their ends exceed the slew limit at SS, 0.416
-ns at worst (run r06). Moving every load to its nearest leaf at the tree
-stage, as is done for the clock gates, would mend it, and has not been run.
-In run r03 the upper level had been grouped in chain order, each of its nets
-crossed the strip, and sign-off found 528 pins over the slew limit, 3.05 ns at
-worst.
+The tree is grouped on the coarse placement that orders the chains, and the
+global placement that follows moves loads apart. In run r06 two leaves drove
+loads about 300 um apart, and 28 pins at their ends exceeded the slew limit
+at SS (0.416 ns). The tree stage therefore builds the leaves again on the
+final placement. Every lower buffer whose loads spread over 80 um goes, and
+every pin below the leaves, clock-gate test enables included, is grouped by
+place under new leaves of at most 16 loads, each fed by the nearest spine.
+In run r07 that gave 128 leaves for 1,233 pins, with 235 ps of slew at SS at
+worst on the placement's estimate, and sign-off found no scan-enable pin over
+the limit. In run r03 the upper level had been grouped in chain order, each
+of its nets crossed the strip, and sign-off found 528 pins over the slew
+limit, 3.05 ns at worst.
 
 The same stage buffers each clock port that meets more than one pin with a
 BUFx12f at the port, and the clock mux's own registers (23 on clk_lr and 7
@@ -365,9 +368,9 @@ on M6.
    region. A gate or copy with more than 100 flops is ``ICGx8DC_ASAP7_75t_SL``.
    The gate is thus a tree level as deep as the tap buffer beside it. Sign-off's
    equivalence check passes on the final layout of run r03, copies included.
-#. Every clock gate whose test enable comes from a leaf of the scan-enable
-   tree moves to the nearest leaf, since a copy would otherwise share its
-   original's leaf across the strip (after run r05).
+#. The leaves of the scan-enable tree are built again on this placement,
+   with the gates and their copies among their loads (section Scan chains),
+   since a copy would otherwise share its original's leaf across the strip.
 #. ``clock_tree_synthesis -clk_nets`` builds a tree on every tap and gate net
    and on clk_fab, with clusters of up to 20 sinks within 25 um. The builder
    puts its own root buffer right at each root, where a tap or gate already
@@ -601,8 +604,15 @@ stage reads its output. It extracts the layout, times every mode at SS and FF
 as sign-off does, and repairs hold mode by mode at FF alone with a margin of
 8 ps, each in a session of its own, since an SDC cannot be taken back once
 read. With SS loaded as well, OpenSTA misjudges the port budgets' reference
-arrival at FF and leaves port paths short. It also buffers registers that a
-clock reaches over a long wire. The edits are replayed in one session inside
+arrival at FF and leaves port paths short. The hold repair therefore cannot
+see setup at SS, so a setup repair at SS by sizing alone (margin 20 ps)
+follows in every mode, and then hold is repaired once more. Hold is repaired
+with buffers only. In run r07 the kit's HB4 delay cell was allowed, and one
+of them on the 60 um net of ``sample_pixel_start`` took 170 ps at SS and
+left setup at -62.5 ps. Each session reads the extracted parasitics and then
+gives the nets that earlier sessions made or split their placement estimate,
+which the SPEF lacks. The stage also buffers registers that a clock reaches
+over a long wire. The edits are replayed in one session inside
 an incremental global route, and only the new and resized cells are legalized,
 with two free sites on either side. Every signal wire is then removed and the
 block is routed again from the guides, as the route stage routes it.
