@@ -544,7 +544,7 @@ Placement and the tree use estimated wires, the global route its own
 parasitics, and the final layout the flow's extraction with the platform's
 rules (``extract_parasitics``), which is not sign-off's.
 
-.. list-table:: Timing by stage, run r06, worst slack (ps, failing endpoints in parentheses)
+.. list-table:: Timing by stage, run r08, worst slack (ps, failing endpoints in parentheses)
    :header-rows: 1
 
    * - Stage
@@ -565,39 +565,41 @@ rules (``extract_parasitics``), which is not sign-off's.
      - +10.0
    * - Routed, before the ECO
      - long_range
-     - +17.3
-     - -18.6 (68)
+     - +20.8
+     - -20.5 (70)
    * - Routed, before the ECO
      - short_range
-     - +278.6
-     - -18.6 (66)
+     - +274.9
+     - -20.5 (71)
    * - Routed, before the ECO
      - scan_shift
-     - +526.2
-     - -18.6 (93)
+     - +521.3
+     - -26.2 (113)
    * - Final layout, after the ECO
      - long_range
-     - +4.7
-     - +5.0
+     - +21.0
+     - +2.1
    * - Final layout, after the ECO
      - short_range
-     - +252.6
-     - +4.6
+     - +282.7
+     - +5.0
    * - Final layout, after the ECO
      - scan_shift
-     - +528.2
-     - +5.7
+     - +521.4
+     - +5.0
 
 The tree stage estimates wires, the routed layout is timed on the ECO stage's
 extraction, and the final layout on the final stage's. Hold that met by
-10 ps after the tree is lost in routing, by up to 28.6 ps at FF. The ECO's
+10 ps after the tree is lost in routing, by up to 36.2 ps at FF. The ECO's
 repair logs list mostly scan links (QN to SI) and the configuration data that
 crosses from the AHB-Lite registers. The repair after global routing covers
 long_range only, in a two-corner session, and the global route's parasitics
 are far from the routed ones on these short paths.
-The ECO stage mends it on the extracted layout, with 449 buffers in run r06.
-At TT hold is +14.2 ps at worst on the final layout, and setup at FF and TT
-has over 150 ps to spare.
+The ECO stage mends it on the extracted layout, with 527 buffers in run r08.
+Sign-off gives +5.0 ps of hold at FF in every mode on the final layout, where
+the flow's own extraction gives +2.1 ps in long_range. At TT hold is +13.6 ps
+at worst, and setup at FF and TT has over 150 ps to spare. Up to the route,
+run r08 is run r07, whose stages gave r06's timing to 0.1 ps.
 
 The ECO stage (``flow/eco.tcl``) works on the routed database, and the final
 stage reads its output. It extracts the layout, times every mode at SS and FF
@@ -635,7 +637,8 @@ at SS, 371.6 ps at TT and 335.1 ps at FF in long range (447.8, 371.9 and
 335.3 ps in short range), and skew 69.3 ps at worst, so the check fails at
 SS and TT. Run r06 gives 449.3, 376.6 and 340.0 ps in long range (449.7, 376.9
 and 340.2 ps in short range) and skew 66.5 ps at worst, with the same tree
-and the ECO's buffers.
+and the ECO's buffers. Run r08 gives 451.6, 377.3 and 340.6 ps in long range
+(452.0, 377.6 and 340.9 ps in short range) and skew 69.0 ps at worst.
 
 .. list-table:: clk_eng on the final layout, run r03, extracted (ps)
    :header-rows: 1
