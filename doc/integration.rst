@@ -4,8 +4,8 @@ Integration notes
 These notes are for the engineer who places ``courser_fft`` in the quadrant
 column of the lidar SoC. The block is one flat hardened level, 411.48 x
 102.87 um, with 12 SRAM macros inside, so the chip sees only its pins, its
-supply straps and its views. The layout of record is run r06 (commit
-b56e995), and every figure below names the run that made it. The
+supply straps and its views. The layout of record is run r08 (commit
+3143399), and every figure below names the run that made it. The
 views are rebuilt from each new layout.
 
 Placement and pins
@@ -184,7 +184,7 @@ Power
 
 The block has one supply pin of each net, VDD and VSS, made of its M7 straps:
 0.544 um wide, 10.8 um apart on each net, 38 of each, from y = 2.151 to
-100.719 um (runs r05 and r06). They alternate from the west, VSS first, and
+100.719 um (runs r05 to r08). They alternate from the west, VSS first, and
 :doc:`pins` gives each one's position. The chip grid should drop onto every
 strap from M8. Below M7 the grid has M5 and M6 straps at 5.4 um and the rails
 on M1 and M2, and the 64x21 banks have M5 straps of their own at 1.08 um
@@ -212,7 +212,7 @@ Sign-off's power and drop analysis takes the macros' power from this model.
      - 2
      - 1
 
-Sign-off of run r06 gives 134.2 mW on the workload and a static drop of
+Sign-off of run r08 gives 134.2 mW on the workload and a static drop of
 1.52% on VDD and 1.37% on VSS, within the 3% budget, with the banks' own
 straps (r05: 134.1 mW, 1.51% and 1.36%). Sign-off of
 run r03, without them, gave 3.41% on VDD and 3.45% on VSS at the two banks.
@@ -248,24 +248,25 @@ at the corner being timed.
 
 .. include:: model_table.rst
 
-The figures above are those of run r06 (commit b56e995). A clock pin's
+The figures above are those of run r08 (commit 3143399). A clock pin's
 insertion is its delay to the block's registers and macros. On clk_lr at SS it
-runs from 35.1 ps at the clock mux's own registers, which take the clock ahead
-of the mux, to 418.2 ps at the clock pin of pixel buffer 7's SRAM. In
+runs from 35.0 ps at the clock mux's own registers, which take the clock ahead
+of the mux, to 420.4 ps at the latest clock pin (on run r06's layout, which
+has the same tree, that was pixel buffer 7's SRAM). In
 long_range clk_sr reaches only the mux's seven registers on its side, 27.9 to
 32.1 ps after its pin at SS, and the models show clk_lr's tree just as short
-in the other two modes. clk_fab reaches its registers 207.0 to 369.2 ps
-after the pin at SS, and clk_scan 218.6 to 420.9 ps. Every arc of the models
-is on the rising edge. The falling edge arrives later, up to 483.1 ps on
+in the other two modes. clk_fab reaches its registers 206.3 to 364.9 ps
+after the pin at SS, and clk_scan 217.8 to 423.1 ps. Every arc of the models
+is on the rising edge. The falling edge arrives later, up to 484.0 ps on
 clk_lr at SS, and no arc uses it.
 
 Hold at the pins is large because the port registers see the clock long after
 the pin while data from the pin reach them quickly. At SS a sample input must
-be held 302.1 ps after the clk_lr edge at the pin, and its setup is slightly
-negative (-11.6 ps). The chip's tree should therefore deliver the block's
+be held 292.8 ps after the clk_lr edge at the pin, and its setup is
+negative (-40.9 ps). The chip's tree should therefore deliver the block's
 clock pins about one insertion ahead of the registers that drive and take its
 ports. Seen from registers clocked that much later, the hold requirement and
-the clock to output (up to 571.8 ps on ``sample_ready`` at SS) both shrink by
+the clock to output (up to 573.9 ps on ``sample_ready`` at SS) both shrink by
 the same amount, which is how the block's own budgets count.
 
 The arcs listed under each table belong to paths that the chip should not
@@ -293,7 +294,7 @@ so does the run-time copy of the kit's sequential views that the models are
 written with.
 
 The SRAM macros have a typical view only, which every corner reads with a 10%
-derate. No port path of the r06 models starts or ends at a macro, and the
+derate. No port path of the r08 models starts or ends at a macro, and the
 header comment of each model says so. A model of a later layout where some
 port path does is marked there as an estimate, and so is its column of the
 tables above. The insertion arcs still take the load of the SRAM clock pins at
@@ -310,22 +311,23 @@ this needs.
 Status
 ------
 
-The block is not signed off. The whole sign-off on the layout of run r06
-gives ``SIGNOFF OPEN`` with electrical open (README, section Open items), and
-every other check passes.
+The block is signed off. The whole sign-off on the layout of run r08 gives
+``SIGNOFF PASS`` in long_range, short_range and scan_shift on the one routed
+database, and the release run on commit c2e8fff gives ``SIGNOFF PASS
+courser_fft: 29 passed`` with the release bars met. Release 1.0 is that
+commit.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Standing, run r06
+     - Standing, run r08
    * - Setup, every mode and corner
-     - passes, +4.7 ps worst (long_range, SS)
+     - passes, +21.0 ps worst (long_range, SS)
    * - Hold, every mode and corner
-     - passes, +5.2 ps worst
-   * - Slew on 28 scan-enable pins (27 AHB-Lite register SE pins and one
-       buffer input)
-     - open (sign-off electrical), 0.416 ns at SS against 0.32
+     - passes, +5.0 ps worst (FF)
+   * - Slew, capacitance and fanout on every pin
+     - pass
    * - Clock structure and clock-pin slew
      - pass
    * - DRC, LVS, routing, RTL against the netlist, equivalence, gate-level
@@ -412,7 +414,7 @@ missing or has a line it cannot read, if a model has no cell ``courser_fft``,
 or if a group that the mode times has no setup, hold or clock-to-output arc at
 some corner. ``make check-model-table`` runs it on the models and then on a
 copy of them with ``tests/cases/handoff/model_no_sample_setup.lib`` as the
-long_range TT model, which must fail as follows. On the r06 models both steps
+long_range TT model, which must fail as follows. On the r08 models both steps
 behave as expected.
 
 .. code-block:: text
@@ -449,9 +451,9 @@ is linked against LEF alone.
      - the GDS
      - one top cell, ``courser_fft``, within the abstract's outline
 
-On the views of run r06 every step passes, as on those of runs r03 and r05.
+On the views of run r08 every step passes, as on those of runs r03, r05 and r06.
 The abstract, the nine models and the database load in OpenROAD, and the
-netlist with supply pins links with 108,195 instances (run r06) and no open
+netlist with supply pins links with 108,347 instances (run r08) and no open
 supply pin. Each SDC
 reads on the final netlist, and the SPEF on it, without a warning. Each rate
 mode's models have 61 arcs on the engine clock and 190 on clk_fab, and each
@@ -556,7 +558,7 @@ It cannot show the following:
 - The scan path, because ``test_mode`` and ``scan_en`` are held low. The scan
   shift test covers it.
 
-.. list-table:: Clock switching on the final netlist of run r06 (commit b56e995), from ``make signoff``
+.. list-table:: Clock switching on the final netlist of run r08 (commit 3143399), from ``make signoff``
    :header-rows: 1
 
    * - Seed
@@ -571,32 +573,32 @@ It cannot show the following:
      - 417, 417
      - 79, 79
      - 158
-     - 16
+     - 22
      - pass
    * - 2
      - 235,640
      - 417, 417
      - 81, 81
      - 162
-     - 18
+     - 21
      - pass
    * - 3
      - 245,993
      - 417, 417
      - 87, 87
      - 174
-     - 19
+     - 25
      - pass
    * - 4
      - 237,084
      - 417, 417
      - 81, 81
      - 162
-     - 18
+     - 19
      - pass
 
 Every figure equals that of the RTL run with the same seed, and the final
-netlist of run r05 gave the same figures. The Verilator build of the netlist
+netlists of runs r05 and r06 gave the same figures. The Verilator build of the netlist
 takes a few minutes and is skipped when the netlist has not changed.
 
 The check was seen to fail on a copy of the same netlist in which the tie
@@ -623,11 +625,8 @@ writes lists each chain's flops in shift order.
 Known weaknesses
 ----------------
 
-- The block is not signed off (see `Status`_). 28 scan-enable pins are over
-  the slew limit in run r06. Scan enable is held constant in every
-  functional mode, so this bears on shift and capture in test only.
 - Static IR drop and power rest on typical-only SRAM views.
-- clk_eng insertion is 449.3 ps at SS against the plan's 350 ps (run r06).
+- clk_eng insertion is 451.6 ps at SS against the plan's 350 ps (run r08).
   The models carry it, so the chip's clock tree must allow for it.
 - The timing models carry none of the block's derates (see `Timing views`_).
 - The timing models hold scalar setup and hold values, so they do not follow

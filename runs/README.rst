@@ -88,6 +88,16 @@ in ps.
      - 0 (router), deck not run
      - not counted
      - 411.48 x 102.87
+   * - r08
+     - 74b073b, 3143399
+     - r07's route, ECO with buffers and setup repair, routed again, GDS, whole sign-off (SIGNOFF PASS)
+     - +21.0 (sign-off)
+     - 0
+     - +5.0 (sign-off, every mode)
+     - 0
+     - 0 (router), deck passes
+     - 103,004
+     - 411.48 x 102.87
 
 .. list-table:: Records
    :header-rows: 1
@@ -111,4 +121,7 @@ in ps.
    * - ``r07_scan_enable_leaves.rst``
      - the scan-enable leaves built again at the tree stage, and the delay
        cells of the hold repair that broke setup at SS
+   * - ``r08_eco_buffers.rst``
+     - the ECO with buffers, a setup repair and estimates for the nets of
+       earlier repairs; SIGNOFF PASS and the release run
 

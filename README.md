@@ -11,58 +11,52 @@ macros.
 
 ![Layout of courser_fft](doc/images/layout.png)
 
-*Final layout of run r06 (commit b56e995), drawn by `make picture`:
+*Final layout of run r08 (commit 3143399), drawn by `make picture`:
 411.5 x 102.9 um, placed standard cells shaded (fillers left out), the 12
 SRAM macros outlined, clock, sample and scan pins on the west edge, AHB-Lite
 and stream pins on the east edge.*
 
-**Status: not signed off.** Run r06 was built by `make signoff` in a fresh
-clone with an empty build folder, through routing at commit 67291a9 and from
-the ECO stage on at b56e995 (the earlier stages' inputs are equal). It is
-routed, repaired by the ECO stage, routed again with no router violation and
-streamed to GDS. Setup and hold are now met in
-every mode at every corner, and every sign-off check passes except one,
-which stands in `signoff/pending`:
+**Status: signed off, release 1.0.** Run r08 is the layout of record. It was
+built by `make signoff` in a fresh clone with an empty build folder, through
+routing at commit 74b073b (run r07) and from the ECO stage on at 3143399,
+whose earlier stages' inputs are the same content. The sign-off run inside
+`make signoff`, with `--record`, gave `SIGNOFF PASS courser_fft: 28 passed`
+in `long_range`, `short_range` and `scan_shift` on the one routed database,
+and `signoff run signoff/courser_fft.toml --release` on commit c2e8fff gave
+`SIGNOFF PASS courser_fft: 29 passed` with the release bars met. Release 1.0
+is commit c2e8fff; the commits after it change only documents, run records
+and the wording of the pending rows. The RTL is frozen at commit 541489e
+(specification, section RTL freeze) and did not change.
 
-- electrical: 28 pins are over the slew limit at SS (0.416 ns against
-  0.32), all on two leaves of the scan-enable tree that each drive 12 loads
-  spread over about 300 um of the strip.
+Two targets of the project's own, which the sign-off command does not
+measure, are missed and stand in `signoff/pending` after three recorded
+attempts each:
 
-The sign-off run that recorded the figures (`runs/signoff.csv`) reported
-`SIGNOFF FAIL`, only because the pending row for slack no longer matched a
-failure. With that row removed, the whole sign-off run on commit 45a4f70
-gives `SIGNOFF OPEN courser_fft (not signed off): 28 passed; open:
-electrical`, with the recorded figures matched. Two targets that the
-sign-off command does not measure also miss:
-
-- clk_eng insertion: 449.3 ps at SS and 376.6 ps at TT, against 350 ps.
+- clk_eng insertion: 451.6 ps at SS and 377.3 ps at TT, against 350 ps.
 - latency behind the FFT's zero segment: 2,646 cycles, against 2,600.
-
-Release 1.0 has not been made, since an item is open. The RTL is frozen at
-commit 541489e (specification, section RTL freeze) and did not change.
 
 ## Targets and measured results
 
-Figures come from run r06 (commit b56e995, RTL at 541489e) unless a row
+Figures come from run r08 (commit 3143399, RTL at 541489e) unless a row
 names another source.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained rate, one bin per pixel | 1,024 cycles per pixel | 1,024 | sign-off bench |
 | Latency, last sample to last record | 2,600 cycles | 2,509 (workload); 2,646 behind a zero segment (2,629 measured) | sign-off bench; run record of the latency behind a zero segment |
-| Setup, every mode, SS/TT/FF | slack >= 0 | +4.7 ps worst (long_range, SS) | sign-off slack |
-| Hold, every mode, SS/TT/FF | slack >= 0 | +5.7 (long_range), +5.2 (short_range), +5.7 (scan_shift) ps at FF; +14.2 at TT | sign-off slack |
-| clk_eng insertion, every corner, both rates | 350 ps | 449.3 (SS), 376.6 (TT), 340.0 (FF) ps in long_range; 449.7, 376.9, 340.2 in short_range | `make check-clock` |
-| clk_eng skew | 80 ps | 66.5 ps worst (SS) | `make check-clock` |
-| Clock-pin slew at TT, clock structure | 60 ps | pass, 57.4 ps worst | sign-off clocks |
-| Slew, every pin | Liberty and SDC | 28 scan-enable pins over at SS, 0.416 ns worst | sign-off electrical |
+| Setup, every mode, SS/TT/FF | slack >= 0 | +21.0 ps worst (long_range, SS) | sign-off slack |
+| Hold, every mode, SS/TT/FF | slack >= 0 | +5.0 ps at FF in every mode; +13.6 at TT, +23.2 at SS | sign-off slack |
+| clk_eng insertion, every corner, both rates | 350 ps | 451.6 (SS), 377.3 (TT), 340.6 (FF) ps in long_range; 452.0, 377.6, 340.9 in short_range | `make check-clock` |
+| clk_eng skew | 80 ps | 69.0 ps worst (SS) | `make check-clock` |
+| Clock-pin slew at TT, clock structure | 60 ps | pass, 54.9 ps worst | sign-off clocks |
+| Slew, every pin | Liberty and SDC | pass | sign-off electrical |
 | Static IR drop | 3% | 1.52% VDD, 1.37% VSS, worst at a clock buffer at (125.3, 18.1) um (estimate, typical-only SRAM views) | sign-off ir |
 | RTL against the final netlist | every register paired and equal | pass | sign-off rtl |
 | DRC, LVS, routing | no violation | pass, 0 router violations (DRC deck on 93 of the die's 462 windows) | sign-off drc, lvs, routing |
 | Power, workload | none | 134.2 mW (estimate, typical-only SRAM views) | sign-off power |
-| Utilization | 53 to 55% | 54.2% | `make check-layout` |
+| Utilization | 53 to 55% | 54.3% | `make check-layout` |
 | Outline | 4:1, at most 42,500 um2 | 411.48 x 102.87 um, 42,329 um2 | sign-off goals |
-| SLVT share | at most 32% | 12.1% | `make check-slvt-final` |
+| SLVT share | at most 32% | 12.0% | `make check-slvt-final` |
 | Scan shift through 8 chains | every chain | pass on the final netlist | `make check-scan-final` |
 | Clock switching, 20 switches each way | no phase under 417 ps, no sample lost | 417 ps shortest phase, none lost, seeds 1 to 4, on the RTL and on the final netlist | `make check-switch`, `make check-switch-netlist` |
 | Four-state outputs after reset | none unknown | none unknown | `make check-reset-x` on the RTL |
@@ -71,44 +65,32 @@ names another source.
 | Line and branch coverage | 90% | pass, with 6 unreachable points excluded with reasons | sign-off coverage |
 | Hand-off views read back | every view loads, no unmatched SDC name | pass | `make check-handoff` |
 
-Cells: 93,444 at synthesis and 102,852 in the final layout with LANE_GROUPS
+Cells: 93,444 at synthesis and 103,004 in the final layout with LANE_GROUPS
 = 2 (the plan assumed about 50,000; the specification's Size section gives
 the breakdown). Run records are in `runs/`.
 
 ## Open items
 
-- Scan-enable slew (sign-off electrical). Two leaves of the scan-enable
-  tree, `scan_enable_leaf_5` and `scan_enable_leaf_7` (BUFx6f), each drive
-  12 loads spread over about 300 um, so 27 SE pins of the AHB-Lite registers
-  and one buffer input see up to 0.416 ns at SS. The tree is built on the
-  coarse placement that orders the chains, and the global placement after it
-  moves these loads apart. The tree stage already moves every clock gate to
-  its nearest leaf (commit 5f2e658, which fixed 26 clock-gate pins that were
-  over in r05); moving every SE pin so is the fix, which needs a pass from
-  the tree stage and has not been run.
-- clk_eng insertion is 449.3 ps at SS against 350 (`clock_insertion` in
+- clk_eng insertion is 451.6 ps at SS against 350 (`clock_insertion` in
   `signoff/pending`). Three tree designs were tried (run record of the clock
   attempts): the trunk's latest path is about 400 um of wire and five cells,
   about 250 ps, against a 130 ps share. The H-tree removed most of the
   padding but made skew and the TT figure worse than r03's spine. Putting
   the trunk on M6 and M7 is the next step, since the router kept the wide
-  trunk rule on M4.
+  trunk rule on M4. Sign-off's clock checks (structure, clock-pin slew, port
+  skew) pass, and the timing models carry the insertion for the chip's tree.
 - A pixel that waits behind the FFT's zero segment in full-rate traffic can
   see 2,646 cycles of latency against 2,600. Three fixes were tried and none
   is in the design (run record of the latency behind a zero segment).
-- The hand-off views (`make handoff`) are built from the r06 layout, which
-  is not signed off, so they carry the open items above (integration notes,
-  section Status). Release 1.0 has not been made, since an item is open.
 - Hold after routing is closed by the ECO stage, which repairs hold on the
-  extracted layout and then routes the whole block again. Routing only the
-  changed nets failed twice (runs r04 and r06), and routing everything again
-  used 3.4 ps of its 8 ps hold margin, so a layout with less margin would
-  need a second ECO round. Like the route stage, the ECO stage writes its
-  router violations and the layout's timing before the repair to its reports
-  (`eco_drc_count.txt`, `eco_timing.txt`) but does not stop on them; the
-  final stage's timing reports and sign-off's routing and slack checks judge
-  the result. Its report still names the changed nets "rerouted" and counts
-  one routing round, although the whole block is routed again.
+  extracted layout, repairs setup at SS by sizing, and then routes the whole
+  block again. Routing only the changed nets failed twice (runs r04 and
+  r06). The hold margin of 8 ps came out at +5.0 ps in sign-off (run r08),
+  so a layout with less margin would need a second ECO round. Like the route
+  stage, the ECO stage writes its router violations and the layout's timing
+  before the repair to its reports (`eco_drc_count.txt`, `eco_timing.txt`)
+  but does not stop on them; the final stage's timing reports and sign-off's
+  routing and slack checks judge the result.
 - Known weaknesses of the tests: five drawn mutants survive the bench, three
   of 30 and two of 20. Three of them
   change no output, although the sign-off proof does not settle them in its
@@ -149,17 +131,20 @@ outside the checkout.
 
     make signoff
 
-builds the layout from a clean checkout to GDS (146 min in run r06, on
+builds the layout from a clean checkout to GDS (155 min in run r07, on
 four threads and eight for detailed routing), runs the whole sign-off
-(`signoff run signoff/courser_fft.toml`, about 25 minutes with eight jobs) and
+(`signoff run signoff/courser_fft.toml`, about 30 minutes with eight jobs) and
 then the project's own checks of the final layout: the clk_eng insertion and
 skew check, the scan shift through every chain on the final netlist, the SLVT
 share, the floorplan check, the clock switching test on the RTL and on the
 final netlist, the four-state reset check and the reset sweep. It
-ends by building the hand-off views into `build/handoff/` (`make handoff`)
-and reading them back (`make check-handoff`). Every step runs, and the
-target fails if any failed. `make pins` writes the pin order in `doc/` from
-the hand-off, and `make picture` the layout picture above.
+ends by building the hand-off views into `build/handoff/` (`make handoff`),
+reading them back (`make check-handoff`) and tabulating the timing models
+(`make check-model-table`). Every step runs, and the target fails if any
+failed; `make check-clock` fails on the layout of record (see Open items).
+`make pins` and `make model-table` write the pin order and the timing-model
+tables in `doc/` from the hand-off, and `make picture` the layout picture
+above.
 
 | Folder | Contents |
 |---|---|
