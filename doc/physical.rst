@@ -11,7 +11,9 @@ from. Run r02 is the flow on the RTL with the pipelined coarse FFT and Goertzel
 lanes, from synthesis to the clock tree, and run r03 routes that tree and
 streams the final layout. Run r05 is the second pass from synthesis, on the
 outline and grid described here, and run r06 repeats it with the ECO stage in
-the chain.
+the chain. Run r07 builds the scan-enable leaves again at the tree stage, and
+run r08, on r07's routed layout, repairs hold with buffers and setup by
+sizing in the ECO stage; r08 is signed off and is release 1.0.
 
 Outline
 -------
@@ -180,7 +182,7 @@ static analysis of run r03 gave 3.41% on VDD and 3.45% on VSS there, with the
 worst standard cell at 2.1%. The banks therefore have a macro grid of their
 own, with M5 straps of both nets at a pitch of 1.08 um (five of each net
 across a bank), tied to the M4 bars below and to the core's M6 straps above.
-On the layout of run r06 sign-off gives 1.52% on VDD and 1.37% on VSS (r05:
+On the layouts of runs r06 and r08 sign-off gives 1.52% on VDD and 1.37% on VSS (r05:
 1.51% and 1.36%), at their worst at a clock buffer at (125.3, 18.1) um
 between the pixel buffers.
 The drop rests on the typical-only SRAM views and is an estimate.
