@@ -20,11 +20,13 @@ and stream pins on the east edge.*
 built by `make signoff` in a fresh clone with an empty build folder, through
 routing at commit 74b073b (run r07) and from the ECO stage on at 3143399,
 whose earlier stages' inputs are the same content. The sign-off run inside
-`make signoff`, with `--record`, gave `SIGNOFF PASS courser_fft: 28 passed`
+`make signoff`, which was given `SIGNOFF="signoff run
+signoff/courser_fft.toml --record"` so that it wrote `runs/signoff.csv`,
+gave `SIGNOFF PASS courser_fft: 28 passed`
 in `long_range`, `short_range` and `scan_shift` on the one routed database,
 and `signoff run signoff/courser_fft.toml --release` on commit c2e8fff gave
 `SIGNOFF PASS courser_fft: 29 passed` with the release bars met. Release 1.0
-is commit c2e8fff; the commits after it change only documents, run records
+is commit c2e8fff (tag `v1.0`); the commits after it change only documents, run records
 and the wording of the pending rows. The RTL is frozen at commit 541489e
 (specification, section RTL freeze) and did not change.
 
