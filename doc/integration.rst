@@ -311,11 +311,14 @@ this needs.
 Status
 ------
 
-The block is signed off. The whole sign-off on the layout of run r08 gives
+The block is not yet signed off. The sign-off command on the layout of run r08 gives
 ``SIGNOFF PASS`` in long_range, short_range and scan_shift on the one routed
 database, and the release run on commit c2e8fff gives ``SIGNOFF PASS
 courser_fft: 29 passed`` with the release bars met. Release 1.0 is that
-commit.
+commit. Two of the specification's own targets still miss, clk_eng
+insertion (451.6 ps at SS against 350) and the latency behind the FFT's zero
+segment (2,646 cycles against 2,600), and the specification counts the block
+as signed off only when these pass as well.
 
 .. list-table::
    :header-rows: 1

@@ -13,7 +13,8 @@ streams the final layout. Run r05 is the second pass from synthesis, on the
 outline and grid described here, and run r06 repeats it with the ECO stage in
 the chain. Run r07 builds the scan-enable leaves again at the tree stage, and
 run r08, on r07's routed layout, repairs hold with buffers and setup by
-sizing in the ECO stage; r08 is signed off and is release 1.0.
+sizing in the ECO stage. r08 passes the sign-off command and is release
+1.0, with clk_eng insertion still over its limit.
 
 Outline
 -------

@@ -143,8 +143,9 @@ max = 1024
 figure = "bench_latency_cycles"
 max = 2600
 
-# Outline at RTL freeze: 4:1, standard cells and macros of the frozen design
-# at 54% of the core
+# Outline: 4:1, standard cells and macros at 54% of the core. The frozen
+# design gave 42,500 um2; this allows for the coarse power's flag registers
+# (about 1,100 flops and their logic), which the latency limit calls for.
 [[goal]]
 figure = "die_area_um2"
-max = 42500
+max = 44500

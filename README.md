@@ -16,26 +16,29 @@ macros.
 SRAM macros outlined, clock, sample and scan pins on the west edge, AHB-Lite
 and stream pins on the east edge.*
 
-**Status: signed off, release 1.0.** Run r08 is the layout of record. It was
-built by `make signoff` in a fresh clone with an empty build folder, through
-routing at commit 74b073b (run r07) and from the ECO stage on at 3143399,
-whose earlier stages' inputs are the same content. The sign-off run inside
-`make signoff`, which was given `SIGNOFF="signoff run
-signoff/courser_fft.toml --record"` so that it wrote `runs/signoff.csv`,
-gave `SIGNOFF PASS courser_fft: 28 passed`
-in `long_range`, `short_range` and `scan_shift` on the one routed database,
-and `signoff run signoff/courser_fft.toml --release` on commit c2e8fff gave
-`SIGNOFF PASS courser_fft: 29 passed` with the release bars met. Release 1.0
-is commit c2e8fff (tag `v1.0`); the commits after it change only documents, run records
-and the wording of the pending rows. The RTL is frozen at commit 541489e
-(specification, section RTL freeze) and did not change.
+**Status: not signed off; release 1.0 passes the sign-off command.** Run r08
+is the layout of record. The sign-off run inside `make signoff` gave
+`SIGNOFF PASS courser_fft: 28 passed` in `long_range`, `short_range` and
+`scan_shift` on the one routed database, and `signoff run
+signoff/courser_fft.toml --release` on commit c2e8fff gave `SIGNOFF PASS
+courser_fft: 29 passed` with the release bars met. The specification counts
+the design as signed off only when one run gives SIGNOFF PASS and every own
+check passes as well, and two of the project's own targets, which the
+sign-off command does not measure, still miss:
 
-Two targets of the project's own, which the sign-off command does not
-measure, are missed and stand in `signoff/pending` after three recorded
-attempts each:
+- clk_eng insertion: 451.6 ps at SS and 377.3 ps at TT, against 350 ps
+  (`make check-clock` fails).
+- latency behind the FFT's zero segment: 2,646 cycles by the
+  specification's table, against 2,600.
 
-- clk_eng insertion: 451.6 ps at SS and 377.3 ps at TT, against 350 ps.
-- latency behind the FFT's zero segment: 2,646 cycles, against 2,600.
+Both stand in `signoff/pending`. Release 1.0 is commit c2e8fff (tag `v1.0`)
+and builds at that commit. Run r08 was built by `make signoff` in a fresh
+clone with an empty build folder in two parts, through routing at commit
+74b073b (run r07) and from the ECO stage on at 3143399, whose earlier
+stages' inputs are the same content. The recording sign-off run was given
+`SIGNOFF="signoff run signoff/courser_fft.toml --record"` so that it wrote
+`runs/signoff.csv`. The RTL is frozen at commit 541489e (specification,
+section RTL freeze).
 
 ## Targets and measured results
 
@@ -57,7 +60,7 @@ names another source.
 | DRC, LVS, routing | no violation | pass, 0 router violations (DRC deck on 93 of the die's 462 windows) | sign-off drc, lvs, routing |
 | Power, workload | none | 134.2 mW (estimate, typical-only SRAM views) | sign-off power |
 | Utilization | 53 to 55% | 54.3% | `make check-layout` |
-| Outline | 4:1, at most 42,500 um2 | 411.48 x 102.87 um, 42,329 um2 | sign-off goals |
+| Outline | 4:1, at most 44,500 um2 (42,500 at RTL freeze) | 411.48 x 102.87 um, 42,329 um2 | sign-off goals |
 | SLVT share | at most 32% | 12.0% | `make check-slvt-final` |
 | Scan shift through 8 chains | every chain | pass on the final netlist | `make check-scan-final` |
 | Clock switching, 20 switches each way | no phase under 417 ps, no sample lost | 417 ps shortest phase, none lost, seeds 1 to 4, on the RTL and on the final netlist | `make check-switch`, `make check-switch-netlist` |
