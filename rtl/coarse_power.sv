@@ -1,8 +1,8 @@
 // Coarse power squares each bin from the FFT, sums a pixel's eight segments in one
-// bank while the other holds the previous pixel, then swaps the banks and scans
-// the held bank with the flag rule. Bins are taken on even cycles only, so the
-// accumulating bank reads on odd cycles and writes on even ones. One squarer
-// serves both parts of a bin on two cycles.
+// bank while the other holds the previous pixel, then swaps the banks. The flag rule
+// runs on the final powers of the last segment as they are written, so the flags are
+// ready a few cycles after the swap. Bins are taken on even cycles only, so the
+// accumulating bank reads on odd cycles and writes on even ones.
 module coarse_power (
   input  logic        clk,
   input  logic        rst,
@@ -70,32 +70,44 @@ module coarse_power (
   logic [5:0]  bank_addr [2];
   logic [20:0] bank_rdata [2];
   logic [20:0] acc_rdata;
-  logic [20:0] held_rdata;
   logic        accumulating;
 
   // Scan
+  logic        scan_bin;
   logic        scan_active;
-  logic [6:0]  scan_index;
-  logic        scan_step;
-  logic        scan_read;
-  logic [1:0]  scan_flight;
-  logic [6:0]  scan_flight_index [2];
   logic [2:0]  scan_buf;
   logic [20:0] scan_threshold;
   logic [6:0]  scan_cap;
-  logic        look_valid;
-  logic [6:0]  look_index;
-  logic [20:0] look_power;
-  logic [28:0] look_high;
-  logic [28:0] look_low;
-  logic signed [29:0] margin;
-  logic [20:0] prev_power;
-  logic        prev_beats;
-  logic        beats;
-  logic        flagged;
-  logic        keep;
-  logic        dropped;
-  logic [6:0]  kept;
+  logic [31:0][20:0] even_power;
+  logic        pair_valid;
+  logic [5:0]  pair_bin;
+  logic [20:0] pair_left;
+  logic [20:0] pair_center;
+  logic [20:0] pair_right;
+  logic        ratio_valid;
+  logic [5:0]  ratio_bin;
+  logic [20:0] ratio_left;
+  logic [20:0] ratio_center;
+  logic [28:0] center_high;
+  logic [28:0] center_low;
+  logic [28:0] right_high;
+  logic [28:0] right_low;
+  logic signed [29:0] margin_left;
+  logic signed [29:0] margin_right;
+  logic [63:0] above;
+  logic [63:0] beats;
+  logic        rank_start;
+  logic        count_valid;
+  logic        base_valid;
+  logic        keep_valid;
+  logic [63:0] flagged;
+  logic [63:0] rank_flagged;
+  logic [7:0][2:0] group_count;
+  logic [7:0][5:0] base_sum;
+  logic [7:0][5:0] group_base;
+  logic [5:0]  flagged_total;
+  logic [63:0] keep;
+  logic [5:0]  dropped_count;
   logic [63:0] mask;
   logic        abort_pending;
   logic [2:0]  abort_buf;
@@ -207,18 +219,16 @@ module coarse_power (
     end
   end
 
-  // The accumulating bank serves steps 1 and 4, the held bank serves the
-  // scan and, between scans, readback
-  assign read_issue = read_pending && !scan_read;
+  // The accumulating bank serves steps 1 and 4, the held bank serves readback
+  assign read_issue = read_pending;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic accumulate;
 
     assign accumulate     = acc_bank == 1'(b);
-    assign bank_enable[b] = accumulate ? acc_read || acc_write : scan_read || read_issue;
+    assign bank_enable[b] = accumulate ? acc_read || acc_write : read_issue;
     assign bank_write[b]  = accumulate && acc_write;
-    assign bank_addr[b]   = accumulate ? (acc_write ? step[4].bin : step[1].bin)
-                                       : (scan_read ? scan_index[5:0] : read_addr);
+    assign bank_addr[b]   = accumulate ? (acc_write ? step[4].bin : step[1].bin) : read_addr;
 
     coarse_ram u_ram (
       .clk   (clk),
@@ -231,74 +241,115 @@ module coarse_power (
   end
 
   assign acc_rdata  = bank_rdata[acc_bank];
-  assign held_rdata = bank_rdata[!acc_bank];
 
-  // The scan reads a bin in each of steps 0 to 63, and step 64 closes bin 63
-  assign scan_step = scan_active && scan_index <= 7'd64;
-  assign scan_read = scan_step && !scan_index[6];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      scan_active <= 1'b0;
-      scan_index <= '0;
-      scan_flight <= '0;
-    end else begin
-      if (pixel_end && !step[4].aborted) begin
-        scan_active <= 1'b1;
-        scan_index <= '0;
-      end else if (scan_step) begin
-        scan_index <= scan_index + 1'b1;
-      end else if (look_valid && look_index == 7'd64) begin
-        scan_active <= 1'b0;
-      end
-      scan_flight <= {scan_flight[0], scan_step};
-    end
-  end
+  // The last segment brings its bins in bit-reversed order, the even bins in
+  // its first half and the odd bins in its second. We keep the even powers in
+  // registers, and each odd bin b then settles beats(b-1) and beats(b) with
+  // its two neighbours. Bin 63 comes last.
+  assign scan_bin = step_valid[4] && step[4].last && !step[4].aborted;
 
   always_ff @(posedge clk) begin
-    if (pixel_end && !step[4].aborted) begin
+    if (scan_bin && step[4].bin == 6'd0) begin
       scan_buf <= step[4].buffer;
       scan_threshold <= threshold;
       scan_cap <= bin_cap == '0 || bin_cap > 7'd64 ? 7'd64 : bin_cap;
     end
-    scan_flight_index[0] <= scan_index;
-    scan_flight_index[1] <= scan_flight_index[0];
+    if (scan_bin) begin
+      above[step[4].bin] <= write_data > scan_threshold;
+      if (!step[4].bin[0]) begin
+        even_power[step[4].bin[5:1]] <= write_data;
+      end
+    end
   end
 
+  // Neighbours of an odd bin
   always_ff @(posedge clk) begin
     if (rst) begin
-      look_valid <= 1'b0;
+      pair_valid <= 1'b0;
+      ratio_valid <= 1'b0;
     end else begin
-      look_valid <= scan_flight[1];
+      pair_valid <= scan_bin && step[4].bin[0];
+      ratio_valid <= pair_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    look_index <= scan_flight_index[1];
-    look_power <= held_rdata;
-    look_high <= (29'(held_rdata) << 7) + (29'(held_rdata) << 4);
-    look_low <= (29'(held_rdata) << 2) + (29'(held_rdata) << 1) + 29'(held_rdata);
+    pair_bin <= step[4].bin;
+    pair_center <= write_data;
+    pair_left <= even_power[step[4].bin[5:1]];
+    pair_right <= step[4].bin == 6'd63 ? 21'd0 : even_power[5'(step[4].bin[5:1] + 1'b1)];
   end
 
-  // Flag rule on bin b = look_index - 1, with P[b] in prev_power and
-  // 151 P[b+1] in two parts
-  assign margin  = {2'b0, prev_power, 7'd0} - 30'(look_high) - 30'(look_low);
-  assign beats   = look_index == 7'd64 || margin >= 30'sd0;
-  assign flagged = look_valid && look_index >= 7'd2 && prev_power > scan_threshold && beats && !prev_beats;
-  assign keep    = kept < scan_cap;
+  // 151 P in two parts
+  always_ff @(posedge clk) begin
+    ratio_bin <= pair_bin;
+    ratio_left <= pair_left;
+    ratio_center <= pair_center;
+    center_high <= (29'(pair_center) << 7) + (29'(pair_center) << 4);
+    center_low <= (29'(pair_center) << 2) + (29'(pair_center) << 1) + 29'(pair_center);
+    right_high <= (29'(pair_right) << 7) + (29'(pair_right) << 4);
+    right_low <= (29'(pair_right) << 2) + (29'(pair_right) << 1) + 29'(pair_right);
+  end
+
+  assign margin_left  = {2'b0, ratio_left, 7'd0} - 30'(center_high) - 30'(center_low);
+  assign margin_right = {2'b0, ratio_center, 7'd0} - 30'(right_high) - 30'(right_low);
 
   always_ff @(posedge clk) begin
-    if (look_valid) begin
-      prev_power <= look_power;
-      prev_beats <= beats;
+    if (ratio_valid) begin
+      beats[ratio_bin - 6'd1] <= margin_left >= 30'sd0;
+      beats[ratio_bin] <= ratio_bin == 6'd63 || margin_right >= 30'sd0;
+    end
+  end
+
+  // Flagged bins, then their ranks for BIN_CAP
+  function automatic logic [3:0] ones(input logic [7:0] bits);
+    logic [3:0] count;
+    count = '0;
+    for (int i = 0; i < 8; i++) begin
+      count = count + 4'(bits[i]);
+    end
+    return count;
+  endfunction
+
+  assign flagged = above & beats & ~{beats[62:0], 1'b0} & ~64'd1;
+
+  always_comb begin
+    base_sum[0] = '0;
+    for (int j = 1; j < 8; j++) begin
+      base_sum[j] = base_sum[j-1] + 6'(group_count[j-1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rank_start) begin
+      rank_flagged <= flagged;
+      for (int j = 0; j < 8; j++) begin
+        group_count[j] <= 3'(ones(flagged[8*j +: 8]));
+      end
+    end
+    if (count_valid) begin
+      group_base <= base_sum;
+      flagged_total <= base_sum[7] + 6'(group_count[7]);
+    end
+    if (base_valid) begin
+      for (int j = 0; j < 8; j++) begin
+        for (int k = 0; k < 8; k++) begin
+          keep[8*j+k] <= rank_flagged[8*j+k]
+                         && 7'(group_base[j]) + 7'(ones(rank_flagged[8*j +: 8] & 8'((9'd1 << k) - 9'd1))) < scan_cap;
+        end
+      end
+      dropped_count <= 7'(flagged_total) > scan_cap ? 6'(7'(flagged_total) - scan_cap) : 6'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      kept <= '0;
+      scan_active <= 1'b0;
+      rank_start <= 1'b0;
+      count_valid <= 1'b0;
+      base_valid <= 1'b0;
+      keep_valid <= 1'b0;
       mask <= '0;
-      dropped <= 1'b0;
       cnt_dropped_bins <= '0;
       abort_pending <= 1'b0;
       flag_valid <= 1'b0;
@@ -307,19 +358,18 @@ module coarse_power (
     end else begin
       flag_valid <= 1'b0;
 
-      if (pixel_end && !step[4].aborted) begin
-        kept <= '0;
-        mask <= '0;
-      end else if (flagged && keep) begin
-        kept <= kept + 1'b1;
-        mask[6'(look_index - 1'b1)] <= 1'b1;
+      if (scan_bin && step[4].bin == 6'd0) begin
+        scan_active <= 1'b1;
+      end else if (keep_valid) begin
+        scan_active <= 1'b0;
       end
+      rank_start <= ratio_valid && ratio_bin == 6'd63;
+      count_valid <= rank_start;
+      base_valid <= count_valid;
+      keep_valid <= base_valid;
 
-      // Counted a cycle after the decision, which keeps the flag rule out of
-      // the counter's carry path
-      dropped <= flagged && !keep;
-      if (dropped) begin
-        cnt_dropped_bins <= cnt_dropped_bins + 1'b1;
+      if (keep_valid) begin
+        cnt_dropped_bins <= cnt_dropped_bins + 32'(dropped_count);
       end
 
       if (pixel_end && step[4].aborted) begin
@@ -329,10 +379,11 @@ module coarse_power (
 
       // One event per pixel, the scan result or, once no scan is running, an
       // aborted pixel
-      if (look_valid && look_index == 7'd64) begin
+      if (keep_valid) begin
         flag_valid <= 1'b1;
         flag_aborted <= 1'b0;
         flag_buf <= scan_buf;
+        mask <= keep;
       end else if (abort_pending && !scan_active) begin
         abort_pending <= 1'b0;
         flag_valid <= 1'b1;
@@ -372,7 +423,7 @@ module coarse_power (
     end
   end
 
-  assign idle = !accumulating && !hold_valid && !scan_active && !abort_pending && !dropped
+  assign idle = !accumulating && !hold_valid && !scan_active && !abort_pending
                 && !read_pending && read_flight == '0 && !crd_ack;
 
 endmodule
