@@ -77,7 +77,7 @@ module coarse_power (
   logic        scan_active;
   logic [2:0]  scan_buf;
   logic [20:0] scan_threshold;
-  logic [6:0]  scan_cap;
+  logic [5:0]  cap_negated;
   logic [31:0][20:0] even_power;
   logic        pair_valid;
   logic [5:0]  pair_bin;
@@ -96,17 +96,22 @@ module coarse_power (
   logic signed [29:0] margin_right;
   logic [63:0] above;
   logic [63:0] beats;
-  logic        rank_start;
-  logic        count_valid;
-  logic        base_valid;
-  logic        keep_valid;
   logic [63:0] flagged;
-  logic [63:0] rank_flagged;
-  logic [7:0][2:0] group_count;
-  logic [7:0][5:0] base_sum;
-  logic [7:0][5:0] group_base;
-  logic [5:0]  flagged_total;
-  logic [63:0] keep;
+  logic [31:0] pair_flagged;
+  logic        lower_ready;
+  logic        rank_valid;
+  logic        last_valid;
+  logic        dropped_valid;
+  logic [31:0] pair_kept;
+  logic [7:0][6:0] group_margin;
+  logic [7:1][2:0] group_count;
+  logic [5:0]  first_margin;
+  logic [3:1][5:0] low_margin;
+  logic [2:0][4:0] high_prefix;
+  logic        room;
+  logic        late;
+  logic [6:0]  lower_margin;
+  logic [6:0]  dropped_margin;
   logic [5:0]  dropped_count;
   logic [63:0] mask;
   logic        abort_pending;
@@ -252,7 +257,7 @@ module coarse_power (
     if (scan_bin && step[4].bin == 6'd0) begin
       scan_buf <= step[4].buffer;
       scan_threshold <= threshold;
-      scan_cap <= bin_cap == '0 || bin_cap > 7'd64 ? 7'd64 : bin_cap;
+      cap_negated <= -(bin_cap == '0 || bin_cap > 7'd32 ? 6'd32 : 6'(bin_cap));
     end
     if (scan_bin) begin
       above[step[4].bin] <= write_data > scan_threshold;
@@ -301,54 +306,88 @@ module coarse_power (
     end
   end
 
-  // Flagged bins, then their ranks for BIN_CAP
-  function automatic logic [3:0] ones(input logic [7:0] bits);
-    logic [3:0] count;
-    count = '0;
-    for (int i = 0; i < 8; i++) begin
-      count = count + 4'(bits[i]);
-    end
-    return count;
-  endfunction
-
+  // Flagged bins, then BIN_CAP by rank
   assign flagged = above & beats & ~{beats[62:0], 1'b0} & ~64'd1;
 
-  always_comb begin
-    base_sum[0] = '0;
-    for (int j = 1; j < 8; j++) begin
-      base_sum[j] = base_sum[j-1] + 6'(group_count[j-1]);
+  // Two neighbours are never both flagged, since bin b needs beats(b) and bin
+  // b+1 needs its inverse. A pair of bins therefore holds at most one flag, and
+  // ranks are counted over 32 pairs.
+  for (genvar p = 0; p < 32; p++) begin : g_pair
+    assign pair_flagged[p] = flagged[2*p] || flagged[2*p+1];
+  end
+
+  // Bins come at most every other cycle, so bins 0 to 61 have settled when
+  // bin 63 reaches the pair stage. Their ranks are counted while bin 63 passes
+  // the pair and ratio stages, so BIN_CAP adds no cycle to the flag event.
+  assign lower_ready = pair_valid && pair_bin == 6'd63;
+
+  // Group j holds pairs 4j to 4j+3. The negated cap is added to group 0's
+  // count in the first step, which keeps the sums of the later steps short.
+  always_ff @(posedge clk) begin
+    if (lower_ready) begin
+      first_margin <= cap_negated + 6'(pair_flagged[0]) + 6'(pair_flagged[1]) + 6'(pair_flagged[2])
+                      + 6'(pair_flagged[3]);
+      for (int j = 1; j < 8; j++) begin
+        group_count[j] <= 3'(pair_flagged[4*j]) + 3'(pair_flagged[4*j+1]) + 3'(pair_flagged[4*j+2])
+                          + 3'(pair_flagged[4*j+3] && j < 7);
+      end
+    end
+    if (rank_valid) begin
+      for (int j = 1; j < 4; j++) begin
+        low_margin[j] <= first_margin + 6'(group_count[1]) + (j >= 2 ? 6'(group_count[2]) : 6'd0)
+                         + (j == 3 ? 6'(group_count[3]) : 6'd0);
+      end
+      for (int j = 0; j < 3; j++) begin
+        high_prefix[j] <= 5'(group_count[4]) + 5'(group_count[5]) + (j >= 1 ? 5'(group_count[6]) : 5'd0)
+                          + (j == 2 ? 5'(group_count[7]) : 5'd0);
+      end
     end
   end
 
+  // A pair is kept while its rank, the count of flags below it, is under
+  // BIN_CAP. We hold the cap negated, so that each test is the sign of one
+  // sum. No more than 32 bins can be flagged, so a cap above 32 acts as 32.
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      case (j)
+        0: group_margin[j] = 7'(signed'(cap_negated));
+        1: group_margin[j] = 7'(signed'(first_margin));
+        2, 3, 4: group_margin[j] = 7'(signed'(low_margin[j-1]));
+        5: group_margin[j] = 7'(signed'(low_margin[3])) + 7'(group_count[4]);
+        default: group_margin[j] = 7'(signed'(low_margin[3])) + 7'(high_prefix[j-6]);
+      endcase
+    end
+    for (int p = 0; p < 32; p++) begin
+      logic [1:0] below;
+      logic [6:0] rank_margin;
+      below = '0;
+      for (int i = 4 * (p / 4); i < p; i++) begin
+        below = below + 2'(pair_flagged[i]);
+      end
+      rank_margin = group_margin[p/4] + 7'(below);
+      pair_kept[p] = rank_margin[6];
+    end
+  end
+
+  // Bins 62 and 63, which bin 63 settles, are kept while the flags below
+  // them are under the cap, and only one of them can be flagged
+  assign late = flagged[62] || flagged[63];
+  assign lower_margin = 7'(signed'(low_margin[3])) + 7'(high_prefix[2]);
+  assign room = lower_margin[6];
+  assign dropped_margin = lower_margin + 7'(late);
+
   always_ff @(posedge clk) begin
-    if (rank_start) begin
-      rank_flagged <= flagged;
-      for (int j = 0; j < 8; j++) begin
-        group_count[j] <= 3'(ones(flagged[8*j +: 8]));
-      end
-    end
-    if (count_valid) begin
-      group_base <= base_sum;
-      flagged_total <= base_sum[7] + 6'(group_count[7]);
-    end
-    if (base_valid) begin
-      for (int j = 0; j < 8; j++) begin
-        for (int k = 0; k < 8; k++) begin
-          keep[8*j+k] <= rank_flagged[8*j+k]
-                         && 7'(group_base[j]) + 7'(ones(rank_flagged[8*j +: 8] & 8'((9'd1 << k) - 9'd1))) < scan_cap;
-        end
-      end
-      dropped_count <= 7'(flagged_total) > scan_cap ? 6'(7'(flagged_total) - scan_cap) : 6'd0;
+    if (last_valid) begin
+      dropped_count <= dropped_margin[6] ? 6'd0 : dropped_margin[5:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       scan_active <= 1'b0;
-      rank_start <= 1'b0;
-      count_valid <= 1'b0;
-      base_valid <= 1'b0;
-      keep_valid <= 1'b0;
+      rank_valid <= 1'b0;
+      last_valid <= 1'b0;
+      dropped_valid <= 1'b0;
       mask <= '0;
       cnt_dropped_bins <= '0;
       abort_pending <= 1'b0;
@@ -360,15 +399,14 @@ module coarse_power (
 
       if (scan_bin && step[4].bin == 6'd0) begin
         scan_active <= 1'b1;
-      end else if (keep_valid) begin
+      end else if (last_valid) begin
         scan_active <= 1'b0;
       end
-      rank_start <= ratio_valid && ratio_bin == 6'd63;
-      count_valid <= rank_start;
-      base_valid <= count_valid;
-      keep_valid <= base_valid;
+      rank_valid <= lower_ready;
+      last_valid <= rank_valid;
+      dropped_valid <= last_valid;
 
-      if (keep_valid) begin
+      if (dropped_valid) begin
         cnt_dropped_bins <= cnt_dropped_bins + 32'(dropped_count);
       end
 
@@ -379,11 +417,15 @@ module coarse_power (
 
       // One event per pixel, the scan result or, once no scan is running, an
       // aborted pixel
-      if (keep_valid) begin
+      if (last_valid) begin
         flag_valid <= 1'b1;
         flag_aborted <= 1'b0;
         flag_buf <= scan_buf;
-        mask <= keep;
+        for (int k = 0; k < 62; k++) begin
+          mask[k] <= flagged[k] && pair_kept[k/2];
+        end
+        mask[62] <= flagged[62] && room;
+        mask[63] <= flagged[63] && room;
       end else if (abort_pending && !scan_active) begin
         abort_pending <= 1'b0;
         flag_valid <= 1'b1;
@@ -423,7 +465,7 @@ module coarse_power (
     end
   end
 
-  assign idle = !accumulating && !hold_valid && !scan_active && !abort_pending
+  assign idle = !accumulating && !hold_valid && !scan_active && !abort_pending && !dropped_valid
                 && !read_pending && read_flight == '0 && !crd_ack;
 
 endmodule
