@@ -94,6 +94,10 @@ module coarse_power (
   logic [28:0] right_low;
   logic signed [29:0] margin_left;
   logic signed [29:0] margin_right;
+  logic        sign_valid;
+  logic [5:0]  sign_bin;
+  logic        left_beats;
+  logic        right_beats;
   logic [63:0] above;
   logic [63:0] beats;
   logic [63:0] flagged;
@@ -272,9 +276,11 @@ module coarse_power (
     if (rst) begin
       pair_valid <= 1'b0;
       ratio_valid <= 1'b0;
+      sign_valid <= 1'b0;
     end else begin
       pair_valid <= scan_bin && step[4].bin[0];
       ratio_valid <= pair_valid;
+      sign_valid <= ratio_valid;
     end
   end
 
@@ -299,10 +305,15 @@ module coarse_power (
   assign margin_left  = {2'b0, ratio_left, 7'd0} - 30'(center_high) - 30'(center_low);
   assign margin_right = {2'b0, ratio_center, 7'd0} - 30'(right_high) - 30'(right_low);
 
+  // The signs are registered ahead of the 64 beats() registers, which keeps
+  // the 30-bit subtraction and their write apart
   always_ff @(posedge clk) begin
-    if (ratio_valid) begin
-      beats[ratio_bin - 6'd1] <= margin_left >= 30'sd0;
-      beats[ratio_bin] <= ratio_bin == 6'd63 || margin_right >= 30'sd0;
+    sign_bin <= ratio_bin;
+    left_beats <= margin_left >= 30'sd0;
+    right_beats <= ratio_bin == 6'd63 || margin_right >= 30'sd0;
+    if (sign_valid) begin
+      beats[sign_bin - 6'd1] <= left_beats;
+      beats[sign_bin] <= right_beats;
     end
   end
 
@@ -317,9 +328,9 @@ module coarse_power (
   end
 
   // Bins come at most every other cycle, so bins 0 to 61 have settled when
-  // bin 63 reaches the pair stage. Their ranks are counted while bin 63 passes
-  // the pair and ratio stages, so BIN_CAP adds no cycle to the flag event.
-  assign lower_ready = pair_valid && pair_bin == 6'd63;
+  // bin 63 reaches the ratio stage. Their ranks are counted while bin 63 passes
+  // the ratio and sign stages, so BIN_CAP adds no cycle to the flag event.
+  assign lower_ready = ratio_valid && ratio_bin == 6'd63;
 
   // Group j holds pairs 4j to 4j+3. The negated cap is added to group 0's
   // count in the first step, which keeps the sums of the later steps short.
