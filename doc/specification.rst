@@ -142,8 +142,10 @@ within a pixel's later segments are allowed, because the previous pixel has
 drained by then. A pixel therefore never waits for the next one, and the next
 pixel's samples never mix with padding.
 
-At the end of a pixel the banks swap and a scan over bins 0 to 63 flags the
-occupied bins. With P[b] the summed power of bin b and ``beats(a)`` true when
+The flag rule below marks the occupied bins of a pixel. It is applied to the
+final powers of the pixel's last segment as they are written to the bank, so
+the flag event comes 5 cycles after the pixel's last bin is written and the
+banks swap. With P[b] the summed power of bin b and ``beats(a)`` true when
 128 P[a] >= 151 P[a+1], bin b is flagged when all of these hold:
 
 - b >= 1 (bin 0 holds the DC term and is never flagged, but takes part in the
@@ -162,8 +164,15 @@ bin of a group boundary peaks at the group's first or last fine bin, and its
 record is marked EDGE.
 
 Only the first BIN_CAP flagged bins, in ascending order, are kept; the others
-are counted as dropped bins. THRESHOLD and BIN_CAP are sampled when a pixel's
-scan starts. The held bank can be read over AHB-Lite until the next swap.
+are counted as dropped bins. THRESHOLD and BIN_CAP are sampled when bin 0 of a
+pixel's last segment is written. The held bank can be read over AHB-Lite until
+the next swap.
+
+The last segment delivers its bins in bit-reversed order, the even bins first
+and bin 63 last. The even powers are held in registers, and each odd bin
+settles ``beats()`` with both of its neighbours. Bins 0 to 61 are ranked for
+BIN_CAP while bin 63 passes the last two stages of the flag rule, and bins 62
+and 63 join them in the flag event.
 
 Scheduler
 ---------
@@ -315,8 +324,8 @@ Latency and throughput
      - 155
    * - Power accumulate and bank swap
      - 5
-   * - Threshold scan
-     - 70
+   * - Flag rule on the last segment, last bank write to flag event
+     - 5
    * - Scheduler and pass start (coefficient load, slot alignment)
      - 30
    * - Zoom pass and read pipeline
@@ -326,13 +335,17 @@ Latency and throughput
    * - FIFO crossing and stream register (long range)
      - 15
    * - Total (limit 2,600)
-     - 2,524
+     - 2,459
 
 The first row assumes samples at full rate, which leaves the FFT one segment
 behind the writer. A zero segment that starts just before the next pixel's
 first segment completes adds up to 122 cycles for that pixel and the pixels
 behind it, until the samples pause and the FFT catches up. That case reaches
-2,646 cycles and misses the limit (see the README's open items).
+2,581 cycles by the table, within the limit. With the source held off for 0 to
+130 cycles ahead of pixel 2, 5 or 9 of the workload, the worst measured is
+2,564.6 cycles, at a gap of 6 (run record of the latency behind a zero
+segment). The sustained workload gives 2,444 (``FIGURE latency_cycles`` of the
+top-level testbench).
 
 A pixel with more flagged bins than there are free groups needs a further pass
 of 2,048 cycles for each further LANE_GROUPS bins. At one occupied bin per
@@ -382,6 +395,11 @@ repair buffers.
      - 271
      - 84
 
+The flag rule on the last segment (see `RTL freeze`_) holds the even powers
+and the flag state in registers. With it, ``make synth`` gives coarse power
+10,342 cells and 1,527 flops, against 4,283 and 569 on the frozen RTL, and the
+block 99,605 cells (16,864 flops), against 93,526.
+
 The plan's estimate of 50,000 assumed 9,000 cells per group and 11,000 for the
 coarse spectrum. The lanes' two-cycle loop (Booth partial products of a
 32x18 product, carry-save rows and a 48-bit carry-propagate add per lane),
@@ -396,3 +414,22 @@ r03). Every later RTL change needs a reason from a report, a review or a
 failing test, and its commit message names that reason. From the freeze on,
 continuous integration also runs the line and branch coverage of the
 top-level testbench (90% of each).
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - Commit
+     - Change and reason
+     - Before
+     - After
+   * - 0d9c8fb, e0abeb9, 357b5cb
+     - Coarse power applies the flag rule to the last segment's powers as they
+       are written, in place of a scan of the held bank, and ranks bins 0 to
+       61 for BIN_CAP while bin 63 passes the last two stages of the rule.
+       Reason: a pixel behind the FFT's zero segment missed the latency limit
+       (see `Latency and throughput`_).
+     - Last bank write to flag event 69 cycles. Latency behind a zero segment
+       2,646 cycles by the table, 2,629.4 measured. Coarse power 4,283 cells,
+       569 flops.
+     - 5 cycles. 2,581 by the table, 2,564.6 measured. Coarse power 10,342
+       cells, 1,527 flops (+6,059 cells, +958 flops, ``make synth``).
