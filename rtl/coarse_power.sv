@@ -1,8 +1,8 @@
 // Coarse power squares each bin from the FFT, sums a pixel's eight segments in one
-// bank while the other holds the previous pixel, then swaps the banks and scans
-// the held bank with the flag rule. Bins are taken on even cycles only, so the
-// accumulating bank reads on odd cycles and writes on even ones. One squarer
-// serves both parts of a bin on two cycles.
+// bank while the other holds the previous pixel, then swaps the banks. The flag rule
+// runs on the final powers of the last segment as they are written, so the flags are
+// ready a few cycles after the swap. Bins are taken on even cycles only, so the
+// accumulating bank reads on odd cycles and writes on even ones.
 module coarse_power (
   input  logic        clk,
   input  logic        rst,
@@ -70,32 +70,53 @@ module coarse_power (
   logic [5:0]  bank_addr [2];
   logic [20:0] bank_rdata [2];
   logic [20:0] acc_rdata;
-  logic [20:0] held_rdata;
   logic        accumulating;
 
   // Scan
+  logic        scan_bin;
   logic        scan_active;
-  logic [6:0]  scan_index;
-  logic        scan_step;
-  logic        scan_read;
-  logic [1:0]  scan_flight;
-  logic [6:0]  scan_flight_index [2];
   logic [2:0]  scan_buf;
   logic [20:0] scan_threshold;
-  logic [6:0]  scan_cap;
-  logic        look_valid;
-  logic [6:0]  look_index;
-  logic [20:0] look_power;
-  logic [28:0] look_high;
-  logic [28:0] look_low;
-  logic signed [29:0] margin;
-  logic [20:0] prev_power;
-  logic        prev_beats;
-  logic        beats;
-  logic        flagged;
-  logic        keep;
-  logic        dropped;
-  logic [6:0]  kept;
+  logic [5:0]  cap_negated;
+  logic [31:0][20:0] even_power;
+  logic        pair_valid;
+  logic [5:0]  pair_bin;
+  logic [20:0] pair_left;
+  logic [20:0] pair_center;
+  logic [20:0] pair_right;
+  logic        ratio_valid;
+  logic [5:0]  ratio_bin;
+  logic [20:0] ratio_left;
+  logic [20:0] ratio_center;
+  logic [28:0] center_high;
+  logic [28:0] center_low;
+  logic [28:0] right_high;
+  logic [28:0] right_low;
+  logic signed [29:0] margin_left;
+  logic signed [29:0] margin_right;
+  logic        sign_valid;
+  logic [5:0]  sign_bin;
+  logic        left_beats;
+  logic        right_beats;
+  logic [63:0] above;
+  logic [63:0] beats;
+  logic [63:0] flagged;
+  logic [31:0] pair_flagged;
+  logic        lower_ready;
+  logic        rank_valid;
+  logic        last_valid;
+  logic        dropped_valid;
+  logic [31:0] pair_kept;
+  logic [7:0][6:0] group_margin;
+  logic [7:1][2:0] group_count;
+  logic [5:0]  first_margin;
+  logic [3:1][5:0] low_margin;
+  logic [2:0][4:0] high_prefix;
+  logic        room;
+  logic        late;
+  logic [6:0]  lower_margin;
+  logic [6:0]  dropped_margin;
+  logic [5:0]  dropped_count;
   logic [63:0] mask;
   logic        abort_pending;
   logic [2:0]  abort_buf;
@@ -207,18 +228,16 @@ module coarse_power (
     end
   end
 
-  // The accumulating bank serves steps 1 and 4, the held bank serves the
-  // scan and, between scans, readback
-  assign read_issue = read_pending && !scan_read;
+  // The accumulating bank serves steps 1 and 4, the held bank serves readback
+  assign read_issue = read_pending;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic accumulate;
 
     assign accumulate     = acc_bank == 1'(b);
-    assign bank_enable[b] = accumulate ? acc_read || acc_write : scan_read || read_issue;
+    assign bank_enable[b] = accumulate ? acc_read || acc_write : read_issue;
     assign bank_write[b]  = accumulate && acc_write;
-    assign bank_addr[b]   = accumulate ? (acc_write ? step[4].bin : step[1].bin)
-                                       : (scan_read ? scan_index[5:0] : read_addr);
+    assign bank_addr[b]   = accumulate ? (acc_write ? step[4].bin : step[1].bin) : read_addr;
 
     coarse_ram u_ram (
       .clk   (clk),
@@ -231,74 +250,156 @@ module coarse_power (
   end
 
   assign acc_rdata  = bank_rdata[acc_bank];
-  assign held_rdata = bank_rdata[!acc_bank];
 
-  // The scan reads a bin in each of steps 0 to 63, and step 64 closes bin 63
-  assign scan_step = scan_active && scan_index <= 7'd64;
-  assign scan_read = scan_step && !scan_index[6];
+  // The last segment brings its bins in bit-reversed order, the even bins in
+  // its first half and the odd bins in its second. We keep the even powers in
+  // registers, and each odd bin b then settles beats(b-1) and beats(b) with
+  // its two neighbours. Bin 63 comes last.
+  assign scan_bin = step_valid[4] && step[4].last && !step[4].aborted;
+
+  always_ff @(posedge clk) begin
+    if (scan_bin && step[4].bin == 6'd0) begin
+      scan_buf <= step[4].buffer;
+      scan_threshold <= threshold;
+      cap_negated <= -(bin_cap == '0 || bin_cap > 7'd32 ? 6'd32 : 6'(bin_cap));
+    end
+    if (scan_bin) begin
+      above[step[4].bin] <= write_data > scan_threshold;
+      if (!step[4].bin[0]) begin
+        even_power[step[4].bin[5:1]] <= write_data;
+      end
+    end
+  end
+
+  // Neighbours of an odd bin
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_valid <= 1'b0;
+      ratio_valid <= 1'b0;
+      sign_valid <= 1'b0;
+    end else begin
+      pair_valid <= scan_bin && step[4].bin[0];
+      ratio_valid <= pair_valid;
+      sign_valid <= ratio_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_bin <= step[4].bin;
+    pair_center <= write_data;
+    pair_left <= even_power[step[4].bin[5:1]];
+    pair_right <= step[4].bin == 6'd63 ? 21'd0 : even_power[5'(step[4].bin[5:1] + 1'b1)];
+  end
+
+  // 151 P in two parts
+  always_ff @(posedge clk) begin
+    ratio_bin <= pair_bin;
+    ratio_left <= pair_left;
+    ratio_center <= pair_center;
+    center_high <= (29'(pair_center) << 7) + (29'(pair_center) << 4);
+    center_low <= (29'(pair_center) << 2) + (29'(pair_center) << 1) + 29'(pair_center);
+    right_high <= (29'(pair_right) << 7) + (29'(pair_right) << 4);
+    right_low <= (29'(pair_right) << 2) + (29'(pair_right) << 1) + 29'(pair_right);
+  end
+
+  assign margin_left  = {2'b0, ratio_left, 7'd0} - 30'(center_high) - 30'(center_low);
+  assign margin_right = {2'b0, ratio_center, 7'd0} - 30'(right_high) - 30'(right_low);
+
+  // The signs are registered ahead of the 64 beats() registers, which keeps
+  // the 30-bit subtraction and their write apart
+  always_ff @(posedge clk) begin
+    sign_bin <= ratio_bin;
+    left_beats <= margin_left >= 30'sd0;
+    right_beats <= ratio_bin == 6'd63 || margin_right >= 30'sd0;
+    if (sign_valid) begin
+      beats[sign_bin - 6'd1] <= left_beats;
+      beats[sign_bin] <= right_beats;
+    end
+  end
+
+  // Flagged bins, then BIN_CAP by rank
+  assign flagged = above & beats & ~{beats[62:0], 1'b0} & ~64'd1;
+
+  // Two neighbours are never both flagged, since bin b needs beats(b) and bin
+  // b+1 needs its inverse. A pair of bins therefore holds at most one flag, and
+  // ranks are counted over 32 pairs.
+  for (genvar p = 0; p < 32; p++) begin : g_pair
+    assign pair_flagged[p] = flagged[2*p] || flagged[2*p+1];
+  end
+
+  // Bins come at most every other cycle, so bins 0 to 61 have settled when
+  // bin 63 reaches the ratio stage. Their ranks are counted while bin 63 passes
+  // the ratio and sign stages, so BIN_CAP adds no cycle to the flag event.
+  assign lower_ready = ratio_valid && ratio_bin == 6'd63;
+
+  // Group j holds pairs 4j to 4j+3. The negated cap is added to group 0's
+  // count in the first step, which keeps the sums of the later steps short.
+  always_ff @(posedge clk) begin
+    if (lower_ready) begin
+      first_margin <= cap_negated + 6'(pair_flagged[0]) + 6'(pair_flagged[1]) + 6'(pair_flagged[2])
+                      + 6'(pair_flagged[3]);
+      for (int j = 1; j < 8; j++) begin
+        group_count[j] <= 3'(pair_flagged[4*j]) + 3'(pair_flagged[4*j+1]) + 3'(pair_flagged[4*j+2])
+                          + 3'(pair_flagged[4*j+3] && j < 7);
+      end
+    end
+    if (rank_valid) begin
+      for (int j = 1; j < 4; j++) begin
+        low_margin[j] <= first_margin + 6'(group_count[1]) + (j >= 2 ? 6'(group_count[2]) : 6'd0)
+                         + (j == 3 ? 6'(group_count[3]) : 6'd0);
+      end
+      for (int j = 0; j < 3; j++) begin
+        high_prefix[j] <= 5'(group_count[4]) + 5'(group_count[5]) + (j >= 1 ? 5'(group_count[6]) : 5'd0)
+                          + (j == 2 ? 5'(group_count[7]) : 5'd0);
+      end
+    end
+  end
+
+  // A pair is kept while its rank, the count of flags below it, is under
+  // BIN_CAP. We hold the cap negated, so that each test is the sign of one
+  // sum. No more than 32 bins can be flagged, so a cap above 32 acts as 32.
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      case (j)
+        0: group_margin[j] = 7'(signed'(cap_negated));
+        1: group_margin[j] = 7'(signed'(first_margin));
+        2, 3, 4: group_margin[j] = 7'(signed'(low_margin[j-1]));
+        5: group_margin[j] = 7'(signed'(low_margin[3])) + 7'(group_count[4]);
+        default: group_margin[j] = 7'(signed'(low_margin[3])) + 7'(high_prefix[j-6]);
+      endcase
+    end
+    for (int p = 0; p < 32; p++) begin
+      logic [1:0] below;
+      logic [6:0] rank_margin;
+      below = '0;
+      for (int i = 4 * (p / 4); i < p; i++) begin
+        below = below + 2'(pair_flagged[i]);
+      end
+      rank_margin = group_margin[p/4] + 7'(below);
+      pair_kept[p] = rank_margin[6];
+    end
+  end
+
+  // Bins 62 and 63, which bin 63 settles, are kept while the flags below
+  // them are under the cap, and only one of them can be flagged
+  assign late = flagged[62] || flagged[63];
+  assign lower_margin = 7'(signed'(low_margin[3])) + 7'(high_prefix[2]);
+  assign room = lower_margin[6];
+  assign dropped_margin = lower_margin + 7'(late);
+
+  always_ff @(posedge clk) begin
+    if (last_valid) begin
+      dropped_count <= dropped_margin[6] ? 6'd0 : dropped_margin[5:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       scan_active <= 1'b0;
-      scan_index <= '0;
-      scan_flight <= '0;
-    end else begin
-      if (pixel_end && !step[4].aborted) begin
-        scan_active <= 1'b1;
-        scan_index <= '0;
-      end else if (scan_step) begin
-        scan_index <= scan_index + 1'b1;
-      end else if (look_valid && look_index == 7'd64) begin
-        scan_active <= 1'b0;
-      end
-      scan_flight <= {scan_flight[0], scan_step};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pixel_end && !step[4].aborted) begin
-      scan_buf <= step[4].buffer;
-      scan_threshold <= threshold;
-      scan_cap <= bin_cap == '0 || bin_cap > 7'd64 ? 7'd64 : bin_cap;
-    end
-    scan_flight_index[0] <= scan_index;
-    scan_flight_index[1] <= scan_flight_index[0];
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      look_valid <= 1'b0;
-    end else begin
-      look_valid <= scan_flight[1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    look_index <= scan_flight_index[1];
-    look_power <= held_rdata;
-    look_high <= (29'(held_rdata) << 7) + (29'(held_rdata) << 4);
-    look_low <= (29'(held_rdata) << 2) + (29'(held_rdata) << 1) + 29'(held_rdata);
-  end
-
-  // Flag rule on bin b = look_index - 1, with P[b] in prev_power and
-  // 151 P[b+1] in two parts
-  assign margin  = {2'b0, prev_power, 7'd0} - 30'(look_high) - 30'(look_low);
-  assign beats   = look_index == 7'd64 || margin >= 30'sd0;
-  assign flagged = look_valid && look_index >= 7'd2 && prev_power > scan_threshold && beats && !prev_beats;
-  assign keep    = kept < scan_cap;
-
-  always_ff @(posedge clk) begin
-    if (look_valid) begin
-      prev_power <= look_power;
-      prev_beats <= beats;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      kept <= '0;
+      rank_valid <= 1'b0;
+      last_valid <= 1'b0;
+      dropped_valid <= 1'b0;
       mask <= '0;
-      dropped <= 1'b0;
       cnt_dropped_bins <= '0;
       abort_pending <= 1'b0;
       flag_valid <= 1'b0;
@@ -307,19 +408,17 @@ module coarse_power (
     end else begin
       flag_valid <= 1'b0;
 
-      if (pixel_end && !step[4].aborted) begin
-        kept <= '0;
-        mask <= '0;
-      end else if (flagged && keep) begin
-        kept <= kept + 1'b1;
-        mask[6'(look_index - 1'b1)] <= 1'b1;
+      if (scan_bin && step[4].bin == 6'd0) begin
+        scan_active <= 1'b1;
+      end else if (last_valid) begin
+        scan_active <= 1'b0;
       end
+      rank_valid <= lower_ready;
+      last_valid <= rank_valid;
+      dropped_valid <= last_valid;
 
-      // Counted a cycle after the decision, which keeps the flag rule out of
-      // the counter's carry path
-      dropped <= flagged && !keep;
-      if (dropped) begin
-        cnt_dropped_bins <= cnt_dropped_bins + 1'b1;
+      if (dropped_valid) begin
+        cnt_dropped_bins <= cnt_dropped_bins + 32'(dropped_count);
       end
 
       if (pixel_end && step[4].aborted) begin
@@ -329,10 +428,15 @@ module coarse_power (
 
       // One event per pixel, the scan result or, once no scan is running, an
       // aborted pixel
-      if (look_valid && look_index == 7'd64) begin
+      if (last_valid) begin
         flag_valid <= 1'b1;
         flag_aborted <= 1'b0;
         flag_buf <= scan_buf;
+        for (int k = 0; k < 62; k++) begin
+          mask[k] <= flagged[k] && pair_kept[k/2];
+        end
+        mask[62] <= flagged[62] && room;
+        mask[63] <= flagged[63] && room;
       end else if (abort_pending && !scan_active) begin
         abort_pending <= 1'b0;
         flag_valid <= 1'b1;
@@ -372,7 +476,7 @@ module coarse_power (
     end
   end
 
-  assign idle = !accumulating && !hold_valid && !scan_active && !abort_pending && !dropped
+  assign idle = !accumulating && !hold_valid && !scan_active && !abort_pending && !dropped_valid
                 && !read_pending && read_flight == '0 && !crd_ack;
 
 endmodule
