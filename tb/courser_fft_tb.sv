@@ -182,6 +182,11 @@ module courser_fft_tb;
   int          case_records;
   string       case_name;
 
+  // Idle cycles ahead of each pixel start, for cases with gaps.memh
+  int          case_gap [0:MAX_PIXELS-1];
+  int          case_gaps;
+  int          start_index;
+
   // Every file is checked for its length, since a missing file only warns
   task automatic read_case(input string name);
     case_name = name;
@@ -196,6 +201,7 @@ module courser_fft_tb;
     end
     case_beats = int'(case_config[2]);
     case_records = int'(case_config[3]);
+    case_gaps = 0;
 
     for (int i = 0; i <= case_beats && i < MAX_BEATS; i++) begin
       case_beat[i] = '1;
@@ -229,6 +235,30 @@ module courser_fft_tb;
              name, case_beats, case_records, case_config[0], case_config[1]);
   endtask
 
+  // One gap per pixel start of the loaded case
+  task automatic read_gaps();
+    logic [15:0] gap [0:MAX_PIXELS];
+    int starts;
+    starts = 0;
+    for (int i = 0; i < case_beats; i++) begin
+      starts += int'(case_beat[i][28]);
+    end
+    for (int i = 0; i <= MAX_PIXELS; i++) begin
+      gap[i] = '1;
+    end
+    $readmemh({case_root, "/", case_name, "/gaps.memh"}, gap);
+    if (starts == 0 || starts >= MAX_PIXELS || gap[starts-1] === '1 || gap[starts] !== '1) begin
+      fail($sformatf("case %s: gaps.memh does not hold %0d gaps", case_name, starts));
+      finish_run();
+      return;
+    end
+    for (int i = 0; i < starts; i++) begin
+      case_gap[i] = int'(gap[i]);
+    end
+    case_gaps = starts;
+    start_index = 0;
+  endtask
+
   task automatic read_table();
     for (int t = 0; t < 256; t++) begin
       table_word[t] = '1;
@@ -246,6 +276,7 @@ module courser_fft_tb;
   // Sample source and ingress bookkeeping
 
   logic [31:0] source_beat [0:MAX_BEATS-1];
+  int          source_idle [0:MAX_BEATS-1];
   int          source_count;
   int          source_next;
   int          source_limit;
@@ -333,6 +364,11 @@ module courser_fft_tb;
         return;
       end
       source_beat[source_count] = beat;
+      source_idle[source_count] = 0;
+      if (beat[28] && case_gaps > 0) begin
+        source_idle[source_count] = case_gap[start_index];
+        start_index++;
+      end
       source_count++;
     end
   endtask
@@ -370,13 +406,16 @@ module courser_fft_tb;
     end
   endtask
 
-  // Source: holds each beat until it is taken, on the selected clock
+  // Source: holds each beat until it is taken, on the selected clock, and
+  // stays idle for source_idle cycles ahead of a beat
   int eng_reset_edges;
 
   initial begin
     bit holding;
     logic [31:0] beat;
+    int idle;
     holding = 0;
+    idle = 0;
     beat = '0;
     eng_reset_edges = 0;
     sample_valid = 1'b0;
@@ -417,10 +456,13 @@ module courser_fft_tb;
       end
 
       if (!holding && source_next < source_count && source_next < source_limit) begin
-        if (source_gap_pct == 0 || $urandom_range(99) >= source_gap_pct) begin
+        if (idle < source_idle[source_next]) begin
+          idle++;
+        end else if (source_gap_pct == 0 || $urandom_range(99) >= source_gap_pct) begin
           beat = source_beat[source_next];
           source_next++;
           holding = 1;
+          idle = 0;
         end
       end
 
@@ -601,6 +643,7 @@ module courser_fft_tb;
           fail($sformatf("last record %017h does not belong to pixel 0x%03h", beat, close_id[tlast_count]));
         end
         latency = ($realtime - close_time[tlast_count]) / lr_period_ns;
+        $display("%0.3f ns: pixel 0x%03h latency %0.1f cycles", $realtime, beat[63:52], latency);
         if (latency > worst_latency) begin
           worst_latency = latency;
         end
@@ -1056,20 +1099,46 @@ module courser_fft_tb;
     wait_records();
     check_case_counts(model_pixels, model_aborts, model_dropped);
     check_counters(int'(case_config[7]), case_records);
-    if (figures) begin
-      print_figures();
-    end
   endtask
 
-  task automatic print_figures();
+  // Sustained workload, then the pauses case on the same engine. The rate
+  // figure comes from the workload alone and the latency figure from both.
+  task automatic test_workload();
     real per_pixel;
+    real workload_latency;
+    int pixels;
+    int aborts;
+    int dropped;
+    int dropped_bins;
+    int records;
+    run_case("workload", 0, READY_ALWAYS, 1);
     if (start_count < 2 || tlast_count == 0) begin
       fail("too few pixels for the figures");
       return;
     end
     per_pixel = (start_time[start_count-1] - start_time[0]) / lr_period_ns / real'(start_count - 1);
+    workload_latency = worst_latency;
+    worst_latency = 0.0;
+    dropped_bins = int'(case_config[7]);
+    records = case_records;
+    pixels = model_pixels;
+    aborts = model_aborts;
+    dropped = model_dropped;
+
+    // Source held off ahead of pixel starts, so the FFT's zero segment runs
+    // while the next first segment completes
+    read_case("pauses");
+    read_gaps();
+    configure(CTRL_ENABLE);
+    expect_case();
+    queue_beats(12'h000, 0);
+    wait_records();
+    check_case_counts(model_pixels - pixels, model_aborts - aborts, model_dropped - dropped);
+    check_counters(dropped_bins + int'(case_config[7]), records + case_records);
+
+    $display("worst latency %0.1f cycles in the workload, %0.1f in the pauses case", workload_latency, worst_latency);
     $display("FIGURE cycles_per_pixel %0d", int'(per_pixel + 0.5));
-    $display("FIGURE latency_cycles %0d", int'(worst_latency + 0.5));
+    $display("FIGURE latency_cycles %0d", int'((workload_latency > worst_latency ? workload_latency : worst_latency) + 0.5));
   endtask
 
   // Ten samples of a new pixel follow the case and the source then stops. The
@@ -1744,6 +1813,11 @@ module courser_fft_tb;
     source_count = 0;
     source_next = 0;
     source_limit = MAX_BEATS;
+    for (int i = 0; i < MAX_BEATS; i++) begin
+      source_idle[i] = 0;
+    end
+    case_gaps = 0;
+    start_index = 0;
     source_gap_pct = 0;
     source_rate = 0;
     beats_taken = 0;
@@ -1811,7 +1885,7 @@ module courser_fft_tb;
 
     $display("test %s, clk_lr period %0.4f ns, cases in %s", test_name, lr_period_ns, case_root);
     case (test_name)
-      "workload": run_case("workload", 0, READY_ALWAYS, 1);
+      "workload": test_workload();
       "multibin": run_case("multibin", 0, READY_ALWAYS, 0);
       "stagger": run_case("stagger", 0, READY_ALWAYS, 0);
       "flagrule": begin

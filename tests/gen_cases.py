@@ -16,6 +16,12 @@ CASES = ROOT / "tests" / "cases"
 NOISE = 1024
 MARGIN = 2
 
+# Idle cycles ahead of the pixel starts of the pauses case. CATCH_UP exceeds
+# a zero segment and the lag that it leaves, so the FFT has caught up with the
+# writer before each gap under test.
+PAUSE_GAPS = (0, 4, 5, 6, 7, 8, 12, 24, 48, 80, 112, 130)
+CATCH_UP = 300
+
 
 class CaseError(Exception):
     pass
@@ -74,18 +80,23 @@ def fields(record):
 # Case building
 
 class Case:
-    def __init__(self, name, seed, threshold, bin_cap=64):
+    def __init__(self, name, seed, threshold, bin_cap=64, gaps=False):
         self.name = name
         self.rng = random.Random(seed)
         self.threshold = threshold
         self.bin_cap = bin_cap
+        self.gaps = [] if gaps else None
         self.beats = []
         self.pixels = []
         self.aborts = 0
         self.dropped_samples = 0
 
     def pixel(self, pixel_id, tones, length=courser.PIXEL_SAMPLES, clip_at=(),
-              stray_ids=False, level=0):
+              stray_ids=False, level=0, gap=0):
+        check(self.gaps is not None or gap == 0, f"{self.name}: gap ahead of pixel {pixel_id:#x} in a case without gaps")
+        check(0 <= gap < 0xFFFF, f"{self.name}: gap {gap} out of range")
+        if self.gaps is not None:
+            self.gaps.append(gap)
         samples = pixel_samples(self.rng, tones, level=level)
         for index in clip_at:
             samples[index] = courser.SAMPLE_MIN if samples[index] < 0 else courser.SAMPLE_MAX
@@ -116,12 +127,13 @@ class Case:
             self.beats.append((sample, False, self.rng.randrange(1 << 12)))
         self.dropped_samples += count
 
-    def random_pixels(self, first_id, count):
+    def random_pixels(self, first_id, count, gaps=None):
         # Stay 0.2 bin clear of the flag boundaries at 8b-4.5 and 8b+3.5
         for index in range(count):
             b = self.rng.randint(2, 61)
             f = 8 * b + self.rng.uniform(-4.3, 3.3)
-            self.pixel(first_id + index, [(f, self.rng.randint(1000, 20000))])
+            gap = gaps[index] if gaps else 0
+            self.pixel(first_id + index, [(f, self.rng.randint(1000, 20000))], gap=gap)
 
 
 def build_cases():
@@ -211,6 +223,16 @@ def build_cases():
     case.pixel(0x700, [(8 * 20 + 0.4, 7000)])
     case.pixel(0x701, [(8 * 44 - 1.3, 7000)])
     case.pixel(0x702, [(8 * 13 + 2.1, 7000), (8 * 38 - 0.5, 7000)])
+    cases.append(case)
+
+    # Pauses ahead of pixel starts in full-rate traffic. Each gap follows a
+    # pixel that itself starts after a long pause, so the FFT runs one segment
+    # behind the writer, as in the sustained workload, when the gap begins.
+    # Gaps of a few cycles let the FFT start a zero segment just before the
+    # next pixel's first segment completes.
+    case = Case("pauses", seed=1010, threshold=0x100, gaps=True)
+    for index, gap in enumerate(PAUSE_GAPS):
+        case.random_pixels(0x900 + 2 * index, 2, gaps=[CATCH_UP, gap])
     cases.append(case)
 
     return cases
@@ -311,12 +333,17 @@ def case_files(case, engine):
     counters = engine.counters()
     config = [case.threshold, case.bin_cap, len(beats), len(records),
               counters["PIXELS"], counters["ABORTS"], counters["DROPPED_SAMPLES"], counters["DROPPED_BINS"]]
-    return {
+    files = {
         f"{case.name}/beats.memh": beats,
         f"{case.name}/records.memh": records,
         f"{case.name}/config.memh": [f"{value:08x}" for value in config],
         f"{case.name}/coarse.memh": [f"{p:06x}" for p in engine.coarse_bank],
     }
+    if case.gaps is not None:
+        starts = sum(1 for _, start, _ in case.beats if start)
+        check(len(case.gaps) == starts, f"{case.name}: {len(case.gaps)} gaps for {starts} pixel starts")
+        files[f"{case.name}/gaps.memh"] = [f"{gap:04x}" for gap in case.gaps]
+    return files
 
 
 def table_lines():
