@@ -355,6 +355,21 @@ been acknowledged. Until then the engine is held as during a rate change. An
 ENABLE written in that time lets only the open pixel, if any, take the rest of
 its samples.
 
+A fabric reset that cuts a pixel's records makes the engine discard the rest
+of them once the detection FIFO's flush ends, which is when the flush request
+drops on the third rising clk_fab edge after ``rst_fab_n`` rises. If the last
+of those records is complete by then, the engine is idle from the sixth
+clk_eng edge after that clk_fab edge. A TABLE_SIN write is judged on the
+second clk_eng edge after the clk_fab edge two cycles after its address phase,
+and gets ERROR if the engine is not idle in that cycle.
+
+After an engine reset in short range, the mux's clk_lr backstop holds clk_sr
+off until the 17th rising clk_lr edge after ``rst_eng_n`` rises. The mux
+selects clk_sr again on the third rising clk_sr edge after that, and clk_eng
+runs on clk_sr from the next one. STATUS.RATE_SELECTED passes a two-flop
+synchronizer, so a STATUS read shows the selection as it was on the clk_fab
+edge one cycle before the read's address phase is taken.
+
 At the release of the fabric reset, CTRL.RATE takes the selection that the mux
 reports. An engine reset returns the mux to clk_lr, so if the fabric reset is
 held at any time while STATUS.ENGINE_RESET would read 1, both domains come

@@ -118,7 +118,13 @@ module courser_fft_tb;
     end
   endfunction
 
-  // Clocks
+  // Clocks. Rising edges fall at a fixed first edge plus whole periods, and
+  // the idle check predicts edges from these.
+  localparam real LR_FIRST_NS = 0.113;
+  localparam real SR_FIRST_NS = 0.371;
+  localparam real FAB_FIRST_NS = 0.757;
+  real lr_edge_period_ns;
+
   initial begin
     int period_ps;
     int high_ps;
@@ -130,8 +136,9 @@ module courser_fft_tb;
     end
     period_ps = int'(lr_period_ns * 1000.0);
     high_ps = (period_ps + 1) / 2;
+    lr_edge_period_ns = period_ps * 0.001;
     clk_lr = 1'b0;
-    #0.113;
+    #(LR_FIRST_NS);
     forever begin
       clk_lr = 1'b1;
       #(high_ps * 0.001);
@@ -142,7 +149,7 @@ module courser_fft_tb;
 
   initial begin
     clk_sr = 1'b0;
-    #0.371;
+    #(SR_FIRST_NS);
     forever begin
       clk_sr = 1'b1;
       #(SR_PERIOD_NS / 2.0);
@@ -153,7 +160,7 @@ module courser_fft_tb;
 
   initial begin
     clk_fab = 1'b0;
-    #0.757;
+    #(FAB_FIRST_NS);
     forever begin
       clk_fab = 1'b1;
       #(FAB_PERIOD_NS / 2.0);
@@ -754,6 +761,7 @@ module courser_fft_tb;
   bit          response_done;
   logic [31:0] response_data;
   bit          response_error;
+  realtime     request_accept;
 
   // What the response must be
   localparam int CHECK_NONE = 0;
@@ -789,6 +797,7 @@ module courser_fft_tb;
           finish_run();
         end
       end while (!ahb_hready);
+      request_accept = $realtime;
 
       #(HOLD_NS);
       ahb_hsel = 1'b0;
@@ -1574,9 +1583,40 @@ module courser_fft_tb;
     end
   end
 
+  // The mux's clk_lr backstop holds clk_sr off until the 17th clk_lr edge
+  // after the release, and clk_sr is selected again on the third clk_sr edge
+  // after that. The prediction is left out when an edge it counts from falls
+  // on another clock's edge, where the order in the simulator decides.
+  localparam int BACKSTOP_LR_EDGES = 17;
+  localparam int RESELECT_SR_EDGES = 3;
+  localparam real EDGE_MARGIN_NS = 0.02;
+
+  realtime reselect_time;
+  bit      reselect_done;
+  bit      reselect_clear;
+
+  task automatic predict_reselect();
+    realtime release_time;
+    realtime backstop_time;
+    release_time = $realtime;
+    reselect_done = 0;
+    reselect_clear = release_time - lr_edge > EDGE_MARGIN_NS;
+    @(posedge clk_lr);
+    reselect_clear &= $realtime - release_time > EDGE_MARGIN_NS;
+    repeat (BACKSTOP_LR_EDGES - 1) @(posedge clk_lr);
+    backstop_time = $realtime;
+    reselect_clear &= backstop_time - sr_edge > EDGE_MARGIN_NS;
+    @(posedge clk_sr);
+    reselect_clear &= $realtime - backstop_time > EDGE_MARGIN_NS;
+    repeat (RESELECT_SR_EDGES - 1) @(posedge clk_sr);
+    reselect_time = $realtime;
+    reselect_done = 1;
+  endtask
+
   task automatic reset_keep_enable();
     logic [31:0] status;
     int polls;
+    bit selected;
     for (int attempt = 0; attempt < 10; attempt++) begin
       @(posedge clk_fab);
       #0.3;
@@ -1584,17 +1624,30 @@ module courser_fft_tb;
       model_reset();
       #(eng_reset_ns + 1.1 * attempt);
       rst_eng_n = 1'b1;
+      fork
+        predict_reselect();
+      join_none
       restore_ready_rose = 0;
       restore_watch = 1;
 
+      // A STATUS read shows the selection as synchronized on the clk_fab edge
+      // before its address phase
       polls = 0;
       do begin
         reg_read(ADDR_STATUS, status);
         if (status[0] != 1'b1 && restore_ready_rose) begin
           fail($sformatf("sample_ready rose after the engine reset while STATUS still reads 0x%08h", status));
         end
+        selected = reselect_done && reselect_time < request_accept - FAB_PERIOD_NS;
+        if (reselect_clear && status[0] != selected) begin
+          fail($sformatf("STATUS.RATE_SELECTED reads %0b after the engine reset, but clk_sr is selected again at %0.3f ns",
+                         status[0], reselect_time));
+        end
         polls++;
       end while (status[3:0] != STATUS_RATE_SELECTED && polls < 200);
+      if (!reselect_clear) begin
+        $display("%0.3f ns: reselect time not judged, clock edges coincide", $realtime);
+      end
       if (status[3:0] != STATUS_RATE_SELECTED) begin
         fail($sformatf("rate restore with ENABLE set: STATUS still 0x%08h", status));
       end
@@ -1725,6 +1778,8 @@ module courser_fft_tb;
     switch_rate(0, beats_taken, beats_taken);
     flush_attempts(total_bins, total_records);
     check_counters(total_bins, total_records);
+    switch_rate(1, beats_taken, beats_taken);
+    idle_after_drop();
   endtask
 
   // Fabric resets between two packets: the flush case's last pixel has its
@@ -1799,6 +1854,116 @@ module courser_fft_tb;
     check_counters(int'(case_config[7]), case_records);
   endtask
 
+  // Rising edge of a clock strictly after time t. clear drops when t lies
+  // within EDGE_MARGIN_NS of an edge, where the simulator's order decides.
+  function automatic realtime edge_after(input realtime t, input real first, input real period,
+                                         inout bit clear);
+    realtime next_edge;
+    next_edge = first + ($floor((t - first) / period) + 1.0) * period;
+    if (next_edge - t < EDGE_MARGIN_NS || t - (next_edge - period) < EDGE_MARGIN_NS) begin
+      clear = 0;
+    end
+    return next_edge;
+  endfunction
+
+  // Engine idle after a fabric reset has cut a pixel's records. The flush
+  // case's last pixel has sent its first record when the reset starts, and
+  // its second, from group 1, is complete before the reset ends and waits for
+  // the flush. The flush request drops on the third clk_fab edge after
+  // rst_fab_n rises, and the engine is idle from the sixth clk_eng edge after
+  // that. A TABLE_SIN write is judged on the second clk_eng edge after the
+  // clk_fab edge two cycles after its address phase, and gets ERROR before
+  // the engine is idle. Its address phase is taken on the third clk_fab edge
+  // after the release, the first that a transfer can use. In short range the
+  // write is then judged one clk_eng cycle before or at the start of idle,
+  // depending on the phase. clk_fab edges meet clk_sr in five phases, and the
+  // release moves by one clk_fab cycle from one attempt to the next.
+  localparam int FLUSH_FAB_EDGES = 3;
+  localparam int IDLE_ENG_EDGES = 6;
+  localparam int ISSUE_FAB_CYCLES = 2;
+  localparam int SERVE_ENG_EDGES = 2;
+  localparam real DROP_RESET_NS = 2000.0;
+
+  task automatic idle_after_drop();
+    logic [31:0] status;
+    logic [31:0] data;
+    bit error;
+    bit clear;
+    realtime release_time;
+    realtime idle_time;
+    realtime serve_time;
+    int entry;
+    int judged;
+    int refused;
+    real eng_first;
+    real eng_period;
+    eng_first = source_rate ? SR_FIRST_NS : LR_FIRST_NS;
+    eng_period = source_rate ? SR_PERIOD_NS : lr_edge_period_ns;
+    read_case("flush");
+
+    // An entry that pixel 0x700's pass uses, so a wrong write shows in the
+    // next attempt's records
+    entry = 160;
+    judged = 0;
+    refused = 0;
+    for (int attempt = 0; attempt < 5; attempt++) begin
+      case_id_mask = 12'(12'h800 | ((attempt + 1) << 4));
+      expect_case();
+      queue_beats(case_id_mask, 0);
+      wait_records_taken(3);
+      if (beats_taken != source_count || case_record[2][64]) begin
+        fail("idle check: the fabric reset does not fall inside the last packet");
+      end
+
+      // The cosine is staged ahead of the reset, which only returns the
+      // map's registers to their reset values
+      reg_write(ADDR_TABLE + 16'(8 * entry), {15'h0, table_word[entry][16:0]});
+      #(HOLD_NS);
+      rst_fab_n = 1'b0;
+      packet_open = 0;
+      #(DROP_RESET_NS);
+      fab_cycles(attempt + 1);
+      #0.3;
+      rst_fab_n = 1'b1;
+      release_time = $realtime;
+      ready_must_stay_low = 1;
+      fab_cycles(2);
+      ahb_transfer(1, ADDR_TABLE + 16'(8 * entry + 4), {15'h0, table_word[entry][33:17]}, 3'd2, data, error);
+
+      clear = 1;
+      idle_time = edge_after(edge_after(release_time, FAB_FIRST_NS, FAB_PERIOD_NS, clear)
+                             + (FLUSH_FAB_EDGES - 1) * FAB_PERIOD_NS, eng_first, eng_period, clear)
+                  + (IDLE_ENG_EDGES - 1) * eng_period;
+      serve_time = edge_after(request_accept + ISSUE_FAB_CYCLES * FAB_PERIOD_NS, eng_first, eng_period, clear)
+                   + (SERVE_ENG_EDGES - 1) * eng_period;
+      if (!clear) begin
+        $display("%0.3f ns: idle check not judged, clock edges coincide", $realtime);
+      end else begin
+        judged++;
+        refused += int'(error);
+        $display("%0.3f ns: TABLE_SIN judged at %0.3f ns, engine idle from %0.3f ns, %s",
+                 $realtime, serve_time, idle_time, error ? "ERROR" : "OKAY");
+        if (error != (serve_time < idle_time)) begin
+          fail($sformatf("TABLE_SIN write judged at %0.3f ns got %s, but the engine is idle from %0.3f ns",
+                         serve_time, error ? "ERROR" : "OKAY", idle_time));
+        end
+      end
+
+      reg_write(ADDR_THRESHOLD, case_config[0]);
+      reg_write(ADDR_BIN_CAP, case_config[1]);
+      wait_status(STATUS_CONFIG_BUSY | STATUS_SWITCHING, 32'h0, 400, "fabric reset", status);
+      ready_must_stay_low = 0;
+      reg_write(ADDR_CTRL, (source_rate ? CTRL_RATE : 32'h0) | CTRL_ENABLE);
+      wait_status(STATUS_CONFIG_BUSY, 32'h0, 400, "enable after the fabric reset", status);
+    end
+    case_id_mask = '0;
+    $display("idle check: %0d attempts judged, %0d writes refused", judged, refused);
+    if (judged < 4 || refused == 0 || refused == judged) begin
+      fail($sformatf("idle check: %0d of %0d judged writes refused, so the start of idle was not bracketed",
+                     refused, judged));
+    end
+  endtask
+
   // Main
 
   initial begin
@@ -1863,7 +2028,7 @@ module courser_fft_tb;
       "workload": watchdog_ns = 120000.0;
       "edges": watchdog_ns = 150000.0;
       "rate": watchdog_ns = 200000.0;
-      "reset_fabric": watchdog_ns = 200000.0;
+      "reset_fabric": watchdog_ns = 250000.0;
       default: watchdog_ns = 90000.0;
     endcase
     fork
