@@ -118,7 +118,13 @@ module courser_fft_tb;
     end
   endfunction
 
-  // Clocks
+  // Clocks. Rising edges fall at a fixed first edge plus whole periods, and
+  // the idle check predicts edges from these.
+  localparam real LR_FIRST_NS = 0.113;
+  localparam real SR_FIRST_NS = 0.371;
+  localparam real FAB_FIRST_NS = 0.757;
+  real lr_edge_period_ns;
+
   initial begin
     int period_ps;
     int high_ps;
@@ -130,8 +136,9 @@ module courser_fft_tb;
     end
     period_ps = int'(lr_period_ns * 1000.0);
     high_ps = (period_ps + 1) / 2;
+    lr_edge_period_ns = period_ps * 0.001;
     clk_lr = 1'b0;
-    #0.113;
+    #(LR_FIRST_NS);
     forever begin
       clk_lr = 1'b1;
       #(high_ps * 0.001);
@@ -142,7 +149,7 @@ module courser_fft_tb;
 
   initial begin
     clk_sr = 1'b0;
-    #0.371;
+    #(SR_FIRST_NS);
     forever begin
       clk_sr = 1'b1;
       #(SR_PERIOD_NS / 2.0);
@@ -153,7 +160,7 @@ module courser_fft_tb;
 
   initial begin
     clk_fab = 1'b0;
-    #0.757;
+    #(FAB_FIRST_NS);
     forever begin
       clk_fab = 1'b1;
       #(FAB_PERIOD_NS / 2.0);
@@ -182,6 +189,11 @@ module courser_fft_tb;
   int          case_records;
   string       case_name;
 
+  // Idle cycles ahead of each pixel start, for cases with gaps.memh
+  int          case_gap [0:MAX_PIXELS-1];
+  int          case_gaps;
+  int          start_index;
+
   // Every file is checked for its length, since a missing file only warns
   task automatic read_case(input string name);
     case_name = name;
@@ -196,6 +208,7 @@ module courser_fft_tb;
     end
     case_beats = int'(case_config[2]);
     case_records = int'(case_config[3]);
+    case_gaps = 0;
 
     for (int i = 0; i <= case_beats && i < MAX_BEATS; i++) begin
       case_beat[i] = '1;
@@ -229,6 +242,30 @@ module courser_fft_tb;
              name, case_beats, case_records, case_config[0], case_config[1]);
   endtask
 
+  // One gap per pixel start of the loaded case
+  task automatic read_gaps();
+    logic [15:0] gap [0:MAX_PIXELS];
+    int starts;
+    starts = 0;
+    for (int i = 0; i < case_beats; i++) begin
+      starts += int'(case_beat[i][28]);
+    end
+    for (int i = 0; i <= MAX_PIXELS; i++) begin
+      gap[i] = '1;
+    end
+    $readmemh({case_root, "/", case_name, "/gaps.memh"}, gap);
+    if (starts == 0 || starts >= MAX_PIXELS || gap[starts-1] === '1 || gap[starts] !== '1) begin
+      fail($sformatf("case %s: gaps.memh does not hold %0d gaps", case_name, starts));
+      finish_run();
+      return;
+    end
+    for (int i = 0; i < starts; i++) begin
+      case_gap[i] = int'(gap[i]);
+    end
+    case_gaps = starts;
+    start_index = 0;
+  endtask
+
   task automatic read_table();
     for (int t = 0; t < 256; t++) begin
       table_word[t] = '1;
@@ -246,6 +283,7 @@ module courser_fft_tb;
   // Sample source and ingress bookkeeping
 
   logic [31:0] source_beat [0:MAX_BEATS-1];
+  int          source_idle [0:MAX_BEATS-1];
   int          source_count;
   int          source_next;
   int          source_limit;
@@ -333,6 +371,11 @@ module courser_fft_tb;
         return;
       end
       source_beat[source_count] = beat;
+      source_idle[source_count] = 0;
+      if (beat[28] && case_gaps > 0) begin
+        source_idle[source_count] = case_gap[start_index];
+        start_index++;
+      end
       source_count++;
     end
   endtask
@@ -370,13 +413,16 @@ module courser_fft_tb;
     end
   endtask
 
-  // Source: holds each beat until it is taken, on the selected clock
+  // Source: holds each beat until it is taken, on the selected clock, and
+  // stays idle for source_idle cycles ahead of a beat
   int eng_reset_edges;
 
   initial begin
     bit holding;
     logic [31:0] beat;
+    int idle;
     holding = 0;
+    idle = 0;
     beat = '0;
     eng_reset_edges = 0;
     sample_valid = 1'b0;
@@ -417,10 +463,13 @@ module courser_fft_tb;
       end
 
       if (!holding && source_next < source_count && source_next < source_limit) begin
-        if (source_gap_pct == 0 || $urandom_range(99) >= source_gap_pct) begin
+        if (idle < source_idle[source_next]) begin
+          idle++;
+        end else if (source_gap_pct == 0 || $urandom_range(99) >= source_gap_pct) begin
           beat = source_beat[source_next];
           source_next++;
           holding = 1;
+          idle = 0;
         end
       end
 
@@ -601,6 +650,7 @@ module courser_fft_tb;
           fail($sformatf("last record %017h does not belong to pixel 0x%03h", beat, close_id[tlast_count]));
         end
         latency = ($realtime - close_time[tlast_count]) / lr_period_ns;
+        $display("%0.3f ns: pixel 0x%03h latency %0.1f cycles", $realtime, beat[63:52], latency);
         if (latency > worst_latency) begin
           worst_latency = latency;
         end
@@ -711,6 +761,7 @@ module courser_fft_tb;
   bit          response_done;
   logic [31:0] response_data;
   bit          response_error;
+  realtime     request_accept;
 
   // What the response must be
   localparam int CHECK_NONE = 0;
@@ -746,6 +797,7 @@ module courser_fft_tb;
           finish_run();
         end
       end while (!ahb_hready);
+      request_accept = $realtime;
 
       #(HOLD_NS);
       ahb_hsel = 1'b0;
@@ -1056,20 +1108,46 @@ module courser_fft_tb;
     wait_records();
     check_case_counts(model_pixels, model_aborts, model_dropped);
     check_counters(int'(case_config[7]), case_records);
-    if (figures) begin
-      print_figures();
-    end
   endtask
 
-  task automatic print_figures();
+  // Sustained workload, then the pauses case on the same engine. The rate
+  // figure comes from the workload alone and the latency figure from both.
+  task automatic test_workload();
     real per_pixel;
+    real workload_latency;
+    int pixels;
+    int aborts;
+    int dropped;
+    int dropped_bins;
+    int records;
+    run_case("workload", 0, READY_ALWAYS, 1);
     if (start_count < 2 || tlast_count == 0) begin
       fail("too few pixels for the figures");
       return;
     end
     per_pixel = (start_time[start_count-1] - start_time[0]) / lr_period_ns / real'(start_count - 1);
+    workload_latency = worst_latency;
+    worst_latency = 0.0;
+    dropped_bins = int'(case_config[7]);
+    records = case_records;
+    pixels = model_pixels;
+    aborts = model_aborts;
+    dropped = model_dropped;
+
+    // Source held off ahead of pixel starts, so the FFT's zero segment runs
+    // while the next first segment completes
+    read_case("pauses");
+    read_gaps();
+    configure(CTRL_ENABLE);
+    expect_case();
+    queue_beats(12'h000, 0);
+    wait_records();
+    check_case_counts(model_pixels - pixels, model_aborts - aborts, model_dropped - dropped);
+    check_counters(dropped_bins + int'(case_config[7]), records + case_records);
+
+    $display("worst latency %0.1f cycles in the workload, %0.1f in the pauses case", workload_latency, worst_latency);
     $display("FIGURE cycles_per_pixel %0d", int'(per_pixel + 0.5));
-    $display("FIGURE latency_cycles %0d", int'(worst_latency + 0.5));
+    $display("FIGURE latency_cycles %0d", int'((workload_latency > worst_latency ? workload_latency : worst_latency) + 0.5));
   endtask
 
   // Ten samples of a new pixel follow the case and the source then stops. The
@@ -1505,9 +1583,40 @@ module courser_fft_tb;
     end
   end
 
+  // The mux's clk_lr backstop holds clk_sr off until the 17th clk_lr edge
+  // after the release, and clk_sr is selected again on the third clk_sr edge
+  // after that. The prediction is left out when an edge it counts from falls
+  // on another clock's edge, where the order in the simulator decides.
+  localparam int BACKSTOP_LR_EDGES = 17;
+  localparam int RESELECT_SR_EDGES = 3;
+  localparam real EDGE_MARGIN_NS = 0.02;
+
+  realtime reselect_time;
+  bit      reselect_done;
+  bit      reselect_clear;
+
+  task automatic predict_reselect();
+    realtime release_time;
+    realtime backstop_time;
+    release_time = $realtime;
+    reselect_done = 0;
+    reselect_clear = release_time - lr_edge > EDGE_MARGIN_NS;
+    @(posedge clk_lr);
+    reselect_clear &= $realtime - release_time > EDGE_MARGIN_NS;
+    repeat (BACKSTOP_LR_EDGES - 1) @(posedge clk_lr);
+    backstop_time = $realtime;
+    reselect_clear &= backstop_time - sr_edge > EDGE_MARGIN_NS;
+    @(posedge clk_sr);
+    reselect_clear &= $realtime - backstop_time > EDGE_MARGIN_NS;
+    repeat (RESELECT_SR_EDGES - 1) @(posedge clk_sr);
+    reselect_time = $realtime;
+    reselect_done = 1;
+  endtask
+
   task automatic reset_keep_enable();
     logic [31:0] status;
     int polls;
+    bit selected;
     for (int attempt = 0; attempt < 10; attempt++) begin
       @(posedge clk_fab);
       #0.3;
@@ -1515,17 +1624,30 @@ module courser_fft_tb;
       model_reset();
       #(eng_reset_ns + 1.1 * attempt);
       rst_eng_n = 1'b1;
+      fork
+        predict_reselect();
+      join_none
       restore_ready_rose = 0;
       restore_watch = 1;
 
+      // A STATUS read shows the selection as synchronized on the clk_fab edge
+      // before its address phase
       polls = 0;
       do begin
         reg_read(ADDR_STATUS, status);
         if (status[0] != 1'b1 && restore_ready_rose) begin
           fail($sformatf("sample_ready rose after the engine reset while STATUS still reads 0x%08h", status));
         end
+        selected = reselect_done && reselect_time < request_accept - FAB_PERIOD_NS;
+        if (reselect_clear && status[0] != selected) begin
+          fail($sformatf("STATUS.RATE_SELECTED reads %0b after the engine reset, but clk_sr is selected again at %0.3f ns",
+                         status[0], reselect_time));
+        end
         polls++;
       end while (status[3:0] != STATUS_RATE_SELECTED && polls < 200);
+      if (!reselect_clear) begin
+        $display("%0.3f ns: reselect time not judged, clock edges coincide", $realtime);
+      end
       if (status[3:0] != STATUS_RATE_SELECTED) begin
         fail($sformatf("rate restore with ENABLE set: STATUS still 0x%08h", status));
       end
@@ -1656,6 +1778,8 @@ module courser_fft_tb;
     switch_rate(0, beats_taken, beats_taken);
     flush_attempts(total_bins, total_records);
     check_counters(total_bins, total_records);
+    switch_rate(1, beats_taken, beats_taken);
+    idle_after_drop();
   endtask
 
   // Fabric resets between two packets: the flush case's last pixel has its
@@ -1730,6 +1854,116 @@ module courser_fft_tb;
     check_counters(int'(case_config[7]), case_records);
   endtask
 
+  // Rising edge of a clock strictly after time t. clear drops when t lies
+  // within EDGE_MARGIN_NS of an edge, where the simulator's order decides.
+  function automatic realtime edge_after(input realtime t, input real first, input real period,
+                                         inout bit clear);
+    realtime next_edge;
+    next_edge = first + ($floor((t - first) / period) + 1.0) * period;
+    if (next_edge - t < EDGE_MARGIN_NS || t - (next_edge - period) < EDGE_MARGIN_NS) begin
+      clear = 0;
+    end
+    return next_edge;
+  endfunction
+
+  // Engine idle after a fabric reset has cut a pixel's records. The flush
+  // case's last pixel has sent its first record when the reset starts, and
+  // its second, from group 1, is complete before the reset ends and waits for
+  // the flush. The flush request drops on the third clk_fab edge after
+  // rst_fab_n rises, and the engine is idle from the sixth clk_eng edge after
+  // that. A TABLE_SIN write is judged on the second clk_eng edge after the
+  // clk_fab edge two cycles after its address phase, and gets ERROR before
+  // the engine is idle. Its address phase is taken on the third clk_fab edge
+  // after the release, the first that a transfer can use. In short range the
+  // write is then judged one clk_eng cycle before or at the start of idle,
+  // depending on the phase. clk_fab edges meet clk_sr in five phases, and the
+  // release moves by one clk_fab cycle from one attempt to the next.
+  localparam int FLUSH_FAB_EDGES = 3;
+  localparam int IDLE_ENG_EDGES = 6;
+  localparam int ISSUE_FAB_CYCLES = 2;
+  localparam int SERVE_ENG_EDGES = 2;
+  localparam real DROP_RESET_NS = 2000.0;
+
+  task automatic idle_after_drop();
+    logic [31:0] status;
+    logic [31:0] data;
+    bit error;
+    bit clear;
+    realtime release_time;
+    realtime idle_time;
+    realtime serve_time;
+    int entry;
+    int judged;
+    int refused;
+    real eng_first;
+    real eng_period;
+    eng_first = source_rate ? SR_FIRST_NS : LR_FIRST_NS;
+    eng_period = source_rate ? SR_PERIOD_NS : lr_edge_period_ns;
+    read_case("flush");
+
+    // An entry that pixel 0x700's pass uses, so a wrong write shows in the
+    // next attempt's records
+    entry = 160;
+    judged = 0;
+    refused = 0;
+    for (int attempt = 0; attempt < 5; attempt++) begin
+      case_id_mask = 12'(12'h800 | ((attempt + 1) << 4));
+      expect_case();
+      queue_beats(case_id_mask, 0);
+      wait_records_taken(3);
+      if (beats_taken != source_count || case_record[2][64]) begin
+        fail("idle check: the fabric reset does not fall inside the last packet");
+      end
+
+      // The cosine is staged ahead of the reset, which only returns the
+      // map's registers to their reset values
+      reg_write(ADDR_TABLE + 16'(8 * entry), {15'h0, table_word[entry][16:0]});
+      #(HOLD_NS);
+      rst_fab_n = 1'b0;
+      packet_open = 0;
+      #(DROP_RESET_NS);
+      fab_cycles(attempt + 1);
+      #0.3;
+      rst_fab_n = 1'b1;
+      release_time = $realtime;
+      ready_must_stay_low = 1;
+      fab_cycles(2);
+      ahb_transfer(1, ADDR_TABLE + 16'(8 * entry + 4), {15'h0, table_word[entry][33:17]}, 3'd2, data, error);
+
+      clear = 1;
+      idle_time = edge_after(edge_after(release_time, FAB_FIRST_NS, FAB_PERIOD_NS, clear)
+                             + (FLUSH_FAB_EDGES - 1) * FAB_PERIOD_NS, eng_first, eng_period, clear)
+                  + (IDLE_ENG_EDGES - 1) * eng_period;
+      serve_time = edge_after(request_accept + ISSUE_FAB_CYCLES * FAB_PERIOD_NS, eng_first, eng_period, clear)
+                   + (SERVE_ENG_EDGES - 1) * eng_period;
+      if (!clear) begin
+        $display("%0.3f ns: idle check not judged, clock edges coincide", $realtime);
+      end else begin
+        judged++;
+        refused += int'(error);
+        $display("%0.3f ns: TABLE_SIN judged at %0.3f ns, engine idle from %0.3f ns, %s",
+                 $realtime, serve_time, idle_time, error ? "ERROR" : "OKAY");
+        if (error != (serve_time < idle_time)) begin
+          fail($sformatf("TABLE_SIN write judged at %0.3f ns got %s, but the engine is idle from %0.3f ns",
+                         serve_time, error ? "ERROR" : "OKAY", idle_time));
+        end
+      end
+
+      reg_write(ADDR_THRESHOLD, case_config[0]);
+      reg_write(ADDR_BIN_CAP, case_config[1]);
+      wait_status(STATUS_CONFIG_BUSY | STATUS_SWITCHING, 32'h0, 400, "fabric reset", status);
+      ready_must_stay_low = 0;
+      reg_write(ADDR_CTRL, (source_rate ? CTRL_RATE : 32'h0) | CTRL_ENABLE);
+      wait_status(STATUS_CONFIG_BUSY, 32'h0, 400, "enable after the fabric reset", status);
+    end
+    case_id_mask = '0;
+    $display("idle check: %0d attempts judged, %0d writes refused", judged, refused);
+    if (judged < 4 || refused == 0 || refused == judged) begin
+      fail($sformatf("idle check: %0d of %0d judged writes refused, so the start of idle was not bracketed",
+                     refused, judged));
+    end
+  endtask
+
   // Main
 
   initial begin
@@ -1744,6 +1978,11 @@ module courser_fft_tb;
     source_count = 0;
     source_next = 0;
     source_limit = MAX_BEATS;
+    for (int i = 0; i < MAX_BEATS; i++) begin
+      source_idle[i] = 0;
+    end
+    case_gaps = 0;
+    start_index = 0;
     source_gap_pct = 0;
     source_rate = 0;
     beats_taken = 0;
@@ -1789,7 +2028,7 @@ module courser_fft_tb;
       "workload": watchdog_ns = 120000.0;
       "edges": watchdog_ns = 150000.0;
       "rate": watchdog_ns = 200000.0;
-      "reset_fabric": watchdog_ns = 200000.0;
+      "reset_fabric": watchdog_ns = 250000.0;
       default: watchdog_ns = 90000.0;
     endcase
     fork
@@ -1811,7 +2050,7 @@ module courser_fft_tb;
 
     $display("test %s, clk_lr period %0.4f ns, cases in %s", test_name, lr_period_ns, case_root);
     case (test_name)
-      "workload": run_case("workload", 0, READY_ALWAYS, 1);
+      "workload": test_workload();
       "multibin": run_case("multibin", 0, READY_ALWAYS, 0);
       "stagger": run_case("stagger", 0, READY_ALWAYS, 0);
       "flagrule": begin
