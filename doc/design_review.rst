@@ -214,3 +214,174 @@ specification, each reviewed the same way.
      - Adopted.
      - Bench case stagger; an assertion in the buffers that no two requests
        reach one macro in a cycle.
+
+Flag rule on the last segment
+-----------------------------
+
+Rows F1 to F11 review the change that applies the flag rule to the last
+segment's powers as they are written, in place of a scan of the held bank (see
+RTL freeze in the Courser-FFT specification). Each case was worked by hand
+through the specification and the changed ``coarse_power``, with the last
+bank write (bin 63) in cycle T. No simulation was run for this review, and the
+Interface document and the RTL of the coarse FFT were not read. The verdict
+column says whether the new structure gives the specified result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Case worked
+     - Verdict
+     - Fix
+     - Covered by
+   * - F1
+     - A tone at the top of the band, so that P[63] > THRESHOLD and
+       128 P[62] < 151 P[63]. The specification flags bin 63 (``beats(63)``
+       is taken as true) and keeps it while fewer than BIN_CAP bins below it
+       are flagged. Bin 63 is written in T and passes the pair stage in T+1
+       (right neighbour forced to 0), the ratio stage in T+2 and the sign
+       registers in T+3, which write ``beats(62)`` and ``beats(63)`` at the
+       end of T+3. The mask is formed in T+4 from them and from the count of
+       flags in bins 0 to 61, and the flag event is in T+5, as the
+       specification states. With BIN_CAP 1 and a second flag at bin 10, bin
+       63 is dropped and counted once; alone, it is kept.
+     - Holds
+     - None needed.
+     - TBD
+   * - F2
+     - Bin 1 against the DC bin. With P[0] = 1,000, P[1] = 800, P[2] = 100 and
+       THRESHOLD 50, 128,000 >= 120,800 makes ``beats(0)`` true and bin 1 is
+       not flagged. With P[0] = 600 (76,800 < 120,800) bin 1 is flagged. Bin
+       1 is the first odd bin of the last segment and arrives after every even
+       bin, so its pair stage finds P[0] and P[2] in the even-power registers
+       and writes ``beats(0)`` and ``beats(1)``. Bin 0 itself is masked by
+       b >= 1.
+     - Holds
+     - None needed.
+     - TBD
+   * - F3
+     - THRESHOLD or BIN_CAP written during the last segment. The
+       specification samples both when bin 0 of the last segment is written.
+       The RTL captures the configuration inputs in the cycle in which bin 0
+       is in its write step: a bundle that changes at the edge that starts
+       that cycle applies to this pixel, and one that changes at the edge that
+       ends it applies to the next pixel. Both values arrive in one bundle,
+       so a pixel never sees a new THRESHOLD with an old BIN_CAP. Bin 0's own
+       threshold bit is compared with the previous pixel's THRESHOLD, which
+       has no effect because bin 0 is never flagged. Note that a write that
+       lands between bin 0 and bin 63 of the last segment (about 128 cycles)
+       now applies to the next pixel, where the frozen RTL applied it to this
+       one. This is the behaviour that the specification now states.
+     - Holds
+     - None needed.
+     - TBD
+   * - F4
+     - A pixel aborted in its last segment (a pixel start or ABORT after
+       sample 896 and before sample 1,024). The specification requires one
+       aborted event, no flags and no change to the held bank. Bins marked
+       aborted neither write the bank nor enter the flag registers, the
+       aborted pixel end sets the pending abort, and the event leaves once no
+       flag rule is running. The even-power, threshold and ``beats()``
+       registers keep the previous pixel's values until the next last
+       segment overwrites them. The last segment's bins leave the FFT only
+       after its 128th sample has entered, so an abort can never reach a last
+       segment whose bins are being written.
+     - Holds
+     - None needed.
+     - TBD
+   * - F5
+     - Marks of the last segment. The RTL now reads ``in_last``,
+       ``in_aborted`` and ``in_buf`` on every bin of the last segment. It
+       starts the rule and samples THRESHOLD, BIN_CAP and the buffer at bin 0
+       and ends it at bin 63, where the frozen RTL read the marks at bin 63
+       only. The specification does not say that every bin of a segment
+       carries the same marks. A last segment with ``in_aborted`` low on bin
+       0 and high on bin 63 leaves the rule running, so the pending abort
+       waits until a younger pixel's flag event has left (the order is
+       swapped), and with no further pixel ``idle`` stays low and a rate
+       change never drains. With the mark high on bin 0 only, bins 1 to 63
+       are flagged with the previous pixel's THRESHOLD, BIN_CAP and buffer.
+       No input at the block ports was found that produces either case,
+       because an abort cannot reach a segment that is being written (F4).
+     - Unclear
+     - State in the coarse spectrum section that every bin of a segment
+       carries its segment's marks, and check it with an assertion in
+       ``coarse_power``.
+     - TBD
+   * - F6
+     - Engine reset in mid-pixel, in the last segment, and between bin 63's
+       write and the flag event. The specification discards the pixel and
+       clears the counters. The reset clears every valid bit of the rule (the
+       pair, ratio and sign stages, the rank stages, the running flag), the
+       pending abort, the mask and the counter, so no event leaves for the
+       discarded pixel. The registers without reset (even powers, threshold
+       bits, ``beats()``, sampled THRESHOLD, BIN_CAP and buffer, rank sums)
+       are all written again by the next last segment before they are read.
+       In four-state simulation bin 0's threshold bit is unknown for the
+       first pixel after power-up, but the b >= 1 term masks it to 0.
+     - Holds
+     - None needed.
+     - TBD
+   * - F7
+     - Bank swap while AHB-Lite reads the held bank. The specification lets
+       the held bank be read until the next swap. The rule no longer reads
+       the held bank, so readback is never held off (the frozen RTL held it
+       off for the 65 steps of the scan). A read issued in T returns the
+       previous pixel's word, and one issued from T+1 on returns the new
+       pixel's word, always one whole word from one bank. The next pixel's
+       first bin can write the freed bank in T+2, the cycle in which a read
+       from T is captured. The first segment does not read the bank and the
+       write lands at the end of T+2, so the old word is captured. This
+       cycle pattern is unchanged from the frozen RTL.
+     - Holds
+     - None needed.
+     - TBD
+   * - F8
+     - BIN_CAP of 0, 32, 33 to 64 and 65 to 127. The RTL treats 0 and every
+       value above 32 as 32, and the frozen RTL treated 0 and every value
+       above 64 as 64. Both keep every flag, because two neighbours are never
+       both flagged and at most 32 bins (1, 3, ..., 63) can be. With 32 flags
+       and BIN_CAP 31, bin 63 is dropped and the counter adds 1. With 32,
+       33, 64, 127 or 0 every flag is kept and nothing is counted. The
+       dropped-bin count is now added in one step after the flag event, so a
+       counter read never sees part of a pixel's drops. The flag rule section
+       does not define BIN_CAP 0, and read literally ("the first BIN_CAP
+       flagged bins are kept") a pixel with one flagged bin and BIN_CAP 0
+       would keep none and count one. Both RTL versions keep it.
+     - Unclear
+     - None needed in the RTL. The specification should say that BIN_CAP 0
+       means no cap, unless the Interface register table already does.
+     - TBD
+   * - F9
+     - Equal powers and rank ties. With P[10] = P[11] = 5,000 and zero
+       neighbours, 640,000 < 755,000 makes ``beats(10)`` false, so bin 11 is
+       flagged and bin 10 is not. A flat spectrum above THRESHOLD flags bin
+       63 only. BIN_CAP ranks by bin position, so there are no ties. Ranks
+       are counted over 32 pairs of bins, each holding at most one flag, and
+       the rank sums stay between -32 and +30, inside their 6-bit and 7-bit
+       signed ranges.
+     - Holds
+     - None needed.
+     - TBD
+   * - F10
+     - Settling of bins 0 to 61 before the ranks are counted, with bins at
+       the closest spacing. Bin 31, the odd bin before bin 63, is written in
+       T-2 and its ``beats()`` are written at the end of T+1, and the ranks
+       are counted from them in T+2. There is no spare cycle. The margin
+       relies on the input stage, which issues bins on even cycles only, so
+       two bank writes are never closer than two cycles.
+     - Holds
+     - None needed.
+     - TBD
+   * - F11
+     - Two pixels back to back, the next pixel's first segment directly
+       behind the last one, so that its bin 0 is written in T+2. The pair,
+       ratio and sign data registers load in every cycle, but bin 63's values
+       stay one stage ahead of the new bins, and the valid bits, which are
+       set only by odd bins of a last segment, keep the new bins out of
+       ``beats()``. The flag registers are written only by a last segment,
+       which comes at least seven segments later.
+     - Holds
+     - None needed.
+     - TBD
