@@ -245,10 +245,10 @@ column says whether the new structure gives the specified result.
        end of T+3. The mask is formed in T+4 from them and from the count of
        flags in bins 0 to 61, and the flag event is in T+5, as the
        specification states. With BIN_CAP 1 and a second flag at bin 10, bin
-       63 is dropped and counted once; alone, it is kept.
+       63 is dropped and counted once. Alone, it is kept.
      - Holds
      - None needed.
-     - TBD
+     - Not covered. The highest flagged bin in any case is 59 (buffers).
    * - F2
      - Bin 1 against the DC bin. With P[0] = 1,000, P[1] = 800, P[2] = 100 and
        THRESHOLD 50, 128,000 >= 120,800 makes ``beats(0)`` true and bin 1 is
@@ -259,7 +259,10 @@ column says whether the new structure gives the specified result.
        b >= 1.
      - Holds
      - None needed.
-     - TBD
+     - Bench run edges in part: pixel 0x7C0, a DC level that saturates bin 0,
+       must give an empty record, so its leakage into bin 1 may not flag.
+       A tone in bin 1 is not covered (the lowest flagged bin is 2, in
+       stagger).
    * - F3
      - THRESHOLD or BIN_CAP written during the last segment. The
        specification samples both when bin 0 of the last segment is written.
@@ -275,7 +278,9 @@ column says whether the new structure gives the specified result.
        one. This is the behaviour that the specification now states.
      - Holds
      - None needed.
-     - TBD
+     - Not covered. Every case writes THRESHOLD and BIN_CAP before its
+       traffic. The reset_fabric run writes THRESHOLD while older pixels are
+       in the engine, but checks their records by framing only.
    * - F4
      - A pixel aborted in its last segment (a pixel start or ABORT after
        sample 896 and before sample 1,024). The specification requires one
@@ -289,7 +294,10 @@ column says whether the new structure gives the specified result.
        segment whose bins are being written.
      - Holds
      - None needed.
-     - TBD
+     - Not covered in the last segment. The edges run aborts pixels after 100
+       and 500 samples and at a segment boundary after 256 samples, then
+       checks the held bank. The registers and rate runs abort after 300
+       samples.
    * - F5
      - Marks of the last segment. The RTL now reads ``in_last``,
        ``in_aborted`` and ``in_buf`` on every bin of the last segment. It
@@ -308,7 +316,7 @@ column says whether the new structure gives the specified result.
      - State in the coarse spectrum section that every bin of a segment
        carries its segment's marks, and check it with an assertion in
        ``coarse_power``.
-     - TBD
+     - Not covered. No run gives the marks of one segment different values.
    * - F6
      - Engine reset in mid-pixel, in the last segment, and between bin 63's
        write and the flag event. The specification discards the pixel and
@@ -322,12 +330,15 @@ column says whether the new structure gives the specified result.
        first pixel after power-up, but the b >= 1 term masks it to 0.
      - Holds
      - None needed.
-     - TBD
+     - Bench run reset_engine and the reset sweep reset the engine with
+       traffic in flight, but neither places a reset in a last segment or
+       between bin 63's write and the flag event, so those are not covered.
+       The four-state reset check sends one pixel after power-up.
    * - F7
      - Bank swap while AHB-Lite reads the held bank. The specification lets
        the held bank be read until the next swap. The rule no longer reads
        the held bank, so readback is never held off (the frozen RTL held it
-       off for the 65 steps of the scan). A read issued in T returns the
+       off for the 64 reads of the scan). A read issued in T returns the
        previous pixel's word, and one issued from T+1 on returns the new
        pixel's word, always one whole word from one bank. The next pixel's
        first bin can write the freed bank in T+2, the cycle in which a read
@@ -336,7 +347,9 @@ column says whether the new structure gives the specified result.
        cycle pattern is unchanged from the frozen RTL.
      - Holds
      - None needed.
-     - TBD
+     - Not covered. COARSE is read only after the flagrule, backpressure and
+       edges cases, with the engine idle, and the reset sweep's readback
+       reads PIXELS.
    * - F8
      - BIN_CAP of 0, 32, 33 to 64 and 65 to 127. The RTL treats 0 and every
        value above 32 as 32, and the frozen RTL treated 0 and every value
@@ -352,18 +365,22 @@ column says whether the new structure gives the specified result.
      - Unclear
      - None needed in the RTL. The specification should say that BIN_CAP 0
        means no cap, unless the Interface register table already does.
-     - TBD
+     - Bench runs stagger (BIN_CAP 0), multibin (65), workload (64) and cap
+       (2, two bins dropped). 32 flags under BIN_CAP 31 or 32, values 33 to
+       63 and 66 to 127, and a counter read during a drop are not covered.
    * - F9
      - Equal powers and rank ties. With P[10] = P[11] = 5,000 and zero
        neighbours, 640,000 < 755,000 makes ``beats(10)`` false, so bin 11 is
        flagged and bin 10 is not. A flat spectrum above THRESHOLD flags bin
        63 only. BIN_CAP ranks by bin position, so there are no ties. Ranks
        are counted over 32 pairs of bins, each holding at most one flag, and
-       the rank sums stay between -32 and +30, inside their 6-bit and 7-bit
+       the rank sums stay between -32 and +31, inside their 6-bit and 7-bit
        signed ranges.
      - Holds
      - None needed.
-     - TBD
+     - Bench runs flagrule (tones at 164.0 and 84.0, next to the ratio
+       boundary) and cap (the two lowest of four flags kept). Exactly equal
+       powers and a flat spectrum are not covered.
    * - F10
      - Settling of bins 0 to 61 before the ranks are counted, with bins at
        the closest spacing. Bin 31, the odd bin before bin 63, is written in
@@ -373,7 +390,10 @@ column says whether the new structure gives the specified result.
        two bank writes are never closer than two cycles.
      - Holds
      - None needed.
-     - TBD
+     - Not covered in a way that would show a late count. Flags at bins 30
+       (multibin) and 32 (workload) depend on bin 31's ``beats()``, but
+       their caps never bite, so a wrong count would change neither the
+       records nor DROPPED_BINS.
    * - F11
      - Two pixels back to back, the next pixel's first segment directly
        behind the last one, so that its bin 0 is written in T+2. The pair,
@@ -384,4 +404,6 @@ column says whether the new structure gives the specified result.
        which comes at least seven segments later.
      - Holds
      - None needed.
-     - TBD
+     - Bench run workload (pixels at full rate, every record checked). The
+       bench does not measure whether its pixels meet with the next bin 0 in
+       T+2.
