@@ -6,15 +6,16 @@ reads the pixel's buffer about one segment behind the ingress writer, windows
 each 128-sample segment and transforms it in a 128-point radix-2\ :sup:`2`
 single-path delay-feedback (SDF) FFT at one sample per cycle. The power of
 bins 0 to 63 is summed over the pixel's eight segments in one 64x21 bank while
-the other bank holds the previous pixel. At the end of a pixel the banks swap,
-a scan flags the occupied bins, and one flag event goes to the scheduler.
+the other bank holds the previous pixel. The flag rule marks the occupied
+bins as the last segment's powers are written, the banks swap at the end of
+the pixel, and one flag event goes to the scheduler.
 
 All arithmetic is exact integer arithmetic. The Python model
 ``model/coarse.py`` computes the same values bit for bit, stage by stage
 (``fft_nodes``), and it is the reference for the testbenches. The modules are
 ``coarse_fft`` (reader, control and the FFT built from ``hann_window``,
 ``fft_stage``, ``fft_twiddle`` and ``fft_eighth``) and ``coarse_power``
-(squarer, banks in two ``coarse_ram`` wrappers, scan and readback).
+(squarer, banks in two ``coarse_ram`` wrappers, flag rule and readback).
 
 Arithmetic
 ----------
@@ -366,25 +367,32 @@ sum and saturation are formed in step 3 and the bank is written in step 4, on
 an even cycle, so reads and writes never meet on its single port. Segment 0
 writes its terms without reading, and an aborted pixel's bins neither read
 nor write. After the last write of a pixel (bin 63 of its last segment) the
-banks swap and the scan starts.
+banks swap.
 
-Scan
-~~~~
+Flag rule
+~~~~~~~~~
 
-The scan reads the held bank from bin 0 to 63, one bin a cycle, and decides
-bin b - 1 when P[b] arrives, with a 65th step for bin 63. THRESHOLD and
-BIN_CAP are sampled in the swap cycle. The flag event (``flag_valid`` for one
-cycle, ``flag_buf``, ``flag_mask`` with bit b set for each kept bin) leaves
-69 cycles after the swap. An aborted pixel's event has a zero mask and waits
-for a running scan, so events keep the start order.
+The flag rule runs on the last segment's powers as they are written, since a
+scan of the held bank after the swap took 69 cycles and put a pixel behind
+the FFT's zero segment over the latency limit. The last segment delivers its
+bins in bit-reversed order, the even bins first and bin 63 last, one bin every
+other cycle. THRESHOLD and BIN_CAP are sampled when bin 0 is written. Each
+even power is kept in a register as it is written, and each odd bin, when it
+arrives, settles ``beats()`` with both of its neighbours and so decides the
+rule for itself and for the even bins around it. Bins 0 to 61 are ranked for
+BIN_CAP while bin 63 passes the last two stages of the rule, and bins 62 and
+63 join them in the flag event. The flag event (``flag_valid`` for one cycle,
+``flag_buf``, ``flag_mask`` with bit b set for each kept bin) leaves 5 cycles
+after the last bank write. An aborted pixel's event has a zero mask and waits
+for a running flag rule, so events keep the start order.
 
 Readback
 ~~~~~~~~
 
-A ``crd_req`` is held until the held bank's port is free of the scan, then
-read. ``crd_ack`` and ``crd_data`` come three cycles after the read. A request
-that arrives in a swap cycle is served after that pixel's scan and returns the
-new pixel's value.
+A ``crd_req`` reads the held bank in the next cycle, since the flag rule
+never reads it. ``crd_ack`` and ``crd_data`` come three cycles after the
+read. A request that meets a swap returns one whole word of either the older
+or the newer pixel's bank.
 
 Interface between the modules
 -----------------------------

@@ -644,6 +644,3 @@ Known weaknesses
   abstracts only.
 - The clock switching test on the netlist has no delays, so the mux's timing
   in the layout is covered by static timing alone.
-- A pixel that waits behind the FFT's zero segment in full-rate traffic can
-  see 2,646 cycles of latency against 2,600 (specification, section Latency
-  and throughput).

@@ -341,11 +341,11 @@ The first row assumes samples at full rate, which leaves the FFT one segment
 behind the writer. A zero segment that starts just before the next pixel's
 first segment completes adds up to 122 cycles for that pixel and the pixels
 behind it, until the samples pause and the FFT catches up. That case reaches
-2,581 cycles by the table, within the limit. With the source held off for 0 to
-130 cycles ahead of pixel 2, 5 or 9 of the workload, the worst measured is
-2,564.6 cycles, at a gap of 6 (run record of the latency behind a zero
-segment). The sustained workload gives 2,444 (``FIGURE latency_cycles`` of the
-top-level testbench).
+2,581 cycles by the table, within the limit. The top-level testbench's
+pauses case holds the source off for 0 to 130 cycles ahead of a pixel of
+full-rate traffic, and its ``FIGURE latency_cycles``, the worst over that case
+and the workload, is 2,564 cycles on the RTL of commit 357b5cb, with the worst
+at a gap of 6. The sustained workload alone gives 2,444.
 
 A pixel with more flagged bins than there are free groups needs a further pass
 of 2,048 cycles for each further LANE_GROUPS bins. At one occupied bin per
