@@ -239,6 +239,40 @@ if {$stage eq "final"} {
   }
 }
 
+# Stages of the latest sink's path: each cell from its input to its output,
+# and the wire from its output to the next input, with the distance between
+# the two pins
+proc latest_path {sink clock corner} {
+  global parent entry
+  set steps {}
+  set node $sink
+  while {$node ne ""} {
+    lappend steps $node
+    if {[info exists entry($node)]} {
+      lappend steps $entry($node)
+    }
+    set node $parent($node)
+  }
+  set steps [lreverse $steps]
+  set lines {}
+  set previous ""
+  foreach step $steps {
+    set arrival [late_arrival $step $clock $corner]
+    lassign [$step getAvgXY] found x y
+    set x [expr {double($x) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set y [expr {double($y) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    if {$previous ne ""} {
+      lassign $previous previous_arrival previous_x previous_y previous_output
+      set kind [expr {$previous_output ? "wire" : "cell"}]
+      set length [expr {$previous_output ? abs($x - $previous_x) + abs($y - $previous_y) : 0.0}]
+      lappend lines [format "  %-4s %7.1f %7.1f um  %-28s %s" $kind [expr {$arrival - $previous_arrival}] $length \
+        [[[$step getInst] getMaster] getName] [$step getName]]
+    }
+    set previous [list $arrival $x $y [$step isOutputSignal]]
+  }
+  return $lines
+}
+
 set title [dict get [list cts "clk_eng in $mode (from $source_clock), ps" \
   final "clk_eng in $mode (from $source_clock) after final, extracted, ps"] $stage]
 set table [list $title "[llength $sinks] sinks, $cells buffers and gates below the mux, [llength $taps] taps" ""]
@@ -271,6 +305,9 @@ foreach corner $stage_corners {
       lappend unmeasured_sinks [get_full_name [get_pins [$sink getName]]]
       continue
     }
+    if {$latest eq "" || $arrival > $latest} {
+      set latest_sink $sink
+    }
     set latest [expr {$latest eq "" ? $arrival : max($latest, $arrival)}]
     set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
     if {[info exists tap_of($sink)] && $tap_arrival($tap_of($sink)) ne ""} {
@@ -282,6 +319,7 @@ foreach corner $stage_corners {
   }
   set insertion $latest
   set skew [expr {$latest - $earliest}]
+  set latest_path($corner) [latest_path $latest_sink $source_clock $corner]
   lappend table [format "%-6s %8.1f %8.1f %8.1f %8.1f %10.1f %8.1f" $corner $mux_arrival $worst_trunk $worst_pads $worst_below \
     $insertion $skew]
 }
@@ -290,6 +328,10 @@ lappend table [format "%-6s %8d %8d %8s %8d %10d %8d" budget [dict get $split_bu
 lappend table "" "pins: clock pin to the mux output; trunk: mux output to the padding or the input of a tap"
 lappend table "pads: padding in front of a tap; below: tap input to a sink"
 lappend table "insertion: latest sink; skew: latest minus earliest sink"
+foreach corner $stage_corners {
+  lappend table "" "latest sink at $corner, ps and Manhattan distance between the pins"
+  lappend table {*}$latest_path($corner)
+}
 
 if {$stage eq "cts"} {
   set report [open $reports/cts_$mode.txt w]

@@ -1,5 +1,5 @@
-# Clock tree: the clk_eng mux at the west pins, an H-tree along the strip to
-# the taps of sixteen regions, the clock gates as taps beside them, local
+# Clock tree: the clk_eng mux at the west pins, a spine along the strip with
+# a drop to the taps of each region, the clock gates as taps beside them, local
 # trees, and padding of the shallow taps; then timing repair with the tree in place
 set stage_corners {ss ff}
 source flow/load.tcl
@@ -190,67 +190,10 @@ proc centroid {iterms} {
     [expr {$y / $count / [[ord::get_db_block] getDbUnitsPerMicron]}]]
 }
 
-# Trunk
-# Two repeaters carry clk_eng from the mux to the middle of the strip, where
-# an H-tree along x splits it in three levels of branch buffers down to the
-# column centres. Every column is the same wire length and the same number of
-# cells from the mux, so the trunk needs no padding. The trunk nets take a
-# wide rule on M4 to M7, the first wide entry of each layer's width table
-# (0.12 um on M4 and M5, 0.16 um on M6 and M7) at the wide-wire spacing,
-# since the router may put them on any clock layer.
-set repeater_master BUFx16f_ASAP7_75t_SL
-set branch_master BUFx24_ASAP7_75t_SL
-set tap_master BUFx24_ASAP7_75t_SL
-set trunk_y [expr {($core_y0 + $core_y1) / 2 + 10.0}]
-set strip_width [expr {$core_x1 - $core_x0}]
-set middle [expr {($core_x0 + $core_x1) / 2}]
-set trunk_nets {}
-
-set net $clk_eng
-set repeater_start [expr {$core_x0 + 5.0}]
-set repeater_x [list $repeater_start [expr {($repeater_start + $middle) / 2}]]
-foreach x $repeater_x node {0 1} {
-  set y [expr {$node == 0 ? $mux_y : $trunk_y}]
-  set buffer [new_buffer clock_spine_$node $repeater_master $x $y $net]
-  set net [[$buffer findITerm Y] getNet]
-  lappend trunk_nets $net
-}
-
-# Branch levels
-# A node at level k sits at the centre of its share of the strip and feeds
-# the two halves of that share.
-set level_nodes [list [list $middle $net]]
-set branch_count 0
-for {set level 0} {$level < 3} {incr level} {
-  set offset [expr {$strip_width / pow(2, $level + 2)}]
-  set next_nodes {}
-  foreach item $level_nodes {
-    lassign $item x input_net
-    set buffer [new_buffer clock_branch_$branch_count $branch_master $x $trunk_y $input_net]
-    incr branch_count
-    set net [[$buffer findITerm Y] getNet]
-    lappend trunk_nets $net
-    if {$level == 2} {
-      foreach side {-1 1} {
-        set column_net([expr {int(($x + $side * $offset - $core_x0) / $strip_width * $tap_columns)}]) $net
-      }
-    } else {
-      lappend next_nodes [list [expr {$x - $offset}] $net] [list [expr {$x + $offset}] $net]
-    }
-  }
-  set level_nodes $next_nodes
-}
-
-create_ndr -name clock_trunk -width {M2:M3 *1 M4:M5 0.12 M6:M7 0.16} -spacing {M2:M3 *1 M4:M7 0.072}
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
-
 # Tap points of each region
 for {set column 0} {$column < $tap_columns} {incr column} {
   foreach row {0 1} {
     set region [expr {$row * $tap_columns + $column}]
-    set branch_net($region) $column_net($column)
     set loads {}
     if {[info exists region_sinks($region)]} {
       set loads $region_sinks($region)
@@ -264,6 +207,58 @@ for {set column 0} {$column < $tap_columns} {incr column} {
       set tap_point($region) [centroid $loads]
     }
   }
+}
+
+# Trunk
+# Repeaters about 100 um apart carry clk_eng east from the mux along the
+# middle of the strip. A drop buffer on the spine at the centre of each
+# column takes it off to the taps and gates of one row of that column. A drop
+# placed among its loads hangs its input wire on the spine instead, which
+# made the spine 30% slower. The east columns are the latest, four repeaters
+# and a drop from the mux. The west columns are earlier by their share of the
+# spine, which the padding of their taps takes up within the skew budget, so
+# no pad is needed on the latest path. The trunk nets take a wide rule, the
+# first wide entry of each layer's width table at the wide-wire spacing.
+set repeater_master BUFx16f_ASAP7_75t_SL
+set drop_master BUFx24_ASAP7_75t_SL
+set tap_master BUFx24_ASAP7_75t_SL
+set trunk_y [expr {($core_y0 + $core_y1) / 2 + 10.0}]
+set strip_width [expr {$core_x1 - $core_x0}]
+set repeater_pitch 100.0
+set trunk_nets {}
+
+set net $clk_eng
+set repeater_x {}
+for {set x [expr {$core_x0 + 5.0}]} {$x < $core_x1 - $column_width} {set x [expr {$x + $repeater_pitch}]} {
+  set node [llength $repeater_x]
+  set y [expr {$node == 0 ? $mux_y : $trunk_y}]
+  set buffer [new_buffer clock_spine_$node $repeater_master $x $y $net]
+  set net [[$buffer findITerm Y] getNet]
+  lappend trunk_nets $net
+  lappend repeater_x $x
+  set spine_net($node) $net
+}
+
+for {set column 0} {$column < $tap_columns} {incr column} {
+  set x [expr {$core_x0 + ($column + 0.5) * $column_width}]
+  set segment 0
+  foreach start $repeater_x node [lsearch -all $repeater_x *] {
+    if {$start <= $x} {
+      set segment $node
+    }
+  }
+  foreach row {0 1} {
+    set region [expr {$row * $tap_columns + $column}]
+    if {![info exists tap_point($region)]} continue
+    set drop [new_buffer clock_drop_$region $drop_master $x [expr {$trunk_y + 2.0 * $row - 1.0}] $spine_net($segment)]
+    set branch_net($region) [[$drop findITerm Y] getNet]
+    lappend trunk_nets $branch_net($region)
+  }
+}
+
+create_ndr -name clock_trunk -width {M2:M3 *1 M4:M5 0.12 M6:M7 0.16} -spacing {M2:M3 *1 M4:M7 0.072}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 set tap_sinks 400
@@ -373,37 +368,37 @@ detailed_placement
 estimate_parasitics -placement
 
 # Trees below the taps and the gates
-# Only the listed nets get a tree, so the trunk keeps its shape and the mux
-# inputs get no buffer.
-set tree_nets [lmap net [concat $tap_nets $gate_nets [list $fab_tree_net]] {$net getName}]
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 -repair_clock_nets
-
-# The tree builder starts each tree with a buffer right at its root, where a
-# buffer or a gate already drives: that buffer goes, and its loads move up.
-set removed 0
+# Each tap and each gate drives its leaf buffers directly, one for every
+# group of at most leaf_sinks sinks cut by place, so that every register is
+# two cells below the spine's drop. The tree builder put a level of its own
+# between the tap and the leaves, about 30 ps at SS. A gate with few
+# registers drives them itself. Only clk_fab gets the tree builder's tree.
+set leaf_master BUFx16f_ASAP7_75t_SL
+set leaf_sinks 32
+set leaves 0
 foreach root_net [concat $tap_nets $gate_nets] {
-  set loads {}
+  set sinks {}
   foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+      lappend sinks $iterm
     }
   }
-  if {[llength $loads] != 1} continue
-  set buffer [[lindex $loads 0] getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]]} continue
-  set buffer_net [[$buffer findITerm Y] getNet]
-  foreach iterm [$buffer_net getITerms] {
-    if {[$iterm isInputSignal]} {
+  if {[llength $sinks] <= $leaf_sinks} continue
+  foreach group [split_by_place $sinks $leaf_sinks] {
+    lassign [centroid $group] x y
+    set leaf [new_buffer clock_leaf_$leaves $leaf_master $x $y $root_net]
+    set leaf_net [[$leaf findITerm Y] getNet]
+    foreach iterm $group {
       $iterm disconnect
-      $iterm connect $root_net
+      $iterm connect $leaf_net
     }
+    incr leaves
   }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $buffer_net
-  incr removed
 }
-utl::info FLW 152 "Removed $removed root buffers below the taps and gates"
+utl::info FLW 152 "Put $leaves leaf buffers below the taps and gates"
+
+clock_tree_synthesis -clk_nets [$fab_tree_net getName] -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 -repair_clock_nets
 
 # A copied tree root drives its sinks with no tree below it
 foreach net [$block getNets] {

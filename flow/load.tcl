@@ -23,7 +23,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 # routing layers. Names in the SDC that match nothing are only warnings in
 # OpenSTA, so they are caught and returned.
 proc load_stage {database {sdc ""}} {
-  global platform sdc_long_range signal_layers clock_layers dont_use_place
+  global platform sdc_long_range signal_layers clock_layers clock_estimate_layer dont_use_place
   if {$sdc eq ""} {
     set sdc $sdc_long_range
   }
@@ -34,7 +34,7 @@ proc load_stage {database {sdc ""}} {
   set messages [utl::teeStringEnd]
 
   source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer $clock_estimate_layer
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_global_routing_layer_adjustment $signal_layers 0.25
   set_dont_use $dont_use_place

@@ -76,7 +76,12 @@ set threads 4
 # the run and took 95 min on four. Results repeat only at a fixed count.
 set route_threads 8
 set signal_layers M2-M7
-set clock_layers M4-M7
+
+# The router keeps this range for clock nets that drive buffers and gates
+# only; leaf nets take the signal layers. M6 and M7 have 60% of M4's
+# resistance per um, and the tree stage estimates every clock wire on M6.
+set clock_layers M6-M7
+set clock_estimate_layer M6
 
 # Clock tree
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
