@@ -147,13 +147,26 @@ ci-floorplan: ci-flow
 	python3 scripts/check_floorplan.py $(BUILD)/place/3_1_global_place.odb --chains --planned
 
 # Sign-off: the flow to GDS, the whole sign-off run and the project's own
-# checks of the final layout. Every step runs, as in ci.
-SIGNOFF_STEPS := signoff-run check-clock check-scan-final check-slvt-final check-layout check-own check-switch-netlist handoff check-handoff check-model-table
+# checks of the final layout. Every step runs, as in ci. The sign-off run
+# goes on beside the own checks, since each takes about 45 minutes; its
+# output is kept in build/signoff_run.log and its last lines are shown.
+SIGNOFF_STEPS := check-clock check-scan-final check-slvt-final check-layout check-own check-switch-netlist handoff check-handoff check-model-table
 
 .PHONY: signoff signoff-run check-scan-final check-slvt-final check-layout
 
 signoff: final
-	$(call run_steps,signoff,$(SIGNOFF_STEPS))
+	@mkdir -p build
+	@$(MAKE) --no-print-directory signoff-run > build/signoff_run.log 2>&1 & run=$$!; \
+	passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	if wait $$run; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "signoff: signoff-run failed"; fi; \
+	tail -n 5 build/signoff_run.log; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 signoff-run:
 	$(SIGNOFF) -j $(SIGNOFF_JOBS)
@@ -169,8 +182,9 @@ check-layout:
 
 # Hand-off views of the final layout as it stands in $(BUILD)/final. These
 # targets never run the flow. LAYOUT_RUN names the run and commit that built
-# the layout, for the pin order.
-LAYOUT_RUN ?= r06 (commit b56e995)
+# the layout in the views, the pin order and the model tables; by default the
+# commit checked out, marked when the work tree differs from it.
+LAYOUT_RUN ?= commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- 2>/dev/null || echo ' with local changes')
 HANDOFF := build/handoff
 
 .PHONY: handoff pins model-table
