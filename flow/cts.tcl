@@ -51,6 +51,10 @@ proc new_buffer {name master x y input_net} {
 # The RTL instantiates the mux's kit cells as RVT x2. They become strong SLVT
 # cells and sit beside the clock pins, so that the pins reach the mux output
 # through two cells and no buffer. The OR is the cell that the lr gate drives.
+# Each gate takes its clock from the port itself, ahead of the port buffer
+# that global placement put in, which is left to the mux's own registers:
+# the port's driver carries the gate's clock pin beside the buffer's input
+# easily, and the buffer was about 12 ps of the insertion at SS.
 set mux_gates [list $mux_gate_lr $mux_gate_sr $mux_gate_scan]
 foreach iterm [[[[db_inst $mux_gate_lr] findITerm GCLK] getNet] getITerms] {
   if {[$iterm isInputSignal]} {
@@ -62,6 +66,11 @@ lassign [core_box] core_x0 core_y0 core_x1 core_y1
 foreach pattern $mux_gates port {clk_lr clk_sr clk_scan} {
   set inst [db_inst $pattern]
   $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+  set port_net [[$block findBTerm $port] getNet]
+  if {[[$inst findITerm CLK] getNet] ne $port_net} {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $port_net
+  }
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set pin_y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
   place_cell $inst [expr {$core_x0 + 1.0}] $pin_y

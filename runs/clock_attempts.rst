@@ -276,3 +276,120 @@ order of size:
 Not done: no routing of the full design with the new tree, no run of the
 flow after ``4_1_tree.odb`` (repair after the tree), and no check at TT or
 FF or in short range for attempts 2 and 3 beyond the tables above.
+
+Attempt 4: spine with a drop per region, every stage of the latest path
+------------------------------------------------------------------------
+
+Commit e83fee2. Judged first on the placement of the frozen RTL (``make
+place`` at commit 5c67a8d, the design of run r08) with only the tree part of
+``flow/cts.tcl`` run, as for the attempts above, and then in run r09.
+
+Two things changed in how the tree is judged. The clock nets that drive
+buffers and gates now route on M6 and M7 (``set_routing_layers -clock
+M6-M7``, which the global router applies to every clock net that does not
+drive a register; leaf nets keep M2 to M7), and the tree stage estimates
+every clock wire on M6 (``set_wire_rc -clock -layer M6``) in place of M5.
+The clock report also prints the stages of the latest sink's path.
+
+The committed H-tree (attempt 1) read on the M6 estimate gives 411.4 ps at
+SS in long range. Its latest path at SS:
+
+.. code-block:: text
+
+   pins to mux output                           60.6
+   clock_spine_0    BUFx16f   21.2   wire 100 um  12.5
+   clock_spine_1    BUFx16f   26.6   wire  99 um  12.5
+   clock_branch_0   BUFx24    34.8   wire 101 um  14.7
+   clock_branch_2   BUFx24    34.3   wire  52 um   6.1
+   clock_branch_5   BUFx24    37.5   wire  58 um  16.5
+   clock_pad_35     BUFx2     37.7   wire   2 um   1.1
+   gate             ICGx8DC   20.4   wire  22 um   2.6
+   tree level 1     BUFx24    27.6   wire  28 um  11.7
+   tree leaf        BUFx24    31.0   wire   5 um   1.5
+   latest sink                                 411.4
+
+Eleven cells are on the path, two of them in the mux. The nine below the mux
+take 271 ps and 467 um of wire 80 ps. The branch buffers each
+drive two 50 to 100 um wires and are the slowest cells, a pad sits on the
+latest path, and the tree builder puts two levels below every tap.
+
+The changes, each aimed at a stage of that path:
+
+#. Spine in place of the H-tree. Repeaters carry clk_eng east from the mux
+   along the middle of the strip, and a drop buffer on the spine at each
+   column centre feeds the taps and gates of one row of that column. The
+   east columns are the latest and the west ones earlier by their share of
+   the spine, which their padding takes up within the skew budget, so no pad
+   lies on the latest path. This removes one trunk cell and the branch
+   buffers' second wire.
+#. A drop per region (two per column) rather than per column, since a
+   column net with 9 to 23 taps and gates cost 35 to 43 ps in its drop.
+#. Repeaters 100 um apart rather than 133 um, the fastest spacing of the
+   repeater study on M6.
+#. Leaf buffers straight below each tap and gate, one for every 32 sinks cut
+   by place, in place of the tree builder's trees, which put a level of their
+   own between the tap and the leaves. clk_fab keeps the tree builder's tree.
+
+.. list-table:: Tree stage, placement of the frozen RTL, M6 estimate, long range (ps)
+   :header-rows: 1
+
+   * - Step
+     - SS
+     - TT
+     - FF
+     - Skew (SS)
+     - Pads
+   * - Attempt 1 H-tree (committed tree of r08)
+     - 411.4
+     - 328.5
+     - 285.2
+     - 56.5
+     - 79
+   * - Spine of three BUFx24 133 um apart, drop per column
+     - 376.0
+     - 302.0
+     - 267.0
+     - 56.8
+     - 222
+   * - Spine of four BUFx16f 100 um apart, drop per region
+     - 368.7
+     - 298.1
+     - 263.9
+     - 55.6
+     - 224
+   * - Same, leaf buffers below the taps and gates
+     - 362.7
+     - 291.4
+     - 256.5
+     - 50.8
+     - 262
+   * - Same with BUFx24 repeaters, drops among their loads, BUFx12 leaves
+     - 416.3
+     - 339.3
+     - 300.6
+     - 57.8
+     - 331
+
+Short range reads within 0.2 ps of long range at every step, since both
+clocks pass one ICGx4 and the OR3x4 of the mux. The last step was a step
+back: a drop placed at the middle of its loads hangs its input wire on the
+spine, and the four drops of a segment then doubled the spine's wire, whose
+stages went from 47 to 65 ps per 100 um. It was dropped, and the committed
+tree is the step before it. Its latest path at SS:
+
+.. code-block:: text
+
+   pins to mux output                           60.6
+   clock_spine_0    BUFx16f   21.7   wire 101 um  18.2
+   clock_spine_1    BUFx16f   29.4   wire 100 um  18.2
+   clock_spine_2    BUFx16f   29.5   wire  99 um  18.4
+   clock_spine_3    BUFx16f   29.2   wire  26 um   7.9
+   clock_drop_6     BUFx24    31.8   wire  47 um  15.3
+   gate             ICGx8DC   44.2   wire  22 um   6.6
+   clock_leaf_573   BUFx16f   30.2   wire   9 um   1.1
+   latest sink                                 362.7
+
+Nine cells are on the path, two of them in the mux. The seven below the mux
+take 216 ps and 405 um of wire 86 ps. The spine costs 47 ps per
+100 um with its drops, and the latest sink now sits behind a group gate 47
+um from its drop, whose leaves load it with 2.3 fF each.
