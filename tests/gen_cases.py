@@ -16,11 +16,22 @@ CASES = ROOT / "tests" / "cases"
 NOISE = 1024
 MARGIN = 2
 
+# A DC level this high saturates the sum of bin 0
+DC_SATURATES = 30000
+
 # Idle cycles ahead of the pixel starts of the pauses case. CATCH_UP exceeds
 # a zero segment and the lag that it leaves, so the FFT has caught up with the
 # writer before each gap under test.
 PAUSE_GAPS = (0, 4, 5, 6, 7, 8, 12, 24, 48, 80, 112, 130)
 CATCH_UP = 300
+
+# Configuration writes of writes.memh. The offset counts clk_eng cycles from
+# the edge that ends the cycle in which bin 0 of the pixel's last segment is
+# written to the edge on which the engine takes the write. A negative offset
+# applies the write to the pixel, zero or more to the next one.
+WRITE_THRESHOLD = 1
+WRITE_BIN_CAP = 2
+BEFORE_PIXEL = -128
 
 
 class CaseError(Exception):
@@ -40,9 +51,10 @@ def tone(f, amplitude, phase):
 
 
 def pixel_samples(rng, tones, noise=NOISE, level=0):
+    # A tone is (f, amplitude) with a random phase, or (f, amplitude, phase)
     signal = [float(level)] * courser.PIXEL_SAMPLES
-    for f, amplitude in tones:
-        wave = tone(f, amplitude, rng.uniform(0, 2 * math.pi))
+    for f, amplitude, *phase in tones:
+        wave = tone(f, amplitude, phase[0] if phase else rng.uniform(0, 2 * math.pi))
         signal = [a + b for a, b in zip(signal, wave)]
     samples = []
     for value in signal:
@@ -80,24 +92,28 @@ def fields(record):
 # Case building
 
 class Case:
-    def __init__(self, name, seed, threshold, bin_cap=64, gaps=False):
+    def __init__(self, name, seed, threshold, bin_cap=64, gaps=False, writes=False, banks=False):
         self.name = name
         self.rng = random.Random(seed)
         self.threshold = threshold
         self.bin_cap = bin_cap
         self.gaps = [] if gaps else None
+        self.writes = [] if writes else None
+        self.banks = banks
         self.beats = []
         self.pixels = []
         self.aborts = 0
         self.dropped_samples = 0
 
     def pixel(self, pixel_id, tones, length=courser.PIXEL_SAMPLES, clip_at=(),
-              stray_ids=False, level=0, gap=0):
+              stray_ids=False, level=0, gap=0, noise=NOISE, bins=None, write=None):
         check(self.gaps is not None or gap == 0, f"{self.name}: gap ahead of pixel {pixel_id:#x} in a case without gaps")
         check(0 <= gap < 0xFFFF, f"{self.name}: gap {gap} out of range")
+        check(write is None or (self.writes is not None and length == courser.PIXEL_SAMPLES),
+              f"{self.name}: write with pixel {pixel_id:#x}, which is not a closed pixel of a case with writes")
         if self.gaps is not None:
             self.gaps.append(gap)
-        samples = pixel_samples(self.rng, tones, level=level)
+        samples = pixel_samples(self.rng, tones, noise=noise, level=level)
         for index in clip_at:
             samples[index] = courser.SAMPLE_MIN if samples[index] < 0 else courser.SAMPLE_MAX
         samples = samples[:length]
@@ -109,15 +125,18 @@ class Case:
             self.beats.append((sample, index == 0, beat_id))
 
         if length == courser.PIXEL_SAMPLES:
-            bins = sorted(coarse_bin(f) for f, _ in tones)
-            check(len(set(bins)) == len(bins), f"{self.name}: two tones of pixel {pixel_id:#x} share a bin")
+            tone_bins = sorted(coarse_bin(t[0]) for t in tones)
+            check(len(set(tone_bins)) == len(tone_bins), f"{self.name}: two tones of pixel {pixel_id:#x} share a bin")
             self.pixels.append({
                 "pixel_id": pixel_id,
                 "tones": sorted(tones),
-                "bins": bins,
+                # The bins that the tones flag, unless the case says otherwise
+                "bins": tone_bins if bins is None else sorted(bins),
                 "saturated": any(s in (courser.SAMPLE_MIN, courser.SAMPLE_MAX) for s in samples),
                 "level": level,
             })
+            if self.writes is not None:
+                self.writes.append(write)
         else:
             self.aborts += 1
 
@@ -134,6 +153,23 @@ class Case:
             f = 8 * b + self.rng.uniform(-4.3, 3.3)
             gap = gaps[index] if gaps else 0
             self.pixel(first_id + index, [(f, self.rng.randint(1000, 20000))], gap=gap)
+
+
+def equal_pair_phase(f, amplitude, b):
+    """First phase on a grid of 400 at which a noiseless tone gives P[b] = P[b+1]."""
+    for step in range(400):
+        phase = 2 * math.pi * step / 400
+        samples = pixel_samples(random.Random(0), [(f, amplitude, phase)], noise=0)
+        power = coarse.pixel_power(samples)
+        if power[b] == power[b + 1]:
+            return phase
+    raise CaseError(f"no phase of a tone at {f} gives equal powers in bins {b} and {b + 1}")
+
+
+def odd_comb(amplitude):
+    # A tone at the centre of every odd bin. Neighbouring tones are in
+    # opposite phase, so their leakage cancels in the even bin between them.
+    return [(8 * b, amplitude, math.pi * ((b // 2) % 2)) for b in range(1, 64, 2)]
 
 
 def build_cases():
@@ -235,58 +271,143 @@ def build_cases():
         case.random_pixels(0x900 + 2 * index, 2, gaps=[CATCH_UP, gap])
     cases.append(case)
 
+    # Flag rule on the last segment: bins 63 and 1, the DC bin, equal powers,
+    # BIN_CAP around bins 30 to 32 and 62, an abort one sample before the
+    # end, and all 32 odd bins flagged. The testbench sends each closed pixel
+    # alone and makes the BIN_CAP writes ahead of it.
+    case = Case("lastsegment", seed=1011, threshold=0x200, writes=True, banks=True)
+    case.pixel(0xC00, [(8 * 63 + 0.3, 9000)])
+    case.pixel(0xC01, [(8 * 1 + 0.5, 9000)])
+    # Bin 0 is stronger than bin 1 in both, but beats it only in the second
+    case.pixel(0xC02, [(8 * 1, 5000)], level=3500)
+    case.pixel(0xC03, [(8 * 1, 5000)], level=3600, bins=[])
+    case.pixel(0xC04, [(84.0, 12000, equal_pair_phase(84.0, 12000, 10))], noise=0)
+    case.pixel(0xC05, [(8 * 10 - 1.2, 7000), (8 * 63 - 0.8, 7000)], write=(WRITE_BIN_CAP, 1, BEFORE_PIXEL))
+    case.pixel(0xC06, [(8 * 5 + 0.5, 7000), (8 * 31 - 1.5, 7000), (8 * 50 + 2.1, 7000)],
+               write=(WRITE_BIN_CAP, 2, BEFORE_PIXEL))
+    case.pixel(0xC07, [(8 * 10 + 1.0, 7000), (8 * 17 - 2.6, 7000), (8 * 30 + 0.7, 7000)])
+    case.pixel(0xC08, [(8 * 32 - 0.4, 7000), (8 * 62 + 1.9, 7000)], write=(WRITE_BIN_CAP, 1, BEFORE_PIXEL))
+    # Aborted by the next start with 1,023 of its samples in
+    case.pixel(0xC09, [(8 * 40 + 0.2, 9000)], length=courser.PIXEL_SAMPLES - 1)
+    case.pixel(0xC0A, [(8 * 20 - 2.3, 9000)], write=(WRITE_BIN_CAP, 32, BEFORE_PIXEL))
+    case.pixel(0xC0B, odd_comb(1500), noise=512)
+    case.pixel(0xC0C, odd_comb(1500), noise=512, write=(WRITE_BIN_CAP, 45, BEFORE_PIXEL))
+    cases.append(case)
+
+    # THRESHOLD and BIN_CAP written during a pixel's last segment, timed by the
+    # testbench to the edge that the offset gives. The weak tone is flagged
+    # only under the low threshold, so each write changes the records.
+    case = Case("sampling", seed=1012, threshold=0x200, writes=True)
+    writes = [(WRITE_THRESHOLD, 0x4000, -40), (WRITE_THRESHOLD, 0x200, -1),
+              (WRITE_THRESHOLD, 0x4000, 0), (WRITE_THRESHOLD, 0x200, 40),
+              (WRITE_BIN_CAP, 1, -40), (WRITE_BIN_CAP, 64, -1),
+              (WRITE_BIN_CAP, 1, 0), (WRITE_BIN_CAP, 64, 120), None]
+    for index, write in enumerate(writes):
+        case.pixel(0xD00 + index, [(8 * 8 + 0.6, 2000), (8 * 20 - 1.1, 9000), (8 * 40 + 1.4, 9000)], write=write)
+    cases.append(case)
+
+    # Full-rate pixels for COARSE reads around each bank swap. Every other
+    # pixel has a DC level and a tone in bin 63, so the words of bins 0 and 63
+    # differ between neighbouring pixels in most of their bits.
+    case = Case("swap", seed=1013, threshold=0x800, banks=True)
+    for index in range(12):
+        if index % 2:
+            case.pixel(0xE00 + index, [])
+        else:
+            case.pixel(0xE00 + index, [(8 * 63 - 0.6, 6000)], level=6000)
+    cases.append(case)
+
     return cases
 
 
 # Checks
 
-def flag_margin(pixel, power):
-    # Strongest bin that passes the shape test but is no tone, and weakest tone
-    shaped, _ = coarse.flags(power, 0, courser.MAX_BINS)
-    noise = max((power[b] for b in shaped if b not in pixel["bins"]), default=0)
-    tone_power = min((power[b] for b in pixel["bins"]), default=None)
-    return noise, tone_power
+def pixel_configs(case):
+    """THRESHOLD and BIN_CAP of each closed pixel, after the case's writes."""
+    config = {WRITE_THRESHOLD: case.threshold, WRITE_BIN_CAP: case.bin_cap}
+    configs = []
+    for write in case.writes if case.writes is not None else [None] * len(case.pixels):
+        later = None
+        if write is not None:
+            register, value, offset = write
+            check(register in config and -128 <= offset <= 127, f"{case.name}: bad write {write}")
+            check(offset == BEFORE_PIXEL or -64 <= offset <= 125,
+                  f"{case.name}: write offset {offset} outside the pixel's last segment")
+            if offset < 0:
+                config[register] = value
+            else:
+                later = (register, value)
+        configs.append((config[WRITE_THRESHOLD], config[WRITE_BIN_CAP]))
+        if later is not None:
+            config[later[0]] = later[1]
+    return configs
 
 
-def check_case(case, engine):
+def run_engine(case, configs):
+    # The model reads THRESHOLD and BIN_CAP as a pixel closes
+    engine = courser.Courser(threshold=case.threshold, bin_cap=case.bin_cap)
+    for sample, start, pixel_id in case.beats:
+        if engine.pixel_count < len(configs):
+            engine.threshold, engine.bin_cap = configs[engine.pixel_count]
+        engine.beat(sample, start, pixel_id)
+    return engine
+
+
+def check_case(case, engine, configs):
     name = case.name
     counters = engine.counters()
+    flagged_counts = []
+    for pixel, closed, (threshold, _) in zip(case.pixels, engine.closed, configs):
+        flagged_counts.append(sum(1 for b in pixel["bins"] if closed.power[b] > threshold))
     expected = {
         "PIXELS": len(case.pixels),
         "ABORTS": case.aborts,
         "DROPPED_SAMPLES": case.dropped_samples,
-        "DROPPED_BINS": sum(max(0, len(p["bins"]) - courser.effective_bin_cap(case.bin_cap)) for p in case.pixels),
+        "DROPPED_BINS": sum(max(0, count - courser.effective_bin_cap(bin_cap))
+                            for count, (_, bin_cap) in zip(flagged_counts, configs)),
     }
     for counter, value in expected.items():
         check(counters[counter] == value, f"{name}: {counter} is {counters[counter]}, expected {value}")
     check(len(case.pixels) <= 25, f"{name}: {len(case.pixels)} pixels, at most 25 allowed")
     check(engine.coarse_bank is not None and len(engine.coarse_bank) == 64, f"{name}: no held coarse bank")
-    check(0 <= case.threshold <= courser.THRESHOLD_MASK, f"{name}: threshold out of range")
+    check(all(0 <= threshold <= courser.THRESHOLD_MASK for threshold, _ in configs), f"{name}: threshold out of range")
 
     check(len(engine.closed) == len(case.pixels), f"{name}: {len(engine.closed)} pixels closed")
     stream = list(engine.records)
     noise_max = 0
     tone_min = None
-    for pixel, closed in zip(case.pixels, engine.closed):
+    for pixel, closed, (threshold, bin_cap) in zip(case.pixels, engine.closed, configs):
         label = f"{name}: pixel {pixel['pixel_id']:#05x}"
+        power = closed.power
         check(closed.pixel_id == pixel["pixel_id"], f"{label}: model closed pixel {closed.pixel_id:#05x}")
         check(closed.saturated == pixel["saturated"], f"{label}: saturation {closed.saturated}")
-        check(all(0 <= p <= (1 << 21) - 1 for p in closed.power), f"{label}: coarse power outside 21 bits")
-        check(not pixel["level"] or closed.power[0] == coarse.POWER_MAX,
-              f"{label}: DC level {pixel['level']} leaves bin 0 at {closed.power[0]}, below saturation")
+        check(all(0 <= p <= (1 << 21) - 1 for p in power), f"{label}: coarse power outside 21 bits")
+        check(pixel["level"] < DC_SATURATES or power[0] == coarse.POWER_MAX,
+              f"{label}: DC level {pixel['level']} leaves bin 0 at {power[0]}, below saturation")
 
-        # One flagged bin per tone, none for noise
-        flagged, dropped = coarse.flags(closed.power, case.threshold, courser.MAX_BINS)
-        check(list(flagged) == pixel["bins"] and dropped == 0,
-              f"{label}: flags {list(flagged)} at threshold {case.threshold:#x}, tones want {pixel['bins']}")
-        noise, weakest = flag_margin(pixel, closed.power)
+        # One flagged bin per tone above THRESHOLD, none for noise. Without
+        # writes every tone is above it.
+        above = [b for b in pixel["bins"] if power[b] > threshold]
+        check(case.writes is not None or above == pixel["bins"],
+              f"{label}: tones {pixel['bins']}, of which {above} are above threshold {threshold:#x}")
+        flagged, _ = coarse.flags(power, threshold, courser.MAX_BINS)
+        check(list(flagged) == above,
+              f"{label}: flags {list(flagged)} at threshold {threshold:#x}, tones want {above}")
+
+        # Keep the threshold well clear of noise and of every tone, so the
+        # case tests the threshold
+        shaped, _ = coarse.flags(power, 0, courser.MAX_BINS)
+        noise = max((power[b] for b in shaped if b not in pixel["bins"]), default=0)
+        check(MARGIN * noise < threshold, f"{label}: noise reaches {noise} against threshold {threshold:#x}")
+        for b in pixel["bins"]:
+            check(power[b] > MARGIN * threshold or MARGIN * power[b] < threshold,
+                  f"{label}: bin {b} at {power[b]} is too close to threshold {threshold:#x}")
         noise_max = max(noise_max, noise)
-        if weakest is not None:
-            tone_min = weakest if tone_min is None else min(tone_min, weakest)
+        for b in above:
+            tone_min = power[b] if tone_min is None else min(tone_min, power[b])
 
         # Records
-        cap = courser.effective_bin_cap(case.bin_cap)
-        kept = pixel["bins"][:cap]
+        kept = above[:courser.effective_bin_cap(bin_cap)]
         check(closed.bins == kept, f"{label}: kept bins {closed.bins}, expected {kept}")
 
         # The pixel's records leave together, tlast on the last one only
@@ -306,7 +427,7 @@ def check_case(case, engine):
             continue
         for b, record in zip(kept, records):
             f = fields(record)
-            tone_f = next(t for t, _ in pixel["tones"] if coarse_bin(t) == b)
+            tone_f = next(t[0] for t in pixel["tones"] if coarse_bin(t[0]) == b)
             check(f["coarse_bin"] == b and f["empty"] == 0, f"{label}: record {record:016x} for bin {b}")
             check(8 * b - 4 <= f["fine_bin"] <= 8 * b + 3, f"{label}: FINE_BIN {f['fine_bin']} outside bin {b}")
             check(abs(f["fine_bin"] - tone_f) <= 1, f"{label}: FINE_BIN {f['fine_bin']} for a tone at {tone_f:.2f}")
@@ -314,11 +435,6 @@ def check_case(case, engine):
             check(f["edge"] == int(edge), f"{label}: EDGE {f['edge']} at FINE_BIN {f['fine_bin']}")
             check(not edge or f["fraction"] == 0, f"{label}: edge peak with FRACTION {f['fraction']}")
             check(f["exponent"] <= 47, f"{label}: EXPONENT {f['exponent']}")
-
-    # Keep the threshold well clear of both, so the case tests the threshold
-    check(MARGIN * noise_max < case.threshold, f"{name}: noise reaches {noise_max} against threshold {case.threshold:#x}")
-    check(tone_min is None or case.threshold * MARGIN < tone_min,
-          f"{name}: weakest tone {tone_min} against threshold {case.threshold:#x}")
 
     check(not stream, f"{name}: {len(stream)} records beyond the last pixel")
     return noise_max, tone_min
@@ -343,6 +459,14 @@ def case_files(case, engine):
         starts = sum(1 for _, start, _ in case.beats if start)
         check(len(case.gaps) == starts, f"{case.name}: {len(case.gaps)} gaps for {starts} pixel starts")
         files[f"{case.name}/gaps.memh"] = [f"{gap:04x}" for gap in case.gaps]
+    if case.writes is not None:
+        lines = []
+        for write in case.writes:
+            register, value, offset = write if write is not None else (0, 0, 0)
+            lines.append(f"{((offset & 0xFF) << 24) | (register << 21) | value:08x}")
+        files[f"{case.name}/writes.memh"] = lines
+    if case.banks:
+        files[f"{case.name}/banks.memh"] = [f"{p:06x}" for closed in engine.closed for p in closed.power]
     return files
 
 
@@ -358,9 +482,9 @@ def generate():
     files = {"table.memh": table_lines()}
     summary = []
     for case in build_cases():
-        engine = courser.Courser(threshold=case.threshold, bin_cap=case.bin_cap)
-        engine.run(case.beats)
-        noise_max, tone_min = check_case(case, engine)
+        configs = pixel_configs(case)
+        engine = run_engine(case, configs)
+        noise_max, tone_min = check_case(case, engine, configs)
         files.update(case_files(case, engine))
         summary.append((case, engine, noise_max, tone_min))
     return files, summary
