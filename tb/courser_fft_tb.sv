@@ -8,6 +8,7 @@ module courser_fft_tb;
   localparam int MAX_BEATS = 131072;
   localparam int MAX_RECORDS = 4096;
   localparam int MAX_PIXELS = 1024;
+  localparam int MAX_BANKS = 32;
   localparam int PIXEL_SAMPLES = 1024;
 
   // Register map
@@ -194,6 +195,11 @@ module courser_fft_tb;
   int          case_gaps;
   int          start_index;
 
+  // Configuration write of each closed pixel, for cases with writes.memh,
+  // and the held bank after each closed pixel, for cases with banks.memh
+  logic [31:0] case_write [0:MAX_PIXELS-1];
+  logic [23:0] case_bank [0:64*MAX_BANKS-1];
+
   // Every file is checked for its length, since a missing file only warns
   task automatic read_case(input string name);
     case_name = name;
@@ -264,6 +270,32 @@ module courser_fft_tb;
     end
     case_gaps = starts;
     start_index = 0;
+  endtask
+
+  task automatic read_writes();
+    int pixels;
+    pixels = int'(case_config[4]);
+    for (int i = 0; i <= pixels && i < MAX_PIXELS; i++) begin
+      case_write[i] = '1;
+    end
+    $readmemh({case_root, "/", case_name, "/writes.memh"}, case_write);
+    if (pixels == 0 || pixels >= MAX_PIXELS || case_write[pixels-1] === '1 || case_write[pixels] !== '1) begin
+      fail($sformatf("case %s: writes.memh does not hold %0d writes", case_name, pixels));
+      finish_run();
+    end
+  endtask
+
+  task automatic read_banks();
+    int words;
+    words = 64 * int'(case_config[4]);
+    for (int i = 0; i <= words && i < 64 * MAX_BANKS; i++) begin
+      case_bank[i] = '1;
+    end
+    $readmemh({case_root, "/", case_name, "/banks.memh"}, case_bank);
+    if (words == 0 || words >= 64 * MAX_BANKS || case_bank[words-1] === '1 || case_bank[words] !== '1) begin
+      fail($sformatf("case %s: banks.memh does not hold %0d words", case_name, words));
+      finish_run();
+    end
   endtask
 
   task automatic read_table();
@@ -1327,6 +1359,59 @@ module courser_fft_tb;
 
   // Tests
 
+  // The cap case, then the last segment case: bins 1 and 63, the DC bin,
+  // equal powers, BIN_CAP on bins 30 to 32 and 62, an abort with 1,023
+  // samples in, and all 32 odd bins flagged under BIN_CAP 32 and 45
+  task automatic test_cap();
+    int pixels;
+    int aborts;
+    int dropped;
+    int dropped_bins;
+    int records;
+    run_case("cap", 0, READY_ALWAYS, 0);
+    pixels = model_pixels;
+    aborts = model_aborts;
+    dropped = model_dropped;
+    dropped_bins = int'(case_config[7]);
+    records = case_records;
+    read_case("lastsegment");
+    read_writes();
+    read_banks();
+    configure(CTRL_ENABLE);
+    expect_case();
+    send_alone();
+    check_case_counts(model_pixels - pixels, model_aborts - aborts, model_dropped - dropped);
+    check_counters(dropped_bins + int'(case_config[7]), records + case_records);
+    check_coarse();
+  endtask
+
+  // Full-rate pixels after the flagrule case, with COARSE reads around each
+  // bank swap. The first start aborts the flagrule case's paused pixel.
+  task automatic test_swap();
+    int pixels;
+    int aborts;
+    int dropped;
+    int dropped_bins;
+    int records;
+    int closed;
+    pixels = model_pixels;
+    aborts = model_aborts;
+    dropped = model_dropped;
+    dropped_bins = int'(case_config[7]);
+    records = case_records;
+    closed = close_count;
+    measure = 0;
+    read_case("swap");
+    read_banks();
+    configure(CTRL_ENABLE);
+    expect_case();
+    queue_beats(12'h000, 0);
+    swap_reads(closed);
+    wait_records();
+    check_case_counts(model_pixels - pixels, model_aborts - aborts - 1, model_dropped - dropped);
+    check_counters(dropped_bins + int'(case_config[7]), records + case_records);
+  endtask
+
   logic [15:0] unmapped [10] = '{16'h0014, 16'h0018, 16'h001C, 16'h0034, 16'h00FC,
                                  16'h0200, 16'h0FFC, 16'h1800, 16'h2000, 16'hFFFC};
 
@@ -1339,6 +1424,10 @@ module courser_fft_tb;
     logic [31:0] data;
     logic [31:0] status;
     bit error;
+    int pixels;
+    int aborts;
+    int dropped_bins;
+    int records;
 
     read_case("cap");
     startup();
@@ -1423,6 +1512,19 @@ module courser_fft_tb;
     wait_records();
     check_case_counts(model_pixels, model_aborts - 1, model_dropped);
     check_counters(int'(case_config[7]), case_records);
+
+    // THRESHOLD and BIN_CAP written around the edge that samples them
+    pixels = model_pixels;
+    aborts = model_aborts;
+    dropped_bins = int'(case_config[7]);
+    records = case_records;
+    read_case("sampling");
+    read_writes();
+    configure(CTRL_ENABLE);
+    expect_case();
+    send_alone();
+    check_case_counts(model_pixels - pixels, model_aborts - aborts, model_dropped);
+    check_counters(dropped_bins + int'(case_config[7]), records + case_records);
   endtask
 
   // The edges case, then a pixel aborted at a segment boundary, then enough
@@ -1668,6 +1770,10 @@ module courser_fft_tb;
     startup();
     load_table();
     configure(CTRL_ENABLE);
+
+    // Resets inside the flag rule of a pixel's last segment
+    reset_in_rule(BIN63_EDGES / 2, "with half of the last segment's bins written");
+    reset_in_rule(BIN63_EDGES + FLAG_EVENT_EDGES / 2, "between bin 63's write and the flag event");
 
     // Long range: reset with a packet open and its next record offered
     for (int pass = 0; pass < 2; pass++) begin
@@ -1964,6 +2070,329 @@ module courser_fft_tb;
     end
   endtask
 
+  // Flag rule on the last segment, timed at the ports. In long range with the
+  // source at full rate, bin 0 of a pixel's last segment is written in the
+  // clk_eng cycle that ends 163 or 164 edges after the edge that takes the
+  // pixel's last sample, and THRESHOLD and BIN_CAP are sampled on that edge.
+  // Coarse power takes bins on every other cycle, counted from the engine
+  // reset, so it is 164 when the last sample's edge is an odd number of edges
+  // after the last edge on which the engine logic is reset, the third after
+  // rst_eng_n rises. That count holds from an engine reset in long range with
+  // no rate change since. Bin 63 is written 126 edges after bin 0, on the
+  // edge of the bank swap, and the flag event follows 5 edges after that. A configuration write whose address
+  // phase is taken on a clk_fab edge sends the bundle three clk_fab cycles
+  // later, and the engine takes it on the third clk_eng edge after that. The
+  // engine reset acts on the fifth clk_eng edge after rst_eng_n falls, one
+  // after sample_ready clears.
+  localparam int BIN0_EDGES = 163;
+  localparam int BIN63_EDGES = 126;
+  localparam int FLAG_EVENT_EDGES = 5;
+  localparam int BUNDLE_FAB_CYCLES = 3;
+  localparam int BUNDLE_ENG_EDGES = 3;
+  localparam int RESET_ENG_EDGES = 5;
+
+  localparam int RELEASE_ENG_EDGES = 3;
+
+  realtime eng_release;
+
+  always @(posedge rst_eng_n) begin
+    eng_release = $realtime;
+  end
+
+  // Offset in writes.memh of a write made before the pixel's first beat
+  localparam int BEFORE_PIXEL = -128;
+
+  // A COARSE read is served about this long after its address phase
+  localparam real COARSE_SERVE_NS = 5.4;
+
+  // Clock edges of long range
+  function automatic realtime lr_edge_after(input realtime t, inout bit clear);
+    return edge_after(t, LR_FIRST_NS, lr_edge_period_ns, clear);
+  endfunction
+
+  function automatic realtime fab_edge_after(input realtime t, inout bit clear);
+    return edge_after(t, FAB_FIRST_NS, FAB_PERIOD_NS, clear);
+  endfunction
+
+  function automatic bit same_time(input realtime a, input realtime b);
+    return a - b < 0.01 && b - a < 0.01;
+  endfunction
+
+  // Edges from a pixel's last sample to the edge that samples its configuration
+  function automatic int bin0_edges(input realtime last_beat);
+    bit clear;
+    realtime reference;
+    clear = 1;
+    reference = lr_edge_after(eng_release, clear) + (RELEASE_ENG_EDGES - 1) * lr_edge_period_ns;
+    return BIN0_EDGES + $rtoi((last_beat - reference) / lr_edge_period_ns + 0.5) % 2;
+  endfunction
+
+  // The clk_eng edge on which the engine takes a configuration write
+  function automatic realtime bundle_edge(input realtime address, inout bit clear);
+    return lr_edge_after(address + BUNDLE_FAB_CYCLES * FAB_PERIOD_NS, clear)
+           + (BUNDLE_ENG_EDGES - 1) * lr_edge_period_ns;
+  endfunction
+
+  // Waits for the clk_fab edge before address, so that the next transfer's
+  // address phase is taken on it
+  task automatic wait_address(input realtime address);
+    while ($realtime < address - FAB_PERIOD_NS - 0.01) begin
+      @(posedge clk_fab);
+    end
+    if (!same_time($realtime, address - FAB_PERIOD_NS)) begin
+      fail($sformatf("missed the clk_fab edge before %0.3f ns", address));
+    end
+  endtask
+
+  // Record index after the tlast of each closed pixel of the loaded case
+  function automatic int records_through(input int pixel);
+    int packets;
+    packets = 0;
+    for (int i = 0; i < case_records; i++) begin
+      packets += int'(case_record[i][64]);
+      if (packets == pixel + 1) begin
+        return i + 1;
+      end
+    end
+    return case_records;
+  endfunction
+
+  // Sends each closed pixel of the loaded case alone, with any pixel aborted
+  // ahead of it, once the older pixels' records have left. The start beat is
+  // held back so that a timed write's bundle reaches the engine exactly on
+  // the edge that its offset gives: offsets below 0 apply the write to this
+  // pixel and offsets from 0 on to the next. A pixel aborted by the next
+  // start must leave the held bank as the pixel before it left it.
+  task automatic send_alone();
+    int first;
+    int pixel;
+    int samples;
+    int abort_beat;
+    int offset;
+    int gap;
+    int register;
+    int taken;
+    logic [31:0] write;
+    logic [31:0] data;
+    realtime last_beat;
+    realtime address;
+    realtime target;
+    bit clear;
+    bit found;
+
+    if (source_rate) begin
+      fail("send_alone runs in long range only");
+      return;
+    end
+    first = 0;
+    pixel = 0;
+    samples = 0;
+    abort_beat = -1;
+    for (int i = 0; i < case_beats; i++) begin
+      if (case_beat[i][28]) begin
+        if (samples > 0) begin
+          abort_beat = i;
+        end
+        samples = 1;
+      end else begin
+        samples++;
+      end
+      if (samples < PIXEL_SAMPLES) begin
+        continue;
+      end
+
+      // Older records out, then a write made ahead of the pixel
+      wait_records_taken(pixel == 0 ? 0 : records_through(pixel - 1));
+      fab_cycles(40);
+      write = case_write[pixel];
+      offset = int'($signed(write[31:24]));
+      register = int'(write[22:21]);
+      if (register != 0 && offset == BEFORE_PIXEL) begin
+        reg_write(register == 1 ? ADDR_THRESHOLD : ADDR_BIN_CAP, {11'h0, write[20:0]});
+        fab_cycles(40);
+      end
+      if (register != 0 && offset != BEFORE_PIXEL && abort_beat >= 0) begin
+        fail($sformatf("case %s: a timed write with an aborted pixel ahead", case_name));
+      end
+
+      // Start beat after gap idle cycles, so that the pixel's last sample is
+      // taken gap + 1 + beats edges after this one
+      @(posedge clk_lr);
+      #(2 * HOLD_NS);
+      gap = 0;
+      found = register == 0 || offset == BEFORE_PIXEL;
+      while (!found && gap < 24) begin
+        last_beat = lr_edge + (gap + 1 + i - first + 1) * lr_edge_period_ns;
+        target = last_beat + (bin0_edges(last_beat) + offset) * lr_edge_period_ns;
+        clear = 1;
+        address = fab_edge_after(target - 16.0, clear);
+        while (!found && address < target) begin
+          realtime bundle;
+          clear = 1;
+          bundle = bundle_edge(address, clear);
+          found = clear && same_time(bundle, target);
+          if (!found) begin
+            address += FAB_PERIOD_NS;
+          end
+        end
+        if (!found) begin
+          gap++;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("case %s pixel %0d: no clk_fab edge lands the write on its edge", case_name, pixel));
+        gap = 0;
+      end
+      taken = beats_taken;
+      for (int b = first; b <= i; b++) begin
+        source_beat[source_count] = case_beat[b];
+        source_idle[source_count] = b == first ? gap : 0;
+        source_count++;
+      end
+      last_beat = lr_edge + (gap + 1 + i - first + 1) * lr_edge_period_ns;
+
+      // Held bank after an abort with 1,023 samples in, read before the next swap
+      if (abort_beat >= 0) begin
+        wait_beats(taken + abort_beat - first + 1);
+        fab_cycles(150);
+        for (int b = 0; b < 16; b++) begin
+          reg_expect(ADDR_COARSE + 16'(4 * b), {8'h0, case_bank[64 * (pixel - 1) + b]},
+                     $sformatf("COARSE[%0d] after the abort in the last segment", b));
+        end
+      end
+
+      wait_beats(taken + i - first + 1);
+      if (register != 0 && offset != BEFORE_PIXEL && !same_time(close_time[close_count - 1], last_beat)) begin
+        fail($sformatf("case %s pixel %0d: last sample taken at %0.3f ns, not at %0.3f ns", case_name, pixel,
+                       close_time[close_count - 1], last_beat));
+      end
+
+      // Timed write
+      if (register != 0 && offset != BEFORE_PIXEL) begin
+        wait_address(address);
+        reg_write(register == 1 ? ADDR_THRESHOLD : ADDR_BIN_CAP, {11'h0, write[20:0]});
+        if (!same_time(request_accept, address)) begin
+          fail($sformatf("write's address phase taken at %0.3f ns, not at %0.3f ns", request_accept, address));
+        end
+        $display("%0.3f ns: %s 0x%0h taken by the engine %0d edges after the edge that samples pixel %0d, so it applies to %s",
+                 $realtime, register == 1 ? "THRESHOLD" : "BIN_CAP", write[20:0], offset, pixel,
+                 offset < 0 ? "this pixel" : "the next");
+      end
+
+      first = i + 1;
+      pixel++;
+      samples = 0;
+      abort_beat = -1;
+    end
+    wait_records();
+  endtask
+
+  // COARSE reads around each bank swap of the loaded case, whose pixels run
+  // at full rate. Each read, of bin 0 or bin 63, must return the whole word
+  // of the older or the newer pixel's bank. The address phase steps by one
+  // clk_eng cycle from pixel to pixel, so the reads are served from about 5
+  // cycles before the swap to 5 after it, and both words must be seen.
+  task automatic swap_reads(input int closed_before);
+    int older;
+    int newer;
+    int bin;
+    logic [31:0] data;
+    logic [31:0] older_word;
+    logic [31:0] newer_word;
+    realtime swap;
+    realtime address;
+    bit clear;
+    older = 0;
+    newer = 0;
+    for (int pixel = 1; pixel < int'(case_config[4]); pixel++) begin
+      while (close_count < closed_before + pixel + 1) begin
+        @(posedge clk_lr);
+      end
+      swap = close_time[closed_before + pixel]
+             + (bin0_edges(close_time[closed_before + pixel]) + BIN63_EDGES) * lr_edge_period_ns;
+      clear = 1;
+      address = fab_edge_after(swap - COARSE_SERVE_NS + (pixel - 6) * lr_edge_period_ns - FAB_PERIOD_NS, clear);
+      bin = pixel % 2 == 1 ? 63 : 0;
+      older_word = {8'h0, case_bank[64 * (pixel - 1) + bin]};
+      newer_word = {8'h0, case_bank[64 * pixel + bin]};
+      wait_address(address);
+      reg_read(ADDR_COARSE + 16'(4 * bin), data);
+      if (!same_time(request_accept, address)) begin
+        fail($sformatf("COARSE read's address phase taken at %0.3f ns, not at %0.3f ns", request_accept, address));
+      end
+      $display("%0.3f ns: COARSE[%0d] with its address phase %0.1f cycles before the swap reads 0x%06h (older 0x%06h, newer 0x%06h)",
+               $realtime, bin, (swap - address) / lr_edge_period_ns, data, older_word, newer_word);
+      if (data == newer_word) begin
+        newer++;
+      end else if (data == older_word) begin
+        older++;
+      end else begin
+        fail($sformatf("COARSE[%0d] around the swap reads 0x%06h, neither 0x%06h nor 0x%06h", bin, data,
+                       older_word, newer_word));
+      end
+    end
+    if (older == 0 || newer == 0) begin
+      fail($sformatf("COARSE reads around the swap gave %0d older and %0d newer words, so the swap was not bracketed",
+                     older, newer));
+    end
+  endtask
+
+  // Engine reset that acts a given number of edges after the edge that
+  // samples a pixel's configuration: in the last segment, or between bin
+  // 63's write and the flag event. No record of that pixel may leave, and
+  // the flush case must then come out exact.
+  task automatic reset_in_rule(input int edges, input string where);
+    logic [31:0] status;
+    realtime last_beat;
+    realtime fall;
+    realtime ready_fall;
+    int taken;
+    ready_fall = 0.0;
+    read_case("flush");
+    expect_case();
+    taken = beats_taken;
+    for (int i = 0; i < PIXEL_SAMPLES; i++) begin
+      source_beat[source_count] = case_beat[i] ^ 32'h0F00_0000;
+      source_idle[source_count] = 0;
+      source_count++;
+    end
+    wait_beats(taken + PIXEL_SAMPLES);
+    last_beat = close_time[close_count - 1];
+    fall = last_beat + (bin0_edges(last_beat) + edges - RESET_ENG_EDGES + 0.5) * lr_edge_period_ns;
+    #(fall - $realtime);
+    $display("%0.3f ns: engine reset to act %0d edges after pixel 0x%03h's configuration is sampled, %s",
+             $realtime, edges, case_beat[0][27:16] ^ 12'hF00, where);
+    rst_eng_n = 1'b0;
+    model_reset();
+    fork
+      begin
+        @(negedge sample_ready);
+        ready_fall = $realtime;
+      end
+      #(eng_reset_ns);
+    join_any
+    disable fork;
+    if (!same_time(ready_fall, fall + (RESET_ENG_EDGES - 1.5) * lr_edge_period_ns)) begin
+      fail($sformatf("sample_ready cleared at %0.3f ns, so the engine reset did not act where planned", ready_fall));
+    end
+    #(fall + eng_reset_ns - $realtime);
+    rst_eng_n = 1'b1;
+    wait_settled(0);
+
+    // No flag rule may be left running: with ENABLE cleared the engine is
+    // idle, so a table write gets OKAY
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_status(STATUS_CONFIG_BUSY, 32'h0, 400, "ENABLE cleared after the engine reset", status);
+    reg_write(ADDR_TABLE, {15'h0, table_word[0][16:0]});
+    ahb_request(1, ADDR_TABLE + 16'h4, {15'h0, table_word[0][33:17]}, 3'd2, CHECK_OKAY, '0, "");
+    reg_write(ADDR_CTRL, CTRL_ENABLE);
+    wait_status(STATUS_CONFIG_BUSY, 32'h0, 400, "ENABLE set after the engine reset", status);
+
+    queue_beats(12'h000, 0);
+    wait_records();
+    check_counters(int'(case_config[7]), case_records);
+  endtask
+
   // Main
 
   initial begin
@@ -2026,6 +2455,8 @@ module courser_fft_tb;
     // Watchdog
     case (test_name)
       "workload": watchdog_ns = 120000.0;
+      "cap": watchdog_ns = 200000.0;
+      "registers": watchdog_ns = 150000.0;
       "edges": watchdog_ns = 150000.0;
       "rate": watchdog_ns = 200000.0;
       "reset_fabric": watchdog_ns = 250000.0;
@@ -2056,8 +2487,9 @@ module courser_fft_tb;
       "flagrule": begin
         test_flagrule_pause();
         check_coarse();
+        test_swap();
       end
-      "cap": run_case("cap", 0, READY_ALWAYS, 0);
+      "cap": test_cap();
       "edges": test_edges();
       "backpressure": begin
         run_case("backpressure", 25, READY_RANDOM, 0);
@@ -2075,3 +2507,62 @@ module courser_fft_tb;
   end
 
 endmodule
+
+// Every bin of a segment must reach coarse_power with the marks of its
+// segment, because the flag rule reads them on every bin of a last segment.
+// The checker is bound to coarse_power, so it runs in every run on the RTL;
+// a flattened netlist has no coarse_power and leaves it out.
+module segment_marks_check (
+  input logic       clk,
+  input logic       rst,
+  input logic       in_valid,
+  input logic [5:0] in_bin,
+  input logic       in_first,
+  input logic       in_last,
+  input logic       in_aborted,
+  input logic [2:0] in_buf
+);
+
+  bit         open;
+  int         count;
+  logic [5:0] marks;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      open = 0;
+    end else if (in_valid) begin
+      if (in_bin == 6'd0) begin
+        if (open) begin
+          $error("segment_marks_check: segment ended after %0d bins, before bin 63", count);
+        end
+        open = 1;
+        count = 0;
+        marks = {in_first, in_last, in_aborted, in_buf};
+      end else if (!open) begin
+        $error("segment_marks_check: bin %0d outside a segment", in_bin);
+      end else if ({in_first, in_last, in_aborted, in_buf} != marks) begin
+        $error("segment_marks_check: bin %0d has marks first %0b last %0b aborted %0b buffer %0d, bin 0 had %06b",
+               in_bin, in_first, in_last, in_aborted, in_buf, marks);
+      end
+      count++;
+      if (in_bin == 6'd63) begin
+        if (count != 64) begin
+          $error("segment_marks_check: segment of %0d bins", count);
+        end
+        open = 0;
+      end
+    end
+  end
+
+endmodule
+
+bind coarse_power segment_marks_check u_segment_marks (
+  .clk       (clk),
+  .rst       (rst),
+  .in_valid  (in_valid),
+  .in_bin    (in_bin),
+  .in_first  (in_first),
+  .in_last   (in_last),
+  .in_aborted(in_aborted),
+  .in_buf    (in_buf)
+);
