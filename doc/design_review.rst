@@ -248,7 +248,9 @@ column says whether the new structure gives the specified result.
        63 is dropped and counted once. Alone, it is kept.
      - Holds
      - None needed.
-     - Not covered. The highest flagged bin in any case is 59 (buffers).
+     - Bench run cap, case lastsegment: pixel 0xC00 flags bin 63 alone and
+       its record is checked bit-exact. Pixel 0xC05 has flags at bins 10 and
+       63 under BIN_CAP 1, so bin 63 is dropped and DROPPED_BINS counts it.
    * - F2
      - Bin 1 against the DC bin. With P[0] = 1,000, P[1] = 800, P[2] = 100 and
        THRESHOLD 50, 128,000 >= 120,800 makes ``beats(0)`` true and bin 1 is
@@ -259,10 +261,11 @@ column says whether the new structure gives the specified result.
        b >= 1.
      - Holds
      - None needed.
-     - Bench run edges in part: pixel 0x7C0, a DC level that saturates bin 0,
-       must give an empty record, so its leakage into bin 1 may not flag.
-       A tone in bin 1 is not covered (the lowest flagged bin is 2, in
-       stagger).
+     - Bench run cap, case lastsegment: a tone in bin 1 alone (pixel 0xC01),
+       a DC level and a bin 1 tone with P[0] above P[1] but 128 P[0] below
+       151 P[1], so bin 1 is flagged (0xC02), and one in which bin 0 beats
+       bin 1, which gives an empty record (0xC03). Bench run edges: pixel
+       0x7C0, a DC level that saturates bin 0, gives an empty record.
    * - F3
      - THRESHOLD or BIN_CAP written during the last segment. The
        specification samples both when bin 0 of the last segment is written.
@@ -278,9 +281,19 @@ column says whether the new structure gives the specified result.
        one. This is the behaviour that the specification now states.
      - Holds
      - None needed.
-     - Not covered. Every case writes THRESHOLD and BIN_CAP before its
-       traffic. The reset_fabric run writes THRESHOLD while older pixels are
-       in the engine, but checks their records by framing only.
+     - Bench run registers, case sampling: nine pixels, each sent alone at
+       full rate with one THRESHOLD or BIN_CAP write whose address phase the
+       bench places so that the engine takes it 40 edges before the edge
+       that samples the pixel's configuration, on the edge before it (the
+       start of bin 0's cycle), on it (the end of that cycle), or 40 or 120
+       edges after it. The bench states which pixel each write applies to,
+       and the records and counters are checked against the model. The
+       sampling edge is predicted from the edge of the pixel's last sample
+       (163 or 164 edges, by the parity of the cycle count since the engine
+       reset) and the engine's copy of the bundle from the address phase
+       (three clk_fab cycles, then the third clk_eng edge). Both latencies
+       were taken from the RTL, so the case checks the RTL's timing against
+       itself and the rule of the specification against the model.
    * - F4
      - A pixel aborted in its last segment (a pixel start or ABORT after
        sample 896 and before sample 1,024). The specification requires one
@@ -294,10 +307,15 @@ column says whether the new structure gives the specified result.
        segment whose bins are being written.
      - Holds
      - None needed.
-     - Not covered in the last segment. The edges run aborts pixels after 100
-       and 500 samples and at a segment boundary after 256 samples, then
-       checks the held bank. The registers and rate runs abort after 300
-       samples.
+     - Cannot be made at the ports. An abort ends only an open pixel, and a
+       pixel closes with its 1,024th sample, before which its last segment
+       cannot leave the FFT. The nearest case is in bench run cap, case
+       lastsegment: pixel 0xC09 is aborted by the next start with 1,023
+       samples taken, so its last segment is completed with zeros and leaves
+       the FFT marked aborted. No record leaves for it, ABORTS counts it, and
+       COARSE[0] to COARSE[15], read after the aborted event, still hold the
+       previous pixel's bank. The edges run aborts pixels after 100 and 500
+       samples and at a segment boundary, and checks the held bank.
    * - F5
      - Marks of the last segment. The RTL now reads ``in_last``,
        ``in_aborted`` and ``in_buf`` on every bin of the last segment. It
@@ -316,7 +334,13 @@ column says whether the new structure gives the specified result.
      - State in the coarse spectrum section that every bin of a segment
        carries its segment's marks, and check it with an assertion in
        ``coarse_power``.
-     - Not covered. No run gives the marks of one segment different values.
+     - The testbench's segment_marks_check, bound to ``coarse_power``,
+       checks in every run on the RTL that each segment's bins arrive from
+       bin 0 to bin 63 with the marks of bin 0 (first, last, aborted and
+       buffer). It fails on a copy of the RTL in which ``out_last`` is low
+       on bin 0 only. It does not run on a netlist, which has no
+       ``coarse_power``. No input at the ports was found that gives one
+       segment different marks.
    * - F6
      - Engine reset in mid-pixel, in the last segment, and between bin 63's
        write and the flag event. The specification discards the pixel and
@@ -330,10 +354,15 @@ column says whether the new structure gives the specified result.
        first pixel after power-up, but the b >= 1 term masks it to 0.
      - Holds
      - None needed.
-     - Bench run reset_engine and the reset sweep reset the engine with
-       traffic in flight, but neither places a reset in a last segment or
-       between bin 63's write and the flag event, so those are not covered.
-       The four-state reset check sends one pixel after power-up.
+     - Bench run reset_engine: two pixels are cut by engine resets that the
+       bench places from the edge of the pixel's last sample, to act 63 edges
+       after bin 0's write (half of the last segment written) and 2 edges
+       after bin 63's write (3 before the flag event). ``sample_ready`` must
+       clear on the edge before, no record of the pixel may leave, a table
+       write with ENABLE cleared must get OKAY (no flag rule left running),
+       and the flush case that follows must be bit-exact with the counters
+       from zero. The reset sweep resets the engine with traffic in flight,
+       and the four-state reset check sends one pixel after power-up.
    * - F7
      - Bank swap while AHB-Lite reads the held bank. The specification lets
        the held bank be read until the next swap. The rule no longer reads
@@ -347,9 +376,12 @@ column says whether the new structure gives the specified result.
        cycle pattern is unchanged from the frozen RTL.
      - Holds
      - None needed.
-     - Not covered. COARSE is read only after the flagrule, backpressure and
-       edges cases, with the engine idle, and the reset sweep's readback
-       reads PIXELS.
+     - Bench run flagrule, case swap: twelve pixels at full rate, alternately
+       with and without a DC level and a bin 63 tone. Pixels 1 to 11 each
+       get one read of COARSE[0] or COARSE[63], whose address phase moves
+       from about 13 to 3 clk_eng cycles before the bank swap. Every read
+       must return the whole word of the older or the newer pixel's bank,
+       and both must occur.
    * - F8
      - BIN_CAP of 0, 32, 33 to 64 and 65 to 127. The RTL treats 0 and every
        value above 32 as 32, and the frozen RTL treated 0 and every value
@@ -362,12 +394,15 @@ column says whether the new structure gives the specified result.
        does not define BIN_CAP 0, and read literally ("the first BIN_CAP
        flagged bins are kept") a pixel with one flagged bin and BIN_CAP 0
        would keep none and count one. Both RTL versions keep it.
-     - Unclear
-     - None needed in the RTL. The specification should say that BIN_CAP 0
-       means no cap, unless the Interface register table already does.
-     - Bench runs stagger (BIN_CAP 0), multibin (65), workload (64) and cap
-       (2, two bins dropped). 32 flags under BIN_CAP 31 or 32, values 33 to
-       63 and 66 to 127, and a counter read during a drop are not covered.
+     - Holds. The register map of the Courser-FFT interface already says
+       that BIN_CAP 0 and values above 64 act as 64.
+     - None needed.
+     - Bench run cap, case lastsegment: all 32 odd bins flagged under
+       BIN_CAP 32 (pixel 0xC0B) and 45 (0xC0C), every flag kept and none
+       dropped, and BIN_CAP 1 and 2 on the pixels of F1 and F10. Bench runs
+       stagger (BIN_CAP 0), multibin (65), workload (64) and cap (2, two
+       bins dropped). 32 flags under BIN_CAP 31, values 66 to 127 and a
+       counter read during a drop are not covered.
    * - F9
      - Equal powers and rank ties. With P[10] = P[11] = 5,000 and zero
        neighbours, 640,000 < 755,000 makes ``beats(10)`` false, so bin 11 is
@@ -378,9 +413,12 @@ column says whether the new structure gives the specified result.
        signed ranges.
      - Holds
      - None needed.
-     - Bench runs flagrule (tones at 164.0 and 84.0, next to the ratio
-       boundary) and cap (the two lowest of four flags kept). Exactly equal
-       powers and a flat spectrum are not covered.
+     - Bench run cap, case lastsegment: pixel 0xC04 is a noiseless tone at
+       fine frequency 84.0 whose phase the case generator picks so that the
+       model gives P[10] = P[11] exactly, and only bin 11 is flagged. Bench
+       runs flagrule (tones at 164.0 and 84.0, next to the ratio boundary)
+       and cap (the two lowest of four flags kept). A flat spectrum is not
+       covered.
    * - F10
      - Settling of bins 0 to 61 before the ranks are counted, with bins at
        the closest spacing. Bin 31, the odd bin before bin 63, is written in
@@ -390,10 +428,11 @@ column says whether the new structure gives the specified result.
        two bank writes are never closer than two cycles.
      - Holds
      - None needed.
-     - Not covered in a way that would show a late count. Flags at bins 30
-       (multibin) and 32 (workload) depend on bin 31's ``beats()``, but
-       their caps never bite, so a wrong count would change neither the
-       records nor DROPPED_BINS.
+     - Bench run cap, case lastsegment: flags at bins 5, 31 and 50 under
+       BIN_CAP 2 (bin 50 dropped), at 10, 17 and 30 under BIN_CAP 2 (bin 30
+       dropped) and at 32 and 62 under BIN_CAP 1 (bin 62 dropped). The case
+       fails on a copy of the RTL that counts the ranks one cycle earlier,
+       as bin 63 enters the pair stage.
    * - F11
      - Two pixels back to back, the next pixel's first segment directly
        behind the last one, so that its bin 0 is written in T+2. The pair,

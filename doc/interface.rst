@@ -393,8 +393,11 @@ Collisions
      - The read is served in one clk_eng cycle and returns the held bank as it
        is in that cycle, either the older pixel's or the newer one's; the
        order is free
-   * - THRESHOLD or BIN_CAP written during a pass or a scan
-     - Applies from the next scan; running passes are unaffected
+   * - THRESHOLD or BIN_CAP written while pixels are in the engine
+     - A pixel uses the values that the engine holds when bin 0 of its last
+       segment is written (see the coarse spectrum section of the
+       specification), and a later write applies from the next pixel.
+       Running passes are unaffected
    * - ENABLE cleared in mid-pixel
      - ``sample_ready`` falls; the open pixel stays open
    * - Full detection FIFO

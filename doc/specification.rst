@@ -169,10 +169,12 @@ pixel's last segment is written. The held bank can be read over AHB-Lite until
 the next swap.
 
 The last segment delivers its bins in bit-reversed order, the even bins first
-and bin 63 last. The even powers are held in registers, and each odd bin
-settles ``beats()`` with both of its neighbours. Bins 0 to 61 are ranked for
-BIN_CAP while bin 63 passes the last two stages of the flag rule, and bins 62
-and 63 join them in the flag event.
+and bin 63 last. Every bin of a segment carries the marks of its segment
+(first, last, aborted and the pixel's buffer), because the flag rule reads
+them on each bin of the last segment. The even powers are held in registers,
+and each odd bin settles ``beats()`` with both of its neighbours. Bins 0 to
+61 are ranked for BIN_CAP while bin 63 passes the last two stages of the flag
+rule, and bins 62 and 63 join them in the flag event.
 
 Scheduler
 ---------
