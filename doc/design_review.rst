@@ -334,13 +334,14 @@ column says whether the new structure gives the specified result.
      - State in the coarse spectrum section that every bin of a segment
        carries its segment's marks, and check it with an assertion in
        ``coarse_power``.
-     - The testbench's segment_marks_check, bound to ``coarse_power``,
-       checks in every run on the RTL that each segment's bins arrive from
-       bin 0 to bin 63 with the marks of bin 0 (first, last, aborted and
-       buffer). It fails on a copy of the RTL in which ``out_last`` is low
-       on bin 0 only. It does not run on a netlist, which has no
-       ``coarse_power``. No input at the ports was found that gives one
-       segment different marks.
+     - ``make check-segment-marks`` runs every run of the top-level
+       testbench on the RTL with a checker bound into ``coarse_power``,
+       which the sign-off bench may not reach. Each segment's bins must
+       arrive from bin 0 to bin 63 with the marks of bin 0 (first, last,
+       aborted and buffer). The check fails on a copy of the RTL in which
+       ``out_last`` is low on bin 0 only. It does not run on a netlist, and
+       no input at the ports was found that gives one segment different
+       marks.
    * - F6
      - Engine reset in mid-pixel, in the last segment, and between bin 63's
        write and the flag event. The specification discards the pixel and

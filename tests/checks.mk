@@ -29,9 +29,9 @@ SLVT_LIMIT ?= 32
 # Hand-off views, as make handoff writes them
 HANDOFF_VIEWS ?= build/handoff
 
-.PHONY: check-own check-switch check-switch-netlist check-reset-x check-scan check-slvt check-clock check-reset-sweep check-handoff check-model-table
+.PHONY: check-own check-switch check-switch-netlist check-reset-x check-segment-marks check-scan check-slvt check-clock check-reset-sweep check-handoff check-model-table
 
-check-own: check-switch check-reset-x check-reset-sweep
+check-own: check-switch check-reset-x check-reset-sweep check-segment-marks
 
 check-switch:
 	tests/clock_switch/run.sh $(CHECKS_BUILD)/clock_switch $(SWITCH_SEEDS)
@@ -41,6 +41,9 @@ check-switch-netlist:
 
 check-reset-x:
 	tests/reset_x/run.sh $(CHECKS_BUILD)/reset_x
+
+check-segment-marks:
+	tests/segment_marks/run.sh $(CHECKS_BUILD)/segment_marks
 
 check-scan:
 	tests/scan_shift/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_BUILD)/scan
