@@ -66,7 +66,7 @@ names another source.
 | Clock switching, 20 switches each way | no phase under 417 ps, no sample lost | 417 ps shortest phase, none lost, seeds 1 to 4, on the RTL and on the final netlist | `make check-switch`, `make check-switch-netlist` |
 | Four-state outputs after reset | none unknown | none unknown | `make check-reset-x` on the RTL |
 | Resets in every cycle of a transfer | block recovers | 3,363 cases pass (3 seeds); 8 of 10 planted reset faults caught (commit 30968f9) | `make check-reset-sweep` on the RTL |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
 | Line and branch coverage | 90% | pass, with 6 unreachable points excluded with reasons | sign-off coverage |
 | Hand-off views read back | every view loads, no unmatched SDC name | pass | `make check-handoff` |
 
@@ -96,20 +96,24 @@ the breakdown). Run records are in `runs/`.
   before the repair to its reports (`eco_drc_count.txt`, `eco_timing.txt`)
   but does not stop on them; the final stage's timing reports and sign-off's
   routing and slack checks judge the result.
-- Known weaknesses of the tests: five drawn mutants survive the bench, three
-  of 30 and two of 20. Three of them
-  change no output, although the sign-off proof does not settle them in its
-  time. Mutant 28 negates a Booth digit of finalize that only ever reads
-  copies of the cosine's sign bit and is therefore zero. Mutant 99 lets
-  prev_power load outside a scan, whose looks come in consecutive cycles.
-  Mutant 100 drops a term of zoom_group's room that issued_last already
-  covers in the one step that reads it. The other two move an event by one
-  clock cycle and change no specified behaviour. Mutant 19 lets the engine
-  report idle one clk_eng cycle early after a record dropped by a fabric
-  reset, when no pass is queued or running any more, and mutant 21 restarts
-  clk_sr one cycle sooner after an engine reset in short range, which only
-  metastability would punish. The reset sweep does not catch a synchronizer
-  replaced by a wire either, nor a configuration sent before the rate
+- Known weaknesses of the tests: three drawn mutants survive the bench, one
+  of 30 and two of 20. None of them changes an output, although the sign-off
+  proof does not settle them in its time. Mutant 28 negates a Booth digit of
+  finalize that only ever reads copies of the cosine's sign bit and is
+  therefore zero. Mutant 99 drops a term of zoom_group's room that
+  issued_last already covers in the one step that reads it. Mutant 91 lets
+  group 1's queue_bin load whenever pass_valid is high, also with the queue
+  full. The scheduler offers a pass only to a group whose queue is empty and
+  which has no offer pending, and withdraws the offer on the first edge with
+  pass_ready high, which is the edge that fills the queue. pass_valid
+  therefore never meets a full queue: that holds after reset and every step
+  keeps it, so the extra loads never happen. The bench's timed configuration
+  writes, COARSE reads and engine resets place themselves by latencies taken
+  from the RTL (bin 0 of the last segment 163 or 164 cycles after the last
+  sample, a configuration write three clk_fab cycles and three clk_eng edges
+  after its address phase), so they check that timing against itself. The
+  segment marks check runs on the RTL only. The reset sweep does not catch a
+  synchronizer replaced by a wire, nor a configuration sent before the rate
   restore, which the bench's reset_engine run catches. The clock switching
   test on the final netlist has no delays.
 
