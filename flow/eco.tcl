@@ -82,7 +82,7 @@ switch $step {
     # (STA-1651), which only drops those pins.
     set mode $::env(ECO_MODE)
     set check $::env(ECO_CHECK)
-    set stage_corners [expr {$check eq "setup" ? "ss" : "ff"}]
+    set stage_corners [expr {$check in {setup slow_hold} ? "ss" : "ff"}]
     source flow/load.tcl
     set ::clock_tree_built 1
     load_stage $::env(ECO_DB) constraints/$mode.sdc
@@ -138,10 +138,11 @@ switch $step {
     # A single call leaves the hardest endpoints short (RSZ-0064) and a
     # second one takes them further, so it runs until the margin is met or a
     # call gains nothing.
-    if {$check eq "hold"} {
+    if {$check in {hold slow_hold}} {
+      set guard [expr {$check eq "hold" ? $eco_setup_guard : $eco_setup_margin}]
       set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
       for {set call 1} {$call <= 4 && $worst < $eco_hold_margin} {incr call} {
-        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_guard -verbose
+        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $guard -verbose
         set previous $worst
         set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
         puts [format "Hold repair call %d in %s: worst hold slack %.1f ps" $call $mode $worst]
@@ -257,13 +258,16 @@ file mkdir $out $eco_reports
 # sessions, the verdict at the end covers it.
 set before [time_layout [file normalize $build/route/5_route.odb] route {ss ff}]
 
-# Hold repair in every mode, setup repair at SS in every mode, and hold
-# repair again for what the sizing took back, each on the previous repair's
-# database. The delay cells stay barred: one HB4 that the hold repair put on
+# Hold repair in every mode, setup repair at SS in every mode, hold repair
+# again for what the sizing took back, and a hold repair at SS, each on the
+# previous repair's database. The last round is for links whose clocks
+# differ by more at SS than at FF: with the spine's padded west taps, three
+# scan links in coarse power missed hold by up to 17.4 ps at SS after the
+# tree of run r09, and met it at FF. The delay cells stay barred: one HB4 that the hold repair put on
 # the 60 um net of sample_pixel_start took 170 ps at SS and left setup at
 # -59.9 ps (run r07), where buffers of the same hold delay take about 40.
 set repairs {}
-foreach check {hold setup hold} {
+foreach check {hold setup hold slow_hold} {
   foreach mode $modes {
     lappend repairs [list [llength $repairs] $check $mode]
   }
