@@ -262,14 +262,65 @@ in both rate modes. The plan splits the insertion into at most 90 ps from the
 pins through the mux, 130 ps of trunk and 110 ps below each tap, where the
 group clock gates are one of the tree levels.
 
-Trunk budget
+Stage budget
 ~~~~~~~~~~~~
 
-The trunk carries clk_eng about 400 um from the mux to a tap in any column:
-200 um to the middle of the strip, then 100, 50 and 25 um along x to the
-column centre, and about 25 um in y into the region. Over that distance the
-wire sets the delay, so the budget starts from the platform's layer figures
-(``setRC.tcl``) and the SS Liberty of the SLVT buffers.
+Insertion is set by the latest sink, so the budget follows that sink's path
+stage by stage. At SS a strong SLVT clock buffer or gate with a clean input
+and 20 to 60 fF of load takes 22 to 35 ps. The latest sinks lie at the east
+end of the strip, about 400 um of wire from the mux, and with repeaters every
+100 um on M6 that wire costs about 19 ps per 100 um in the spine and 8 to 13
+ps in each shorter net below it, about 88 ps in all. The mux's two cells and
+the port's drive take about 52 ps. That leaves about 210 ps for the cells
+below the mux, which is seven cells at 30 ps, so the path can hold the mux
+and seven cells: four spine repeaters, a drop, a tap or gate and a leaf
+buffer. The path of run r09 has exactly that and reads 357.2 ps on the tree
+stage's estimate, 7 ps of it over the budget in the cells alone (table
+below). The committed tree of run r08 had eleven cells on this path, nine
+of them below the mux at 21 to 38 ps each, with a padding buffer and the tree
+builder's two levels below a gate (clock attempts run record, attempt 4).
+
+.. list-table:: Latest sink at SS, long range, run r09 after the tree (estimated wires on M6)
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Cell (ps)
+     - Wire after it (um)
+     - Wire (ps)
+   * - Clock pin to the mux output
+     - ICGx4, OR3x4
+     - 52.3
+     -
+     -
+   * - Spine repeater 0 to 3
+     - BUFx16f
+     - 21.7, 29.3, 29.5, 29.3
+     - 100, 99, 99, 32
+     - 18.3, 18.6, 19.0, 9.5
+   * - Drop of region 6
+     - BUFx24
+     - 32.9
+     - 40
+     - 12.7
+   * - Group gate
+     - ICGx8DC
+     - 43.7
+     - 19
+     - 7.2
+   * - Leaf buffer
+     - BUFx16f
+     - 30.3
+     - 14
+     - 2.3
+   * - Total (357.2)
+     - 9 cells
+     - 269.0
+     - 405
+     - 88.0
+
+Wire
+~~~~
 
 .. list-table:: Clock wire, per 100 um
    :header-rows: 1
@@ -322,207 +373,137 @@ slower per um, and their slew grows quickly (113 ps after 150 um of M5). The
 wide wire is faster still at 300 um (19.4 ps per 100 um for BUFx16f, with 84
 ps of slew).
 
-For 400 um this gives at least 162 ps on M5, 133 ps on M6 and about 80 ps on
-the wide wire, before any branching. A branch buffer drives two wires, and a
-column net carries 9 to 23 taps and gates, whose clock pins are 2.2 to 5.9
-fF, so the tree as built is slower than the bare line. On the flow's
-placement estimate, which puts every clock net on M5, the trunk of the
-committed tree is 246 ps at SS (attempt 1 in the clock attempts run record,
-commit 8ed86ad, on the placement of run r03), and no topology we tried got
-it much under 240 ps. The trunk budget of 130 ps can be met only on the
-wide wire, and only with few stages.
+For 400 um this gives at least 162 ps on M5 and 133 ps on M6 for the bare
+line. The kit's extraction rules hold one width per layer, so a wide wire is
+extracted with the resistance of a thin one and only its wider spacing
+shows, as about 31% less capacitance (clock attempts run record). The
+router keeps the trunk's non-default rule, but with the clock layers of M4
+to M7 it put the trunk on M4. The flow therefore gives the global router
+the clock layers M6 and M7 (``set_routing_layers -clock M6-M7``), which it
+applies to every clock net that drives buffers and gates; the leaf nets,
+which drive registers, keep the signal layers. The tree stage estimates
+every clock wire on M6 (``set_wire_rc -clock -layer M6``), where the nets
+that carry most of the insertion will route.
 
-The rule does less once routed and extracted. In a routed test of two 200 um
-clock nets (``scripts/ndr_route_study.tcl``, recorded in the clock attempts
-run record), the detailed router kept the rule's width and spacing with no
-violation, but put the net on M4, the lowest clock layer. The kit's
-extraction rules hold one width per layer, so the wide wire was extracted
-with the resistance of a thin one (3695 against 3699 ohm), and only the
-wider spacing showed, as 31% less capacitance. Read that way, the trunk of
-the committed tree is 209 ps at SS with the rule on M4, and would be 188 ps
-on M6.
+Construction
+~~~~~~~~~~~~
 
 ``flow/cts.tcl`` builds the tree in these steps.
 
 #. The mux's ICGs and OR, which the RTL instantiates as RVT x2 cells, become
    ``ICGx4_ASAP7_75t_SL`` and ``OR3x4_ASAP7_75t_SL`` and are placed at the
-   clock pins, behind the BUFx12f port buffers that global placement put
-   in. The clk_fab test mux becomes the SLVT AO22 and gets a BUFx24 root
-   buffer beside it, and BUFx24 repeaters every 100 um carry clk_fab to the
-   centroid of its registers, where its tree starts, since the tree builder
-   copies a root that lies far from its sinks and leaves the copy without a
-   tree. Every other clock gate becomes SLVT too.
-#. The SRAM clock pins are taken off their nets, so that the tree builder
-   does not put them on a macro tree of their own.
-#. The core is cut into 8 columns and 2 rows, 16 regions of about 50 x 49 um.
-   Two BUFx16f repeaters take clk_eng from the mux to the middle of the
-   strip, and an H-tree of BUFx24 branch buffers along y = 60.8 um, between
-   the south and north macros, splits it three times (1, 2 and 4 buffers)
-   down to the column centres. Every column is thus the same wire length and
-   the same five cells from the mux. The trunk nets take the non-default
-   rule ``clock_trunk``: 0.12 um on M4 and M5 and 0.16 um on M6 and M7, the
-   first wide entry of each layer's width table, at the wide-wire spacing of
-   0.072 um.
+   clock pins. Each gate takes its clock straight from the port, and the
+   BUFx12f port buffer that global placement put in is left to the mux's own
+   registers; that took 9.5 ps off the tree stage's figure in run r09. The
+   clk_fab test mux becomes the SLVT AO22 and gets a BUFx24 root buffer
+   beside it, and BUFx24 repeaters every 100 um carry clk_fab to the
+   centroid of its registers, where the tree builder builds its tree. Every
+   other clock gate becomes SLVT too.
+#. The SRAM clock pins are taken off their nets, so that they do not join a
+   tree of their own.
+#. The core is cut into 8 columns and 2 rows, 16 regions of about 52 x 50 um.
+   Four BUFx16f repeaters 100 um apart carry clk_eng east from the mux along
+   the middle of the strip, and a BUFx24 drop on the spine at the centre of
+   each column feeds one row of that column. The trunk nets take the
+   non-default rule ``clock_trunk``: 0.12 um on M4 and M5 and 0.16 um on M6
+   and M7 at the wide-wire spacing of 0.072 um. A drop placed among its
+   loads instead of on the spine hangs its input wire on the spine, and made
+   the spine's stages 65 ps per 100 um in place of 47.
 #. In every region the ungated sinks hang on BUFx24 tap buffers at their
    centroid, one for every 400 sinks at most (a larger set is halved across
    its longer side). Each clock gate gets a copy in every region where it has
-   at least 16 flops, with the same enable and test enable, on the same
-   branch as the taps; its fewer flops elsewhere join the copy in the nearest
+   at least 16 flops, with the same enable and test enable, on the same drop
+   as the taps; its fewer flops elsewhere join the copy in the nearest
    region. A gate or copy with more than 100 flops is ``ICGx8DC_ASAP7_75t_SL``.
-   The gate is thus a tree level as deep as the tap buffer beside it. Sign-off's
-   equivalence check passes on the final layout of run r03, copies included.
 #. The leaves of the scan-enable tree are built again on this placement,
-   with the gates and their copies among their loads (section Scan chains),
-   since a copy would otherwise share its original's leaf across the strip.
-#. ``clock_tree_synthesis -clk_nets`` builds a tree on every tap and gate net
-   and on clk_fab, with clusters of up to 20 sinks within 25 um. The builder
-   puts its own root buffer right at each root, where a tap or gate already
-   drives, and the flow removes it.
+   with the gates and their copies among their loads (section Scan chains).
+#. Each tap and gate drives BUFx16f leaf buffers directly, one for every 32
+   sinks cut by place, so every register is three cells below its drop. The
+   tree builder's trees put a level of their own between the tap and the
+   leaves.
 #. Each SRAM clock pin joins the leaf of its own flops whose buffer is
    nearest.
-#. The taps whose trees are shallow get BUFx2 padding in front of their
-   inputs, until their latest sink is within 30 ps of the latest sink behind
-   an unpadded tap. The target is taken afresh in every round, because a pad
-   takes a gate's large clock pin off the column net and so makes the
-   unpadded taps earlier.
+#. The west columns are earlier than the east ones by their share of the
+   spine. Their taps get BUFx2 padding in front of their inputs until their
+   latest sink is within 30 ps of the latest sink behind an unpadded tap,
+   with the target taken afresh in every round, so no pad lies on the latest
+   path.
 
-Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``, 19 ohm/um
-against the platform's 51), and clock nets route on M4 to M7. In run r02 the
-tree has 73 taps (28 tap buffers and 45 gates, 36 of them copies), 242 padding
-buffers and 1,706 buffers and gates below the mux for 15,432 sinks.
+In run r09 the tree has 76 taps, 280 padding buffers, 739 leaf buffers and
+1,115 buffers and gates below the mux for 16,372 sinks.
 
-.. list-table:: clk_eng after the tree and repair, run r02 (ps)
+.. list-table:: clk_eng after the tree and repair, run r09, estimated wires (ps)
    :header-rows: 1
 
    * - Mode
      - Corner
      - Pins to mux
      - Trunk
-     - Padding
      - Below a tap
      - Insertion
      - Skew
    * - long_range
      - SS
-     - 81.3
-     - 241.1
-     - 126.7
-     - 111.5
-     - 458.8
-     - 38.0
+     - 52.3
+     - 225.9
+     - 86.1
+     - 357.2
+     - 48.1
    * - long_range
      - TT
-     - 54.2
-     - 199.6
-     - 94.1
-     - 90.9
-     - 353.0
-     - 29.5
+     - 38.0
+     - 189.7
+     - 68.3
+     - 286.6
+     - 47.5
    * - long_range
      - FF
-     - 40.7
-     - 177.5
-     - 75.9
-     - 80.7
-     - 301.6
-     - 33.7
+     - 30.4
+     - 173.2
+     - 60.4
+     - 252.0
+     - 53.6
    * - short_range
      - SS
-     - 65.8
-     - 241.1
-     - 126.7
-     - 111.5
-     - 443.4
-     - 38.0
+     - 52.2
+     - 225.9
+     - 86.1
+     - 357.0
+     - 48.1
    * - short_range
      - TT
-     - 46.0
-     - 199.6
-     - 94.1
-     - 90.9
-     - 344.9
-     - 29.5
+     - 38.0
+     - 189.7
+     - 68.3
+     - 286.6
+     - 47.5
    * - short_range
      - FF
-     - 35.7
-     - 177.5
-     - 75.9
-     - 80.7
-     - 296.5
-     - 33.7
+     - 30.6
+     - 173.2
+     - 60.4
+     - 252.1
+     - 53.6
    * - Budget
      -
      - 90
      - 130
-     -
      - 110
      - 350
      - 80
 
 The trunk is the mux output to the first padding buffer or the tap input,
-the padding is what the flow adds in front of a tap, and below a tap runs
-from the tap input to a sink. The three maxima need not lie on one path.
-``flow/clock_report.tcl`` writes these tables to
-``build/flow/reports/cts_MODE.txt``.
+and below a tap runs from the tap input to a sink. The maxima need not lie on
+one path. The trunk's maximum is the east taps' spine and drop, over its 130
+ps share, and the part below a tap is well under its 110 ps, since a tap or
+gate and a leaf buffer are all that is left there. ``flow/clock_report.tcl`` writes these tables, with the latest sink's
+path at each corner, to ``build/flow/reports/cts_MODE.txt``.
 
-Skew and the part through the mux meet their budgets at every corner in both
-modes, and the part below a tap at TT and FF (111.5 ps at SS). Insertion meets
-350 ps at FF, and at TT in short range only (345 ps, and 353 ps in long
-range). The trunk is over its budget at every corner. The trunk has to cross the strip, which
-is 406 um wide where the plan had 322 um, so the east taps are about 370 um
-of wire from the mux. A repeater study on M5's resistance put the fastest
-buffered line over 360 um at 140 ps at SS, whatever the cell, before any
-branching. Insertion at SS is therefore 95 to 110 ps over the budget, and the
-budget can only be met with the trunk on M6 and M7 (about 0.3 ps/um against
-0.4) and an extraction that sees it there. The router gives no way to hold
-single nets on chosen layers.
-
-How the tree got there, on the first placement (r01), at SS in long range:
-
-.. list-table:: Tree versions, first placement, SS, long range (ps)
-   :header-rows: 1
-
-   * - Version
-     - Pins to mux
-     - Trunk
-     - Below a tap
-     - Insertion
-     - Skew
-   * - Trial tree, stock builder
-     - 290
-     - 299
-     - 182
-     - 642
-     - 85
-   * - Balanced binary trunk, 16 taps, gate copies below the taps
-     - 76
-     - 244
-     - 207
-     - 520
-     - 129
-   * - Gate copies on the trunk beside the taps, root buffers removed
-     - 76
-     - 227
-     - 159
-     - 456
-     - 104
-   * - Spine and branches, padding
-     - 76
-     - 227
-     - 122
-     - 446
-     - 43
-   * - Taps of at most 400 sinks
-     - 76
-     - 232
-     - 106
-     - 447
-     - 42
-
-Putting the gates beside the taps, each with its own tree, took the 37
-balancing buffers that the stock builder had put ahead of the gates, and the
-seven it had put ahead of the mux, out of the path. Padding then traded the
-remaining spread for no more insertion.
+TT and FF meet 350 ps in both modes, and SS misses it by 7 ps on the
+estimate. The earlier trees are recorded in the clock attempts run record:
+the spine of run r03 (458.8 ps at SS on the M5 estimate), the H-tree of
+runs r05 to r08 (453.8 ps on the M5 estimate, 411.4 ps on the M6 estimate,
+and 451.6 ps extracted in run r08), and the steps of attempt 4.
 
 Timing
 ------
