@@ -148,7 +148,7 @@ ci-floorplan: ci-flow
 
 # Sign-off: the flow to GDS, the whole sign-off run and the project's own
 # checks of the final layout. Every step runs, as in ci. The sign-off run
-# goes on beside the own checks, since each takes about 45 minutes; its
+# goes on beside the own checks, since each takes half an hour or more; its
 # output is kept in build/signoff_run.log and its last lines are shown.
 SIGNOFF_STEPS := check-clock check-scan-final check-slvt-final check-layout check-own check-switch-netlist handoff check-handoff check-model-table
 

@@ -318,7 +318,11 @@ courser_fft: 29 passed`` with the release bars met. Release 1.0 is that
 commit. Two of the specification's own targets still miss, clk_eng
 insertion (451.6 ps at SS against 350) and the latency behind the FFT's zero
 segment (2,646 cycles against 2,600), and the specification counts the block
-as signed off only when these pass as well.
+as signed off only when these pass as well. The views and figures in these
+notes are release 1.0's. The design after it changes the coarse power's flag
+rule, which meets the latency limit, and the clk_eng tree, whose routed
+insertion is 358.0 ps at SS in run r09; its hand-off views are not built
+yet, and the ports, modes and constraints are unchanged.
 
 .. list-table::
    :header-rows: 1

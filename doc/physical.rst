@@ -500,7 +500,13 @@ gate and a leaf buffer are all that is left there. ``flow/clock_report.tcl`` wri
 path at each corner, to ``build/flow/reports/cts_MODE.txt``.
 
 TT and FF meet 350 ps in both modes, and SS misses it by 7 ps on the
-estimate. The earlier trees are recorded in the clock attempts run record:
+estimate. On the routed database of run r09, before the ECO,
+``make check-clock`` reads 358.0 ps at SS, 291.7 ps at TT and 260.1 ps at FF
+in long range (358.4 ps at SS in short range), with skew of 49.8 to 65.0
+ps, so the tree stage's estimate on M6 predicts the extracted figure within
+1 ps. Global routing took the wide rule off one spine segment for
+congestion, and that segment's wire reads 26.1 ps against 19.0 estimated.
+The item stays open in ``signoff/pending`` at 358.0 ps. The earlier trees are recorded in the clock attempts run record:
 the spine of run r03 (458.8 ps at SS on the M5 estimate), the H-tree of
 runs r05 to r08 (453.8 ps on the M5 estimate, 411.4 ps on the M6 estimate,
 and 451.6 ps extracted in run r08), and the steps of attempt 4.
@@ -622,7 +628,10 @@ at SS, 371.6 ps at TT and 335.1 ps at FF in long range (447.8, 371.9 and
 SS and TT. Run r06 gives 449.3, 376.6 and 340.0 ps in long range (449.7, 376.9
 and 340.2 ps in short range) and skew 66.5 ps at worst, with the same tree
 and the ECO's buffers. Run r08 gives 451.6, 377.3 and 340.6 ps in long range
-(452.0, 377.6 and 340.9 ps in short range) and skew 69.0 ps at worst.
+(452.0, 377.6 and 340.9 ps in short range) and skew 69.0 ps at worst. With
+the spine of run r09, the check on the routed database before the ECO gives
+358.0, 291.7 and 260.1 ps in long range and skew 65.0 ps at worst, so it
+fails at SS only.
 
 .. list-table:: clk_eng on the final layout, run r03, extracted (ps)
    :header-rows: 1
@@ -767,8 +776,9 @@ Running the flow
      - Global route, repair, detailed route
      - ``build/flow/route/5_route.odb``
    * - ``make eco``
-     - Hold repair in every mode at FF on the extracted layout, far-register
-       buffers, detailed route again
+     - Hold repair in every mode at FF, setup repair at SS, hold at FF again
+       and hold at SS, on the extracted layout, far-register buffers,
+       detailed route again
      - ``build/flow/eco/5_eco.odb``
    * - ``make final``
      - Fill, final database, DEF, netlist, GDS, timing reports in both

@@ -98,6 +98,16 @@ in ps.
      - 0 (router), deck passes
      - 103,004
      - 411.48 x 102.87
+   * - r09
+     - 73fc8e0
+     - synthesis to detailed route with the flag rule on the last segment and the spine tree; ECO, final and sign-off not run
+     - +14.7 (route, flow's extraction)
+     - 0
+     - -13.2 (route, before the ECO)
+     - 0
+     - 0 (router)
+     - not counted
+     - 419.04 x 104.76
 
 .. list-table:: Records
    :header-rows: 1
@@ -111,9 +121,11 @@ in ps.
    * - ``r04_eco_stopped.rst``
      - the first ECO run, stopped in detailed routing
    * - ``clock_attempts.rst``
-     - three designs of the clk_eng trunk at the tree stage
+     - four designs of the clk_eng tree at the tree stage, the fourth also
+       routed in run r09
    * - ``latency_zero_segment.rst``
-     - three fixes tried for the latency behind the FFT's zero segment
+     - the latency behind the FFT's zero segment, the fixes tried and the one
+       in the design
    * - ``r05_second_pass.rst``
      - the second pass from synthesis and its sign-off
    * - ``r06_eco_in_chain.rst``
@@ -124,4 +136,6 @@ in ps.
    * - ``r08_eco_buffers.rst``
      - the ECO with buffers, a setup repair and estimates for the nets of
        earlier repairs; SIGNOFF PASS and the release run
-
+   * - ``r09_flag_rule_spine.rst``
+     - the flag rule on the last segment and the spine tree, from synthesis
+       through detailed routing; clk_eng extracted on the routed database

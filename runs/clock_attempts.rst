@@ -1,7 +1,7 @@
 clk_eng distribution: attempts at the tree stage
 ===============================================
 
-Each attempt is judged on the placed database of run r03
+Attempts 1 to 3 are judged on the placed database of run r03
 (``build/flow/place/3_place.odb``), with only the tree part of
 ``flow/cts.tcl`` run (``CTS_TREE_ONLY=1``, which stops after writing
 ``4_1_tree.odb``) and the split taken by ``flow/clock_report.tcl`` on that
@@ -249,8 +249,8 @@ of the M5 estimate) and 0.69 of its capacitance, attempt 1 gives at SS:
    long_range   ss      80.9    188.1     59.5    116.9      397.4     49.1
    short_range  ss      65.5    188.1     59.5    116.9      381.9     49.1
 
-Where things stand
-------------------
+Where things stood after attempt 3
+----------------------------------
 
 The committed tree (attempt 1, commit 8ed86ad) takes insertion at SS from
 458.8 to 453.8 ps on the flow's M5 estimate, and to about 416 ps in long
@@ -393,3 +393,30 @@ Nine cells are on the path, two of them in the mux. The seven below the mux
 take 216 ps and 405 um of wire 86 ps. The spine costs 47 ps per
 100 um with its drops, and the latest sink now sits behind a group gate 47
 um from its drop, whose leaves load it with 2.3 fF each.
+
+On the placement of the new RTL (run r09) the same tree read 367.7 ps at SS
+for its latest sink after padding. The mux's gates then took their clock from
+the ports ahead of the port buffers, which took it to 358.2 ps (commit
+73fc8e0); two smaller steps were read at the tree stage and not committed,
+gate copies of at most 200 sinks (365.8 ps, since the drops then carry 100
+taps in place of 73) and BUFx12 leaves below the gates (356.1 ps). After
+the repair the committed tree reads, in long range:
+
+.. code-block:: text
+
+   corner   tree stage, M6 estimate   routed, extracted (make check-clock)
+   ss               357.2                        358.0
+   tt               286.6                        291.7
+   ff               252.0                        260.1
+   skew         47.5 to 53.6                 49.8 to 65.0
+
+Short range is within 0.4 ps of these. The estimate on M6 predicts the
+extracted figure at SS to within 1 ps. TT and FF meet 350 ps with 58 and 90
+ps to spare, and SS misses by 8 ps. Global routing took the wide rule off
+one spine segment for congestion, and that segment's wire reads 26.1 ps
+against 19.0 estimated. The path holds the mux and seven cells, which is
+what the stage budget allows at 30 ps a cell with 88 ps of wire (physical
+document, Stage budget), so the remaining 8 ps has to come from the wire
+(the wide rule kept on every spine segment) or from faster cells at the
+drop and gate, not from the topology. The row stays in ``signoff/pending``
+with the routed figure; the ECO and the final layout have not been checked.
