@@ -56,6 +56,12 @@ and ended with no overflow after it took the wide rule off two trunk nets:
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_spine_2_out
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_drop_10_out
 
+A global route of the same tree database with the wide rule taken off the
+16 drop nets beforehand (a session of its own, not committed) took 6 min 15
+s and two rounds, and still took the rule off ``clock_spine_2_out``, so the
+drops' rule accounts for most of the global route's time but not for the
+spine segment's loss. The congestion map around that segment was not read.
+
 Detailed routing on eight threads took 51 min with a peak of 37.3 GB and left
 no violation, 578,895 um of wire and 1,034,902 vias. The route stage took
 5,097 s in all. The clock layers did what they were set for. In the routed
