@@ -153,12 +153,22 @@ extraction): it loaded SS alone, found the scan links below the 8 ps margin,
 and six buffers took the worst hold slack at SS from -15.6 to +10.7 ps. Its
 edits were not replayed or routed, and the other two modes were not run.
 
+Repeatability of the global route
+---------------------------------
+
+The global route of this tree database was run twice more, side by side, in
+sessions of their own with the route stage's settings and eight threads,
+each writing its guides. Both gave the same guide file (MD5
+``fb430a0650cdf731dcfe2c517ca84406``), 767,702 um of wire and 959,780 vias,
+as the route stage itself did, and both took the wide rule off the same two
+nets. Detailed routing was not repeated.
+
 Not done in this run
 --------------------
 
 The ECO stage, the final stage, sign-off, the own checks of a final layout,
-the hand-off views, the layout picture and the timing models. Whether the
-routing stages repeat at their pinned thread count was not measured: the
+the hand-off views, the layout picture and the timing models. Whether
+detailed routing repeats at its pinned thread count was not measured: the
 stamp of this route stage is ``64554add622a...`` and its database
 ``5_route.odb`` has SHA-256 ``3b2958a376e965b2...``, 0 router violations and
 578,895 um of wire, to be compared with a later run whose route stamp is the

@@ -104,9 +104,11 @@ Size section gives the breakdown. Run records are in `runs/`.
   and, on three scan links in coarse power, by 15.6 ps at SS and 7.5 ps at
   TT in scan_shift. The ECO stage now ends with a hold repair at SS in every
   mode for such links, which was run once on its own on r09's routed
-  database (run record r09) but not yet as part of the stage. Whether the
-  routing stages repeat at their pinned thread count has not been measured;
-  the r09 record keeps its route stamp and database hash for that.
+  database (run record r09) but not yet as part of the stage. The global
+  route repeats exactly at its eight threads (the same guides in two more
+  sessions, run record r09); whether detailed routing does has not been
+  measured, and the r09 record keeps its route stamp and database hash for
+  that.
 - Run time. r09's stages took 5 min (synthesis), 3, 2 and 18 min
   (floorplan, global placement, placement), 21 min (tree) and 85 min (route,
   of which 18 min global and 51 min detailed, at a peak of 37 GB). The ECO
