@@ -102,6 +102,7 @@ clean-flow:
 # Picture of the final layout for the README, from the database as it
 # stands. The README caption names the run that built it.
 PICTURE_DB ?= $(BUILD)/final/6_final.odb
+PICTURE_OUT ?= doc/images/layout.png
 PICTURE_BOXES := build/picture/layout_boxes.txt
 
 .PHONY: picture
@@ -110,7 +111,7 @@ picture:
 	@mkdir -p $(dir $(PICTURE_BOXES))
 	rm -f $(PICTURE_BOXES)
 	PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=$(PICTURE_BOXES) openroad -no_init -no_splash -threads 1 -exit flow/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_picture.py -rd boxes=$(PICTURE_BOXES) -rd out=doc/images/layout.png
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_picture.py -rd boxes=$(PICTURE_BOXES) -rd out=$(PICTURE_OUT)
 
 # Continuous integration
 SIGNOFF := signoff run signoff/courser_fft.toml
@@ -152,21 +153,19 @@ ci-floorplan: ci-flow
 # output is kept in build/signoff_run.log and its last lines are shown.
 SIGNOFF_STEPS := check-clock check-scan-final check-slvt-final check-layout check-own check-switch-netlist handoff check-handoff check-model-table
 
-.PHONY: signoff signoff-run check-scan-final check-slvt-final check-layout
+.PHONY: signoff signoff-run signoff-checks check-scan-final check-slvt-final check-layout
 
 signoff: final
 	@mkdir -p build
 	@$(MAKE) --no-print-directory signoff-run > build/signoff_run.log 2>&1 & run=$$!; \
-	passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
-	done; \
-	if wait $$run; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "signoff: signoff-run failed"; fi; \
+	$(MAKE) --no-print-directory signoff-checks; checks=$$?; \
+	wait $$run; status=$$?; \
 	tail -n 5 build/signoff_run.log; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	[ $$status -eq 0 ] || echo "signoff: signoff-run failed"; \
+	[ $$checks -eq 0 ] && [ $$status -eq 0 ]
+
+signoff-checks:
+	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 signoff-run:
 	$(SIGNOFF) -j $(SIGNOFF_JOBS)

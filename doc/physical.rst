@@ -418,9 +418,9 @@ Construction
 #. The leaves of the scan-enable tree are built again on this placement,
    with the gates and their copies among their loads (section Scan chains).
 #. Each tap and gate drives BUFx16f leaf buffers directly, one for every 32
-   sinks cut by place, so every register is three cells below its drop. The
-   tree builder's trees put a level of their own between the tap and the
-   leaves.
+   sinks cut by place, so every register has two cells between it and its
+   drop, a tap or gate and a leaf buffer. The tree builder's trees put a
+   level of their own between the tap and the leaves.
 #. Each SRAM clock pin joins the leaf of its own flops whose buffer is
    nearest.
 #. The west columns are earlier than the east ones by their share of the

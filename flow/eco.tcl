@@ -263,9 +263,10 @@ set before [time_layout [file normalize $build/route/5_route.odb] route {ss ff}]
 # previous repair's database. The last round is for links whose clocks
 # differ by more at SS than at FF: with the spine's padded west taps, three
 # scan links in coarse power missed hold by up to 17.4 ps at SS after the
-# tree of run r09, and met it at FF. The delay cells stay barred: one HB4 that the hold repair put on
-# the 60 um net of sample_pixel_start took 170 ps at SS and left setup at
-# -59.9 ps (run r07), where buffers of the same hold delay take about 40.
+# tree of run r09, and met it at FF. The delay cells stay barred: one HB4
+# that the hold repair put on the 60 um net of sample_pixel_start took 170 ps
+# at SS and left setup at -59.9 ps (run r07), where buffers of the same hold
+# delay take about 40.
 set repairs {}
 foreach check {hold setup hold slow_hold} {
   foreach mode $modes {

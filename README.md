@@ -16,6 +16,11 @@ macros.
 SRAM macros outlined, clock, sample and scan pins on the west edge, AHB-Lite
 and stream pins on the east edge.*
 
+The routed layout of run r09 (commit 73fc8e0, before the ECO stage, 419.0 x
+104.8 um) is in `doc/images/layout_r09_route.png`, drawn by `make picture
+PICTURE_DB=build/flow/route/5_route.odb
+PICTURE_OUT=doc/images/layout_r09_route.png`.
+
 **Status: not signed off.** Release 1.0 (commit c2e8fff, tag `v1.0`, run
 r08) passes the sign-off command: the sign-off run inside `make signoff`
 gave `SIGNOFF PASS courser_fft: 28 passed` in `long_range`, `short_range`
