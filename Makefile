@@ -31,7 +31,8 @@ CTS_INPUTS = $(BUILD)/place/3_place.odb $(OPENROAD_SETTINGS) flow/shared.tcl flo
   flow/clock_report.tcl flow/timing_report.tcl flow/timing_reports.sh $(CONSTRAINTS)
 ROUTE_INPUTS = $(BUILD)/cts/4_cts.odb $(OPENROAD_SETTINGS) flow/shared.tcl flow/route.tcl $(CONSTRAINTS)
 ECO_INPUTS = $(BUILD)/route/5_route.odb $(OPENROAD_SETTINGS) flow/shared.tcl flow/eco.tcl flow/electrical.tcl $(CONSTRAINTS)
-FINAL_INPUTS = $(BUILD)/eco/5_eco.odb $(OPENROAD_SETTINGS) flow/final.tcl flow/stream.py flow/picture.py \
+VT_SWAP_INPUTS = $(BUILD)/eco/5_eco.odb $(OPENROAD_SETTINGS) flow/shared.tcl flow/vt_swap.tcl $(CONSTRAINTS)
+FINAL_INPUTS = $(BUILD)/vt_swap/5_vt_swap.odb $(OPENROAD_SETTINGS) flow/final.tcl flow/stream.py flow/picture.py \
   flow/timing_report.tcl flow/timing_reports.sh $(CONSTRAINTS)
 
 # run_stage name, inputs, command
@@ -57,7 +58,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place cts route eco final ci-flow clean-flow
+.PHONY: synth floorplan global_place place cts route eco vt_swap final ci-flow clean-flow
 
 synth:
 	$(call run_stage,synth,$(SYNTH_INPUTS),$(YOSYS) -c flow/synth.tcl)
@@ -87,7 +88,13 @@ route: cts
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),$(OPENROAD) flow/eco.tcl)
 
-final: eco
+# Hold paths that the ECO's new routing left below a small margin, mended by
+# swapping their launching registers to a slower threshold flavour, which
+# changes no wire
+vt_swap: eco
+	$(call run_stage,vt_swap,$(VT_SWAP_INPUTS),$(OPENROAD) flow/vt_swap.tcl)
+
+final: vt_swap
 	$(call run_stage,final,$(FINAL_INPUTS),$(OPENROAD) flow/final.tcl && flow/timing_reports.sh final)
 
 # Synthesis through global placement. The floorplan stage stops on an illegal

@@ -5,7 +5,7 @@ source flow/load.tcl
 set out $build/final
 file mkdir $out $reports
 set ::clock_tree_built 1
-load_stage $build/eco/5_eco.odb
+load_stage $build/vt_swap/5_vt_swap.odb
 set block [ord::get_db_block]
 
 # Fill every free site, as the kit's DRC deck wants full rows. Plain fillers
