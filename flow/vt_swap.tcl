@@ -1,19 +1,26 @@
-# Hold ECO by threshold swap on the routed database
+# ECO by threshold swap on the routed database: hold and slew
 #
 # The ECO stage repairs hold to a margin of 8 ps and then routes the whole
-# block again, which moves every hold slack by a few ps: in run r10 two SRAM
-# write-data pins came out at -1.2 and -0.6 ps at FF. This stage takes each
-# path whose hold slack is below the margin below, in any mode at any corner,
-# and swaps the register that launches it from the low or super-low threshold
-# flavour to the regular flavour of the same cell, which is slower. The three
-# flavours of a cell share their layout but for the threshold layers, so the
-# wires stay as routed and nothing is routed again. A register is left alone
-# when a path from or to it has less setup slack at SS than the guard below,
-# and each endpoint left short is listed in the report.
+# block again, which moves every hold slack and slew by a little. In run r10
+# sign-off then found two SRAM write-data pins at -1.2 and -0.6 ps of hold at
+# FF, one scan input at -1.0 ps at SS in scan_shift, and three signal nets up
+# to 12.6 ps over the 320 ps slew limit. This stage mends such misses without
+# touching a wire: the three threshold flavours of a cell share their layout
+# but for the threshold layers, so a swap changes delays and drive only.
 #
-# Like the ECO stage, it times each mode at each corner in a session of its
-# own (VT_STEP); the final stage times the result on its own extraction and
-# sign-off judges it.
+# - Hold: each path below the hold margin below, in any mode at any corner,
+#   gets its first cell of the low or super-low flavour (the launching
+#   register, or for a path from a port the first such cell after it) swapped
+#   to the regular flavour, which is slower. The swap is made only if the
+#   cell's paths in and out keep the setup guard at SS in every mode.
+# - Slew: the driver of each net over its slew limit goes one flavour faster
+#   (regular to low, low to super-low), which drives harder. The swap is
+#   made only if every hold path through the driver keeps the hold guard.
+#
+# Each mode at each corner is timed in a session of its own, loaded in
+# sign-off's order as the ECO stage's timing step loads it (VT_STEP); cells
+# that cannot be swapped are listed in the report. The final stage times the
+# result on its own extraction and sign-off judges it.
 source flow/setup.tcl
 source flow/shared.tcl
 
@@ -22,10 +29,53 @@ set out [expr {[info exists ::env(VT_OUT)] ? $::env(VT_OUT) : "$build/vt_swap"}]
 set modes {long_range short_range scan_shift}
 
 # Margins in ps. At FF, the regular flavour of SDFHx1 gave 10.8 and 10.0 ps
-# more clock-to-output than the low flavour on the two paths above, and it
-# costs setup at SS somewhat more, which the guard covers.
+# more clock-to-output than the low flavour on the two write-data paths above
+# (timed by hand on r10's first final layout). The guards keep a swap from
+# moving a miss to the other check.
 set vt_hold_margin 3
 set vt_setup_guard 30
+set vt_hold_guard 10
+
+# One mode at one corner, in sign-off's order: the parasitics come before the
+# SDC, whose port budgets measure the clock arrival, and again after it. The
+# flow's own order (load_stage, then the SPEF) picks another reference
+# register for the port budgets, and read the scan input above 10 ps better.
+proc load_mode {mode corner} {
+  global libs macro_libs
+  suppress_message STA 1212
+  foreach lib [concat $libs($corner) $macro_libs] {
+    read_liberty [signoff_view $lib]
+  }
+  read_db $::env(VT_DB)
+  read_spef $::env(VT_SPEF)
+  source /opt/signoff/sdc.tcl
+  set ::clock_tree_built 1
+  source constraints/$mode.sdc
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+  sta::set_analysis_type_cmd on_chip_variation
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
+  read_spef $::env(VT_SPEF)
+}
+
+# Flip-flops, latches and logic of the kit in a flavour that a swap can slow
+proc slower_flavour {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> base]} {
+    return ${base}R
+  }
+  return ""
+}
+
+proc faster_flavour {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base flavour]} {
+    return [expr {$flavour eq "R" ? "${base}L" : "${base}SL"}]
+  }
+  return ""
+}
 
 switch $step {
   extract {
@@ -36,49 +86,64 @@ switch $step {
     exit
   }
 
-  hold {
-    # Paths below the hold margin in one mode at one corner, as
-    # {register master slack endpoint}; a path that starts at a port or a
-    # macro is listed with the master "none".
-    set mode $::env(VT_MODE)
-    set stage_corners $::env(VT_CORNER)
-    source flow/load.tcl
-    set ::clock_tree_built 1
-    load_stage $::env(VT_DB) constraints/$mode.sdc
-    read_spef $::env(VT_SPEF)
-    set found {}
+  check {
+    # One mode at one corner: paths below the hold margin as {cell master
+    # slack endpoint startpoint}, with cell "none" where no cell on the path
+    # can be slowed; pins over their slew limit as {pin driver master slew
+    # limit}.
+    load_mode $::env(VT_MODE) $::env(VT_CORNER)
+    set hold {}
     foreach path [find_timing_paths -path_delay min -slack_max $vt_hold_margin \
                     -group_path_count 100000 -endpoint_path_count 1] {
-      set start [get_property $path startpoint]
       set slack [get_property $path slack]
       set end [get_full_name [get_property $path endpoint]]
+      set start [get_full_name [get_property $path startpoint]]
+      set chosen none
       set master none
-      set name [get_full_name $start]
-      # A port start has no cell
-      if {![catch {get_cells -of_objects $start} cell] && [llength $cell] == 1} {
-        set name [get_full_name $cell]
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] != 1} continue
         set lib_cell [get_property $cell ref_name]
-        # Flip-flops and latches of the kit
-        if {[regexp {^(DFF|SDF|DHL|DLL)} $lib_cell]} {
+        if {[slower_flavour $lib_cell] ne ""} {
+          set chosen [get_full_name $cell]
           set master $lib_cell
+          break
         }
       }
-      lappend found [list $name $master $slack $end]
+      lappend hold [list $chosen $master $slack $end $start]
     }
+
+    set report $out/results/slew_$::env(VT_MODE)_$::env(VT_CORNER).rpt
+    utl::redirectFileBegin $report
+    report_check_types -max_slew -violators -digits 2
+    utl::redirectFileEnd
+    set slew {}
+    set in [open $report]
+    foreach line [split [read $in] \n] {
+      if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)$} $line -> name limit value]} continue
+      set pin [get_pins $name]
+      set net [get_nets -of_objects $pin]
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        lappend slew [list $name none none $value $limit]
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      lappend slew [list $name [get_full_name $cell] [get_property $cell ref_name] $value $limit]
+    }
+    close $in
+
     set file [open $::env(VT_RESULT) w]
-    puts $file $found
+    puts $file [list hold $hold slew $slew]
     close $file
     exit
   }
 
-  setup {
-    # Worst setup slack at SS of the paths from and to each candidate
-    set mode $::env(VT_MODE)
-    set stage_corners ss
-    source flow/load.tcl
-    set ::clock_tree_built 1
-    load_stage $::env(VT_DB) constraints/$mode.sdc
-    read_spef $::env(VT_SPEF)
+  guard {
+    # Worst slack of one check, in one mode at one corner, of the paths
+    # through each candidate's outputs and, for a register, into it
+    set check $::env(VT_CHECK)
+    load_mode $::env(VT_MODE) $::env(VT_CORNER)
     set in [open $::env(VT_CANDIDATES)]
     set candidates [read $in]
     close $in
@@ -87,8 +152,12 @@ switch $step {
       set cell [get_cells $name]
       set worst 1e30
       # Each search's paths are read before the next search, which frees them
-      foreach side {-from -to} {
-        foreach path [find_timing_paths -path_delay max $side $cell -group_path_count 1] {
+      foreach path [find_timing_paths -path_delay $check -through [get_pins -of_objects $cell -filter "direction == output"] \
+                      -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+      if {[regexp {^(DFF|SDF|DHL|DLL)} [get_property $cell ref_name]]} {
+        foreach path [find_timing_paths -path_delay $check -to $cell -group_path_count 1] {
           set worst [expr {min($worst, [get_property $path slack])}]
         }
       }
@@ -149,51 +218,77 @@ run_sessions [list [list extract [list VT_STEP extract VT_DB $database VT_SPEF $
 set sessions {}
 foreach mode $modes {
   foreach corner {ss tt ff} {
-    lappend sessions [list hold_${mode}_$corner [list VT_STEP hold VT_MODE $mode VT_CORNER $corner \
-      VT_DB $database VT_SPEF $spef VT_RESULT $out/results/hold_${mode}_$corner.txt]]
+    lappend sessions [list check_${mode}_$corner [list VT_STEP check VT_MODE $mode VT_CORNER $corner \
+      VT_DB $database VT_SPEF $spef VT_RESULT $out/results/check_${mode}_$corner.txt]]
   }
 }
 run_sessions $sessions
 
-# Short paths over every mode and corner, the worst slack of each endpoint
+# Short paths and slew over every mode and corner, the worst of each
 set short {}
-set registers {}
+set slow {}
+set over {}
+set fast {}
 foreach mode $modes {
   foreach corner {ss tt ff} {
-    foreach entry [read_result $out/results/hold_${mode}_$corner.txt] {
-      lassign $entry name master slack end
-      set key "$end $name"
-      if {![dict exists $short $key] || [lindex [dict get $short $key] 1] > $slack} {
-        dict set short $key [list $master $slack "$mode [string toupper $corner]"]
+    set where "$mode [string toupper $corner]"
+    set result [read_result $out/results/check_${mode}_$corner.txt]
+    foreach entry [dict get $result hold] {
+      lassign $entry name master slack end start
+      if {![dict exists $short $end] || [lindex [dict get $short $end] 2] > $slack} {
+        dict set short $end [list $name $master $slack $start $where]
       }
-      if {$master ne "none"} {
-        dict set registers $name $master
+      if {$name ne "none"} {
+        dict set slow $name $master
+      }
+    }
+    foreach entry [dict get $result slew] {
+      lassign $entry pin name master value limit
+      if {![dict exists $over $pin] || [lindex [dict get $over $pin] 2] < $value} {
+        dict set over $pin [list $name $master $value $limit $where]
+      }
+      if {$name ne "none"} {
+        dict set fast $name $master
       }
     }
   }
 }
 
-# Setup guard at SS in every mode
-set file [open $out/candidates.txt w]
-puts $file [dict keys $registers]
-close $file
-set guard {}
-if {[dict size $registers] > 0} {
+# Guards: setup at SS for the cells to be slowed, hold at SS, TT and FF for
+# the cells to be sped up, in every mode
+proc guard {cells check corners} {
+  global out modes database spef
+  set worst {}
+  if {[dict size $cells] == 0} {
+    return $worst
+  }
+  set list $out/candidates_$check.txt
+  set file [open $list w]
+  puts $file [dict keys $cells]
+  close $file
   set sessions {}
   foreach mode $modes {
-    lappend sessions [list setup_$mode [list VT_STEP setup VT_MODE $mode VT_DB $database VT_SPEF $spef \
-      VT_CANDIDATES $out/candidates.txt VT_RESULT $out/results/setup_$mode.txt]]
+    foreach corner $corners {
+      lappend sessions [list guard_${check}_${mode}_$corner [list VT_STEP guard VT_CHECK $check VT_MODE $mode \
+        VT_CORNER $corner VT_DB $database VT_SPEF $spef VT_CANDIDATES $list \
+        VT_RESULT $out/results/guard_${check}_${mode}_$corner.txt]]
+    }
   }
   run_sessions $sessions
   foreach mode $modes {
-    foreach entry [read_result $out/results/setup_$mode.txt] {
-      lassign $entry name slack
-      if {![dict exists $guard $name] || [dict get $guard $name] > $slack} {
-        dict set guard $name $slack
+    foreach corner $corners {
+      foreach entry [read_result $out/results/guard_${check}_${mode}_$corner.txt] {
+        lassign $entry name slack
+        if {![dict exists $worst $name] || [dict get $worst $name] > $slack} {
+          dict set worst $name $slack
+        }
       }
     }
   }
+  return $worst
 }
+set setup_guard [guard $slow max ss]
+set hold_guard [guard $fast min {ss tt ff}]
 
 # Swaps
 read_db $database
@@ -201,41 +296,63 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set swaps {}
 set reasons {}
-dict for {name master} $registers {
-  if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> base]} {
-    dict set reasons $name "already $master"
+proc swap {name master new note} {
+  global db block swaps
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    # Names with brackets are kept escaped in the database
+    set inst [$block findInst [string map {[ \[ ] \]} $name]]
+  }
+  set target [$db findMaster $new]
+  if {$inst eq "NULL" || $target eq "NULL"} {
+    error "no instance $name or no master $new in the database"
+  }
+  $inst swapMaster $target
+  lappend swaps [list $name $master $new $note]
+}
+dict for {name master} $slow {
+  set slack [dict get $setup_guard $name]
+  if {$slack < $vt_setup_guard} {
+    dict set reasons $name [format "hold: setup slack %.1f ps at SS under the %d ps guard" $slack $vt_setup_guard]
     continue
   }
-  if {[dict get $guard $name] < $vt_setup_guard} {
-    dict set reasons $name [format "setup slack %.1f ps at SS under the %d ps guard" [dict get $guard $name] $vt_setup_guard]
-    continue
+  swap $name $master [slower_flavour $master] [format "hold; setup %.1f ps at SS" $slack]
+}
+dict for {name master} $fast {
+  set hold [dict get $hold_guard $name]
+  if {[dict exists $slow $name]} {
+    dict set reasons $name "slew: also on a short hold path"
+  } elseif {[faster_flavour $master] eq ""} {
+    dict set reasons $name "slew: $master has no faster flavour"
+  } elseif {$hold < $vt_hold_guard} {
+    dict set reasons $name [format "slew: hold slack %.1f ps through it under the %d ps guard" $hold $vt_hold_guard]
+  } else {
+    swap $name $master [faster_flavour $master] [format "slew; hold %.1f ps through it" $hold]
   }
-  set new [$db findMaster ${base}R]
-  set inst [sta::sta_to_db_inst [get_cells $name]]
-  if {$new eq "NULL" || $inst eq "NULL"} {
-    error "no master ${base}R or no instance $name in the database"
-  }
-  $inst swapMaster $new
-  lappend swaps [list $name $master ${base}R [dict get $guard $name]]
 }
 write_db $out/5_vt_swap.odb
 
 set file [open $reports/vt_swap.txt w]
-puts $file "Hold ECO by threshold swap on the ECO stage's routed database, ps"
-puts $file "Paths below the $vt_hold_margin ps hold margin in any mode at any corner, before the swaps:"
-puts $file [format "  %-60s %-45s %8s  %s" endpoint startpoint slack where]
-dict for {key value} $short {
-  lassign $value master slack where
-  set end [lindex $key 0]
-  set name [lindex $key 1]
-  puts $file [format "  %-60s %-45s %8.1f  %s" $end $name $slack $where]
+puts $file "ECO by threshold swap on the ECO stage's routed database, ps"
+puts $file ""
+puts $file "Paths below the $vt_hold_margin ps hold margin, worst over every mode and corner, before the swaps:"
+puts $file [format "  %-55s %-45s %8s  %-16s %s" endpoint startpoint slack where "cell to slow"]
+dict for {end entry} $short {
+  lassign $entry name master slack start where
+  puts $file [format "  %-55s %-45s %8.1f  %-16s %s" $end $start $slack $where $name]
 }
-puts $file "Registers swapped ([llength $swaps]), with the worst setup slack at SS from or to each:"
-foreach swap $swaps {
-  lassign $swap name old new slack
-  puts $file [format "  %-45s %s -> %s  setup %.1f" $name $old $new $slack]
+puts $file "Pins over their slew limit, worst over every mode and corner, before the swaps:"
+puts $file [format "  %-40s %8s %8s  %-16s %s" pin slew limit where driver]
+dict for {pin entry} $over {
+  lassign $entry name master value limit where
+  puts $file [format "  %-40s %8.1f %8.1f  %-16s %s" $pin $value $limit $where $name]
 }
-puts $file "Registers left alone ([dict size $reasons]):"
+puts $file "Cells swapped ([llength $swaps]):"
+foreach entry $swaps {
+  lassign $entry name master new note
+  puts $file [format "  %-45s %s -> %s (%s)" $name $master $new $note]
+}
+puts $file "Cells left alone ([dict size $reasons]):"
 dict for {name reason} $reasons {
   puts $file "  $name: $reason"
 }
