@@ -301,7 +301,7 @@ proc swap {name master new note} {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     # Names with brackets are kept escaped in the database
-    set inst [$block findInst [string map {[ \[ ] \]} $name]]
+    set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
   }
   set target [$db findMaster $new]
   if {$inst eq "NULL" || $target eq "NULL"} {
