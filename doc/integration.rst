@@ -2,11 +2,12 @@ Integration notes
 =================
 
 These notes are for the engineer who places ``courser_fft`` in the quadrant
-column of the lidar SoC. The block is one flat hardened level, 411.48 x
-102.87 um, with 12 SRAM macros inside, so the chip sees only its pins, its
-supply straps and its views. The layout of record is run r08 (commit
-3143399), and every figure below names the run that made it. The
-views are rebuilt from each new layout.
+column of the lidar SoC. The block is one flat hardened level, 419.04 x
+104.76 um, with 12 SRAM macros inside, so the chip sees only its pins, its
+supply straps and its views. The layout of record is run r10 (commit
+8599c2b), and every figure below names the run that made it. The
+views are rebuilt from each new layout. Release 1.0 (run r08) was
+411.48 x 102.87 um, with the same pins, modes and constraints.
 
 Placement and pins
 ------------------
@@ -183,8 +184,8 @@ Power
 -----
 
 The block has one supply pin of each net, VDD and VSS, made of its M7 straps:
-0.544 um wide, 10.8 um apart on each net, 38 of each, from y = 2.151 to
-100.719 um (runs r05 to r08). They alternate from the west, VSS first, and
+0.544 um wide, 10.8 um apart on each net, 39 of each, from y = 2.151 to
+102.609 um (run r10; 38 of each up to 100.719 um in runs r05 to r08). They alternate from the west, VSS first, and
 :doc:`pins` gives each one's position. The chip grid should drop onto every
 strap from M8. Below M7 the grid has M5 and M6 straps at 5.4 um and the rails
 on M1 and M2, and the 64x21 banks have M5 straps of their own at 1.08 um
@@ -212,9 +213,9 @@ Sign-off's power and drop analysis takes the macros' power from this model.
      - 2
      - 1
 
-Sign-off of run r08 gives 134.2 mW on the workload and a static drop of
-1.52% on VDD and 1.37% on VSS, within the 3% budget, with the banks' own
-straps (r05: 134.1 mW, 1.51% and 1.36%). Sign-off of
+Sign-off of run r10 gives 130.6 mW on the workload and a static drop of
+1.31% at worst, within the 3% budget, with the banks' own straps (r08:
+134.2 mW, 1.52% on VDD and 1.37% on VSS). Sign-off of
 run r03, without them, gave 3.41% on VDD and 3.45% on VSS at the two banks.
 These figures rest on the macros' typical-only views and are estimates. The
 chip's own drop down to the M7 straps comes on top.
@@ -248,26 +249,28 @@ at the corner being timed.
 
 .. include:: model_table.rst
 
-The figures above are those of run r08 (commit 3143399). A clock pin's
+The figures above are those of run r10 (commit 8599c2b). A clock pin's
 insertion is its delay to the block's registers and macros. On clk_lr at SS it
-runs from 35.0 ps at the clock mux's own registers, which take the clock ahead
-of the mux, to 420.4 ps at the latest clock pin (on run r06's layout, which
-has the same tree, that was pixel buffer 7's SRAM). In
-long_range clk_sr reaches only the mux's seven registers on its side, 27.9 to
-32.1 ps after its pin at SS, and the models show clk_lr's tree just as short
-in the other two modes. clk_fab reaches its registers 206.3 to 364.9 ps
-after the pin at SS, and clk_scan 217.8 to 423.1 ps. Every arc of the models
-is on the rising edge. The falling edge arrives later, up to 484.0 ps on
-clk_lr at SS, and no arc uses it.
+runs from 34.7 ps at the clock mux's own registers, which take the clock ahead
+of the mux, to 325.0 ps at the latest clock pin. The models carry no derate
+(below); ``make check-clock`` reads 357.9 ps for the same tree with the
+block's 5% derates. In long_range clk_sr reaches only the mux's seven
+registers on its side, 27.9 to 31.8 ps after its pin at SS, and the models
+show clk_lr's tree just as short in the other two modes (34.7 to 41.0 ps).
+clk_fab reaches its registers 187.0 to 319.1 ps after the pin at SS, and
+clk_scan 197.8 to 329.4 ps. Every arc of the models is on the rising edge.
+The falling edge arrives later, up to 372.5 ps on clk_lr at SS, and no arc
+uses it. Release 1.0's models (run r08, with the H-tree) gave 420.4 ps on
+clk_lr at SS.
 
 Hold at the pins is large because the port registers see the clock long after
 the pin while data from the pin reach them quickly. At SS a sample input must
-be held 292.8 ps after the clk_lr edge at the pin, and its setup is
-negative (-40.9 ps). The chip's tree should therefore deliver the block's
-clock pins about one insertion ahead of the registers that drive and take its
-ports. Seen from registers clocked that much later, the hold requirement and
-the clock to output (up to 573.9 ps on ``sample_ready`` at SS) both shrink by
-the same amount, which is how the block's own budgets count.
+be held 225.0 ps after the clk_lr edge at the pin, with 56.5 ps of setup
+before it. The chip's tree should therefore deliver the block's clock pins
+about one insertion ahead of the registers that drive and take its ports.
+Seen from registers clocked that much later, the hold requirement and the
+clock to output (up to 446.1 ps on ``sample_ready`` at SS) both shrink by the
+same amount, which is how the block's own budgets count.
 
 The arcs listed under each table belong to paths that the chip should not
 time as synchronous. Both resets in every mode, and the scan pins in the rate
@@ -278,7 +281,7 @@ although the mode cuts them as false paths. The tester does not strobe them
 in shift, so the chip can leave them untimed.
 
 The models carry no derate, because ``write_timing_model`` leaves
-``set_timing_derate`` out of every arc. We checked this on the netlist and
+``set_timing_derate`` out of every arc. This was tried on the netlist and
 SPEF of run r06 in long_range at SS. With the derates set to 0.5 and 1.5 the
 written model did not change, while OpenSTA's own clock latency report scaled
 with them. With the mode's derates that report gives 33.3 to 439.1 ps on
@@ -294,7 +297,7 @@ so does the run-time copy of the kit's sequential views that the models are
 written with.
 
 The SRAM macros have a typical view only, which every corner reads with a 10%
-derate. No port path of the r08 models starts or ends at a macro, and the
+derate. No port path of the r10 models starts or ends at a macro, and the
 header comment of each model says so. A model of a later layout where some
 port path does is marked there as an estimate, and so is its column of the
 tables above. The insertion arcs still take the load of the SRAM clock pins at
@@ -304,39 +307,40 @@ The hand-off SDCs are written by OpenSTA's ``write_sdc`` from the mode SDCs on
 the final netlist, so they stand alone. Their clocks are ideal and every port
 budget is on its plain clock, which is how the budgets read before the tree.
 In the block's own timing the same budgets count from the mean clock arrival
-at its registers, through a register clock pin as reference, and we leave
-that name out of the hand-off. The timing models carry the insertion that
+at its registers, through a register clock pin as reference, and the
+hand-off leaves that name out. The timing models carry the insertion that
 this needs.
 
 Status
 ------
 
-The block is not yet signed off. The sign-off command on the layout of run r08 gives
-``SIGNOFF PASS`` in long_range, short_range and scan_shift on the one routed
-database, and the release run on commit c2e8fff gives ``SIGNOFF PASS
-courser_fft: 29 passed`` with the release bars met. Release 1.0 is that
-commit. Two of the specification's own targets still miss, clk_eng
-insertion (451.6 ps at SS against 350) and the latency behind the FFT's zero
-segment (2,646 cycles against 2,600), and the specification counts the block
-as signed off only when these pass as well. The views and figures in these
-notes are release 1.0's. The design after it changes the coarse power's flag
-rule, which meets the latency limit, and the clk_eng tree, whose routed
-insertion is 358.0 ps at SS in run r09; its hand-off views are not built
-yet, and the ports, modes and constraints are unchanged.
+The block is not signed off. On the layout of run r10 (commit 8599c2b),
+``make signoff`` gives ``SIGNOFF FAIL courser_fft (not signed off): 26
+passed; failed: electrical, record; open: clocks``. ``record`` compared with
+the previous release's figures and was renewed by a recording run of the
+same layout; ``electrical`` is one net at FF whose 12 loads see up to 327.3 ps
+against the SDC's 320 ps; ``clocks`` is three clock pins at 61.7 ps against
+60 ps at TT; and the project's own clk_eng check reads 357.9 ps at SS
+against 350. Each is listed as open with its cause. Release 1.0 (commit
+c2e8fff, run r08) passed the sign-off command and its release run, on the
+older tree and RTL. The ports, modes and constraints are the same in both.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Standing, run r08
+     - Standing, run r10
    * - Setup, every mode and corner
-     - passes, +21.0 ps worst (long_range, SS)
+     - passes, +15.0 ps worst (long_range, SS)
    * - Hold, every mode and corner
-     - passes, +5.0 ps worst (FF)
+     - passes, +4.2 ps worst (FF)
    * - Slew, capacitance and fanout on every pin
-     - pass
+     - slew fails at FF on one net (12 loads, up to 327.3 ps against 320);
+       capacitance and fanout pass
    * - Clock structure and clock-pin slew
-     - pass
+     - structure passes; three clock pins at 61.7 ps against 60 at TT
+   * - clk_eng insertion (own check)
+     - 357.9 ps at SS against 350; TT and FF pass
    * - DRC, LVS, routing, RTL against the netlist, equivalence, gate-level
        simulation
      - pass
@@ -421,8 +425,8 @@ missing or has a line it cannot read, if a model has no cell ``courser_fft``,
 or if a group that the mode times has no setup, hold or clock-to-output arc at
 some corner. ``make check-model-table`` runs it on the models and then on a
 copy of them with ``tests/cases/handoff/model_no_sample_setup.lib`` as the
-long_range TT model, which must fail as follows. On the r08 models both steps
-behave as expected.
+long_range TT model, which must fail as follows. On the r10 models both steps
+behave as expected (``make signoff`` at commit 8599c2b).
 
 .. code-block:: text
 
@@ -458,10 +462,10 @@ is linked against LEF alone.
      - the GDS
      - one top cell, ``courser_fft``, within the abstract's outline
 
-On the views of run r08 every step passes, as on those of runs r03, r05 and r06.
-The abstract, the nine models and the database load in OpenROAD, and the
-netlist with supply pins links with 108,347 instances (run r08) and no open
-supply pin. Each SDC
+On the views of run r10 every step passes, as on those of runs r03, r05, r06
+and r08. The abstract, the nine models and the database load in OpenROAD, and
+the netlist with supply pins links with 113,226 instances (run r10; 108,347
+in r08) and no open supply pin. Each SDC
 reads on the final netlist, and the SPEF on it, without a warning. Each rate
 mode's models have 61 arcs on the engine clock and 190 on clk_fab, and each
 scan_shift model 24 on clk_scan.
@@ -565,6 +569,9 @@ It cannot show the following:
 - The scan path, because ``test_mode`` and ``scan_en`` are held low. The scan
   shift test covers it.
 
+``make signoff`` on run r10 (commit 8599c2b) passed the same test on its
+final netlist with seeds 1 to 4; the table below is run r08's.
+
 .. list-table:: Clock switching on the final netlist of run r08 (commit 3143399), from ``make signoff``
    :header-rows: 1
 
@@ -633,8 +640,11 @@ Known weaknesses
 ----------------
 
 - Static IR drop and power rest on typical-only SRAM views.
-- clk_eng insertion is 451.6 ps at SS against the plan's 350 ps (run r08).
-  The models carry it, so the chip's clock tree must allow for it.
+- clk_eng insertion is 357.9 ps at SS against the plan's 350 ps (run r10;
+  451.6 ps in release 1.0). The models carry it, so the chip's clock tree
+  must allow for it.
+- Sign-off's electrical and clock-slew checks fail on run r10 by small
+  margins (one net at FF, three clock pins at TT; see Status).
 - The timing models carry none of the block's derates (see `Timing views`_).
 - The timing models hold scalar setup and hold values, so they do not follow
   the slew at the chip's input pins, and they come from the flow's

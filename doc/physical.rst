@@ -14,7 +14,12 @@ outline and grid described here, and run r06 repeats it with the ECO stage in
 the chain. Run r07 builds the scan-enable leaves again at the tree stage, and
 run r08, on r07's routed layout, repairs hold with buffers and setup by
 sizing in the ECO stage. r08 passes the sign-off command and is release
-1.0, with clk_eng insertion still over its limit.
+1.0, with clk_eng insertion still over its limit. Run r09 takes the RTL
+with the flag rule on the last segment and the spine tree from synthesis
+through routing, on a die of 419.04 x 104.76 um, and run r10 carries r09's
+route through the ECO stage, the threshold-swap stage, the final stage and
+sign-off. Figures for the outline below are r05's to r08's unless they name
+r09 or r10.
 
 Outline
 -------
@@ -534,7 +539,7 @@ Placement and the tree use estimated wires, the global route its own
 parasitics, and the final layout the flow's extraction with the platform's
 rules (``extract_parasitics``), which is not sign-off's.
 
-.. list-table:: Timing by stage, run r08, worst slack (ps, failing endpoints in parentheses)
+.. list-table:: Timing by stage, runs r09 (tree, route) and r10 (final layout), worst slack (ps, failing endpoints in parentheses)
    :header-rows: 1
 
    * - Stage
@@ -543,53 +548,52 @@ rules (``extract_parasitics``), which is not sign-off's.
      - Hold (FF)
    * - Tree and repair
      - long_range
-     - +0.4
+     - +0.9
      - +10.0
    * - Tree and repair
      - short_range
-     - +237.8
+     - +242.7
      - +10.0
    * - Tree and repair
      - scan_shift
-     - +513.1
-     - +10.0
+     - +542.7
+     - +10.0; -17.4 (3) at SS
    * - Routed, before the ECO
      - long_range
-     - +20.8
-     - -20.5 (70)
+     - +14.7
+     - -13.2 (16)
    * - Routed, before the ECO
      - short_range
-     - +274.9
-     - -20.5 (71)
+     - +276.9
+     - -13.2 (16)
    * - Routed, before the ECO
      - scan_shift
-     - +521.3
-     - -26.2 (113)
-   * - Final layout, after the ECO
+     - +565.8
+     - -13.2 (21); -20.4 (4) at SS
+   * - Final layout, after the ECO and the swaps
      - long_range
-     - +21.0
-     - +2.1
-   * - Final layout, after the ECO
+     - +15.0
+     - +4.2
+   * - Final layout, after the ECO and the swaps
      - short_range
-     - +282.7
-     - +5.0
-   * - Final layout, after the ECO
+     - +269.2
+     - +4.2
+   * - Final layout, after the ECO and the swaps
      - scan_shift
-     - +521.4
-     - +5.0
+     - +563.9
+     - +4.2
 
 The tree stage estimates wires, the routed layout is timed on the ECO stage's
 extraction, and the final layout on the final stage's. Hold that met by
-10 ps after the tree is lost in routing, by up to 36.2 ps at FF. The ECO's
-repair logs list mostly scan links (QN to SI) and the configuration data that
-crosses from the AHB-Lite registers. The repair after global routing covers
-long_range only, in a two-corner session, and the global route's parasitics
-are far from the routed ones on these short paths.
-The ECO stage mends it on the extracted layout, with 527 buffers in run r08.
-Sign-off gives +5.0 ps of hold at FF in every mode on the final layout, where
-the flow's own extraction gives +2.1 ps in long_range. At TT hold is +13.6 ps
-at worst, and setup at FF and TT has over 150 ps to spare. Up to the route,
-run r08 is run r07, whose stages gave r06's timing to 0.1 ps.
+10 ps after the tree is lost in routing, by up to 23.2 ps at FF. The ECO
+stage mends it on the extracted layout, with 181 buffers in run r10 (527 in
+r08, on the H-tree). In run r10 the ECO stage's routing of the whole block
+took 9.2 ps back from two SRAM write-data paths at FF, and the threshold
+swaps that follow it mend such small misses (below). In run r08, on the
+earlier tree, the same stages gave +21.0 ps of setup at SS and +5.0 ps of
+hold at FF in sign-off. The repair after global routing covers long_range
+only, in a two-corner session, and the global route's parasitics are far
+from the routed ones on these short paths.
 
 The ECO stage (``flow/eco.tcl``) works on the routed database, and the final
 stage reads its output. It extracts the layout, times every mode at SS and FF
@@ -608,6 +612,30 @@ over a long wire. The edits are replayed in one session inside
 an incremental global route, and only the new and resized cells are legalized,
 with two free sites on either side. Every signal wire is then removed and the
 block is routed again from the guides, as the route stage routes it.
+
+Routing the whole block again moves each hold slack and slew by a little,
+so the margin of 8 ps can be used up. In run r10 sign-off found, after the
+ECO stage, two SRAM write-data pins at -1.2 and -0.6 ps of hold at FF, one
+scan input at -1.0 ps at SS in scan_shift, and three signal nets up to
+12.6 ps over the 320 ps slew limit. The threshold-swap stage
+(``flow/vt_swap.tcl``) reads the ECO stage's database, extracts it, and
+times every mode at every corner, each in a session of its own and loaded in
+sign-off's order (parasitics, SDC, parasitics again). The flow's other
+sessions load the SDC first, which picks another reference register for the
+port budgets, and they read that scan input 10 ps better than sign-off did.
+For every path below 3 ps of hold, the first cell on it of the low or
+super-low threshold flavour (the launching register, or the port buffer of a
+path from a port) goes to the regular flavour, if every path through it keeps
+30 ps of setup at SS in every mode. The driver of every net over its slew
+limit goes one flavour faster, if every hold path through it keeps 10 ps at
+every corner in every mode. The flavours share their layout but for the
+threshold layers, so no wire changes and nothing is routed again. In r10 the
+stage found exactly sign-off's misses with sign-off's figures, and swapped
+three cells to the regular flavour and three to the super-low one. It writes
+``build/flow/reports/vt_swap.txt`` with the short paths, the nets over their
+slew limit, the swaps and any cell it left alone; the final stage and
+sign-off time the result. A clock net's slew is beyond it when the buffer is
+already of the fastest flavour, as in run r10.
 
 An incremental detailed route, of the changed nets only, failed twice. In run
 r04 it stopped on a pin left without access (DRT-1231). In run r06 it stopped
@@ -630,8 +658,9 @@ and 340.2 ps in short range) and skew 66.5 ps at worst, with the same tree
 and the ECO's buffers. Run r08 gives 451.6, 377.3 and 340.6 ps in long range
 (452.0, 377.6 and 340.9 ps in short range) and skew 69.0 ps at worst. With
 the spine of run r09, the check on the routed database before the ECO gives
-358.0, 291.7 and 260.1 ps in long range and skew 65.0 ps at worst, so it
-fails at SS only.
+358.0, 291.7 and 260.1 ps in long range and skew 65.0 ps at worst, and on
+the final layout of run r10 357.9, 291.6 and 260.0 ps (358.3, 292.0 and
+260.5 ps in short range) and skew 65.1 ps at worst, so it fails at SS only.
 
 .. list-table:: clk_eng on the final layout, run r03, extracted (ps)
    :header-rows: 1
@@ -780,6 +809,10 @@ Running the flow
        and hold at SS, on the extracted layout, far-register buffers,
        detailed route again
      - ``build/flow/eco/5_eco.odb``
+   * - ``make vt_swap``
+     - Hold below 3 ps in any mode and corner mended by swapping the
+       launching register to the regular threshold flavour, no new wires
+     - ``build/flow/vt_swap/5_vt_swap.odb``
    * - ``make final``
      - Fill, final database, DEF, netlist, GDS, timing reports in both
        modes, picture

@@ -108,6 +108,16 @@ in ps.
      - 0 (router)
      - not counted
      - 419.04 x 104.76
+   * - r10
+     - 5edfabe, 8599c2b
+     - r09's route, ECO, threshold swaps, GDS, whole sign-off twice (second: FAIL on electrical and record, clocks open)
+     - +15.0 (sign-off)
+     - 0
+     - +4.2 (sign-off, every mode)
+     - 0
+     - 0 (router), deck passes
+     - 107,816 placed (sign-off)
+     - 419.04 x 104.76
 
 .. list-table:: Records
    :header-rows: 1
@@ -139,3 +149,7 @@ in ps.
    * - ``r09_flag_rule_spine.rst``
      - the flag rule on the last segment and the spine tree, from synthesis
        through detailed routing; clk_eng extracted on the routed database
+   * - ``r10_eco_vt_swap.rst``
+     - the ECO stage, the final stage and sign-off on r09's route, the
+       threshold-swap stage for the misses of the first pass, and the second
+       pass

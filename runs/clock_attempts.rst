@@ -257,7 +257,7 @@ The committed tree (attempt 1, commit 8ed86ad) takes insertion at SS from
 range once the rule's spacing is extracted on M4, with skew at 44 to 54 ps.
 On the M5 estimate it meets 350 ps at FF in both modes and misses it at TT
 (360.4 ps in long range, 352.2 ps in short range). The extracted-rule
-figures were taken at SS only. No topology we tried gets the trunk near 130
+figures were taken at SS only. No topology tried gets the trunk near 130
 ps: its latest path is about 400 um of wire and five cells, which the trunk
 budget puts at 160 ps or more on M5 before any branching. What is left, in
 order of size:
@@ -418,5 +418,13 @@ against 19.0 estimated. The path holds the mux and seven cells, which is
 what the stage budget allows at 30 ps a cell with 88 ps of wire (physical
 document, Stage budget), so the remaining 8 ps has to come from the wire
 (the wide rule kept on every spine segment) or from faster cells at the
-drop and gate, not from the topology. The row stays in ``signoff/pending``
-with the routed figure; the ECO and the final layout have not been checked.
+drop and gate, not from the topology.
+
+On the final layout of run r10, after the ECO stage routed every net again,
+``make check-clock`` reads 357.9, 291.6 and 260.0 ps in long range and 358.3,
+292.0 and 260.5 ps in short range, skew 49.6 to 65.1 ps, within 0.5 ps of
+the routed figure. The row stays in ``signoff/pending`` with these figures.
+The same run found three clock pins at 61.7 ps against sign-off's 60 ps at TT,
+on a leaf buffer of 31 sinks that also clocks the twiddle SRAM 33 um away
+(run record r10); the leaf clusters of this attempt take no account of a
+sink's distance, which a next attempt should bound.

@@ -11,125 +11,126 @@ macros.
 
 ![Layout of courser_fft](doc/images/layout.png)
 
-*Final layout of run r08 (commit 3143399), drawn by `make picture`:
-411.5 x 102.9 um, placed standard cells shaded (fillers left out), the 12
+*Final layout of run r10 (commit 8599c2b), drawn by `make picture`:
+419.0 x 104.8 um, placed standard cells shaded (fillers left out), the 12
 SRAM macros outlined, clock, sample and scan pins on the west edge, AHB-Lite
 and stream pins on the east edge.*
 
-The routed layout of run r09 (commit 73fc8e0, before the ECO stage, 419.0 x
-104.8 um) is in `doc/images/layout_r09_route.png`, drawn by `make picture
-PICTURE_DB=build/flow/route/5_route.odb
-PICTURE_OUT=doc/images/layout_r09_route.png`.
+**Status: not signed off.** Main's layout is run r10: the RTL with the flag
+rule on the last segment and the spine clk_eng tree, taken from synthesis
+through routing in run r09 and through the ECO stage, the threshold-swap
+stage, the final stage and sign-off in run r10. `make signoff` at commit
+8599c2b gave `SIGNOFF FAIL courser_fft (not signed off): 26 passed; failed:
+electrical, record; open: clocks`, and of the own checks every one passed
+but `make check-clock` (8 passed, 1 failed). `record` failed because
+`runs/signoff.csv` still held release 1.0's figures; a recording run of the
+same layout and commit (`signoff run signoff/courser_fft.toml --record`, in
+a second checkout beside it) wrote the new figures, which are committed.
+Three items stay open, each in `signoff/pending`:
 
-**Status: not signed off.** Release 1.0 (commit c2e8fff, tag `v1.0`, run
-r08) passes the sign-off command: the sign-off run inside `make signoff`
-gave `SIGNOFF PASS courser_fft: 28 passed` in `long_range`, `short_range`
-and `scan_shift` on the one routed database, and `signoff run
-signoff/courser_fft.toml --release` gave `SIGNOFF PASS courser_fft: 29
-passed`. The specification counts the design as signed off only when one
-run gives SIGNOFF PASS and every own check passes as well, and release 1.0
-misses two of the project's own targets: clk_eng insertion (451.6 ps at SS
-against 350, `make check-clock`) and the latency behind the FFT's zero
-segment (2,646 cycles by the specification's table against 2,600).
+- clk_eng insertion: 357.9 ps at SS against 350 (`make check-clock`); TT
+  and FF meet it.
+- Clock-pin slew at TT: three registers at 61.7 ps against sign-off's 60 ps,
+  on one leaf buffer of the tree.
+- Signal slew at FF: 12 loads of one net at up to 327.3 ps against the
+  SDC's 320 ps.
 
-Main has moved on towards release 1.1 and has no signed-off layout yet:
+The specification counts the design as signed off only when one run gives
+SIGNOFF PASS and every own check passes, so release 1.1 is not made: a
+release run (`signoff run signoff/courser_fft.toml --release`) admits no open
+item, and it was not run.
 
-- The coarse power applies the flag rule to the last segment's powers as
-  they are written (specification, section RTL freeze). The top-level
-  testbench now holds the source off for 0 to 130 cycles ahead of pixels of
-  full-rate traffic, and its latency figure, the worst over that case and
-  the workload, is 2,564 cycles against 2,600, so this target is met.
-- The clk_eng tree is a spine with a drop per region (attempt 4 of the
-  clock attempts run record). Run r09 took main from synthesis through
-  detailed routing at commit 73fc8e0. On its routed database, before the
-  ECO stage, `make check-clock` reads 358.0 ps at SS, 291.7 ps at TT and
-  260.1 ps at FF, so SS still misses by 8 ps (`clock_insertion` in
-  `signoff/pending`).
-- The ECO stage, the final stage, sign-off, the own checks of a final
-  layout and the hand-off have not run on r09. The layout figures in the
-  table below therefore still come from release 1.0, whose RTL predates the
-  flag rule change, except where a row names run r09.
-
-Release 1.0 builds at its commit. Run r08 was built by `make signoff` in a
-fresh clone with an empty build folder in two parts, through routing at
-commit 74b073b (run r07) and from the ECO stage on at 3143399, whose earlier
-stages' inputs are the same content.
+Release 1.0 (commit c2e8fff, tag `v1.0`, run r08) still builds at its commit.
+It passes the sign-off command (`SIGNOFF PASS courser_fft: 29 passed` in its
+release run) and misses two own targets: clk_eng insertion (451.6 ps at SS)
+and the latency behind the FFT's zero segment (2,646 cycles by the
+specification's table against 2,600), which main now meets (2,564 cycles in
+the bench).
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate, one bin per pixel | 1,024 cycles per pixel | 1,024 | sign-off bench, main (commit a522211) |
-| Latency, last sample to last record | 2,600 cycles | 2,564, worst over the workload and the pauses case (2,444 on the workload alone) | sign-off bench, main (commit a522211) |
-| Setup, every mode, SS/TT/FF | slack >= 0 | +21.0 ps worst (long_range, SS); r09 routed before the ECO +14.7 ps (flow's extraction) | sign-off slack, r08 (commit 3143399); r09 route reports |
-| Hold, every mode, SS/TT/FF | slack >= 0 | +5.0 ps at FF in every mode, +13.6 at TT, +23.2 at SS; r09 routed before the ECO -13.2 ps at FF, -15.6 at SS in scan_shift | sign-off slack, r08; r09 route reports |
-| clk_eng insertion, every corner, both rates | 350 ps | r09: 358.0 (SS), 291.7 (TT), 260.1 (FF) ps in long_range, 358.4 at SS in short_range, routed before the ECO; r08: 451.6, 377.3, 340.6 | `make check-clock`, r09 (commit 73fc8e0) and r08 |
-| clk_eng skew | 80 ps | r09: 65.0 ps worst (FF); r08: 69.0 | `make check-clock`, r09 and r08 |
-| Clock-pin slew at TT, clock structure | 60 ps | pass, 54.9 ps worst | sign-off clocks, r08 |
-| Slew, every pin | Liberty and SDC | pass | sign-off electrical, r08 |
-| Static IR drop | 3% | 1.52% VDD, 1.37% VSS, worst at a clock buffer at (125.3, 18.1) um (estimate, typical-only SRAM views) | sign-off ir, r08 |
-| RTL against the final netlist | every register paired and equal | pass | sign-off rtl, r08 |
-| DRC, LVS, routing | no violation | pass, 0 router violations (DRC deck on 93 of the die's 462 windows); r09: 0 router violations after detailed routing | sign-off drc, lvs, routing, r08; r09 route stage |
-| Power, workload | none | 134.2 mW (estimate, typical-only SRAM views) | sign-off power, r08 |
-| Utilization | 53 to 55% | 54.3% (r08); r09 54.7% planned at global placement | `make check-layout`, r08; `check_floorplan.py --planned`, r09 |
-| Outline | 4:1, at most 44,500 um2 (42,500 at RTL freeze) | r09: 419.04 x 104.76 um, 43,899 um2; r08: 411.48 x 102.87 um, 42,329 um2 | floorplan stage, r09; sign-off goals, r08 |
-| SLVT share | at most 32% | 12.0% | `make check-slvt-final`, r08 |
-| Scan shift through 8 chains | every chain | pass on the final netlist | `make check-scan-final`, r08 |
-| Clock switching, 20 switches each way | no phase under 417 ps, no sample lost | 417 ps shortest phase, none lost, seeds 1 to 4, on the RTL and on the final netlist | `make check-switch` (main), `make check-switch-netlist` (r08) |
-| Four-state outputs after reset | none unknown | none unknown | `make check-reset-x` on the RTL, main |
-| Resets in every cycle of a transfer | block recovers | 3,363 cases pass (3 seeds); 8 of 10 planted reset faults caught (commit 30968f9) | `make check-reset-sweep` on the RTL |
-| Segment marks in coarse power | every bin of a segment carries its marks | pass, 12 runs | `make check-segment-marks` on the RTL, main |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants, main (commit a522211) |
-| Line and branch coverage | 90% | pass, 1,769 of 1,769 lines and 823 of 823 branches, with 6 unreachable points excluded with reasons | sign-off coverage, main (commit a522211) |
-| Hand-off views read back | every view loads, no unmatched SDC name | pass | `make check-handoff`, r08 |
+| Sustained rate, one bin per pixel | 1,024 cycles per pixel | 1,024 | sign-off bench, r10 (commit 8599c2b) |
+| Latency, last sample to last record | 2,600 cycles | 2,564, worst over the workload and the pauses case (2,444 on the workload alone) | sign-off bench, r10; the workload-only figure from main at a522211 |
+| Setup, every mode, SS/TT/FF | slack >= 0 | +15.0 ps worst (long_range, SS) | sign-off slack, r10 |
+| Hold, every mode, SS/TT/FF | slack >= 0 | +4.2 ps at FF in every mode, +7.6 at SS in scan_shift | sign-off slack, r10 |
+| clk_eng insertion, every corner, both rates | 350 ps | 357.9 (SS, fails), 291.6 (TT), 260.0 (FF) ps in long_range; 358.3 at SS in short_range | `make check-clock`, r10 |
+| clk_eng skew | 80 ps | 65.1 ps worst (FF) | `make check-clock`, r10 |
+| Clock-pin slew at TT, clock structure | 60 ps | open: 61.7 ps on 3 of 16,864 clock pins; structure passes | sign-off clocks, r10 |
+| Slew, every pin | Liberty and SDC | fails at FF: 12 loads of one net up to 327.3 ps against 320 (pending); SS and TT pass | sign-off electrical, r10 |
+| Static IR drop | 3% | 1.31% worst (estimate, typical-only SRAM views) | sign-off ir, r10 |
+| RTL against the final netlist | every register paired and equal | pass | sign-off rtl, r10 |
+| DRC, LVS, routing | no violation | pass, 0 router violations (DRC deck on 93 of the die's 462 windows) | sign-off drc, lvs, routing, r10 |
+| Power, workload | none | 130.6 mW (estimate, typical-only SRAM views) | sign-off power, r10 |
+| Utilization | 53 to 55% | 53.5% | `make check-layout`, r10 |
+| Outline | 4:1, at most 44,500 um2 (42,500 at RTL freeze) | 419.04 x 104.76 um, 43,899 um2 | sign-off goals, r10 |
+| SLVT share | at most 32% | 10.0% | `make check-slvt-final`, r10 |
+| Scan shift through 8 chains | every chain | pass on the final netlist | `make check-scan-final`, r10 |
+| Clock switching, 20 switches each way | no phase under 417 ps, no sample lost | 417 ps shortest phase, none lost, seeds 1 to 4, on the RTL and on the final netlist | `make check-switch`, `make check-switch-netlist`, r10 |
+| Four-state outputs after reset | none unknown | none unknown | `make check-reset-x` on the RTL, r10 |
+| Resets in every cycle of a transfer | block recovers | 3,357 cases pass (3 seeds); 8 of 10 planted reset faults caught (commit 30968f9) | `make check-reset-sweep` on the RTL, r10 |
+| Segment marks in coarse power | every bin of a segment carries its marks | pass, 12 runs | `make check-segment-marks` on the RTL, r10 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants, r10 |
+| Line and branch coverage | 90% | pass, 100% of lines and branches, with 6 unreachable points excluded with reasons | sign-off coverage, r10 |
+| Hand-off views read back | every view loads, no unmatched SDC name | pass | `make check-handoff`, r10 |
 
-The bench, mutant and coverage figures of main come from the sign-off
-checks that `make ci` runs (`signoff run signoff/courser_fft.toml --only
-lock,design,bench,mutants,coverage`), on a clean clone of commit a522211
-with an empty HOME. Cells: 99,605 at synthesis with the
-flag rule change (93,444 before it, and 103,004 in the final layout of r08)
-with LANE_GROUPS = 2; the plan assumed about 50,000 and the specification's
-Size section gives the breakdown. Run records are in `runs/`.
+Run r10's figures come from `make signoff` at commit 8599c2b in the working
+checkout, whose stages through routing were run r09's (the same input
+content) and whose ECO stage ran in the first pass at 5edfabe (run record
+r10). That is not a clean clone with an empty build folder.
+Cells: 99,523 at synthesis in sign-off's count (99,605 in the flow's),
+93,444 before the flag rule change, and 107,816 placed in the final layout of
+r10, with LANE_GROUPS = 2; the plan assumed about 50,000 and the
+specification's Size section gives the breakdown. Run records are in
+`runs/`.
 
 ## Open items
 
-- clk_eng insertion is 358.0 ps at SS against 350 on the routed database
-  of run r09, before the ECO (`clock_insertion` in `signoff/pending`); TT
-  and FF meet it. Four tree designs were tried (run record of the clock
-  attempts). The latest path now holds the mux and seven cells, the count
-  that the stage budget allows (physical document, Stage budget), with the
-  trunk on M6 and M7. Global routing took the wide rule off one spine
-  segment for congestion, which cost about 7 ps. Keeping that rule, or
-  faster cells at the drop and the group gate (BUFx12 leaves below the gates
-  gave 2 ps at the tree stage), are the remaining steps. Sign-off's clock
-  checks passed on r08, and the timing models carry the insertion for the
-  chip's tree.
-- Run r09 has not been through the ECO, the final stage or sign-off. Its
-  routed database misses hold by 13.2 ps at FF (16 endpoints in long range)
-  and, on three scan links in coarse power, by 15.6 ps at SS and 7.5 ps at
-  TT in scan_shift. The ECO stage now ends with a hold repair at SS in every
-  mode for such links, which was run once on its own on r09's routed
-  database (run record r09) but not yet as part of the stage. The global
-  route repeats exactly at its eight threads (the same guides in two more
-  sessions, run record r09); whether detailed routing does has not been
-  measured, and the r09 record keeps its route stamp and database hash for
-  that.
+- clk_eng insertion is 357.9 ps at SS against 350 on the final layout of
+  run r10 (`clock_insertion` in `signoff/pending`); TT and FF meet it. Four
+  tree designs were tried (run record of the clock attempts). The latest
+  path holds the mux and seven cells, the count that the stage budget
+  allows (physical document, Stage budget), with the trunk on M6 and M7.
+  Global routing took the wide rule off one spine segment for congestion,
+  which cost about 7 ps. Keeping that rule, or faster cells at the drop and
+  the group gate (BUFx12 leaves below the gates gave 2 ps at the tree
+  stage), are the remaining steps. The timing models carry the insertion
+  for the chip's tree.
+- Clock-pin slew at TT: three registers on `clock_leaf_75_out` read 61.7 ps
+  against sign-off's 60 ps (`courser_fft:clocks:slew/*/TT`). The leaf
+  buffer, already of the fastest threshold flavour, drives 31 sinks, one of
+  them the twiddle SRAM's clock pin 33 um away; the routed database before
+  the ECO had 64.5 ps there. The tree stage's leaf clusters take no account
+  of a sink's distance and need a bound on it, then the flow again from the
+  tree stage.
+- Signal slew at FF: 12 loads of one net, `net5474`, read up to 327.3 ps
+  against the SDC's 320 ps (`courser_fft:electrical:slew/*/FF`). Placement's
+  repair gave that net one BUFx10 for 61 loads, and the routed database
+  before the ECO already had 20 pins over, up to 340.3 ps. The
+  threshold-swap stage took the driver to the super-low flavour, which the
+  wire limits; the net needs splitting before routing.
+- Hold after routing is closed by the ECO stage, which repairs hold on the
+  extracted layout to a margin of 8 ps, repairs setup at SS by sizing, and
+  then routes the whole block again (routing only the changed nets failed
+  twice, runs r04 and r06), and by the threshold-swap stage, which swaps
+  cells on what the new routing left below 3 ps of hold or over a slew
+  limit, without touching a wire (run record r10). The ECO stage writes its
+  router violations and the layout's timing before the repair to its reports
+  (`eco_drc_count.txt`, `eco_timing.txt`) but does not stop on them; the
+  final stage's timing reports and sign-off's routing and slack checks judge
+  the result.
+- Repeatability: the global route repeats exactly at its eight threads (the
+  same guides in two more sessions, run record r09). Whether detailed
+  routing does has not been measured, because a second detailed route needs
+  35 to 37 GB of this machine's 47 GB and could not run beside the sign-off
+  runs; r09's record keeps its route stamp and database hash for that.
 - Run time. r09's stages took 5 min (synthesis), 3, 2 and 18 min
   (floorplan, global placement, placement), 21 min (tree) and 85 min (route,
-  of which 18 min global and 51 min detailed, at a peak of 37 GB). The ECO
-  stage routes the whole block again (65 min of its time in run r08), and
-  the sign-off run took 29 min in r08 and runs beside the own checks in
-  `make signoff` now. The routers' memory leaves no room
-  for more than eight threads on this machine's 47 GB.
-- Hold after routing is closed by the ECO stage, which repairs hold on the
-  extracted layout, repairs setup at SS by sizing, and then routes the whole
-  block again. Routing only the changed nets failed twice (runs r04 and
-  r06). The hold margin of 8 ps came out at +5.0 ps in sign-off (run r08),
-  so a layout with less margin would need a second ECO round. Like the route
-  stage, the ECO stage writes its router violations and the layout's timing
-  before the repair to its reports (`eco_drc_count.txt`, `eco_timing.txt`)
-  but does not stop on them; the final stage's timing reports and sign-off's
-  routing and slack checks judge the result.
+  of which 18 min global and 51 min detailed, at a peak of 37 GB). In run
+  r10 the ECO stage took 92 min, the threshold-swap stage 15 min, the final
+  stage 8 min, and the sign-off run 53 min, beside the own checks. The
+  routers' memory leaves no room for more than eight threads here.
 - Known weaknesses of the tests: three drawn mutants survive the bench, one
   of 30 and two of 20. None of them changes an output, although the sign-off
   proof does not settle them in its time. Mutant 28 negates a Booth digit of
@@ -169,14 +170,16 @@ placement to the floorplan with `scripts/check_floorplan.py`, and runs the
 clock switching test, the four-state reset check, the reset sweep and the
 segment marks check of coarse power. The flow
 stages are `make synth`, `make floorplan`, `make global_place`, `make place`,
-`make cts`, `make route`, `make eco` and `make final`; each reruns only when
+`make cts`, `make route`, `make eco`, `make vt_swap` and `make final`; each reruns only when
 the content of its inputs changes. `build/` should be a link to a folder
 outside the checkout.
 
     make signoff
 
 builds the layout from a clean checkout to GDS (on four threads and eight
-for detailed routing; run r09 took 2 h 14 min through routing), then runs the whole sign-off (`signoff run
+for detailed routing; run r09 took 2 h 14 min through routing, and run r10
+92 min for the ECO stage, 15 min for the threshold swaps and 8 min for the
+final stage), then runs the whole sign-off (`signoff run
 signoff/courser_fft.toml`, with eight jobs, its output kept in
 `build/signoff_run.log`) beside the project's own checks of the final
 layout: the clk_eng insertion and
