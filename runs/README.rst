@@ -109,8 +109,8 @@ in ps.
      - not counted
      - 419.04 x 104.76
    * - r10
-     - 5edfabe, 8599c2b
-     - r09's route, ECO, threshold swaps, GDS, whole sign-off twice (second: FAIL on electrical and record, clocks open)
+     - 5edfabe, 8599c2b, 300ed88
+     - r09's route, ECO, threshold swaps, GDS, whole sign-off three times (second: FAIL on electrical and record, clocks open; third, with the figures recorded and both slew misses pending: OPEN)
      - +15.0 (sign-off)
      - 0
      - +4.2 (sign-off, every mode)

@@ -165,6 +165,21 @@ share (10.0%), the floorplan check (53.5% utilization), the own RTL checks,
 the clock switching test on the final netlist, the hand-off views, their
 read-back and the model tables pass (8 passed, 1 failed).
 
+Third sign-off run (commit 300ed88)
+-----------------------------------
+
+With the renewed ``runs/signoff.csv`` and the two slew rows added to
+``signoff/pending``, the sign-off run alone (``signoff run
+signoff/courser_fft.toml -j 8``) on the same final layout took 45 min and
+gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN courser_fft (not signed off): 27 passed; open: clocks, electrical
+
+``record`` passes (17 of 17 items). The release run was not made, since it
+admits no open item.
+
 Repeatability
 -------------
 

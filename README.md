@@ -26,7 +26,10 @@ but `make check-clock` (8 passed, 1 failed). `record` failed because
 `runs/signoff.csv` still held release 1.0's figures; a recording run of the
 same layout and commit (`signoff run signoff/courser_fft.toml --record`, in
 a second checkout beside it) wrote the new figures, which are committed.
-Three items stay open, each in `signoff/pending`:
+With those figures and the pending rows below, the sign-off run on the same
+layout at commit 300ed88 gave `SIGNOFF OPEN courser_fft (not signed off): 27
+passed; open: clocks, electrical` (45 min). Three items stay open, each in
+`signoff/pending`:
 
 - clk_eng insertion: 357.9 ps at SS against 350 (`make check-clock`); TT
   and FF meet it.
@@ -58,7 +61,7 @@ the bench).
 | clk_eng insertion, every corner, both rates | 350 ps | 357.9 (SS, fails), 291.6 (TT), 260.0 (FF) ps in long_range; 358.3 at SS in short_range | `make check-clock`, r10 |
 | clk_eng skew | 80 ps | 65.1 ps worst (FF) | `make check-clock`, r10 |
 | Clock-pin slew at TT, clock structure | 60 ps | open: 61.7 ps on 3 of 16,864 clock pins; structure passes | sign-off clocks, r10 |
-| Slew, every pin | Liberty and SDC | fails at FF: 12 loads of one net up to 327.3 ps against 320 (pending); SS and TT pass | sign-off electrical, r10 |
+| Slew, every pin | Liberty and SDC | open at FF: 12 loads of one net up to 327.3 ps against 320; SS and TT pass | sign-off electrical, r10 |
 | Static IR drop | 3% | 1.31% worst (estimate, typical-only SRAM views) | sign-off ir, r10 |
 | RTL against the final netlist | every register paired and equal | pass | sign-off rtl, r10 |
 | DRC, LVS, routing | no violation | pass, 0 router violations (DRC deck on 93 of the die's 462 windows) | sign-off drc, lvs, routing, r10 |
