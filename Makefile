@@ -30,8 +30,8 @@ PLACE_INPUTS = $(BUILD)/place/3_1_global_place.odb $(OPENROAD_SETTINGS) flow/pla
 CTS_INPUTS = $(BUILD)/place/3_place.odb $(OPENROAD_SETTINGS) flow/shared.tcl flow/electrical.tcl flow/cts.tcl flow/hold.tcl \
   flow/clock_report.tcl flow/timing_report.tcl flow/timing_reports.sh $(CONSTRAINTS)
 ROUTE_INPUTS = $(BUILD)/cts/4_cts.odb $(OPENROAD_SETTINGS) flow/shared.tcl flow/route.tcl $(CONSTRAINTS)
-ECO_INPUTS = $(BUILD)/route/5_route.odb $(OPENROAD_SETTINGS) flow/shared.tcl flow/eco.tcl flow/electrical.tcl $(CONSTRAINTS)
-VT_SWAP_INPUTS = $(BUILD)/eco/5_eco.odb $(OPENROAD_SETTINGS) flow/shared.tcl flow/vt_swap.tcl $(CONSTRAINTS)
+ECO_INPUTS = $(BUILD)/route/5_route.odb $(OPENROAD_SETTINGS) flow/shared.tcl flow/signoff_order.tcl flow/eco.tcl flow/electrical.tcl $(CONSTRAINTS)
+VT_SWAP_INPUTS = $(BUILD)/eco/5_eco.odb $(OPENROAD_SETTINGS) flow/shared.tcl flow/signoff_order.tcl flow/vt_swap.tcl $(CONSTRAINTS)
 FINAL_INPUTS = $(BUILD)/vt_swap/5_vt_swap.odb $(OPENROAD_SETTINGS) flow/final.tcl flow/stream.py flow/picture.py \
   flow/timing_report.tcl flow/timing_reports.sh $(CONSTRAINTS)
 

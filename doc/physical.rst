@@ -620,7 +620,8 @@ scan input at -1.0 ps at SS in scan_shift, and three signal nets up to
 12.6 ps over the 320 ps slew limit. The threshold-swap stage
 (``flow/vt_swap.tcl``) reads the ECO stage's database, extracts it, and
 times every mode at every corner, each in a session of its own and loaded in
-sign-off's order (parasitics, SDC, parasitics again). The flow's other
+sign-off's order (parasitics, SDC, parasitics again; ``flow/signoff_order.tcl``,
+which the ECO stage's timing step uses too). The flow's other
 sessions load the SDC first, which picks another reference register for the
 port budgets, and they read that scan input 10 ps better than sign-off did.
 For every path below 3 ps of hold, the first cell on it of the low or

@@ -6,6 +6,7 @@
 # edits and replayed here inside one incremental global route.
 source flow/setup.tcl
 source flow/shared.tcl
+source flow/signoff_order.tcl
 
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "stage"}]
 set out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$build/eco"}]
@@ -23,39 +24,13 @@ set eco_setup_guard 5
 
 switch $step {
   extract {
-    # Parasitics as sign-off extracts them. Run in a session of its own,
-    # because extract_parasitics drops the router's patches from the database.
-    read_db $::env(ECO_DB)
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $::env(ECO_SPEF)
+    extract_signoff $::env(ECO_DB) $::env(ECO_SPEF)
     exit
   }
 
   timing {
-    # One mode at one corner, loaded in sign-off's order: the parasitics come
-    # before the SDC, whose port budgets measure the clock arrival, and again
-    # after it.
-    set mode $::env(ECO_MODE)
-    set corner $::env(ECO_CORNER)
-    suppress_message STA 1212
-    foreach lib [concat $libs($corner) $macro_libs] {
-      read_liberty [signoff_view $lib]
-    }
-    read_db $::env(ECO_DB)
-    read_spef $::env(ECO_SPEF)
-    source /opt/signoff/sdc.tcl
-    set ::clock_tree_built 1
-    source constraints/$mode.sdc
-    foreach clock [all_clocks] {
-      if {![$clock is_virtual]} {
-        set_propagated_clock $clock
-      }
-    }
-    sta::set_analysis_type_cmd on_chip_variation
-    sta::set_recovery_removal_checks_enabled 1
-    sta::set_gated_clk_checks_enabled 1
-    read_spef $::env(ECO_SPEF)
+    # One mode at one corner, loaded in sign-off's order
+    load_signoff_order $::env(ECO_DB) $::env(ECO_SPEF) $::env(ECO_MODE) $::env(ECO_CORNER)
 
     set result {}
     foreach {check side} {setup max hold min} {

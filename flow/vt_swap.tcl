@@ -23,6 +23,7 @@
 # result on its own extraction and sign-off judges it.
 source flow/setup.tcl
 source flow/shared.tcl
+source flow/signoff_order.tcl
 
 set step [expr {[info exists ::env(VT_STEP)] ? $::env(VT_STEP) : "stage"}]
 set out [expr {[info exists ::env(VT_OUT)] ? $::env(VT_OUT) : "$build/vt_swap"}]
@@ -36,30 +37,9 @@ set vt_hold_margin 3
 set vt_setup_guard 30
 set vt_hold_guard 10
 
-# One mode at one corner, in sign-off's order: the parasitics come before the
-# SDC, whose port budgets measure the clock arrival, and again after it. The
-# flow's own order (load_stage, then the SPEF) picks another reference
-# register for the port budgets, and read the scan input above 10 ps better.
+# One mode at one corner, in sign-off's order (flow/signoff_order.tcl)
 proc load_mode {mode corner} {
-  global libs macro_libs
-  suppress_message STA 1212
-  foreach lib [concat $libs($corner) $macro_libs] {
-    read_liberty [signoff_view $lib]
-  }
-  read_db $::env(VT_DB)
-  read_spef $::env(VT_SPEF)
-  source /opt/signoff/sdc.tcl
-  set ::clock_tree_built 1
-  source constraints/$mode.sdc
-  foreach clock [all_clocks] {
-    if {![$clock is_virtual]} {
-      set_propagated_clock $clock
-    }
-  }
-  sta::set_analysis_type_cmd on_chip_variation
-  sta::set_recovery_removal_checks_enabled 1
-  sta::set_gated_clk_checks_enabled 1
-  read_spef $::env(VT_SPEF)
+  load_signoff_order $::env(VT_DB) $::env(VT_SPEF) $mode $corner
 }
 
 # Flip-flops, latches and logic of the kit in a flavour that a swap can slow
@@ -79,10 +59,7 @@ proc faster_flavour {master} {
 
 switch $step {
   extract {
-    read_db $::env(VT_DB)
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $::env(VT_SPEF)
+    extract_signoff $::env(VT_DB) $::env(VT_SPEF)
     exit
   }
 

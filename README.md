@@ -81,7 +81,11 @@ the bench).
 Run r10's figures come from `make signoff` at commit 8599c2b in the working
 checkout, whose stages through routing were run r09's (the same input
 content) and whose ECO stage ran in the first pass at 5edfabe (run record
-r10). That is not a clean clone with an empty build folder.
+r10). That is not a clean clone with an empty build folder. After r10 the
+sign-off-order loader and extraction that the ECO and threshold-swap stages share moved
+into `flow/signoff_order.tcl` (the same slack and the same misses as before
+on r10's ECO database in scan_shift at SS, timed once with each version, and the same extraction), so
+at later commits `make signoff` runs those two stages again.
 Cells: 99,523 at synthesis in sign-off's count (99,605 in the flow's),
 93,444 before the flag rule change, and 107,816 placed in the final layout of
 r10, with LANE_GROUPS = 2; the plan assumed about 50,000 and the
