@@ -86,6 +86,7 @@ sign-off-order loader and extraction that the ECO and threshold-swap stages shar
 into `flow/signoff_order.tcl` (the same slack and the same misses as before
 on r10's ECO database in scan_shift at SS, timed once with each version, and the same extraction), so
 at later commits `make signoff` runs those two stages again.
+
 Cells: 99,523 at synthesis in sign-off's count (99,605 in the flow's),
 93,444 before the flag rule change, and 107,816 placed in the final layout of
 r10, with LANE_GROUPS = 2; the plan assumed about 50,000 and the
