@@ -100,7 +100,7 @@ in ps.
      - 411.48 x 102.87
    * - r09
      - 73fc8e0
-     - synthesis to detailed route with the flag rule on the last segment and the spine tree; ECO, final and sign-off not run
+     - synthesis to detailed route with the flag rule on the last segment and the spine tree; ECO, final and sign-off in r10
      - +14.7 (route, flow's extraction)
      - 0
      - -13.2 (route, before the ECO)
