@@ -118,8 +118,10 @@ butterfly is exact. The data are real up to stage 1.
 The ranges are the extremes over every node when the input is driven with the
 sign pattern that maximizes that node, full-scale. Every width but the output
 keeps one bit of headroom, so no node overflows for any input. The output X[k]
-is the DFT of y divided by 16 (DFT of u), 18-bit signed. The rounding errors
-against a floating-point DFT of y / 16 are 4.1 LSB rms and at most 16 LSB.
+is the DFT of y divided by 16 (DFT of u), 18-bit signed. With uniform random
+full-scale samples, the complex rounding error against a floating-point DFT of
+y / 16 is 4.1 LSB rms and at most 16 LSB in magnitude over all 128 outputs, and
+2.9 LSB rms in each real or imaginary part.
 
 Twiddles
 ~~~~~~~~
@@ -268,10 +270,11 @@ bin b and 0.5625 from bin b+1, so
 
 and the tone at the boundary still beats the upper bin. Bin b therefore takes
 tones from 8b - 4.5 to 8b + 3.5, whose peak falls in fine bins 8b - 4 to
-8b + 3. For a tone of amplitude 16,384 at 83.8 the model gives
-P[9..12] = 8,767, 195,063, 182,481 and 6,456. Bin 10 does not beat bin 11
-(24,968,064 < 27,554,631) and bin 11 beats bin 12, so only bin 11 is flagged.
-At 83.4 bin 10 beats bin 11 (26,499,200 >= 25,592,235) and is the one flagged.
+8b + 3. For the tone x[n] = round(16,384 cos(2 pi 83.8 n / 1,024)), rounded
+half up, the model gives P[9..12] = 8,767, 195,035, 182,488 and 6,458. Bin 10
+does not beat bin 11 (24,964,480 < 27,555,688) and bin 11 beats bin 12, so only
+bin 11 is flagged. At 83.4 bin 10 beats bin 11 (26,499,584 >= 25,592,839) and
+is the one flagged.
 
 Operation
 ---------
@@ -372,19 +375,17 @@ banks swap.
 Flag rule
 ~~~~~~~~~
 
-The flag rule runs on the last segment's powers as they are written, since a
-scan of the held bank after the swap took 69 cycles and put a pixel behind
-the FFT's zero segment over the latency limit. The last segment delivers its
-bins in bit-reversed order, the even bins first and bin 63 last, one bin every
-other cycle. THRESHOLD and BIN_CAP are sampled when bin 0 is written. Each
-even power is kept in a register as it is written, and each odd bin, when it
-arrives, settles ``beats()`` with both of its neighbours and so decides the
-rule for itself and for the even bins around it. Bins 0 to 61 are ranked for
-BIN_CAP while bin 63 passes the last two stages of the rule, and bins 62 and
-63 join them in the flag event. The flag event (``flag_valid`` for one cycle,
-``flag_buf``, ``flag_mask`` with bit b set for each kept bin) leaves 5 cycles
-after the last bank write. An aborted pixel's event has a zero mask and waits
-for a running flag rule, so events keep the start order.
+The flag rule runs on the last segment's powers as they are written. The last
+segment delivers its bins in bit-reversed order, the even bins first and bin
+63 last, one bin every other cycle. THRESHOLD and BIN_CAP are sampled when bin
+0 is written. Each even power is kept in a register as it is written, and each
+odd bin, when it arrives, settles ``beats()`` with both of its neighbours and
+so decides the rule for itself and for the even bins around it. Bins 0 to 61
+are ranked for BIN_CAP while bin 63 passes the last two stages of the rule,
+and bins 62 and 63 join them in the flag event. The flag event (``flag_valid``
+for one cycle, ``flag_buf``, ``flag_mask`` with bit b set for each kept bin)
+leaves 5 cycles after the last bank write. An aborted pixel's event has a zero
+mask and waits for a running flag rule, so events keep the start order.
 
 Readback
 ~~~~~~~~
@@ -453,25 +454,25 @@ just after a zero segment had started.
    * - Bin to the last bank write
      - 6
      - 6
-   * - Scan to the flag event
-     - 69
-     - 69
+   * - Last bank write to the flag event
+     - 5
+     - 5
    * - Total
-     - 358
-     - 480
+     - 294
+     - 416
 
 The latency is the same whether the next pixel follows back to back or
 nothing follows, because the last segment is pushed out as soon as it has
 entered, by the next pixel's first segment or by a zero segment. Depending on
 how the lag was reached, the first row can be up to 4 cycles longer. When the
 samples of a pixel's later segments arrive with gaps, the FFT catches up with
-the writer, and the first row drops to 9 cycles (234 in total).
+the writer, and the first row drops to 9 cycles (170 in total).
 
 A gap of 6 to 127 cycles without samples ahead of a pixel in otherwise
 full-rate traffic makes the pixel wait behind a zero segment. Its lag grows by
 up to 122 cycles, most for the shortest such gap, and the longer lag stays
 with the pixels behind it until the samples pause. The flag event of a
-complete pixel comes at most 480 cycles after its last word. An aborted pixel
+complete pixel comes at most 416 cycles after its last word. An aborted pixel
 can add up to one segment to the lag of the pixels behind it, so the limit
 holds only for pixels with no abort ahead of them since the FFT last caught up
 with the writer.

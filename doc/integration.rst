@@ -55,6 +55,12 @@ Clocks
      - used only with ``test_mode`` high
      - every scanned flop
 
+clk_sr and clk_scan must be low whenever they are stopped, from power-up on.
+Each source of the clock mux passes a latch-based ICG that is open only while
+its clock is low, so a clock held high keeps the latch's power-up value, and a
+1 there holds clk_eng high through the mux's OR. The engine is then never
+clocked, and the first engine request can hold the AHB-Lite bus.
+
 clk_eng, the engine clock, is made inside the block by a glitch-free mux from
 clk_lr or clk_sr. The sample source must be clocked by the selected clock,
 which software reads in STATUS.RATE_SELECTED. The chip's constraints should

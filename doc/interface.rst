@@ -29,7 +29,8 @@ scan pins are on the west edge; the AHB-Lite and stream ports and
      - in
      - 1
      -
-     - Short-range sample clock, 800 MHz, asynchronous to clk_lr
+     - Short-range sample clock, 800 MHz, asynchronous to clk_lr; must
+       be low whenever it is stopped, from power-up on
    * - ``clk_fab``
      - in
      - 1
@@ -39,7 +40,8 @@ scan pins are on the west edge; the AHB-Lite and stream ports and
      - in
      - 1
      -
-     - Scan shift clock, 100 MHz, used only with ``test_mode`` high
+     - Scan shift clock, 100 MHz, used only with ``test_mode`` high; must
+       be low whenever it is stopped, from power-up on
    * - ``rst_eng_n``
      - in
      - 1
@@ -143,9 +145,13 @@ taken. ``sample_ready`` may fall without a beat being taken.
      - Outcome
    * - Start, no pixel open
      - Opens a pixel in the lowest free buffer; waits in the slice while no
-       buffer is free
+       buffer is free, and also while 14 started pixels are queued behind the
+       pixel whose bins are being assigned to groups (specification,
+       Ingress)
    * - Start, a pixel open
-     - Aborts the open pixel (abort counter +1), then opens the new one
+     - Aborts the open pixel (abort counter +1), then opens the new one. A
+       start that waits in the slice for a buffer aborts the open pixel, and
+       is counted, when ingress takes it from the slice
    * - No start, pixel open with fewer than 1,024 samples
      - Stored as the next sample
    * - No start, no pixel open (after the 1,024th sample or before any start)
@@ -162,9 +168,10 @@ Narrower transfers and addresses outside the map get an ERROR response and
 have no effect. ERROR is the usual two-cycle response. ``hrdata`` is zero
 except during the data phase of a read. Register reads insert one wait state,
 and requests to engine resources (marked E below) wait until clk_eng answers:
-at most 40 clk_fab cycles in long range, and an ERROR while the engine reset
-is seen. The first transfer after a fabric reset can wait longer (see
-`Resets`_).
+at most 40 clk_fab cycles at either rate, and an ERROR while the engine
+reset is seen. The first transfer after a fabric reset can wait longer (see
+`Resets`_). A write to a read-only register gets OKAY and has no effect.
+``hreadyout`` is high whenever no transfer to the block is in its data phase.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -233,13 +240,15 @@ is seen. The first transfer after a fabric reset can wait longer (see
      - COARSE[b]
      - RO (E)
      - 
-     - [20:0] summed power of coarse bin b (0 to 63) in the held bank
+     - [20:0] summed power of coarse bin b (0 to 63) in the held bank;
+       undefined from an engine reset until the next bank swap
    * - 0x1000 + 8t
      - TABLE_COS[t]
      - WO
      - 
      - [16:0] cos(2 pi t / 1024) in Q1.16, staged until TABLE_SIN[t] is
-       written
+       written. One staging register serves every t; a TABLE_SIN write
+       leaves it as it is, whether it gets OKAY or ERROR
    * - 0x1004 + 8t
      - TABLE_SIN[t]
      - WO (E)
@@ -366,7 +375,9 @@ and gets ERROR if the engine is not idle in that cycle.
 After an engine reset in short range, the mux's clk_lr backstop holds clk_sr
 off until the 17th rising clk_lr edge after ``rst_eng_n`` rises. The mux
 selects clk_sr again on the third rising clk_sr edge after that, and clk_eng
-runs on clk_sr from the next one. STATUS.RATE_SELECTED passes a two-flop
+runs on clk_sr from the next one. STATUS.SWITCHING stays 0 during this
+restore, which has ended when STATUS.RATE_SELECTED equals CTRL.RATE.
+STATUS.RATE_SELECTED passes a two-flop
 synchronizer, so a STATUS read shows the selection as it was on the clk_fab
 edge one cycle before the read's address phase is taken.
 
@@ -385,8 +396,8 @@ Collisions
 
    * - Case
      - Outcome
-   * - Table write while the engine is not idle (ENABLE high, a pixel open,
-       or any pass queued or running)
+   * - Table write while ENABLE is high or the engine has not drained
+       (specification, Rate change, step 2)
      - ERROR; the table is not written. A pass's coefficient load therefore
        never meets a table write.
    * - Coarse readback while the banks swap
@@ -411,8 +422,14 @@ Collisions
      - The open pixel is aborted once and counted once; the new pixel opens
    * - ABORT with no pixel open
      - No effect, not counted
+   * - ABORT meeting a pixel's 1,024th sample
+     - The order is free. Either the pixel closes and ABORT has no effect, or
+       the pixel is aborted with 1,023 samples, and the last sample is dropped
+       and counted
    * - Rate request in mid-pixel
-     - The rest of the pixel is accepted, then the switch runs
+     - The rest of the pixel is accepted, then the switch runs. A start
+       before the open pixel's last sample aborts it as usual, and the new
+       pixel is then accepted in full before the switch
    * - Rate request while a switch runs
      - Taken when the switch ends; a further switch runs if RATE then
        differs from the selection
@@ -420,4 +437,5 @@ Collisions
      - Returns the value in the cycle the request is served
    * - AHB request to an engine resource while the engine reset is seen, or
        outstanding when it is seen
-     - ERROR
+     - ERROR. A TABLE_SIN write answered so may still have written its
+       entry

@@ -100,7 +100,10 @@ pixel start, lowest free buffer first.
   start after reset, are taken and dropped, and the dropped-sample counter
   increments for each.
 - If no buffer is free at a pixel start, the beat waits in the slice and
-  ``sample_ready`` falls until a buffer is released.
+  ``sample_ready`` falls until a buffer is released. A start also waits, with
+  buffers free, once 14 started pixels are queued behind the pixel whose bins
+  are being assigned to groups, until that pixel's last bin is assigned. Empty
+  and aborted pixels count.
 - A pixel is saturated if any of its samples is -32,768 or +32,767. The flag
   travels with each of the pixel's records.
 - While ENABLE is 0, ``sample_ready`` is low. An open pixel stays open and
@@ -249,8 +252,8 @@ CTRL.RATE and runs as follows.
 
 1. The request reaches clk_eng. Ingress accepts the rest of the open pixel, if
    any, and then holds ``sample_ready`` low.
-2. The engine drains: every buffer released, the FFT, scan, groups and
-   finalize idle, and the FIFO write side idle.
+2. The engine drains: every buffer released, the FFT, the flag rule, groups
+   and finalize idle, and the FIFO write side idle.
 3. The new select is sent to both source domains. The mux stops the old clock
    after a complete low phase and starts the new one after a complete low
    phase, so no high or low phase of clk_eng is shorter than the shorter of the
@@ -289,7 +292,10 @@ flop with an asynchronous reset.
        by the reset. The mux then returns to
        clk_lr and stays there while the reset lasts. Open pixels, buffers,
        passes and records in the engine are discarded; engine counters clear.
-     - The detection FIFO is flushed. If the stream had sent part of a pixel's
+     - The detection FIFO is flushed. The flush starts when the fabric side
+       sees the reset, at most six clk_fab cycles after ``rst_eng_n`` falls.
+       Records that left the FIFO before then, including the one in the
+       stream slice, still go out. If the stream had sent part of a pixel's
        records, one record flagged aborted with ``m_axis_tlast`` closes it. AHB
        requests to engine resources get ERROR while the reset is seen and for
        the one outstanding when it is seen. After the release, the requested
