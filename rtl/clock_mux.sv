@@ -26,14 +26,16 @@ module clock_mux (
   // rst_eng_n, and the clk_sr side takes five more edges to follow, so the last
   // clk_sr pulse is at least the sixth.
   //
-  // Power-up with every flop unknown: the request and the clk_sr enable only
-  // become known through the backstop. After 17 clk_lr cycles of reset (13.3 ns,
-  // later than the 10.9 ns that a running clk_sr needs at most to follow a
-  // dropped request) it clears the clk_sr enable asynchronously and lets the
-  // request drop without an answer, which also covers a stopped clk_sr. The
-  // clk_lr side then sees the clk_sr enable low and starts, about 20 clk_lr
-  // cycles after power-up.
-  localparam int BACKSTOP_STAGES  = 15;
+  // The backstop clears the clk_sr enable asynchronously, so it must come
+  // only after a running clk_sr side has followed a dropped request. From the
+  // first clk_lr edge after rst_eng_n falls, a request that rises on that edge
+  // is answered after at most 6 clk_sr and 4 clk_lr cycles and then followed
+  // down after 6 more clk_sr cycles, 18.3 ns with every synchronizer a cycle
+  // late. The backstop completes after 29 clk_lr cycles (24.2 ns), so it acts
+  // only when clk_sr is stopped or at power-up, when the request and the clk_sr
+  // enable are unknown. It then lets the request drop without an answer, and
+  // the clk_lr side starts once it sees the clk_sr enable low.
+  localparam int BACKSTOP_STAGES  = 28;
   localparam int SR_FOLLOW_STAGES = 4;
 
   // clk_lr side
@@ -106,8 +108,8 @@ module clock_mux (
   assign selected_sr = sr_enable;
 
   // Gates and OR
-  // The constraints set case analysis on the ENA pins of u_gate_lr, u_gate_sr
-  // and u_gate_scan, so these instance names are fixed.
+  // The constraints name u_gate_lr, u_gate_sr and u_gate_scan and cut the
+  // CLK to GCLK arcs of the gates that a mode leaves off.
   logic gated_lr;
   logic gated_sr;
   logic gated_scan;

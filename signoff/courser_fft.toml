@@ -68,7 +68,7 @@ reason = "each reset asserts asynchronously and is released through a synchroniz
 scheme = "reset"
 from = ["u_clock_mux.backstop*"]
 modes = ["long_range", "short_range"]
-reason = "the clock mux's clk_lr backstop clears the clk_sr enable through a reset synchronizer when clk_sr does not run"
+reason = "the clock mux's clk_lr backstop clears the clk_sr enable through a reset synchronizer 29 clk_lr cycles into an engine reset, later than a running clk_sr side can take to follow the dropped request, so it changes the enable only when clk_sr is stopped or at power-up"
 
 [[crossing]]
 scheme = "synchroniser"
