@@ -365,7 +365,7 @@ and gets ERROR if the engine is not idle in that cycle.
 
 After an engine reset in short range, the mux's clk_lr backstop holds clk_sr
 off until the 30th rising clk_lr edge after ``rst_eng_n`` rises. The mux
-selects clk_sr again on the third rising clk_sr edge after that, and clk_eng
+selects clk_sr again on the sixth rising clk_sr edge after that, and clk_eng
 runs on clk_sr from the next one. STATUS.RATE_SELECTED passes a two-flop
 synchronizer, so a STATUS read shows the selection as it was on the clk_fab
 edge one cycle before the read's address phase is taken.

@@ -90,8 +90,10 @@ module clock_mux (
     .q  (sr_request)
   );
 
-  // The backstop clears sr_enable at once and releases it on a clk_sr edge.
-  reset_sync u_sr_backstop (
+  // The backstop clears sr_enable at once. Its release waits until the
+  // request synchronizer has been refilled, since a clk_sr that stopped in
+  // mid-switch leaves an old request there, which sr_enable must not follow.
+  reset_sync #(.STAGES(SR_FOLLOW_STAGES + 1)) u_sr_backstop (
     .clk   (clk_sr),
     .arst_n(~backstop[BACKSTOP_STAGES-1]),
     .rst   (sr_force_off)

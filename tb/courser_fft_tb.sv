@@ -1686,11 +1686,11 @@ module courser_fft_tb;
   end
 
   // The mux's clk_lr backstop holds clk_sr off until the 30th clk_lr edge
-  // after the release, and clk_sr is selected again on the third clk_sr edge
+  // after the release, and clk_sr is selected again on the sixth clk_sr edge
   // after that. The prediction is left out when an edge it counts from falls
   // on another clock's edge, where the order in the simulator decides.
   localparam int BACKSTOP_LR_EDGES = 30;
-  localparam int RESELECT_SR_EDGES = 3;
+  localparam int RESELECT_SR_EDGES = 6;
   localparam real EDGE_MARGIN_NS = 0.02;
 
   realtime reselect_time;
