@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Clock switching test of the whole top in Verilator, from the RTL or, with
-# NETLIST set, from a netlist of the block.
+# NETLIST set, from a netlist of the block, and on the RTL the engine reset
+# case of the clock mux alone.
 # Usage: [NETLIST=netlist.v] tests/clock_switch/run.sh [build folder] [seed ...]
 set -u
 cd "$(dirname "$0")/../.."
@@ -12,10 +13,18 @@ bench=${BENCH:-tests/clock_switch/clock_switch_tb.sv}
 netlist=${NETLIST-}
 seconds=${SECONDS_PER_SEED:-3600}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+mux_bench=tests/clock_switch/mux_reset_tb.sv
+check=check-switch${NETLIST+-netlist}
+
+for tool in verilator python3 timeout; do
+  if ! command -v $tool > /dev/null; then
+    echo "FAIL $check: no $tool"
+    exit 1
+  fi
+done
 
 # Design sources
 if [ -n "${NETLIST+set}" ]; then
-  check=check-switch-netlist
   if [ -z "$netlist" ]; then
     echo "FAIL $check: no netlist given"
     exit 1
@@ -24,7 +33,6 @@ if [ -n "${NETLIST+set}" ]; then
   design=$out/netlist_rvt.v
   inputs="$netlist tests/scan_shift/prepare_netlist.py tests/clock_switch/sequential_cells.v"
 else
-  check=check-switch
   cells="$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v $kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $kit/asap7sc7p5t_AO_RVT_TT_201020.v"
   design=${RTL_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
   inputs=$design
@@ -32,6 +40,14 @@ else
     echo "FAIL $check: no RTL file list"
     exit 1
   fi
+  mux_design=$(for file in $design; do
+    case $(basename "$file") in clock_mux.sv|sync_cell.sv|reset_sync.sv) echo "$file" ;; esac
+  done)
+  if [ $(echo $mux_design | wc -w) -ne 3 ]; then
+    echo "FAIL $check: the RTL file list lacks clock_mux.sv, sync_cell.sv or reset_sync.sv"
+    exit 1
+  fi
+  inputs="$design $mux_bench"
 fi
 
 for file in $bench $inputs tb/macros/*.sv $cells; do
@@ -95,9 +111,41 @@ for seed in $seeds; do
   fi
 done
 
-if [ $status -eq 0 ]; then
-  echo "PASS $check: ${netlist:+$netlist, }seeds $seeds"
+# Engine reset around a switch to clk_sr, on the clock mux alone
+# The netlist is flat, so this case runs on the RTL only.
+cases="seeds $seeds"
+logs="$out/seed*.log"
+if [ -n "$netlist" ]; then
+  echo "mux_reset: not run, the netlist has no clock_mux module"
 else
-  echo "FAIL $check: see $out/seed*.log"
+  cases="$cases and the clock mux's engine reset case"
+  logs="$logs and $out/mux_reset.log"
+  if ! verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+      -Wno-TIMESCALEMOD -Wno-MODDUP -Wno-UNOPTFLAT --x-initial unique --x-assign unique \
+      --top-module mux_reset_tb --Mdir "$out/mux_obj" -o mux_reset \
+      $mux_bench $mux_design $cells > "$out/mux_build.log" 2>&1; then
+    tail -20 "$out/mux_build.log"
+    echo "FAIL $check: the clock mux bench does not build (see $out/mux_build.log)"
+    exit 1
+  fi
+  seed=${seeds%% *}
+  log="$out/mux_reset.log"
+  start=$(date +%s)
+  timeout "$seconds" "$out/mux_obj/mux_reset" +verilator+rand+reset+2 +verilator+seed+"$seed" > "$log" 2>&1
+  code=$?
+  grep -E '^(request_sr|offset|ERROR|[0-9]+ (reset|clk_eng)|PASS|FAIL)' "$log" | head -40
+  echo "mux_reset, seed $seed: $(( $(date +%s) - start )) s, exit code $code"
+  if [ $code -eq 124 ]; then
+    echo "mux_reset: stopped after $seconds s"
+  fi
+  if [ $code -ne 0 ] || ! tail -5 "$log" | grep -q '^PASS mux_reset'; then
+    status=1
+  fi
+fi
+
+if [ $status -eq 0 ]; then
+  echo "PASS $check: ${netlist:+$netlist, }$cases"
+else
+  echo "FAIL $check: see $logs"
 fi
 exit $status
