@@ -624,6 +624,33 @@ of 46 pixels and ended in FAIL. It also fails on a netlist cut short (syntax err
 build), on a netlist without the net clk_eng, and on a seed stopped by its
 time limit (``SECONDS_PER_SEED``, 3,600 s by default).
 
+On the RTL the target also runs an engine reset case on the clock mux alone
+(``tests/clock_switch/mux_reset_tb.sv``), with its synchronizers and the
+kit's cell models and no delays. The bench raises ``select_sr`` and lets
+``rst_eng_n`` fall at twelve offsets from the clk_lr edge on which the
+request to clk_sr rises, from 1,650 ps before that edge to 820 ps after it.
+The request still rises when the reset falls up to two clk_lr cycles ahead.
+For every offset clk_sr is restarted at 50 phases, 25 ps apart, measured from
+the request edge to the next clk_sr rising edge, and one more trial uses a
+phase of 840 ps with the reset 14 ps ahead. While clk_sr runs, ``sr_enable``
+must only fall through its own flop on a clk_sr edge, so the case fails when
+the backstop clears a high ``sr_enable`` between clk_sr edges. The clk_sr
+gate's latch could then close while its enable changes, which a simulation
+without delays cannot show as a short clk_eng pulse. The case also fails on
+a clk_eng phase under 417 ps, on a clk_eng edge that no source edge made, and
+when the mux is not back on clk_lr 64 ns after ``rst_eng_n`` falls. Four
+more trials stop clk_sr, twice while it is selected and twice during a
+switch to it, and the backstop must then return the mux to clk_lr within the
+same 64 ns. A clk_sr stopped while selected is outside the clock table
+above, but the backstop is meant to cover it. The netlist run skips the case
+because the flat netlist has no clock_mux module, and says so in its output.
+
+With 15 backstop stages the case fails 185 of the 600 sweep trials and the
+840 ps trial, where the backstop acts 4 ps after a clk_sr edge. Copies of the
+mux with 16 stages fail 34 trials, all with ``rst_eng_n`` more than one
+clk_lr cycle ahead of the request edge, and copies with 17, 18 and 20 stages
+pass. A copy whose backstop never acts fails the four stopped-clk_sr trials.
+
 Test
 ----
 
@@ -659,3 +686,7 @@ Known weaknesses
   abstracts only.
 - The clock switching test on the netlist has no delays, so the mux's timing
   in the layout is covered by static timing alone.
+- The clock mux's backstop can clear ``sr_enable`` between clk_sr edges
+  when ``rst_eng_n`` falls around the request edge of a switch to clk_sr,
+  so the engine reset case of ``make check-switch`` fails on the present
+  RTL (see `Clock switching test`_).
