@@ -648,8 +648,9 @@ because the flat netlist has no clock_mux module, and says so in its output.
 With 15 backstop stages the case fails 185 of the 600 sweep trials and the
 840 ps trial, where the backstop acts 4 ps after a clk_sr edge. Copies of the
 mux with 16 stages fail 34 trials, all with ``rst_eng_n`` more than one
-clk_lr cycle ahead of the request edge, and copies with 17, 18 and 20 stages
-pass. A copy whose backstop never acts fails the four stopped-clk_sr trials.
+clk_lr cycle ahead of the request edge. Copies with 17, 18 and 20 stages
+pass, and so does the mux with 28 stages. A copy whose backstop never acts
+fails the four stopped-clk_sr trials.
 
 Test
 ----
