@@ -651,12 +651,10 @@ same 64 ns. A clk_sr stopped while selected is outside the clock table
 above, but the backstop is meant to cover it. The netlist run skips the case
 because the flat netlist has no clock_mux module, and says so in its output.
 
-With 15 backstop stages the case fails 185 of the 600 sweep trials and the
-840 ps trial, where the backstop acts 4 ps after a clk_sr edge. Copies of the
-mux with 16 stages fail 34 trials, all with ``rst_eng_n`` more than one
-clk_lr cycle ahead of the request edge. Copies with 17, 18 and 20 stages
-pass, and so does the mux with 28 stages. A copy whose backstop never acts
-fails the four stopped-clk_sr trials.
+The case was seen to fail on the mux with 15 backstop stages (185 of the 600
+sweep trials and the 840 ps trial, where the backstop acts 4 ps after a clk_sr
+edge) and on a copy whose backstop never acts (the four stopped-clk_sr
+trials).
 
 Test
 ----
@@ -693,7 +691,3 @@ Known weaknesses
   abstracts only.
 - The clock switching test on the netlist has no delays, so the mux's timing
   in the layout is covered by static timing alone.
-- The clock mux's backstop can clear ``sr_enable`` between clk_sr edges
-  when ``rst_eng_n`` falls around the request edge of a switch to clk_sr,
-  so the engine reset case of ``make check-switch`` fails on the present
-  RTL (see `Clock switching test`_).
