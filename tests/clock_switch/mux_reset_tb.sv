@@ -16,6 +16,15 @@ module mux_reset_tb;
   localparam int OFFSETS = 12;
   localparam int OFFSET_PS[OFFSETS] = '{-1650, -1250, -820, -625, -417, -209, -14, 14, 209, 417, 625, 820};
 
+  // Stale request restarts, in whole clk_sr cycles from the backstop's end
+  // on the 30th clk_lr edge after rst_eng_n rises. At -19 clk_sr restarts
+  // just after the release, at -2 and -1 the backstop still sees two and one
+  // clk_sr edges, and the rest restart once it has ended.
+  localparam int BACKSTOP_END_CYCLES = 30;
+  localparam int STALE_PHASE_PS = 400;
+  localparam int RESTARTS = 6;
+  localparam int RESTART_CYCLES[RESTARTS] = '{-19, -2, -1, 0, 1, 8};
+
   logic clk_lr = 1'b0;
   logic clk_sr = 1'b0;
   logic rst_eng_n = 1'b0;
@@ -179,6 +188,7 @@ module mux_reset_tb;
 
   task automatic plain_switch();
     int sr_before;
+    trial_name = "switch to clk_sr";
     @(posedge clk_lr);
     #(HOLD_PS);
     select_sr = 1'b1;
@@ -203,6 +213,39 @@ module mux_reset_tb;
     repeat (SETTLE_CYCLES) @(posedge clk_lr);
     expect_lr("switch back to clk_lr");
   endtask
+
+  // Handshake order
+  // sr_enable may only rise on a pending request, and the two gates are
+  // never enabled together.
+  time overlap_start = 0;
+  bit  overlapping = 0;
+
+  always @(posedge dut.sr_enable) begin
+    if (watching && dut.request_sr !== 1'b1) begin
+      fail($sformatf("%s: sr_enable rose with request_sr %b", trial_name, dut.request_sr));
+    end
+  end
+
+  always @(dut.lr_enable or dut.sr_enable) begin
+    if (dut.lr_enable === 1'b1 && dut.sr_enable === 1'b1) begin
+      if (!overlapping) begin
+        overlap_start = $time;
+      end
+      overlapping = 1;
+    end else if (overlapping) begin
+      overlapping = 0;
+      if (watching) begin
+        fail($sformatf("%s: clk_lr and clk_sr gates both enabled for %0t ps",
+                       trial_name, $time - overlap_start));
+      end
+    end
+  end
+
+  time backstop_end = 0;
+
+  always @(posedge dut.u_sr_backstop.arst_n) begin
+    backstop_end = $time;
+  end
 
   // Request edges that a reset moved or suppressed
   time request_rise = 0;
@@ -253,6 +296,7 @@ module mux_reset_tb;
   task automatic stopped_trial(input bit selected, input int wait_ps);
     string name;
     name = selected ? "clk_sr stopped while selected" : "clk_sr stopped during a switch";
+    trial_name = name;
     if (!selected) begin
       stop_sr();
     end
@@ -279,10 +323,64 @@ module mux_reset_tb;
     expect_lr({name, ", after the release"});
   endtask
 
+  // Engine reset with a stale request
+  // clk_sr stops on the clk_sr edge numbered edges after the request rises,
+  // so the request is left in the clk_sr synchronizer. The reset is released with select_sr
+  // low and clk_sr restarts restart_cycles clk_sr cycles plus phase ps from
+  // the backstop's end. The clk_sr side must not follow the old request.
+  task automatic stale_trial(input int edges, input int restart_cycles, input int phase);
+    time select_edge;
+    time request_edge;
+    time end_edge;
+    time restart;
+    int  stages;
+
+    stop_sr();
+    @(posedge clk_lr);
+    select_edge = $time + 20 * LR_PERIOD_PS;
+    request_edge = select_edge + request_edges * LR_PERIOD_PS;
+    start_sr(request_edge + STALE_PHASE_PS - 12 * SR_PERIOD_PS);
+    trial_name = $sformatf("stale request in %0d of 4 stages, restart %0d ps from the backstop end",
+                           edges, restart_cycles * SR_PERIOD_PS + phase);
+
+    #(select_edge + HOLD_PS - $time);
+    select_sr = 1'b1;
+    wait (dut.request_sr === 1'b1);
+    repeat (edges) @(posedge clk_sr);
+    stop_sr();
+    stages = $countones(dut.u_sr_request.stage);
+    if (request_rise != request_edge || dut.sr_enable !== 1'b0 || stages != edges) begin
+      fail($sformatf("%s: clk_sr stopped with the request %0d ps from its edge, sr_enable %b, %0d synchronizer stages set",
+                     trial_name, longint'(request_rise) - longint'(request_edge), dut.sr_enable, stages));
+    end
+
+    #(HOLD_PS);
+    rst_eng_n = 1'b0;
+    #(RESET_PS);
+    expect_lr(trial_name);
+    select_sr = 1'b0;
+    @(posedge clk_lr);
+    #(HOLD_PS);
+    rst_eng_n = 1'b1;
+    end_edge = lr_rise + BACKSTOP_END_CYCLES * LR_PERIOD_PS;
+    restart = longint'(end_edge) + restart_cycles * SR_PERIOD_PS + phase;
+    start_sr(restart);
+
+    #((restart > end_edge ? restart : end_edge) + 12 * SR_PERIOD_PS - $time);
+    if (backstop_end != end_edge) begin
+      fail($sformatf("%s: backstop ended %0d ps from clk_lr edge %0d after the release",
+                     trial_name, longint'(backstop_end) - longint'(end_edge), BACKSTOP_END_CYCLES));
+    end
+    expect_lr({trial_name, ", after the release"});
+  endtask
+
   // Main sequence
   initial begin
     int hits;
     int hit_phases;
+    int stale_failed;
+    int failed_phases;
+    int errors_before;
     string phase_list;
 
     // Power-up with every flop random, then a reset well beyond its minimum
@@ -320,9 +418,31 @@ module mux_reset_tb;
       $fflush();
     end
 
+    stale_failed = 0;
+    for (int edges = 1; edges <= 4; edges++) begin
+      for (int r = 0; r < RESTARTS; r++) begin
+        failed_phases = 0;
+        phase_list = "";
+        for (int p = 0; p < PHASES; p++) begin
+          errors_before = errors;
+          stale_trial(edges, RESTART_CYCLES[r], p * PHASE_STEP_PS);
+          if (errors != errors_before) begin
+            failed_phases++;
+            phase_list = {phase_list, $sformatf(" %0d", p * PHASE_STEP_PS)};
+          end
+        end
+        stale_failed += failed_phases;
+        $display("stale request in %0d of 4 stages, clk_sr restart %0d ps from the backstop end: %0d of %0d phases failed%s%s",
+                 edges, RESTART_CYCLES[r] * SR_PERIOD_PS, failed_phases, PHASES,
+                 failed_phases > 0 ? ":" : "", phase_list);
+        $fflush();
+      end
+    end
+
     measuring = 0;
     $display("%0d reset trials in the sweep, %0d with the backstop against a running clk_sr, %0d without a request on the expected edge",
              OFFSETS * PHASES, hits, requests_moved);
+    $display("%0d stale request trials, %0d failed", 4 * RESTARTS * PHASES, stale_failed);
     $display("%0d clk_eng edges, shortest high phase %0t ps, shortest low phase %0t ps",
              eng_edges, min_high, min_low);
     if (min_high < MIN_PHASE_PS || min_low < MIN_PHASE_PS) begin

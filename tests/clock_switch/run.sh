@@ -133,7 +133,7 @@ else
   start=$(date +%s)
   timeout "$seconds" "$out/mux_obj/mux_reset" +verilator+rand+reset+2 +verilator+seed+"$seed" > "$log" 2>&1
   code=$?
-  grep -E '^(request_sr|offset|ERROR|[0-9]+ (reset|clk_eng)|PASS|FAIL)' "$log" | head -40
+  grep -E '^(request_sr|offset|stale|ERROR|[0-9]+ (reset|stale|clk_eng)|PASS|FAIL)' "$log" | head -70
   echo "mux_reset, seed $seed: $(( $(date +%s) - start )) s, exit code $code"
   if [ $code -eq 124 ]; then
     echo "mux_reset: stopped after $seconds s"
