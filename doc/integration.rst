@@ -651,10 +651,26 @@ same 64 ns. A clk_sr stopped while selected is outside the clock table
 above, but the backstop is meant to cover it. The netlist run skips the case
 because the flat netlist has no clock_mux module, and says so in its output.
 
+The case ends with 1,200 stale request trials. In each, clk_sr stops one to
+four clk_sr edges after the request rises, so the request is left in the
+clk_sr synchronizer while clk_lr is still selected. The reset is then
+released with ``select_sr`` low, and clk_sr restarts at 50 phases, 25 ps
+apart, in each of six clk_sr cycles. These run from just after the release
+to 10 ns after the backstop ends on the 30th clk_lr edge, and in two of
+them the backstop still sees two and one clk_sr edges. A trial fails when
+``sr_enable`` rises with no request pending, when both gates are enabled at
+once, on a clk_eng phase under 417 ps, and when the mux does not end on
+clk_lr.
+
 The case was seen to fail on the mux with 15 backstop stages (185 of the 600
 sweep trials and the 840 ps trial, where the backstop acts 4 ps after a clk_sr
 edge) and on a copy whose backstop never acts (the four stopped-clk_sr
-trials).
+trials). On the mux whose backstop releases ``sr_enable`` on the second
+clk_sr edge (commit 9e9aae7), 796 stale request trials fail. These are all
+those in which the backstop sees at most one clk_sr edge, except the four
+whose second clk_sr edge falls on the clk_lr edge that ends the backstop.
+Both gates are then enabled for 1,250 to 2,497 ps, and clk_eng has low phases
+down to 4 ps.
 
 Test
 ----
