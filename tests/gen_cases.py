@@ -25,6 +25,11 @@ DC_SATURATES = 30000
 PAUSE_GAPS = (0, 4, 5, 6, 7, 8, 12, 24, 48, 80, 112, 130)
 CATCH_UP = 300
 
+# Pauses ahead of the multi-bin pixel of the pausebins cases, and its bins,
+# one for each lane group
+PAUSE_BIN_GAPS = (0, 4, 5, 6, 7, 8, 9, 10, 12, 14, 16, 18, 20, 24, 32, 48, 64, 68, 72, 96, 130)
+PAUSE_BINS = {2: (40, 59), 3: (21, 40, 59)}
+
 # Configuration writes of writes.memh. The offset counts clk_eng cycles from
 # the edge that ends the cycle in which bin 0 of the pixel's last segment is
 # written to the edge on which the engine takes the write. A negative offset
@@ -271,6 +276,19 @@ def build_cases():
         case.random_pixels(0x900 + 2 * index, 2, gaps=[CATCH_UP, gap])
     cases.append(case)
 
+    # An empty pixel after a long pause, a pause, a pixel that flags one bin
+    # for each lane group, and an empty pixel at full rate
+    for groups, bins in PAUSE_BINS.items():
+        case = Case(f"pausebins{groups}", seed=1012 + groups, threshold=0x400, gaps=True)
+        first_id = 0x940 if groups == 2 else 0x980
+        for index, gap in enumerate(PAUSE_BIN_GAPS):
+            pixel_id = first_id + 3 * index
+            tones = [(8 * b + 0.6 - 0.7 * (n % 2), 7000) for n, b in enumerate(bins)]
+            case.pixel(pixel_id, [], gap=CATCH_UP)
+            case.pixel(pixel_id + 1, tones, gap=gap)
+            case.pixel(pixel_id + 2, [])
+        cases.append(case)
+
     # Flag rule on the last segment: bins 63 and 1, the DC bin, equal powers,
     # BIN_CAP around bins 30 to 32 and 62, an abort one sample before the
     # end, and all 32 odd bins flagged. The testbench sends each closed pixel
@@ -368,7 +386,7 @@ def check_case(case, engine, configs):
     }
     for counter, value in expected.items():
         check(counters[counter] == value, f"{name}: {counter} is {counters[counter]}, expected {value}")
-    check(len(case.pixels) <= 25, f"{name}: {len(case.pixels)} pixels, at most 25 allowed")
+    check(len(case.pixels) <= 64, f"{name}: {len(case.pixels)} pixels, at most 64 allowed")
     check(engine.coarse_bank is not None and len(engine.coarse_bank) == 64, f"{name}: no held coarse bank")
     check(all(0 <= threshold <= courser.THRESHOLD_MASK for threshold, _ in configs), f"{name}: threshold out of range")
 
