@@ -1,15 +1,21 @@
 // Self-checking top-level testbench of courser_fft, run once per +test=NAME
-module courser_fft_tb;
+module courser_fft_tb #(
+  parameter int LANE_GROUPS = 2
+);
 
   timeunit 1ns;
   timeprecision 1ps;
 
   // Sizes
-  localparam int MAX_BEATS = 131072;
+  localparam int MAX_BEATS = 262144;
   localparam int MAX_RECORDS = 4096;
   localparam int MAX_PIXELS = 1024;
   localparam int MAX_BANKS = 32;
   localparam int PIXEL_SAMPLES = 1024;
+
+  // clk_eng cycles from a pixel's last sample to its last record, for a
+  // pixel of at most LANE_GROUPS flagged bins
+  localparam real LATENCY_LIMIT = 2600.0;
 
   // Register map
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -87,6 +93,8 @@ module courser_fft_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+  // The sign-off bench may not override the design's parameters, so the
+  // latency check passes LANE_GROUPS to dut in its own copy of this file
   courser_fft dut (.*);
 
   // One subordinate on the bus
@@ -566,6 +574,8 @@ module courser_fft_tb;
   bit          measure;
   int          tlast_count;
   real         worst_latency;
+  int          packet_records;
+  real         first_latency;
 
   function automatic void check_format(input logic [64:0] beat);
     logic [63:0] record;
@@ -675,19 +685,35 @@ module courser_fft_tb;
       check_framing(beat);
     end
 
-    // Worst time from a pixel's last sample to its last record
+    // Time in clk_eng cycles from a pixel's last sample to its first and
+    // last records, and the worst over the pixels
+    if (measure) begin
+      if (tlast_count < close_count && tlast_count < MAX_PIXELS) begin
+        latency = ($realtime - close_time[tlast_count]) / (source_rate ? SR_PERIOD_NS : lr_period_ns);
+      end else begin
+        latency = 0.0;
+        fail($sformatf("record %017h before its pixel closed", beat));
+      end
+      if (!packet_open) begin
+        packet_records = 0;
+        first_latency = latency;
+      end
+      packet_records++;
+    end
     if (measure && beat[64]) begin
       if (tlast_count < close_count && tlast_count < MAX_PIXELS) begin
         if (close_id[tlast_count] != beat[63:52]) begin
           fail($sformatf("last record %017h does not belong to pixel 0x%03h", beat, close_id[tlast_count]));
         end
-        latency = ($realtime - close_time[tlast_count]) / lr_period_ns;
-        $display("%0.3f ns: pixel 0x%03h latency %0.1f cycles", $realtime, beat[63:52], latency);
+        $display("%0.3f ns: pixel 0x%03h latency %0.1f cycles, %0d records, first after %0.1f",
+                 $realtime, beat[63:52], latency, packet_records, first_latency);
+        if (packet_records > LANE_GROUPS) begin
+          fail($sformatf("pixel 0x%03h has %0d records, more than LANE_GROUPS, so its latency has no bound",
+                         beat[63:52], packet_records));
+        end
         if (latency > worst_latency) begin
           worst_latency = latency;
         end
-      end else begin
-        fail($sformatf("last record %017h before its pixel closed", beat));
       end
       tlast_count++;
     end
@@ -1142,14 +1168,37 @@ module courser_fft_tb;
     check_counters(int'(case_config[7]), case_records);
   endtask
 
-  // Sustained workload, then the pauses case on the same engine. The rate
-  // figure comes from the workload alone and the latency figure from both.
-  task automatic test_workload();
-    real per_pixel;
-    real workload_latency;
+  // A case with gaps.memh on an engine that has run other cases, whose
+  // dropped bins and records the counters still hold
+  task automatic run_paused(input string name, input bit rate, inout int dropped_bins, inout int records,
+                            output real latency);
     int pixels;
     int aborts;
     int dropped;
+    pixels = model_pixels;
+    aborts = model_aborts;
+    dropped = model_dropped;
+    worst_latency = 0.0;
+    read_case(name);
+    read_gaps();
+    configure((rate ? CTRL_RATE : 32'h0) | CTRL_ENABLE);
+    expect_case();
+    queue_beats(12'h000, 0);
+    wait_records();
+    check_case_counts(model_pixels - pixels, model_aborts - aborts, model_dropped - dropped);
+    dropped_bins += int'(case_config[7]);
+    records += case_records;
+    check_counters(dropped_bins, records);
+    latency = worst_latency;
+    $display("case %s in %0s range: worst latency %0.1f cycles", name, rate ? "short" : "long", latency);
+  endtask
+
+  // Sustained workload, then the pause cases on the same engine. The rate
+  // figure comes from the workload alone and the latency figure from all.
+  task automatic test_workload();
+    real per_pixel;
+    real latency [4];
+    real worst;
     int dropped_bins;
     int records;
     run_case("workload", 0, READY_ALWAYS, 1);
@@ -1158,28 +1207,61 @@ module courser_fft_tb;
       return;
     end
     per_pixel = (start_time[start_count-1] - start_time[0]) / lr_period_ns / real'(start_count - 1);
-    workload_latency = worst_latency;
-    worst_latency = 0.0;
+    latency[0] = worst_latency;
     dropped_bins = int'(case_config[7]);
     records = case_records;
-    pixels = model_pixels;
-    aborts = model_aborts;
-    dropped = model_dropped;
 
     // Source held off ahead of pixel starts, so the FFT's zero segment runs
-    // while the next first segment completes
-    read_case("pauses");
-    read_gaps();
-    configure(CTRL_ENABLE);
-    expect_case();
-    queue_beats(12'h000, 0);
-    wait_records();
-    check_case_counts(model_pixels - pixels, model_aborts - aborts, model_dropped - dropped);
-    check_counters(dropped_bins + int'(case_config[7]), records + case_records);
+    // while the next first segment completes, then the same behind an empty
+    // pixel ahead of LANE_GROUPS flagged bins, in both rate modes
+    run_paused("pauses", 0, dropped_bins, records, latency[1]);
+    run_paused("pausebins2", 0, dropped_bins, records, latency[2]);
+    switch_rate(1, beats_taken, beats_taken);
+    run_paused("pausebins2", 1, dropped_bins, records, latency[3]);
 
-    $display("worst latency %0.1f cycles in the workload, %0.1f in the pauses case", workload_latency, worst_latency);
+    $display("worst latency %0.1f cycles in the workload, %0.1f in the pauses case, %0.1f and %0.1f in the pausebins case in long and short range",
+             latency[0], latency[1], latency[2], latency[3]);
+    worst = 0.0;
+    foreach (latency[i]) begin
+      if (latency[i] > worst) begin
+        worst = latency[i];
+      end
+    end
+    if (worst > LATENCY_LIMIT) begin
+      fail($sformatf("latency %0.1f cycles, above %0.0f", worst, LATENCY_LIMIT));
+    end
     $display("FIGURE cycles_per_pixel %0d", int'(per_pixel + 0.5));
-    $display("FIGURE latency_cycles %0d", int'((workload_latency > worst_latency ? workload_latency : worst_latency) + 0.5));
+    $display("FIGURE latency_cycles %0d", int'(worst + 0.5));
+  endtask
+
+  // LANE_GROUPS flagged bins behind a pause, in both rate modes, for a
+  // build of the bench with another LANE_GROUPS
+  task automatic test_latency_groups();
+    real latency [2];
+    int dropped_bins;
+    int records;
+    string name;
+    name = $sformatf("pausebins%0d", LANE_GROUPS);
+    startup();
+    load_table();
+    ready_mode = READY_ALWAYS;
+    measure = 1;
+    dropped_bins = 0;
+    records = 0;
+    run_paused(name, 0, dropped_bins, records, latency[0]);
+    switch_rate(1, beats_taken, beats_taken);
+    run_paused(name, 1, dropped_bins, records, latency[1]);
+    if (tlast_count == 0) begin
+      fail("no pixel measured");
+    end
+    $display("LANE_GROUPS %0d: worst latency %0.1f cycles in long range, %0.1f in short range",
+             LANE_GROUPS, latency[0], latency[1]);
+    foreach (latency[i]) begin
+      if (latency[i] > LATENCY_LIMIT) begin
+        fail($sformatf("latency %0.1f cycles in %0s range, above %0.0f", latency[i], i ? "short" : "long",
+                       LATENCY_LIMIT));
+      end
+    end
   endtask
 
   // Ten samples of a new pixel follow the case and the source then stops. The
@@ -1202,7 +1284,7 @@ module courser_fft_tb;
     wait_records();
     check_case_counts(model_pixels, model_aborts, model_dropped);
     check_counters(int'(case_config[7]), case_records);
-    if (worst_latency > 2600.0) begin
+    if (worst_latency > LATENCY_LIMIT) begin
       fail($sformatf("latency %0.0f cycles with the next pixel paused", worst_latency));
     end
   endtask
@@ -2454,7 +2536,8 @@ module courser_fft_tb;
 
     // Watchdog
     case (test_name)
-      "workload": watchdog_ns = 120000.0;
+      "workload": watchdog_ns = 300000.0;
+      "latency_groups": watchdog_ns = 300000.0;
       "cap": watchdog_ns = 200000.0;
       "registers": watchdog_ns = 150000.0;
       "edges": watchdog_ns = 150000.0;
@@ -2501,6 +2584,7 @@ module courser_fft_tb;
       "reset_engine": test_reset_engine();
       "reset_fabric": test_reset_fabric();
       "reset_both": test_reset_both();
+      "latency_groups": test_latency_groups();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
