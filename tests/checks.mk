@@ -1,6 +1,6 @@
 # Own checks of what sign-off does not measure: clock switching, resets,
-# scan shift, SLVT share, the clk_eng tree and the hand-off views. Each fails
-# when an input is missing.
+# scan shift, SLVT share, the clk_eng tree, the hand-off views and the
+# latency at another LANE_GROUPS. Each fails when an input is missing.
 
 CHECKS_BUILD := build/checks
 
@@ -26,12 +26,15 @@ CLOCK_DB ?= build/flow/final/6_final.odb
 SLVT_DB ?= build/flow/place/3_place.odb
 SLVT_LIMIT ?= 32
 
+# LANE_GROUPS of the DUT in the latency check
+LATENCY_GROUPS ?= 3
+
 # Hand-off views, as make handoff writes them
 HANDOFF_VIEWS ?= build/handoff
 
-.PHONY: check-own check-switch check-switch-netlist check-reset-x check-segment-marks check-scan check-slvt check-clock check-reset-sweep check-handoff check-model-table
+.PHONY: check-own check-switch check-switch-netlist check-reset-x check-segment-marks check-scan check-slvt check-clock check-reset-sweep check-handoff check-model-table check-latency-groups
 
-check-own: check-switch check-reset-x check-reset-sweep check-segment-marks
+check-own: check-switch check-reset-x check-reset-sweep check-segment-marks check-latency-groups
 
 check-switch:
 	tests/clock_switch/run.sh $(CHECKS_BUILD)/clock_switch $(SWITCH_SEEDS)
@@ -44,6 +47,9 @@ check-reset-x:
 
 check-segment-marks:
 	tests/segment_marks/run.sh $(CHECKS_BUILD)/segment_marks
+
+check-latency-groups:
+	tests/latency_groups/run.sh $(CHECKS_BUILD)/latency_groups $(LATENCY_GROUPS)
 
 check-scan:
 	tests/scan_shift/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_BUILD)/scan

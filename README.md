@@ -175,8 +175,9 @@ It checks that the bench vectors match the reference model, runs sign-off's
 lock, design, bench, mutant and coverage checks, runs the flow through global
 placement, runs sign-off's early checks on the placed database, holds the
 placement to the floorplan with `scripts/check_floorplan.py`, and runs the
-clock switching test, the four-state reset check, the reset sweep and the
-segment marks check of coarse power. The flow
+clock switching test, the four-state reset check, the reset sweep, the
+segment marks check of coarse power and the latency check with the design
+built at three lane groups. The flow
 stages are `make synth`, `make floorplan`, `make global_place`, `make place`,
 `make cts`, `make route`, `make eco`, `make vt_swap` and `make final`; each reruns only when
 the content of its inputs changes. `build/` should be a link to a folder
@@ -193,8 +194,8 @@ signoff/courser_fft.toml`, with eight jobs, its output kept in
 layout: the clk_eng insertion and
 skew check, the scan shift through every chain on the final netlist, the SLVT
 share, the floorplan check, the clock switching test on the RTL and on the
-final netlist, the four-state reset check, the reset sweep and the segment
-marks check. It
+final netlist, the four-state reset check, the reset sweep, the segment
+marks check and the latency check at three lane groups. It
 ends by building the hand-off views into `build/handoff/` (`make handoff`),
 reading them back (`make check-handoff`) and tabulating the timing models
 (`make check-model-table`). Every step runs, and the target fails if any
