@@ -1,8 +1,9 @@
-// Finalize: turns the named group's eight fine-bin states into one detection
-// record. One pair of pipelined multipliers first forms Re and Im of every
-// bin and then their squares, the peak is tracked as the powers arrive, and a
-// restoring divider gives the parabolic fraction. Every pass takes the same
-// 48-cycle schedule, counted by tick.
+// Finalize: turns a group's eight fine-bin states into one detection record.
+// One pair of pipelined multipliers forms Re and Im of every bin and then their
+// squares, the peak is tracked as the powers arrive, and a restoring divider
+// gives the parabolic fraction. The multipliers are busy for 16 cycles of an
+// entry, so the next entry's front starts then, while the fraction terms and
+// the divider finish the previous record.
 module finalize #(
   parameter int GROUPS = 2
 ) (
@@ -39,14 +40,7 @@ module finalize #(
 
   localparam int WIDTH = 48;
   localparam int DIGITS = 12;
-  localparam logic [5:0] LAST_TICK = 6'd47;
-
-  typedef enum logic [1:0] {
-    IDLE,
-    WAIT,
-    COMPUTE,
-    WRITE
-  } state_t;
+  localparam logic [4:0] FRONT_REST = 5'd21;
 
   function automatic logic [1:0][WIDTH-1:0] compress(
     input logic [WIDTH-1:0] a,
@@ -59,97 +53,174 @@ module finalize #(
     return rows;
   endfunction
 
+  // Control
+  logic              entry_valid;
+  logic [1:0]        entry_group;
+  logic              entry_last;
+  logic              take_entry;
+  logic              take_empty;
+  logic              pipe_busy;
+
+  logic [4:0]        tick;
+  logic [4:0]        tick_next;
+  logic              front_free;
+  logic              group_ready;
+  logic              start;
+  logic              first_power;
+  logic              commit;
+  logic              kill;
+  logic [GROUPS-1:0] owned;
+  logic [1:0]        read_group;
+  logic [1:0]        peak_group;
+  logic              peak_last;
+
+  logic              take_product;
+  logic              take_square;
+  logic              power_arrives;
+  logic              take_power;
+  logic              update_peak;
+  logic [4:0]        square_due;
+  logic [4:0]        power_due;
+  logic [2:0]        power_index;
+
+  logic              fraction_pending;
+  logic              fraction_free;
+  logic              fraction_held;
+  logic              fraction_start;
+  logic              fraction_second;
+  logic              fraction_third;
+
+  logic              divide_run;
+  logic [3:0]        divide_tick;
+  logic              divide_last;
+  logic              divide_wait;
+  logic              divide_done;
+  logic              divide_ready;
+  logic              divide_free;
+  logic              divide_start;
+  logic              out_free;
+  logic              pack;
+
   // Order entry
-  state_t      state;
-  logic [5:0]  tick;
-  logic        entry_empty;
-  logic [1:0]  entry_group;
-  logic        entry_last;
-  logic        group_valid;
+  // A pass entry waits in the entry register until its front commits. An
+  // empty entry is taken only when nothing is in flight, and its record is
+  // written at once.
+  assign take_entry = ord_valid & ~ord_empty & ~entry_valid;
+  assign take_empty = ord_valid & ord_empty & ~pipe_busy & ~rec_valid;
+  assign ord_ready = ord_empty ? (~pipe_busy & ~rec_valid) : ~entry_valid;
 
-  assign ord_ready = (state == IDLE);
-  assign idle = (state == IDLE) & ~ord_valid;
-
-  always_comb begin
-    group_valid = 1'b0;
-    for (int g = 0; g < GROUPS; g++) begin
-      if (entry_group == 2'(g)) begin
-        group_valid = res_valid[g];
-      end
-    end
-  end
+  assign pipe_busy = entry_valid | (tick != FRONT_REST) | (|square_due) | (|power_due) | update_peak
+                   | fraction_pending | fraction_second | fraction_third
+                   | divide_run | divide_wait | divide_done;
+  assign idle = ~pipe_busy & ~rec_valid & ~ord_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= IDLE;
-      tick <= '0;
-    end else begin
-      case (state)
-        IDLE: begin
-          if (ord_valid && ord_empty) begin
-            state <= WRITE;
-          end else if (ord_valid) begin
-            state <= WAIT;
-          end
-        end
-        WAIT: begin
-          tick <= '0;
-          if (group_valid) begin
-            state <= COMPUTE;
-          end
-        end
-        COMPUTE: begin
-          tick <= tick + 6'd1;
-          if (tick == LAST_TICK) begin
-            state <= WRITE;
-          end
-        end
-        WRITE: begin
-          if (rec_ready) begin
-            state <= IDLE;
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      entry_valid <= 1'b0;
+    end else if (take_entry) begin
+      entry_valid <= 1'b1;
+    end else if (commit) begin
+      entry_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == IDLE && ord_valid) begin
-      entry_empty <= ord_empty;
+    if (take_entry) begin
       entry_group <= ord_group;
       entry_last <= ord_last;
     end
   end
 
+  // Front start
+  // The cycle of a start is tick 1, and the tick then counts from 2 and rests
+  // at 21. Bin p is addressed in ticks 2p and 2p + 1 and taken in tick 2p + 1,
+  // and the index rests at 0, so the start cycle already sees bin 0. Starts
+  // fall on ticks 17, 19 and 21 only, which keeps the next products on the
+  // odd ticks while the previous squares take the even ones.
+  always_comb begin
+    group_ready = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (entry_group == 2'(g)) begin
+        group_ready = res_valid[g] & ~owned[g];
+      end
+    end
+  end
+
+  assign front_free = (tick == 5'd17) | (tick == 5'd19) | (tick == FRONT_REST);
+  assign start = entry_valid & group_ready & front_free & ~fraction_held;
+
+  always_comb begin
+    if (kill) begin
+      tick_next = FRONT_REST;
+    end else if (start) begin
+      tick_next = 5'd2;
+    end else if (tick == FRONT_REST) begin
+      tick_next = FRONT_REST;
+    end else begin
+      tick_next = tick + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tick <= FRONT_REST;
+      res_index <= '0;
+    end else begin
+      tick <= tick_next;
+      res_index <= tick_next[4] ? 3'd0 : tick_next[3:1];
+    end
+  end
+
+  // The read select follows the entry only between reads
+  always_ff @(posedge clk) begin
+    if (tick >= 5'd15 && !start) begin
+      read_group <= take_entry ? ord_group : entry_group;
+    end
+  end
+
+  // Commit
+  // The first power of an entry comes in tick 11, and its peak update would
+  // overwrite the previous entry's peak. If that entry's fraction terms have
+  // not started by then, the front is dropped and started again later, which
+  // is safe because the group holds its result until the record is taken.
+  assign first_power = power_arrives & (power_index == 3'd7);
+  assign kill = first_power & fraction_held;
+  assign commit = first_power & ~fraction_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owned <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (commit && entry_group == 2'(g)) begin
+          owned[g] <= 1'b1;
+        end else if (res_ready[g]) begin
+          owned[g] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit) begin
+      peak_group <= entry_group;
+      peak_last <= entry_last;
+    end
+  end
+
   // Bin reads
-  // Bin i is addressed in ticks 2i and 2i + 1, the group registers it, and
-  // its values are taken in tick 2i + 1 as the operands of the products.
-  logic [11:0] read_pixel_id;
-  logic [5:0]  read_bin;
-  logic        read_saturated;
   logic [31:0] read_s1;
   logic [31:0] read_s2;
   logic [17:0] read_cos;
   logic [17:0] read_sin;
 
-  assign res_index = tick[3:1];
-
   always_comb begin
-    read_pixel_id = res_pixel_id[0];
-    read_bin = res_bin[0];
-    read_saturated = res_saturated[0];
     read_s1 = res_s1[0];
     read_s2 = res_s2[0];
     read_cos = res_cos[0];
     read_sin = res_sin[0];
     for (int g = 1; g < GROUPS; g++) begin
-      if (entry_group == 2'(g)) begin
-        read_pixel_id = res_pixel_id[g];
-        read_bin = res_bin[g];
-        read_saturated = res_saturated[g];
+      if (read_group == 2'(g)) begin
         read_s1 = res_s1[g];
         read_s2 = res_s2[g];
         read_cos = res_cos[g];
@@ -158,37 +229,38 @@ module finalize #(
     end
   end
 
-  logic [11:0] record_pixel_id;
-  logic [5:0]  record_bin;
-  logic        record_saturated;
-
-  always_ff @(posedge clk) begin
-    if (state == COMPUTE && tick == 6'd1) begin
-      record_pixel_id <= read_pixel_id;
-      record_bin <= read_bin;
-      record_saturated <= read_saturated;
-    end
-  end
-
   // Multiplier operands
-  // Products (Re, Im) are issued on even ticks 2 to 16 and squares on odd
-  // ticks 7 to 21. Multiplier 0 takes -cos through a negated Booth recoding
-  // and adds s1 * 2^16 + 0xFFFF, so its upper 32 bits are exactly
+  // Products (Re, Im) are taken on ticks 1, 3, ... 15, and the square of a bin
+  // five cycles after its product, when Re and Im leave the pipeline.
+  // Multiplier 0 takes -cos through a negated Booth recoding and adds
+  // s1 * 2^16 + 0xFFFF, so its upper 32 bits are exactly
   // s1 - floor(cos * s2 / 2^16).
-  logic              take_product;
-  logic              take_square;
   logic [1:0][23:0]  mul_a;
   logic [1:0][31:0]  mul_b;
   logic [1:0]        mul_negate;
   logic [1:0][WIDTH-1:0] mul_addend;
+  logic              mul_square;
+  logic              stage1_square;
   logic [1:0][WIDTH-1:0] result;
   logic [23:0]       result_re;
   logic [23:0]       result_im;
 
-  assign take_product = (state == COMPUTE) & tick[0] & (tick <= 6'd15);
-  assign take_square = (state == COMPUTE) & ~tick[0] & (tick >= 6'd6) & (tick <= 6'd20);
+  assign take_product = start | (~tick[4] & tick[0]);
+  assign take_square = square_due[4];
+  assign power_arrives = power_due[4];
+  assign take_power = power_arrives & ~kill;
   assign result_re = result[0][41:18];
   assign result_im = result[1][41:18];
+
+  always_ff @(posedge clk) begin
+    if (rst || kill) begin
+      square_due <= '0;
+      power_due <= '0;
+    end else begin
+      square_due <= {square_due[3:0], take_product};
+      power_due <= {power_due[3:0], take_square};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (take_product) begin
@@ -198,6 +270,7 @@ module finalize #(
       mul_addend[0] <= {read_s1, 16'hFFFF};
       mul_a[1] <= {6'd0, read_sin};
       mul_b[1] <= read_s2;
+      mul_square <= 1'b0;
     end else if (take_square) begin
       mul_a[0] <= result_re;
       mul_b[0] <= {{8{result_re[23]}}, result_re};
@@ -205,6 +278,7 @@ module finalize #(
       mul_addend[0] <= '0;
       mul_a[1] <= result_im;
       mul_b[1] <= {{8{result_im[23]}}, result_im};
+      mul_square <= 1'b1;
     end
   end
 
@@ -277,6 +351,10 @@ module finalize #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    stage1_square <= mul_square;
+  end
+
   // Multiplier 1: four rows to two, as its addend is zero
   logic [1:0][WIDTH-1:0] level4_im;
   logic [1:0][WIDTH-1:0] level5_im;
@@ -288,8 +366,8 @@ module finalize #(
     stage2[1] <= level5_im;
   end
 
-  // Multiplier 0: nine rows to two. The rows of multiplier 1 join on even
-  // ticks, which carry squares at this stage.
+  // Multiplier 0: nine rows to two. The rows of multiplier 1 join when the
+  // stage holds a square.
   logic [3:0][WIDTH-1:0] joined;
   logic [1:0][WIDTH-1:0] level4_a;
   logic [1:0][WIDTH-1:0] level4_b;
@@ -299,7 +377,7 @@ module finalize #(
   logic [1:0][WIDTH-1:0] level6;
   logic [1:0][WIDTH-1:0] level7;
 
-  assign joined = tick[0] ? '0 : stage1[1][3:0];
+  assign joined = stage1_square ? stage1[1][3:0] : '0;
   assign level4_a = compress(stage1[0][0], stage1[0][1], stage1[0][2]);
   assign level4_b = compress(stage1[0][3], stage1[0][4], joined[0]);
   assign level4_c = compress(joined[1], joined[2], joined[3]);
@@ -333,10 +411,9 @@ module finalize #(
   end
 
   // Peak search
-  // Powers arrive on odd ticks 11 to 25. The compare is split in halves and
-  // applied one tick later. An equal power moves the peak up.
+  // Powers arrive every other cycle from tick 11. The compare is split in
+  // halves and applied one cycle later. An equal power moves the peak up.
   logic [WIDTH-1:0] power;
-  logic [2:0]       power_index;
   logic             upper_greater;
   logic             upper_equal;
   logic             lower_not_less;
@@ -346,18 +423,26 @@ module finalize #(
   logic [WIDTH-1:0] previous;
   logic [2:0]       peak_index;
   logic             want_above;
-  logic             take_power;
-  logic             update_peak;
   logic             new_peak;
 
-  assign take_power = (state == COMPUTE) & tick[0] & (tick >= 6'd11) & (tick <= 6'd25);
-  assign update_peak = (state == COMPUTE) & ~tick[0] & (tick >= 6'd12) & (tick <= 6'd26);
   assign new_peak = (power_index == 3'd0) | upper_greater | (upper_equal & lower_not_less);
+
+  // The index counts the powers modulo 8, so it is 7 ahead of an entry's first
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      power_index <= 3'd7;
+      update_peak <= 1'b0;
+    end else begin
+      update_peak <= take_power;
+      if (take_power) begin
+        power_index <= power_index + 3'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (take_power) begin
       power <= result[0];
-      power_index <= 3'(tick[4:1] - 4'd5);
       upper_greater <= result[0][47:24] > peak[47:24];
       upper_equal <= result[0][47:24] == peak[47:24];
       lower_not_less <= result[0][23:0] >= peak[23:0];
@@ -366,7 +451,9 @@ module finalize #(
 
   // Fraction terms, in halves: U = P0 - P[-1], V = P0 - P[+1], D = U + V.
   // The fraction floor(128 (P[+1] - P[-1]) / D) equals floor(256 U / D) - 128,
-  // and 0 <= U < D, so the divider works on non-negative numbers only.
+  // and 0 <= U < D, so the divider works on non-negative numbers only. They
+  // start once the divider is past its last use of the divisor, and read the
+  // peak in their first two cycles, before the next entry's first update.
   logic        borrow_below;
   logic        borrow_above;
   logic [48:0] divisor;
@@ -381,67 +468,115 @@ module finalize #(
   logic [24:0] above_low;
   logic [24:0] divisor_low;
 
+  assign fraction_free = ~divide_wait & (~divide_run | (divide_tick >= 4'd13));
+  assign fraction_held = fraction_pending & ~fraction_free;
+  assign fraction_start = fraction_pending & fraction_free;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fraction_pending <= 1'b0;
+      fraction_second <= 1'b0;
+      fraction_third <= 1'b0;
+    end else begin
+      fraction_pending <= (update_peak & (power_index == 3'd7)) | fraction_held;
+      fraction_second <= fraction_start;
+      fraction_third <= fraction_second;
+    end
+  end
+
   assign below_low = {1'b0, peak[23:0]} - {1'b0, below[23:0]};
   assign above_low = {1'b0, peak[23:0]} - {1'b0, above[23:0]};
   assign divisor_low = {1'b0, below[23:0]} + {1'b0, above[23:0]};
   assign difference_high = difference_low[25] ? high_borrow : high_plain;
 
+  // Division control
+  // One quotient bit per two cycles over 16 cycles. The record is packed in
+  // the last one if the output register is free, else the divider holds it.
+  assign out_free = ~rec_valid | rec_ready;
+  assign divide_last = divide_run & (divide_tick == 4'd15);
+  assign pack = (divide_last | divide_done) & out_free;
+  assign divide_ready = fraction_third | divide_wait;
+  assign divide_free = (~divide_run | (divide_last & out_free)) & (~divide_done | out_free);
+  assign divide_start = divide_ready & divide_free;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      divide_run <= 1'b0;
+      divide_wait <= 1'b0;
+      divide_done <= 1'b0;
+    end else begin
+      divide_wait <= divide_ready & ~divide_free;
+      divide_done <= (divide_last | divide_done) & ~out_free;
+      if (divide_start) begin
+        divide_run <= 1'b1;
+      end else if (divide_last) begin
+        divide_run <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (divide_start) begin
+      divide_tick <= '0;
+    end else if (divide_run) begin
+      divide_tick <= divide_tick + 4'd1;
+    end
+  end
+
+  // Peak, fraction and division datapath
   always_ff @(posedge clk) begin
     if (update_peak) begin
       previous <= power;
       if (new_peak) begin
         peak <= power;
-        below <= previous;
         peak_index <= power_index;
         want_above <= power_index != 3'd7;
+        // Bin 0 leaves below alone. An edge peak has no use for it, and the
+        // previous entry's fraction terms may be writing it in this cycle.
+        if (power_index != 3'd0) begin
+          below <= previous;
+        end
       end else if (want_above) begin
         above <= power;
         want_above <= 1'b0;
       end
     end
 
-    if (state == COMPUTE) begin
-      case (tick)
-        6'd27: begin
-          below[23:0] <= below_low[23:0];
-          borrow_below <= below_low[24];
-          above[23:0] <= above_low[23:0];
-          borrow_above <= above_low[24];
-        end
-        6'd28: begin
-          below[47:24] <= peak[47:24] - below[47:24] - {23'd0, borrow_below};
-          above[47:24] <= peak[47:24] - above[47:24] - {23'd0, borrow_above};
-        end
-        6'd29: begin
-          divisor[23:0] <= divisor_low[23:0];
-          carry_divisor <= divisor_low[24];
-        end
-        6'd30: begin
-          divisor[48:24] <= {1'b0, below[47:24]} + {1'b0, above[47:24]}
-                          + {24'd0, carry_divisor};
-          twice <= {below, 1'b0};
-        end
-        default: begin
-        end
-      endcase
+    if (fraction_start) begin
+      below[23:0] <= below_low[23:0];
+      borrow_below <= below_low[24];
+      above[23:0] <= above_low[23:0];
+      borrow_above <= above_low[24];
+    end
+    if (fraction_second) begin
+      below[47:24] <= peak[47:24] - below[47:24] - {23'd0, borrow_below};
+      above[47:24] <= peak[47:24] - above[47:24] - {23'd0, borrow_above};
+      divisor[23:0] <= divisor_low[23:0];
+      carry_divisor <= divisor_low[24];
+    end
 
-      // Division: one quotient bit per two ticks, from tick 31 to 46. The
-      // upper half is subtracted for both borrows, and the low half's borrow
-      // picks one in the second tick.
-      if (tick >= 6'd31 && tick <= 6'd46) begin
-        if (tick[0]) begin
-          difference_low <= {1'b0, twice[24:0]} - {1'b0, divisor[24:0]};
-          high_plain <= {1'b0, twice[48:25]} - {1'b0, divisor[48:25]};
-          high_borrow <= {1'b0, twice[48:25]} - {1'b0, divisor[48:25]} - 25'd1;
+    // The upper half is subtracted for both borrows, and the low half's
+    // borrow picks one in the second cycle.
+    if (divide_run) begin
+      if (!divide_tick[0]) begin
+        difference_low <= {1'b0, twice[24:0]} - {1'b0, divisor[24:0]};
+        high_plain <= {1'b0, twice[48:25]} - {1'b0, divisor[48:25]};
+        high_borrow <= {1'b0, twice[48:25]} - {1'b0, divisor[48:25]} - 25'd1;
+      end else begin
+        quotient <= {quotient[6:0], ~difference_high[24]};
+        if (!difference_high[24]) begin
+          twice <= {difference_high[23:0], difference_low[24:0]} << 1;
         end else begin
-          quotient <= {quotient[6:0], ~difference_high[24]};
-          if (!difference_high[24]) begin
-            twice <= {difference_high[23:0], difference_low[24:0]} << 1;
-          end else begin
-            twice <= {twice[47:0], 1'b0};
-          end
+          twice <= {twice[47:0], 1'b0};
         end
       end
+    end
+
+    // The divider's last remainder is never used, so this load wins over it
+    if (fraction_third) begin
+      divisor[48:24] <= {1'b0, below[47:24]} + {1'b0, above[47:24]}
+                      + {24'd0, carry_divisor};
+      twice <= {below, 1'b0};
     end
   end
 
@@ -469,48 +604,101 @@ module finalize #(
     end
   end
 
+  logic [2:0] fraction_index;
+  logic [1:0] fraction_group;
+  logic       fraction_last;
+
   always_ff @(posedge clk) begin
-    if (state == COMPUTE && tick == 6'd27) begin
+    if (fraction_start) begin
       exponent <= {lead_byte, lead_bit[lead_byte]};
+      fraction_index <= peak_index;
+      fraction_group <= peak_group;
+      fraction_last <= peak_last;
     end
-    if (state == COMPUTE && tick == 6'd28) begin
+    if (fraction_second) begin
       mantissa <= 16'((peak << (6'd47 - exponent)) >> 31);
     end
   end
 
   // Record
-  logic       edge_peak;
-  logic [7:0] fraction;
-  logic [8:0] fine_bin;
-
-  assign edge_peak = (peak_index == 3'd0) | (peak_index == 3'd7);
-  assign fraction = edge_peak ? 8'd0 : {~quotient[7], quotient[6:0]};
-  assign fine_bin = {record_bin, 3'b000} - 9'd4 + {6'd0, peak_index};
+  // The fields move on as the divider starts, since the next entry's fraction
+  // terms can start before this record is packed. The group holds its pixel
+  // ID, bin and saturation flag until the record has been taken.
+  logic [5:0]  record_exponent;
+  logic [15:0] record_mantissa;
+  logic [2:0]  record_index;
+  logic [1:0]  record_group;
+  logic        record_last;
+  logic [11:0] record_pixel_id;
+  logic [5:0]  record_bin;
+  logic        record_saturated;
+  logic [7:0]  quotient_out;
+  logic        edge_peak;
+  logic [7:0]  fraction;
+  logic [8:0]  fine_bin;
 
   always_ff @(posedge clk) begin
-    if (state == IDLE && ord_valid) begin
-      rec_data <= {ord_pixel_id, 45'd0, 4'd0, ord_saturated, 2'b01};
-      rec_last <= 1'b1;
-    end else if (state == COMPUTE && tick == LAST_TICK) begin
-      rec_data <= {record_pixel_id, record_bin, fine_bin, fraction, exponent, mantissa,
-                   4'd0, record_saturated, edge_peak, 1'b0};
-      rec_last <= entry_last;
+    if (divide_start) begin
+      record_exponent <= exponent;
+      record_mantissa <= mantissa;
+      record_index <= fraction_index;
+      record_group <= fraction_group;
+      record_last <= fraction_last;
     end
   end
 
-  assign rec_valid = (state == WRITE);
+  always_comb begin
+    record_pixel_id = res_pixel_id[0];
+    record_bin = res_bin[0];
+    record_saturated = res_saturated[0];
+    for (int g = 1; g < GROUPS; g++) begin
+      if (record_group == 2'(g)) begin
+        record_pixel_id = res_pixel_id[g];
+        record_bin = res_bin[g];
+        record_saturated = res_saturated[g];
+      end
+    end
+  end
 
-  // Release of the group and record count
+  assign quotient_out = divide_done ? quotient : {quotient[6:0], ~difference_high[24]};
+  assign edge_peak = (record_index == 3'd0) | (record_index == 3'd7);
+  assign fraction = edge_peak ? 8'd0 : {~quotient_out[7], quotient_out[6:0]};
+  assign fine_bin = {record_bin, 3'b000} - 9'd4 + {6'd0, record_index};
+
+  logic       rec_pass;
+  logic [1:0] rec_group;
+
+  always_ff @(posedge clk) begin
+    if (take_empty) begin
+      rec_data <= {ord_pixel_id, 45'd0, 4'd0, ord_saturated, 2'b01};
+      rec_last <= 1'b1;
+      rec_pass <= 1'b0;
+    end else if (pack) begin
+      rec_data <= {record_pixel_id, record_bin, fine_bin, fraction, record_exponent, record_mantissa,
+                   4'd0, record_saturated, edge_peak, 1'b0};
+      rec_last <= record_last;
+      rec_pass <= 1'b1;
+      rec_group <= record_group;
+    end
+  end
+
+  // Output register, release of the group and record count
   always_ff @(posedge clk) begin
     if (rst) begin
+      rec_valid <= 1'b0;
       res_ready <= '0;
       cnt_records <= '0;
     end else begin
+      if (take_empty || pack) begin
+        rec_valid <= 1'b1;
+      end else if (rec_ready) begin
+        rec_valid <= 1'b0;
+      end
       res_ready <= '0;
       if (rec_valid && rec_ready) begin
         cnt_records <= cnt_records + 32'd1;
         for (int g = 0; g < GROUPS; g++) begin
-          if (!entry_empty && entry_group == 2'(g)) begin
+          if (rec_pass && rec_group == 2'(g)) begin
             res_ready[g] <= 1'b1;
           end
         end
