@@ -64,11 +64,10 @@ module finalize #(
   logic [4:0]        tick;
   logic [4:0]        tick_next;
   logic              front_free;
+  logic              empty_waits;
   logic              group_ready;
   logic              start;
-  logic              first_power;
   logic              commit;
-  logic              kill;
   logic [GROUPS-1:0] owned;
   logic [1:0]        read_group;
   logic [1:0]        peak_group;
@@ -76,16 +75,12 @@ module finalize #(
 
   logic              take_product;
   logic              take_square;
-  logic              power_arrives;
   logic              take_power;
   logic              update_peak;
   logic [4:0]        square_due;
   logic [4:0]        power_due;
   logic [2:0]        power_index;
 
-  logic              fraction_pending;
-  logic              fraction_free;
-  logic              fraction_held;
   logic              fraction_start;
   logic              fraction_second;
   logic              fraction_third;
@@ -100,17 +95,19 @@ module finalize #(
   logic              divide_start;
   logic              out_free;
   logic              pack;
+  logic              rec_pass;
+  logic [1:0]        rec_group;
 
   // Order entry
-  // A pass entry waits in the entry register until its front commits. An
-  // empty entry is taken only when nothing is in flight, and its record is
+  // A pass entry stays in the entry register until its first peak update.
+  // An empty entry is taken only when nothing is in flight, and its record is
   // written at once.
   assign take_entry = ord_valid & ~ord_empty & ~entry_valid;
   assign take_empty = ord_valid & ord_empty & ~pipe_busy & ~rec_valid;
   assign ord_ready = ord_empty ? (~pipe_busy & ~rec_valid) : ~entry_valid;
 
   assign pipe_busy = entry_valid | (tick != FRONT_REST) | (|square_due) | (|power_due) | update_peak
-                   | fraction_pending | fraction_second | fraction_third
+                   | fraction_start | fraction_second | fraction_third
                    | divide_run | divide_wait | divide_done;
   assign idle = ~pipe_busy & ~rec_valid & ~ord_valid;
 
@@ -146,13 +143,14 @@ module finalize #(
     end
   end
 
+  // An empty record that waits for the FIFO holds the next start, so that
+  // every record in flight owns a group.
   assign front_free = (tick == 5'd17) | (tick == 5'd19) | (tick == FRONT_REST);
-  assign start = entry_valid & group_ready & front_free & ~fraction_held;
+  assign empty_waits = rec_valid & ~rec_pass & ~rec_ready;
+  assign start = entry_valid & group_ready & front_free & ~empty_waits;
 
   always_comb begin
-    if (kill) begin
-      tick_next = FRONT_REST;
-    end else if (start) begin
+    if (start) begin
       tick_next = 5'd2;
     end else if (tick == FRONT_REST) begin
       tick_next = FRONT_REST;
@@ -179,13 +177,10 @@ module finalize #(
   end
 
   // Commit
-  // The first power of an entry comes in tick 11, and its peak update would
-  // overwrite the previous entry's peak. If that entry's fraction terms have
-  // not started by then, the front is dropped and started again later, which
-  // is safe because the group holds its result until the record is taken.
-  assign first_power = power_arrives & (power_index == 3'd7);
-  assign kill = first_power & fraction_held;
-  assign commit = first_power & ~fraction_held;
+  // The entry moves on with its first peak update in tick 12, so that the
+  // next entry can be taken, and its group counts as owned until the record
+  // has been taken.
+  assign commit = update_peak & (power_index == 3'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -247,13 +242,12 @@ module finalize #(
 
   assign take_product = start | (~tick[4] & tick[0]);
   assign take_square = square_due[4];
-  assign power_arrives = power_due[4];
-  assign take_power = power_arrives & ~kill;
+  assign take_power = power_due[4];
   assign result_re = result[0][41:18];
   assign result_im = result[1][41:18];
 
   always_ff @(posedge clk) begin
-    if (rst || kill) begin
+    if (rst) begin
       square_due <= '0;
       power_due <= '0;
     end else begin
@@ -449,13 +443,16 @@ module finalize #(
     end
   end
 
-  // Fraction terms, in halves: U = P0 - P[-1], V = P0 - P[+1], D = U + V.
-  // The fraction floor(128 (P[+1] - P[-1]) / D) equals floor(256 U / D) - 128,
-  // and 0 <= U < D, so the divider works on non-negative numbers only. They
-  // start once the divider is past its last use of the divisor, and read the
-  // peak in their first two cycles, before the next entry's first update.
+  // Fraction terms, in halves: U = P0 - P[-1], V = P0 - P[+1], D = U + V and
+  // W = P[+1] - P[-1]. The fraction floor(128 W / D) equals
+  // floor(256 U / D) - 128 with 0 <= U < D, so the divider works on
+  // non-negative numbers only. The first quotient bit is W >= 0, which leaves
+  // the remainder W or 2U, and the divider makes the other seven.
   logic        borrow_below;
   logic        borrow_above;
+  logic [47:0] slope;
+  logic        borrow_slope;
+  logic        rising;
   logic [48:0] divisor;
   logic        carry_divisor;
   logic [48:0] twice;
@@ -466,34 +463,41 @@ module finalize #(
   logic [24:0] difference_high;
   logic [24:0] below_low;
   logic [24:0] above_low;
+  logic [24:0] slope_low;
+  logic [24:0] slope_high;
   logic [24:0] divisor_low;
 
-  assign fraction_free = ~divide_wait & (~divide_run | (divide_tick >= 4'd13));
-  assign fraction_held = fraction_pending & ~fraction_free;
-  assign fraction_start = fraction_pending & fraction_free;
-
+  // The terms read the peak in their first two cycles, before the next
+  // entry's first update, and write the divisor once the divider is past its
+  // last use of it. With at most three groups, at most three records are in
+  // flight, and that always holds.
   always_ff @(posedge clk) begin
     if (rst) begin
-      fraction_pending <= 1'b0;
+      fraction_start <= 1'b0;
       fraction_second <= 1'b0;
       fraction_third <= 1'b0;
     end else begin
-      fraction_pending <= (update_peak & (power_index == 3'd7)) | fraction_held;
+      fraction_start <= update_peak & (power_index == 3'd7);
       fraction_second <= fraction_start;
       fraction_third <= fraction_second;
     end
   end
 
+  a_fraction_on_time : assert property (@(posedge clk) disable iff (rst)
+    !fraction_start || (!divide_wait && (!divide_run || divide_tick >= 4'd11)));
+
   assign below_low = {1'b0, peak[23:0]} - {1'b0, below[23:0]};
   assign above_low = {1'b0, peak[23:0]} - {1'b0, above[23:0]};
+  assign slope_low = {1'b0, above[23:0]} - {1'b0, below[23:0]};
+  assign slope_high = {1'b0, above[47:24]} - {1'b0, below[47:24]} - {24'd0, borrow_slope};
   assign divisor_low = {1'b0, below[23:0]} + {1'b0, above[23:0]};
   assign difference_high = difference_low[25] ? high_borrow : high_plain;
 
   // Division control
-  // One quotient bit per two cycles over 16 cycles. The record is packed in
+  // One quotient bit per two cycles over 14 cycles. The record is packed in
   // the last one if the output register is free, else the divider holds it.
   assign out_free = ~rec_valid | rec_ready;
-  assign divide_last = divide_run & (divide_tick == 4'd15);
+  assign divide_last = divide_run & (divide_tick == 4'd13);
   assign pack = (divide_last | divide_done) & out_free;
   assign divide_ready = fraction_third | divide_wait;
   assign divide_free = (~divide_run | (divide_last & out_free)) & (~divide_done | out_free);
@@ -547,10 +551,14 @@ module finalize #(
       borrow_below <= below_low[24];
       above[23:0] <= above_low[23:0];
       borrow_above <= above_low[24];
+      slope[23:0] <= slope_low[23:0];
+      borrow_slope <= slope_low[24];
     end
     if (fraction_second) begin
       below[47:24] <= peak[47:24] - below[47:24] - {23'd0, borrow_below};
       above[47:24] <= peak[47:24] - above[47:24] - {23'd0, borrow_above};
+      slope[47:24] <= slope_high[23:0];
+      rising <= ~slope_high[24];
       divisor[23:0] <= divisor_low[23:0];
       carry_divisor <= divisor_low[24];
     end
@@ -571,12 +579,15 @@ module finalize #(
         end
       end
     end
+    if (divide_start) begin
+      quotient <= {7'd0, rising};
+    end
 
     // The divider's last remainder is never used, so this load wins over it
     if (fraction_third) begin
       divisor[48:24] <= {1'b0, below[47:24]} + {1'b0, above[47:24]}
                       + {24'd0, carry_divisor};
-      twice <= {below, 1'b0};
+      twice <= rising ? {slope, 1'b0} : {below[46:0], 2'b00};
     end
   end
 
@@ -611,12 +622,12 @@ module finalize #(
   always_ff @(posedge clk) begin
     if (fraction_start) begin
       exponent <= {lead_byte, lead_bit[lead_byte]};
-      fraction_index <= peak_index;
-      fraction_group <= peak_group;
-      fraction_last <= peak_last;
     end
     if (fraction_second) begin
       mantissa <= 16'((peak << (6'd47 - exponent)) >> 31);
+      fraction_index <= peak_index;
+      fraction_group <= peak_group;
+      fraction_last <= peak_last;
     end
   end
 
@@ -664,9 +675,6 @@ module finalize #(
   assign edge_peak = (record_index == 3'd0) | (record_index == 3'd7);
   assign fraction = edge_peak ? 8'd0 : {~quotient_out[7], quotient_out[6:0]};
   assign fine_bin = {record_bin, 3'b000} - 9'd4 + {6'd0, record_index};
-
-  logic       rec_pass;
-  logic [1:0] rec_group;
 
   always_ff @(posedge clk) begin
     if (take_empty) begin
