@@ -384,6 +384,30 @@ estimate_parasitics -placement
 # registers drives them itself. Only clk_fab gets the tree builder's tree.
 set leaf_master BUFx16f_ASAP7_75t_SL
 set leaf_sinks 32
+set leaf_span 40.0
+
+# Groups cut by place until each spans at most leaf_span um (half perimeter)
+proc split_by_span {iterms span} {
+  global dbu
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set extent [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  if {[llength $iterms] < 2 || $extent <= $span} {
+    return [list $iterms]
+  }
+  set groups {}
+  foreach half [split_by_place $iterms [expr {([llength $iterms] + 1) / 2}]] {
+    lappend groups {*}[split_by_span $half $span]
+  }
+  return $groups
+}
+
 set leaves 0
 foreach root_net [concat $tap_nets $gate_nets] {
   set sinks {}
@@ -393,7 +417,11 @@ foreach root_net [concat $tap_nets $gate_nets] {
     }
   }
   if {[llength $sinks] <= $leaf_sinks} continue
+  set groups {}
   foreach group [split_by_place $sinks $leaf_sinks] {
+    lappend groups {*}[split_by_span $group $leaf_span]
+  }
+  foreach group $groups {
     lassign [centroid $group] x y
     set leaf [new_buffer clock_leaf_$leaves $leaf_master $x $y $root_net]
     set leaf_net [[$leaf findITerm Y] getNet]
@@ -416,7 +444,12 @@ foreach net [$block getNets] {
   }
 }
 
-# SRAM clock pins to the leaf whose buffer is nearest
+# SRAM clock pins
+# Each pin gets a leaf buffer of its own beside it, on the tap or gate that
+# drives the nearest leaf of its registers, so that it stays at the depth of
+# their leaves. On a register leaf, a pin 33 um from the buffer slowed the
+# edge of the leaf's other sinks past the clock slew limit (run r10).
+set sram_leaves 0
 foreach item $sram_clocks {
   lassign $item iterm flops
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -431,12 +464,22 @@ foreach item $sram_clocks {
       if {$best eq "" || $distance < $best_distance} {
         set best $leaf
         set best_distance $distance
+        set driver_inst [$driver getInst]
       }
     }
   }
-  $iterm connect $best
-  utl::info FLW 151 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName],\
-    [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um from its buffer"
+  if {[string match clock_leaf_* [$driver_inst getName]]} {
+    set root_net [[$driver_inst findITerm A] getNet]
+    set leaf [new_buffer clock_sram_leaf_$sram_leaves $leaf_master \
+      [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}] $root_net]
+    $iterm connect [[$leaf findITerm Y] getNet]
+    incr sram_leaves
+    utl::info FLW 151 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName], beside the leaf [$driver_inst getName]"
+  } else {
+    $iterm connect $best
+    utl::info FLW 151 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName],\
+      [format %.1f [expr {double($best_distance) / $dbu}]] um from its buffer"
+  }
 }
 
 # Padding
@@ -550,7 +593,7 @@ report_wns -max -digits 1 >> $reports/cts_before_repair.txt
 report_wns -min -digits 1 >> $reports/cts_before_repair.txt
 
 # Setup at SS, then hold at FF with the SRAM views in both corners
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -repair_tns 50 -max_iterations 600 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement

@@ -17,7 +17,7 @@ foreach tie [list $tie_low $tie_high] {
 }
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 estimate_parasitics -placement
 report_tns -digits 1 > $reports/place_before_repair.txt

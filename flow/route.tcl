@@ -42,7 +42,7 @@ report_slack "Global route"
 # Repair with the routed parasitics: the clock nets now have their layers,
 # which moves the skew that hold was repaired for.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -repair_tns 50 -max_iterations 300 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement

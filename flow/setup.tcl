@@ -71,6 +71,10 @@ set tap_distance 25
 
 # Placement
 set place_density 0.62
+# Slew repair keeps this margin, in percent of the limit, in every stage
+# before detailed routing: a net of 61 loads repaired at placement read
+# 340 ps routed against the limit of 320 (run r10).
+set slew_margin 15
 set threads 4
 # Detailed routing (route and ECO stages) runs on eight threads: it is most of
 # the run and took 95 min on four. Results repeat only at a fixed count.
