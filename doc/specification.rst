@@ -219,8 +219,10 @@ For each fine bin finalize forms the complex bin value and its power, picks the
 peak of the group's eight bins (the upper bin on a tie), and refines it by
 three-point parabolic interpolation on power with a sequential divider. A peak
 at either end of the group is flagged as an edge and not interpolated. One
-multiplier pair is shared by all groups. The arithmetic is in
-:doc:`zoom_bank`, and the record layout in :doc:`interface`.
+multiplier pair is shared by all groups. It is busy for 16 cycles of a record,
+so the records of one round overlap and leave 16 cycles apart, the first one
+43 cycles after its group's result is valid. The arithmetic is in :doc:`zoom_bank`, and
+the record layout in :doc:`interface`.
 
 Detection FIFO and stream
 -------------------------
@@ -407,6 +409,11 @@ The flag rule on the last segment (see `RTL freeze`_) holds the even powers
 and the flag state in registers. With it, ``make synth`` gives coarse power
 10,342 cells and 1,527 flops, against 4,283 and 569 on the frozen RTL, and the
 block 99,605 cells (16,864 flops), against 93,526.
+
+Finalize overlaps the records of one round (see `Finalize`_). Synthesized
+alone with the flow's settings for the block, it maps to 12,709 cells and 1,541
+flops (1,736 um2), against 12,222 cells and 1,443 flops (1,670 um2) for the
+serial schedule.
 
 The plan's estimate of 50,000 assumed 9,000 cells per group and 11,000 for the
 coarse spectrum. The lanes' two-cycle loop (Booth partial products of a

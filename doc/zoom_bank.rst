@@ -357,37 +357,66 @@ when three groups load at once.
 Finalize
 --------
 
-Finalize takes order entries one at a time and in order. For an empty entry it
-writes the empty record with ``rec_last`` set. For a pass entry it waits for
-``res_valid`` of the named group and then runs a fixed schedule of 48 cycles,
-counted by a tick from 0.
+Finalize takes order entries in order. The work on a pass entry falls into a
+front (bin reads, products, squares and the peak search), the fraction terms
+and the divider. The front keeps the multiplier pair busy for 16 cycles, so
+the next entry's front starts 16 cycles after the previous one while the
+fraction terms and the divider finish the previous record. When the groups'
+results are waiting, the records of one round leave 16 cycles apart.
+
+A pass entry waits in an entry register for ``res_valid`` of the named group.
+The cycle in which finalize sees it high is tick 1 of the entry's schedule.
+``res_index`` rests at 0 while finalize waits, so bin 0 can be taken at once.
 
 .. list-table:: Finalize schedule
    :header-rows: 1
 
    * - Ticks
      - Work
-   * - 0 to 15
-     - ``res_index`` = tick / 2, so bin p is read in ticks 2p and 2p+1
+   * - 1 to 15
+     - ``res_index`` = tick / 2 from tick 2 on, so bin p is taken in tick
+       2p+1
    * - 2, 4, ... 16
      - products of bin p (tick 2p+2): Re on multiplier 0, Im on multiplier 1
    * - 7, 9, ... 21
      - squares of bin p (tick 2p+7): R^2 and I^2, summed into P
    * - 11, 13, ... 25
      - P of bin p arrives (tick 2p+11), and the peak is updated one tick later
-   * - 27 to 30
-     - U = P0 - Pm and V = P0 - Pp, then D = U + V, each in two halves,
-       and the exponent and mantissa of P0
-   * - 31 to 46
-     - divider, one quotient bit per two ticks
-   * - 47
-     - record packed, then written
+   * - 27 to 29
+     - U = P0 - Pm, V = P0 - Pp and W = Pp - Pm, then D = U + V, each in two
+       halves, and the exponent and mantissa of P0
+   * - 30 to 43
+     - divider, one quotient bit per two ticks, and the record packed in tick
+       43 if the output register is free
 
-After the record is accepted (``rec_valid`` and ``rec_ready``), finalize pulses
-``res_ready`` of the group and takes the next entry. If finalize is already
-waiting, ``rec_valid`` rises 49 cycles after ``res_valid``. ``cnt_records``
-counts accepted records and wraps, and ``idle`` is high when no entry is in
-progress or waiting.
+``rec_valid`` rises in tick 44, 43 cycles after ``res_valid`` when finalize is
+already waiting. The next front may start in tick 17, 19 or 21 of the
+previous one, or later. Its products then take the odd ticks that the
+previous squares leave free, and its first peak update (its tick 12) comes
+after the previous fraction terms have read the peak. The fraction terms
+write the divisor only after the divider's last use of it. The update of bin
+0 leaves the power below the peak alone, because an edge peak has no use for
+it and the previous fraction terms may be writing it in that cycle.
+
+The entry leaves the entry register at its first peak update, and the
+group's result counts as taken from then on. After the record is accepted
+(``rec_valid`` and ``rec_ready``), finalize pulses ``res_ready`` of the group,
+so a later entry for the same group waits for the group's next result. The
+group holds the pixel ID, bin and saturation flag until then, and the record
+takes them from the group as it is packed.
+
+An empty entry is taken only when no pass entry is in flight and the output
+register is free, and its record, with ``rec_last`` set, is written at once.
+
+When the FIFO is full, the divider holds a finished record until the output
+register is free, and a later record waits after its fraction terms until the
+divider is free. A start waits while an empty record is held, so every record
+in flight owns a group. With at most three groups at most three records are in
+flight, and the fraction terms then never have to wait. An assertion in the
+RTL checks this.
+
+``cnt_records`` counts accepted records and wraps, and ``idle`` is high when
+no entry is in flight or waiting and the output register is empty.
 
 Multipliers
 ~~~~~~~~~~~
@@ -408,7 +437,8 @@ floor((2\ :sup:`16` - 1 - X) / 2\ :sup:`16`) = -floor(X / 2\ :sup:`16`)
 for any integer X. For Im, multiplier 1 uses a = sq and b = s2. R and I are
 bits 18 to 41 of the two results. For the squares, each multiplier gets its
 value as both a and b, and in the second stage multiplier 0 also reduces the
-four first-stage rows of multiplier 1, so its result is R^2 + I^2.
+four first-stage rows of multiplier 1, so its result is R^2 + I^2. A flag
+that travels with the operands marks the squares for this stage.
 
 Peak and divider
 ~~~~~~~~~~~~~~~~
@@ -427,9 +457,14 @@ V = P0 - Pp > 0,
    fraction = floor(128 (Pp - Pm) / D) = floor(256 U / D) - 128
 
 so a restoring division of 256 U by D gives an 8-bit quotient Q in 0 to 255,
-and the fraction is Q with its top bit inverted. Each quotient bit takes two
-ticks. The first subtracts the low 25 bits and both possible versions of the
-upper 24 bits, and the second picks the upper half by the low borrow and
-updates the remainder. An edge peak still runs the divider, and its fraction
+and the fraction is Q with its top bit inverted. The top bit of Q is 2U >= D,
+which is Pp >= Pm, so it is set exactly when W = Pp - Pm is not negative, and
+the remainder after it is W or 2U. The fraction terms form W with U and V, and the divider makes
+the other seven bits. Each bit takes two ticks. The first subtracts the low 25
+bits and both possible versions of the upper 24 bits, and the second picks the
+upper half by the low borrow and updates the remainder. For example, with
+Pm = 100, P0 = 400 and Pp = 250, U = 300, V = 150, D = 450 and W = 150, so the
+top bit is 1, Q = floor(76800 / 450) = 170 and the fraction is 42, which is
+floor(128 x 150 / 450). An edge peak still runs the divider, and its fraction
 is forced to zero. The exponent comes from a leading-one search over six bytes
 of P0, and the mantissa from a shift of P0 by 47 - e.

@@ -60,6 +60,7 @@ module finalize #(
   logic              take_entry;
   logic              take_empty;
   logic              pipe_busy;
+  logic [2:0]        in_flight;
 
   logic [4:0]        tick;
   logic [4:0]        tick_next;
@@ -95,7 +96,6 @@ module finalize #(
   logic              divide_start;
   logic              out_free;
   logic              pack;
-  logic              rec_pass;
   logic [1:0]        rec_group;
 
   // Order entry
@@ -106,9 +106,16 @@ module finalize #(
   assign take_empty = ord_valid & ord_empty & ~pipe_busy & ~rec_valid;
   assign ord_ready = ord_empty ? (~pipe_busy & ~rec_valid) : ~entry_valid;
 
-  assign pipe_busy = entry_valid | (tick != FRONT_REST) | (|square_due) | (|power_due) | update_peak
-                   | fraction_start | fraction_second | fraction_third
-                   | divide_run | divide_wait | divide_done;
+  // Entries from their acceptance to their record
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= in_flight + 3'(take_entry) - 3'(pack);
+    end
+  end
+
+  assign pipe_busy = in_flight != 3'd0;
   assign idle = ~pipe_busy & ~rec_valid & ~ord_valid;
 
   always_ff @(posedge clk) begin
@@ -143,10 +150,11 @@ module finalize #(
     end
   end
 
-  // An empty record that waits for the FIFO holds the next start, so that
-  // every record in flight owns a group.
   assign front_free = (tick == 5'd17) | (tick == 5'd19) | (tick == FRONT_REST);
-  assign empty_waits = rec_valid & ~rec_pass & ~rec_ready;
+
+  // An empty record that waits for the FIFO holds the next start, so that
+  // every record in flight owns a group. Bit 0 of a record is its EMPTY flag.
+  assign empty_waits = rec_valid & rec_data[0] & ~rec_ready;
   assign start = entry_valid & group_ready & front_free & ~empty_waits;
 
   always_comb begin
@@ -680,12 +688,10 @@ module finalize #(
     if (take_empty) begin
       rec_data <= {ord_pixel_id, 45'd0, 4'd0, ord_saturated, 2'b01};
       rec_last <= 1'b1;
-      rec_pass <= 1'b0;
     end else if (pack) begin
       rec_data <= {record_pixel_id, record_bin, fine_bin, fraction, record_exponent, record_mantissa,
                    4'd0, record_saturated, edge_peak, 1'b0};
       rec_last <= record_last;
-      rec_pass <= 1'b1;
       rec_group <= record_group;
     end
   end
@@ -706,7 +712,7 @@ module finalize #(
       if (rec_valid && rec_ready) begin
         cnt_records <= cnt_records + 32'd1;
         for (int g = 0; g < GROUPS; g++) begin
-          if (rec_pass && rec_group == 2'(g)) begin
+          if (!rec_data[0] && rec_group == 2'(g)) begin
             res_ready[g] <= 1'b1;
           end
         end
