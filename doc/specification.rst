@@ -326,36 +326,62 @@ Latency and throughput
    :header-rows: 1
 
    * - Step
-     - clk_eng cycles
-   * - Last word written, last segment read one segment behind the writer
-     - 133
-   * - FFT drain by the next pixel's first segment or a zero segment, and
-       pipeline
-     - 155
-   * - Power accumulate and bank swap
+     - FFT one segment behind (clk_eng cycles)
+     - Behind a zero segment
+   * - Last sample to the last word written
+     - 2
+     - 2
+   * - Last word written to the flag event (coarse spectrum, Latency)
+     - 294
+     - 416
+   * - Flag event to the scheduler's assignment
      - 5
-   * - Flag rule on the last segment, last bank write to flag event
      - 5
-   * - Scheduler and pass start (coefficient load, slot alignment)
-     - 30
-   * - Zoom pass and read pipeline
-     - 2,056
-   * - Finalize
-     - 60
+   * - Assignment to the pass start (coefficient load, slot wait)
+     - 32
+     - 32
+   * - Zoom pass, first sample in the lanes to the result
+     - 2,050
+     - 2,050
+   * - Finalize, result to the first record in the detection FIFO
+     - 43
+     - 43
    * - FIFO crossing and stream register (long range)
-     - 15
-   * - Total (limit 2,600)
-     - 2,459
+     - 16
+     - 16
+   * - Total for one flagged bin
+     - 2,442
+     - 2,564
+   * - Each further flagged bin, up to LANE_GROUPS
+     - 16
+     - 16
+   * - Total for two bins
+     - 2,458
+     - 2,580
+   * - Total for three bins (LANE_GROUPS = 3)
+     - 2,474
+     - 2,596
 
-The first row assumes samples at full rate, which leaves the FFT one segment
-behind the writer. A zero segment that starts just before the next pixel's
-first segment completes adds up to 122 cycles for that pixel and the pixels
-behind it, until the samples pause and the FFT catches up. That case reaches
-2,581 cycles by the table, within the limit. The top-level testbench's
-pauses case holds the source off for 0 to 130 cycles ahead of a pixel of
-full-rate traffic, and its ``FIGURE latency_cycles``, the worst over that case
-and the workload, is 2,564 cycles on the RTL of commit 357b5cb, with the worst
-at a gap of 6. The sustained workload alone gives 2,444.
+Samples at full rate leave the FFT one segment behind the writer. A zero
+segment that starts just before the next pixel's first segment completes
+makes that pixel and the pixels behind it wait up to 122 cycles longer, until
+the samples pause and the FFT catches up. The groups of one round finish
+within about 20 cycles of each other, and finalize, whose multiplier pair is
+busy for 16 cycles of a record, sends their records 16 cycles apart. Each row
+is the longest that the top-level testbench showed for its step over every
+flagged pixel of the workload and of the pause cases, at either rate (a
+probed copy of the bench at commit 2d7de48, whose finalize has the schedule
+of the present RTL), except the coarse row, which is the coarse spectrum's
+bound. In short range the stream step takes about 10 cycles.
+
+The bench's pause cases hold the source off for 0 to 130 cycles ahead of a
+pixel in full-rate traffic, for pixels of one bin and of LANE_GROUPS bins, in
+long and in short range, and ``FIGURE latency_cycles`` is the worst over them
+and the workload. ``make check-latency-groups`` runs the three-bin pause case
+with LANE_GROUPS = 3. Measured at commit 2d7de48: the workload 2,438.5
+cycles, one bin behind a zero segment 2,558.3, two bins 2,573.1 in long range
+and 2,571.9 in short range, three bins with LANE_GROUPS = 3 2,588.4 and
+2,589.3, each at a pause of 6 to 8 cycles.
 
 A pixel with more flagged bins than there are free groups needs a further pass
 of 2,048 cycles for each further LANE_GROUPS bins. At one occupied bin per
@@ -448,3 +474,31 @@ top-level testbench (90% of each).
        569 flops.
      - 5 cycles. 2,581 by the table, 2,564.6 measured. Coarse power 10,342
        cells, 1,527 flops (+6,059 cells, +958 flops, ``make synth``).
+   * - b9bb317, c13bf5e, 7b43da1
+     - Finalize overlaps the records of one round: the next entry's bin reads
+       and products start 16 cycles after the previous entry's, while the
+       fraction terms and the divider finish the previous record, and the
+       first quotient bit comes from the sign of P[+1] - P[-1]. Reason: a
+       pixel with LANE_GROUPS flagged bins behind the FFT's zero segment
+       missed the latency limit, because the records of a round left about
+       50 cycles apart (bench pause cases with LANE_GROUPS bins).
+     - Records of a round about 50 cycles apart, the first 49 cycles after
+       its group's result. Two bins behind a zero segment 2,616.7 cycles,
+       three bins (LANE_GROUPS = 3) 2,667.2. Finalize 12,164 cells, 1,443
+       flops.
+     - 16 cycles apart, the first after 43. 2,573.1 and 2,588.4 cycles (see
+       `Latency and throughput`_). Finalize 12,861 cells, 1,539 flops, block
+       100,290 cells (``make synth``).
+   * - 9e9aae7, 41c65dd
+     - The clock mux's backstop completes 29 clk_lr cycles into an engine
+       reset, after a running clk_sr side has followed a dropped request, and
+       its release waits until the clk_sr request synchronizer has been
+       refilled. Reason: the backstop could clear the clk_sr gate's enable
+       between clk_sr edges while clk_sr ran, and a clk_sr stopped in
+       mid-switch left a request that the enable followed after the reset
+       (engine reset case of the clock switching test).
+     - 15 stages (13.3 ns) and a two-stage release. The case failed 185 of
+       600 sweep trials and 796 of 1,200 stale-request trials.
+     - 28 stages (24.2 ns) and a five-stage release. The case passes. The
+       rate restore after an engine reset ends 6 clk_sr edges after the 30th
+       clk_lr edge (interface, Resets).

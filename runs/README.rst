@@ -136,6 +136,9 @@ in ps.
    * - ``latency_zero_segment.rst``
      - the latency behind the FFT's zero segment, the fixes tried and the one
        in the design
+   * - ``latency_lane_groups.rst``
+     - the latency of a pixel with LANE_GROUPS flagged bins behind a pause,
+       and finalize's overlapped records
    * - ``r05_second_pass.rst``
      - the second pass from synthesis and its sign-off
    * - ``r06_eco_in_chain.rst``
