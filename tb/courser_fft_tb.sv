@@ -1758,12 +1758,14 @@ module courser_fft_tb #(
   // shows RATE_SELECTED low must complete before sample_ready rises. Each
   // reset ends 1.1 ns later than the one before, so the releases cover the
   // 10 ns over which the three clock phases repeat.
-  bit restore_watch = 0;
-  bit restore_ready_rose = 0;
+  bit      restore_watch = 0;
+  bit      restore_ready_rose = 0;
+  realtime restore_ready_time;
 
   always @(posedge sample_ready) begin
-    if (restore_watch) begin
+    if (restore_watch && !restore_ready_rose) begin
       restore_ready_rose = 1;
+      restore_ready_time = $realtime;
     end
   end
 
@@ -1774,6 +1776,15 @@ module courser_fft_tb #(
   localparam int BACKSTOP_LR_EDGES = 30;
   localparam int RESELECT_SR_EDGES = 6;
   localparam real EDGE_MARGIN_NS = 0.02;
+
+  // The fabric sees the reselection on the second clk_fab edge after it,
+  // which ends the restore, so the bundle leaves on a later clk_fab edge. Its
+  // toggle then passes a two-flop synchronizer into clk_eng, and sample_ready
+  // comes from a flop behind it. sample_ready therefore rises no earlier than
+  // the third clk_eng edge after the clk_fab edge that follows the one on
+  // which the reselection is seen.
+  localparam int SEEN_FAB_EDGES = 2;
+  localparam int READY_ENG_EDGES = 3;
 
   realtime reselect_time;
   bit      reselect_done;
@@ -1800,7 +1811,12 @@ module courser_fft_tb #(
   task automatic reset_keep_enable();
     logic [31:0] status;
     int polls;
+    int judged;
     bit selected;
+    bit clear;
+    realtime seen_time;
+    realtime earliest_ready;
+    judged = 0;
     for (int attempt = 0; attempt < 10; attempt++) begin
       @(posedge clk_fab);
       #0.3;
@@ -1835,13 +1851,37 @@ module courser_fft_tb #(
       if (status[3:0] != STATUS_RATE_SELECTED) begin
         fail($sformatf("rate restore with ENABLE set: STATUS still 0x%08h", status));
       end
-      restore_watch = 0;
 
       fab_cycles(10);
+      restore_watch = 0;
       if (!sample_ready) begin
         fail("sample_ready low after the rate restore with ENABLE set");
       end
+
+      // First rise of sample_ready against the reselection
+      clear = reselect_clear && reselect_done;
+      seen_time = edge_after(reselect_time, FAB_FIRST_NS, FAB_PERIOD_NS, clear)
+                  + (SEEN_FAB_EDGES - 1) * FAB_PERIOD_NS;
+      earliest_ready = edge_after(seen_time + FAB_PERIOD_NS, SR_FIRST_NS, SR_PERIOD_NS, clear)
+                       + (READY_ENG_EDGES - 1) * SR_PERIOD_NS;
+      if (!clear) begin
+        $display("%0.3f ns: sample_ready rise not judged, clock edges coincide", $realtime);
+      end else if (!restore_ready_rose) begin
+        fail("sample_ready did not rise within 10 clk_fab cycles of the rate restore with ENABLE set");
+      end else begin
+        judged++;
+        $display("%0.3f ns: clk_sr selected again at %0.3f ns, seen at %0.3f ns, sample_ready rose at %0.3f ns, earliest %0.3f ns",
+                 $realtime, reselect_time, seen_time, restore_ready_time, earliest_ready);
+        if (restore_ready_time < earliest_ready - EDGE_MARGIN_NS) begin
+          fail($sformatf("sample_ready rose at %0.3f ns, before the bundle sent after the reselection seen at %0.3f ns can reach clk_eng (%0.3f ns)",
+                         restore_ready_time, seen_time, earliest_ready));
+        end
+      end
       reg_expect(ADDR_CTRL, CTRL_RATE | CTRL_ENABLE, "CTRL after an engine reset with ENABLE set");
+    end
+    $display("restore check: %0d of 10 attempts judged", judged);
+    if (judged < 5) begin
+      fail($sformatf("restore check: only %0d of 10 attempts judged", judged));
     end
   endtask
 
