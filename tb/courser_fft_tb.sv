@@ -56,7 +56,7 @@ module courser_fft_tb #(
   localparam real HOLD_NS = 0.05;
 
   // Stream ready patterns
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_UNTIL_OPEN} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_UNTIL_OPEN, READY_SPARSE} ready_mode_t;
 
   // Ports
   logic        clk_lr;
@@ -553,6 +553,10 @@ module courser_fft_tb #(
   ready_mode_t ready_mode;
   int          ready_pct;
 
+  // READY_SPARSE raises m_axis_tready for one cycle in every ready_period
+  int          ready_period;
+  int          ready_count;
+
   // Exact checks against records.memh, or framing checks for traffic cut by a reset
   bit          exact_mode;
   int          exp_index;
@@ -769,6 +773,10 @@ module courser_fft_tb #(
         READY_ALWAYS: m_axis_tready = 1'b1;
         READY_LOW: m_axis_tready = 1'b0;
         READY_UNTIL_OPEN: m_axis_tready = 1'b1;
+        READY_SPARSE: begin
+          ready_count++;
+          m_axis_tready = ready_count % ready_period == 0;
+        end
         default: begin
           if ($urandom_range(99) < 30) begin
             m_axis_tready = ($urandom_range(99) < ready_pct);
@@ -1753,6 +1761,78 @@ module courser_fft_tb #(
     check_counters(dropped_bins, records);
   endtask
 
+  // The fifofull case with the stream held off. The detection FIFO fills, then
+  // finalize, the groups and the buffers back up until sample_ready falls.
+  // Records then leave one at a time, each well after the engine has refilled
+  // the freed entry, so finalize keeps finding the FIFO full: a finished
+  // record waits in the divider behind the output register, and an empty
+  // record at the FIFO holds the next start. The rest leave at full rate.
+  localparam real FULL_HOLD_NS = 5000.0;
+
+  // The 128 FIFO entries, the head register and both stages of the stream slice
+  localparam int FULL_STREAM_RECORDS = 131;
+  localparam int SPARSE_PERIOD = 400;
+  localparam int SPARSE_RECORDS = 12;
+
+  task automatic fifo_full();
+    int pixels;
+    int aborts;
+    int dropped;
+    int dropped_bins;
+    int records;
+    int closed;
+    int owed;
+    int ends;
+    dropped_bins = int'(case_config[7]);
+    records = case_records;
+    pixels = model_pixels;
+    aborts = model_aborts;
+    dropped = model_dropped;
+
+    read_case("fifofull");
+    source_gap_pct = 0;
+    ready_mode = READY_LOW;
+    expect_case();
+    queue_beats(12'h000, 0);
+
+    // Held off until no beat has been taken for a while
+    while ($realtime - last_progress < FULL_HOLD_NS) begin
+      @(posedge clk_fab);
+    end
+    if (beats_taken >= source_count || sample_ready) begin
+      fail($sformatf("fifofull case: sample_ready %0b with %0d of %0d beats taken after %0.0f ns without progress",
+                     sample_ready, beats_taken, source_count, FULL_HOLD_NS));
+    end
+
+    // Records owed by the pixels closed so far, beyond what the FIFO and the
+    // stream registers can hold, must wait in finalize
+    closed = model_pixels - pixels;
+    owed = 0;
+    ends = 0;
+    while (owed < case_records && ends < closed) begin
+      ends += int'(case_record[owed][64]);
+      owed++;
+    end
+    $display("%0.3f ns: stream held off with %0d pixels closed and %0d records owed",
+             $realtime, closed, owed);
+    if (owed < FULL_STREAM_RECORDS + 2) begin
+      fail($sformatf("fifofull case: only %0d records owed when sample_ready fell, so finalize never met a full FIFO",
+                     owed));
+    end
+
+    ready_period = SPARSE_PERIOD;
+    ready_count = 0;
+    ready_mode = READY_SPARSE;
+    wait_records_taken(SPARSE_RECORDS);
+    ready_mode = READY_ALWAYS;
+    wait_records();
+    check_case_counts(model_pixels - pixels, model_aborts - aborts, model_dropped - dropped);
+    dropped_bins += int'(case_config[7]);
+    records += case_records;
+    check_counters(dropped_bins, records);
+    check_coarse();
+  endtask
+
   // Engine resets in short range with ENABLE left set. The bundle is sent
   // again only after the mux is back on clk_sr, so a STATUS read that still
   // shows RATE_SELECTED low must complete before sample_ready rises. Each
@@ -2504,6 +2584,8 @@ module courser_fft_tb #(
     clean_count = 0;
     ready_mode = READY_ALWAYS;
     ready_pct = 60;
+    ready_period = 1;
+    ready_count = 0;
     exact_mode = 0;
     exp_index = 0;
     case_id_mask = '0;
@@ -2542,6 +2624,7 @@ module courser_fft_tb #(
       "registers": watchdog_ns = 150000.0;
       "edges": watchdog_ns = 150000.0;
       "rate": watchdog_ns = 200000.0;
+      "backpressure": watchdog_ns = 250000.0;
       "reset_fabric": watchdog_ns = 250000.0;
       default: watchdog_ns = 90000.0;
     endcase
@@ -2578,6 +2661,7 @@ module courser_fft_tb #(
         run_case("backpressure", 25, READY_RANDOM, 0);
         // Sample gaps stall the coarse FFT inside segments
         check_coarse();
+        fifo_full();
       end
       "registers": test_registers();
       "rate": test_rate();

@@ -30,6 +30,10 @@ CATCH_UP = 300
 PAUSE_BIN_GAPS = (0, 4, 5, 6, 7, 8, 9, 10, 12, 14, 16, 18, 20, 24, 32, 48, 64, 68, 72, 96, 130)
 PAUSE_BINS = {2: (40, 59), 3: (21, 40, 59)}
 
+# Pairs of a two-tone pixel and an empty pixel in the fifofull case, enough to
+# fill the detection FIFO's 128 entries and everything behind it
+FIFO_FULL_PAIRS = 56
+
 # Configuration writes of writes.memh. The offset counts clk_eng cycles from
 # the edge that ends the cycle in which bin 0 of the pixel's last segment is
 # written to the edge on which the engine takes the write. A negative offset
@@ -335,6 +339,17 @@ def build_cases():
             case.pixel(0xE00 + index, [(8 * 63 - 0.6, 6000)], level=6000)
     cases.append(case)
 
+    # Two-tone pixels, each followed by an empty pixel, at full rate while the
+    # testbench holds the stream off
+    case = Case("fifofull", seed=1016, threshold=0x400)
+    for index in range(FIFO_FULL_PAIRS):
+        low = case.rng.randint(2, 29)
+        high = case.rng.randint(low + 8, 61)
+        tones = [(8 * b + case.rng.uniform(-4.3, 3.3), case.rng.randint(4000, 12000)) for b in (low, high)]
+        case.pixel(0x100 + 2 * index, tones)
+        case.pixel(0x101 + 2 * index, [])
+    cases.append(case)
+
     return cases
 
 
@@ -386,7 +401,7 @@ def check_case(case, engine, configs):
     }
     for counter, value in expected.items():
         check(counters[counter] == value, f"{name}: {counter} is {counters[counter]}, expected {value}")
-    check(len(case.pixels) <= 64, f"{name}: {len(case.pixels)} pixels, at most 64 allowed")
+    check(len(case.pixels) <= 128, f"{name}: {len(case.pixels)} pixels, at most 128 allowed")
     check(engine.coarse_bank is not None and len(engine.coarse_bank) == 64, f"{name}: no held coarse bank")
     check(all(0 <= threshold <= courser.THRESHOLD_MASK for threshold, _ in configs), f"{name}: threshold out of range")
 
