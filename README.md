@@ -54,8 +54,8 @@ the bench).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate, one bin per pixel | 1,024 cycles per pixel | 1,024 | sign-off bench, r10 (commit 8599c2b) |
-| Latency, last sample to last record | 2,600 cycles | 2,564, worst over the workload and the pauses case (2,444 on the workload alone) | sign-off bench, r10; the workload-only figure from main at a522211 |
+| Sustained rate, one bin per pixel | 1,024 cycles per pixel | 1,024 | sign-off bench, main (CI's clean clone of 7b43da1) |
+| Latency, last sample to last record | 2,600 cycles | 2,574, worst over the workload and the pause cases of one and of two flagged bins at both rates (2,438.5 on the workload alone); 2,589.3 for three bins with LANE_GROUPS = 3 | sign-off bench, main (7b43da1); `make check-latency-groups`; run record of the latency of a pixel with LANE_GROUPS bins |
 | Setup, every mode, SS/TT/FF | slack >= 0 | +15.0 ps worst (long_range, SS) | sign-off slack, r10 |
 | Hold, every mode, SS/TT/FF | slack >= 0 | +4.2 ps at FF in every mode, +7.6 at SS in scan_shift | sign-off slack, r10 |
 | clk_eng insertion, every corner, both rates | 350 ps | 357.9 (SS, fails), 291.6 (TT), 260.0 (FF) ps in long_range; 358.3 at SS in short_range | `make check-clock`, r10 |
@@ -70,12 +70,13 @@ the bench).
 | Outline | 4:1, at most 44,500 um2 (42,500 at RTL freeze) | 419.04 x 104.76 um, 43,899 um2 | sign-off goals, r10 |
 | SLVT share | at most 32% | 10.0% | `make check-slvt-final`, r10 |
 | Scan shift through 8 chains | every chain | pass on the final netlist | `make check-scan-final`, r10 |
-| Clock switching, 20 switches each way | no phase under 417 ps, no sample lost | 417 ps shortest phase, none lost, seeds 1 to 4, on the RTL and on the final netlist | `make check-switch`, `make check-switch-netlist`, r10 |
+| Clock switching, 20 switches each way | no phase under 417 ps, no sample lost | 417 ps shortest phase, none lost, seeds 1 to 4, on the RTL and on the final netlist of r10 | `make check-switch`, `make check-switch-netlist`, r10 |
+| Clock mux in an engine reset | the clk_sr enable changes only on clk_sr edges while clk_sr runs; back on clk_lr within the reset | 600 sweep trials and 1,200 stale-request trials pass on the RTL | `make check-switch` (engine reset case), main |
 | Four-state outputs after reset | none unknown | none unknown | `make check-reset-x` on the RTL, r10 |
 | Resets in every cycle of a transfer | block recovers | 3,357 cases pass (3 seeds); 8 of 10 planted reset faults caught (commit 30968f9) | `make check-reset-sweep` on the RTL, r10 |
 | Segment marks in coarse power | every bin of a segment carries its marks | pass, 12 runs | `make check-segment-marks` on the RTL, r10 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants, r10 |
-| Line and branch coverage | 90% | pass, 100% of lines and branches, with 6 unreachable points excluded with reasons | sign-off coverage, r10 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants, main (69f9e39) |
+| Line and branch coverage | 90% | pass, 100% of lines and branches, with 6 unreachable points excluded with reasons | sign-off coverage, main (69f9e39) |
 | Hand-off views read back | every view loads, no unmatched SDC name | pass | `make check-handoff`, r10 |
 
 Run r10's figures come from `make signoff` at commit 8599c2b in the working
@@ -141,7 +142,7 @@ specification's Size section gives the breakdown. Run records are in
   routers' memory leaves no room for more than eight threads here.
 - Known weaknesses of the tests: three drawn mutants survive the bench, one
   of 30 and two of 20. None of them changes an output, although the sign-off
-  proof does not settle them in its time. Mutant 28 negates a Booth digit of
+  proof does not settle them in its time. Mutant 29 negates a Booth digit of
   finalize that only ever reads copies of the cosine's sign bit and is
   therefore zero. Mutant 99 drops a term of zoom_group's room that
   issued_last already covers in the one step that reads it. Mutant 91 lets
@@ -154,11 +155,22 @@ specification's Size section gives the breakdown. Run records are in
   writes, COARSE reads and engine resets place themselves by latencies taken
   from the RTL (bin 0 of the last segment 163 or 164 cycles after the last
   sample, a configuration write three clk_fab cycles and three clk_eng edges
-  after its address phase), so they check that timing against itself. The
+  after its address phase), so they check that timing against itself, and
+  its bound on the rise of `sample_ready` after an engine reset infers the
+  bundle's crossing into clk_eng, which the interface does not state. The
   segment marks check runs on the RTL only. The reset sweep does not catch a
   synchronizer replaced by a wire, nor a configuration sent before the rate
   restore, which the bench's reset_engine run catches. The clock switching
-  test on the final netlist has no delays.
+  test on the final netlist has no delays, and its engine reset case runs on
+  the clock mux of the RTL alone.
+- LANE_GROUPS = 3 is built only by `make check-latency-groups`, which runs
+  the three-bin pause case. The bench's reset_engine and reset_fabric runs
+  fail with three groups, because the bench's models of the stream slice and
+  of the engine's idle cycle assume the records of a pixel far apart. With
+  two groups, removing the term of finalize that holds a start while an empty
+  record waits at a full FIFO changes no record, so the bench cannot see it;
+  finalize's argument that its one divider needs no retry holds for at most
+  three groups, and an assertion states it.
 
 ## Using the repository
 
