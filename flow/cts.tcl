@@ -381,7 +381,9 @@ estimate_parasitics -placement
 # group of at most leaf_sinks sinks cut by place, so that every register is
 # two cells below the spine's drop. The tree builder put a level of its own
 # between the tap and the leaves, about 30 ps at SS. A gate with few
-# registers drives them itself. Only clk_fab gets the tree builder's tree.
+# registers close together drives them itself: one copy of an FFT stage's
+# gate drove 32 registers over 92 um at 59.5 ps of clock slew at TT, so
+# spread ones get leaves too. Only clk_fab gets the tree builder's tree.
 set leaf_master BUFx16f_ASAP7_75t_SL
 set leaf_sinks 32
 set leaf_span 40.0
@@ -416,11 +418,11 @@ foreach root_net [concat $tap_nets $gate_nets] {
       lappend sinks $iterm
     }
   }
-  if {[llength $sinks] <= $leaf_sinks} continue
   set groups {}
   foreach group [split_by_place $sinks $leaf_sinks] {
     lappend groups {*}[split_by_span $group $leaf_span]
   }
+  if {[llength $groups] == 1} continue
   foreach group $groups {
     lassign [centroid $group] x y
     set leaf [new_buffer clock_leaf_$leaves $leaf_master $x $y $root_net]
