@@ -1,0 +1,55 @@
+r11: finalize's overlapped records, the mended clock mux and bounded leaves
+=========================================================================
+
+``make cts`` and ``make route`` in the working checkout from an empty build
+folder, on main's RTL with finalize's overlapped records and the mended
+clock mux (commit 7b43da1), and a tree stage whose leaf groups are bounded
+by distance, with an own leaf buffer for each SRAM clock pin and a 15% slew
+margin in the repairs before detailed routing (commits e29c82a and 939d124).
+The aim was to clear run r10's two sign-off misses, clock-pin slew at TT and
+one net's slew at FF, on the new RTL.
+
+Trial on the earlier RTL
+------------------------
+
+The tree changes were judged first on the placement of r10's inputs (the RTL
+before the two mends, placed in this session with and without the slew
+margin). Clock-pin slew at TT, estimated by OpenSTA on the tree stage's
+database with the clock wires on M6 (a session of its own, not committed):
+
+.. code-block:: text
+
+   tree                                   pins > 30 ps   > 40 ps   worst
+   r10's tree stage                            193           31     55.0 ps (u_twiddle.ram_wdata[2])
+   leaves within 40 um, SRAM pins alone          1            1     42.6 ps (FIFO read clock, clk_fab)
+
+The twiddle registers that failed sign-off in r10 read 13.4 ps. The tree
+took 763 leaves in place of 739, and the padding target rose from 357.1 to
+360.5 ps at SS. With ``repair_design -slew_margin 15`` at placement, no
+signal pin but the stream data ports read over 260 ps at SS or FF, where
+38 had read up to 300 ps, for 2 um2 more cell area. The global route of that
+trial took the wide rule off ``clock_spine_2_out`` and ``clock_drop_10_out``
+again, as in r09.
+
+Synthesis to the tree
+---------------------
+
+Synthesis gives 100,290 cells (16,976 flops; finalize 12,861 cells and 1,539
+flops), and the floorplan stage sizes the die at 420.12 x 105.03 um
+(44,125 um2, against the goal of 44,500) for 54% of the scan netlist.
+Placement meets setup at SS (worst slack 0.0 ps). The stages took 5.6, 3.1,
+4.5 and 24.9 min, beside other simulation work on the machine.
+
+The first tree (commit e29c82a) bounded only the groups of more than 32
+sinks. A copy of an FFT stage's clock gate kept 32 registers over 92 um
+and read 59.5 ps of estimated clock slew at TT, with 22 pins over 50 ps.
+Its global route converged in four extra rounds (1 min) and kept every wide
+rule, and its detailed route was stopped: commit 939d124 gives spread small
+groups leaves too. The second tree has 804 leaves, 331 pads and an own leaf
+for each of the 12 SRAM clock pins that share a register leaf's tap.
+
+.. code-block:: text
+
+   clock-pin slew at TT on the tree stage's database, estimated on M6
+   pins > 30 ps: 71   > 40 ps: 37   > 45 ps: 1
+   worst after the far-register buffers: 42.9 ps (u_clock_mux.backstop, clk_lr port buffer)
