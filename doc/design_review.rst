@@ -447,3 +447,244 @@ column says whether the new structure gives the specified result.
      - Bench run workload (pixels at full rate, every record checked). The
        bench does not measure whether its pixels meet with the next bin 0 in
        T+2.
+
+Overlapped finalize and the clock mux backstop
+----------------------------------------------
+
+Rows G1 to G8 review the finalize that overlaps the records of one round, and
+rows C1 to C6 the clock mux whose backstop completes 29 clk_lr cycles into an
+engine reset and releases through a five-stage reset synchronizer (see RTL
+freeze in the Courser-FFT specification). Each case was worked by hand, cycle
+by cycle where it matters, through the specification, the Finalize section of
+the zoom bank document, the Resets and Collisions sections of the interface,
+``finalize``, ``zoom_group`` (result side only), ``clock_mux``, ``sync_cell``
+and ``reset_sync``. Ticks count from 1 in the cycle in which finalize starts
+an entry, and "old tick" is a tick of the previous entry. L1 is the first
+clk_lr edge after ``rst_eng_n`` falls and E1 the first after it rises, each
+taken to capture the change. The detection FIFO and the stream slice were
+read only for G7, the scheduler and ingress RTL were not read, and no
+netlist or layout was looked at. Two short scratch simulations were run to
+confirm cases and are not kept: the clock mux alone with clk_sr restarted at
+250 ps steps during an engine reset (C2, C3), and the top-level testbench
+built with LANE_GROUPS = 3 and assertions on, with the runs backpressure,
+multibin, workload, cap, rate and reset_engine (G4, G5, G7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Case worked
+     - Verdict
+     - Fix
+     - Covered by
+   * - G1
+     - Two and three results valid in the same cycle T, with the entries
+       waiting. The first starts in T (tick 21 at rest), commits in tick 12,
+       the second entry is taken in tick 13 and starts in tick 17, the third
+       in the second's tick 17, so ``rec_valid`` rises in T+43, T+59 and
+       T+75. Products fall on odd ticks (1 to 15) and the previous squares on
+       even ones (6 to 20), so starts at 17, 19 and 21 never collide, and
+       ``res_index`` is 0 in the cycle before every start because it rests at
+       0 from tick 16. With the second result two cycles later nothing
+       changes. Twenty cycles later (T+20) the second starts in T+20, at
+       tick 21, on bin 0 that the group captured at the end of T+18.
+     - Holds
+     - None needed.
+     - Bench runs workload (pausebins2 in both ranges), multibin, stagger
+       and cap, every record bit-exact. ``make check-latency-groups``
+       (pausebins3, LANE_GROUPS = 3).
+   * - G2
+     - Hand-over at the earliest start (old tick 17). The new entry's bin 0
+       update in old tick 28 writes the peak, its index, ``peak_group`` and
+       ``peak_last`` at the end of the cycle in which the old fraction terms
+       read them (old ticks 27 and 28), and leaves ``below`` alone while the
+       old terms write its upper half. The new bin 1 update (old tick 30)
+       comes after the old terms read ``below`` and ``above`` in tick 29. The
+       new terms write the divisor in old ticks 44 and 45, after the old
+       divider's last subtract in tick 42. The last flag travels with the
+       record (``entry_last``, ``peak_last``, ``fraction_last``,
+       ``record_last``), so ``ord_last`` on the second or third record
+       marks exactly that record. There is no spare cycle at old tick 28.
+     - Holds
+     - None needed.
+     - As G1, with multibin and pausebins3 putting the last flag on the
+       second and third record. The assertion ``a_fraction_on_time`` is
+       compiled only where assertions are enabled (the reset sweep);
+       ``make check-latency-groups`` builds without them.
+   * - G3
+     - An entry for a group that already has a record in flight. It can
+       enter the entry register only after the earlier entry commits, which
+       sets ``owned``. ``res_ready`` pulses the cycle after the record is
+       accepted, and ``owned`` and the group's ``result_full`` clear at the
+       same edge, so the entry waits for the group's next result and never
+       reads the old one twice.
+     - Holds
+     - None needed.
+     - Bench runs multibin (a three-bin pixel on two groups), cap and rate
+       (case buffers, eight bins in four rounds).
+   * - G4
+     - An empty-pixel entry between pass entries. It is taken only with no
+       entry in flight and the output register free, so it follows the last
+       record of the older pixel. While its record waits for the FIFO, a
+       pass entry may enter the entry register but cannot start, and its
+       acceptance pulses no ``res_ready`` (bit 0 of the record).
+     - Holds
+     - None needed.
+     - Bench runs multibin and workload (pausebins2), and backpressure
+       (case fifofull, in which a start was held by a waiting empty record
+       for 28,188 cycles in the LANE_GROUPS = 3 build).
+   * - G5
+     - FIFO full at each point. A record finished in tick 43 with the output
+       register busy is held (``divide_done``). The next record's fraction
+       terms end in the old tick 45 and then wait (``divide_wait``), and a pack
+       and the waiting divide start happen in the cycle the output register
+       frees. Records in flight own their groups from commit until the pulse
+       after acceptance, and the output register, the held divider and the
+       waiting terms are three records. With two groups the terms therefore
+       never wait, and with three no fourth front can start, so the waiting
+       terms are never overwritten.
+     - Holds
+     - None needed.
+     - Bench run backpressure, case fifofull (held records). No run reaches
+       ``divide_wait``. It cannot occur with two groups, and in the
+       LANE_GROUPS = 3 build the case fifofull (two bins a pixel) held
+       records for 3,610 cycles without reaching it.
+   * - G6
+     - Edge peaks, ties and extremes. A peak at index 0 divides with a stale
+       ``below`` and one at 7 with a stale ``above``, and the fraction is
+       forced to zero. Equal powers move the peak up, so all eight equal
+       give an edge at 7, and P[p-1] = P[p] gives U = 0, Q = 0 and -128.
+       V > 0 for every inner peak, so D is never 0 there. P0 is at most
+       2^47 (R = I = -2^23), D at most 2^48 in 49 bits, 2W below 2^49, and
+       4U below 2^49 because U < 2^47 whenever W < 0. P0 = 0 and P0 = 1 both
+       give exponent and mantissa 0, as the zoom bank document states.
+     - Holds
+     - None needed.
+     - Model against RTL in every bench case, run cap (a squared real part
+       above 2^21) and flagrule. A fraction of -128, an all-equal group and
+       a peak power near 2^47 are not covered.
+   * - G7
+     - Engine reset in mid-schedule (front running, terms, divider, held
+       record, empty record waiting). The reset clears every valid bit
+       (entry, tick, squares and powers due, terms, divider states,
+       ``owned``, ``rec_valid``, ``res_ready``) and ``in_flight``. Every
+       other register is written again before it is read, and bin 0 always
+       sets the peak, so no unknown reaches a record after power-up.
+     - Holds
+     - None needed.
+     - Bench run reset_engine (reset with a packet open and its next record
+       offered) and the reset sweep. The LANE_GROUPS = 3 build fails
+       reset_engine: the third record of the open pixel reaches the stream
+       slice's skid register before the flush starts and leaves with
+       ``m_axis_tlast``, which the interface allows but the bench's check
+       does not expect.
+   * - G8
+     - ``idle`` for a rate change's drain and a TABLE_SIN write. An entry is
+       counted from its acceptance to its pack, and a packed record until
+       accepted, so ``idle`` cannot rise with a held record, a waiting entry
+       or a pending order entry. It rises the cycle after the last record is
+       accepted. The group's ``result_full`` clears one cycle later, and
+       ``engine_idle`` includes the group's busy, so the engine is idle from
+       the second cycle.
+     - Holds
+     - None needed.
+     - Bench runs reset_fabric (the idle check brackets the start of idle
+       with TABLE_SIN writes) and reset_engine (a table write with ENABLE
+       cleared must get OKAY), and the reset sweep.
+   * - C1
+     - ``rst_eng_n`` at each phase of a switch. To clk_sr: before the clk_lr
+       gate turns off (stays on clk_lr), after it turns off and before the
+       request (the request never rises, the gate turns on), and with the
+       request up (held until answered, so clk_sr runs briefly, then the
+       four-phase return). The latest request edge is L2, the last edge
+       before ``lr_reset`` is seen. It is answered and followed down within
+       12 clk_sr and 4 clk_lr cycles (18.3 ns), and the backstop completes on
+       L30, 28 cycles (23.3 ns) after L2, a margin of 5.0 ns. To clk_lr: the
+       request has already fallen, and clk_sr follows within 6 cycles. With
+       clk_sr running, the last clk_sr pulse is the sixth or later, after
+       ``eng_rst``, and clk_lr takes over within about 14 ns of a 64 ns
+       reset.
+     - Holds
+     - None needed. The ``clock_mux`` comment counts 29 cycles from the
+       request edge, which is one cycle generous.
+     - ``make check-switch``, engine reset case: 12 offsets from the
+       request edge (-1,650 to 820 ps) at 50 clk_sr phases each.
+   * - C2
+     - clk_sr stopped while selected, or during a switch, and stopped for the
+       whole 64 ns engine reset. The request falls at L3 if it was answered and
+       at L31 if not, ``sr_force_off`` clears ``sr_enable`` after L30, and the
+       clk_lr gate passes its first edge at L34 (scratch run: 28.4 ns, L33 with
+       the request up). ``eng_rst`` follows on the fourth clk_eng edge, about
+       31.7 ns into the reset, or about 34 ns with every synchronizer a cycle
+       late, which leaves about 35 reset edges. The specification's Resets
+       table states that ``sample_ready`` clears by the fourth edge and that
+       the FIFO flush starts within six clk_fab cycles. Both need a running
+       selected clock. Here the flush starts about 35 ns after the fall.
+     - Holds for the mux. Unclear in the specification.
+     - State in the Resets table that the bounds hold while the selected
+       clock runs, and give the bound with clk_sr stopped.
+     - ``make check-switch``, engine reset case, four stopped trials (mux
+       alone, selected and during a switch). No top-level run stops clk_sr.
+   * - C3
+     - clk_sr stopped while selected restarts during the engine reset less
+       than about 5 ns before the backstop completes (L30). The stale
+       ``sr_enable`` passes clk_sr again, the clk_sr side needs five edges to
+       follow the dropped request, and the backstop clears ``sr_enable``
+       between clk_sr edges while clk_sr runs, the event that the 28-stage
+       backstop was made to avoid. With the request up and unanswered the
+       window is about 5 to 12.5 ns before L30 (the clk_sr side answers,
+       then follows). The scratch run found 16 and 24 of 100 restart times
+       in these windows, with every synchronizer on time. With late ones the
+       second window reaches about 18 ns before L30 (C1). The engine may not
+       be in reset yet on such an edge, so ``sample_ready`` can change away
+       from a clean clk_sr edge.
+     - Unclear. The integration guide lets clk_sr stop only while long
+       range is selected, so this is outside its rules, but the mux is
+       meant to recover from such a stop.
+     - State in the integration guide that a clk_sr that stopped while
+       selected or during a switch must stay stopped until the backstop has
+       completed, 30 clk_lr cycles into the engine reset, as in the stopped
+       trials of the check.
+     - Not covered. The stopped trials restart clk_sr only after 64 ns.
+   * - C4
+     - Power-up with every flop unknown and ``rst_eng_n`` low. ``lr_reset``
+       is known after two clk_lr edges, the backstop after 30, and its fall
+       of ``arst_n`` sets ``sr_force_off`` and clears ``sr_enable``. The
+       request falls at L31 and clk_lr runs clk_eng from about L34. Before
+       that both gates can be enabled for up to three clk_lr cycles, or the
+       backstop can cut a running clk_sr, both before the engine is reset,
+       which it then is for the rest of the 64 ns.
+     - Holds
+     - None needed.
+     - ``make check-switch`` (random initial flops, phases measured from
+       the first release), ``make check-reset-x`` (four-state, one pixel
+       after power-up).
+   * - C5
+     - Release while the backstop is active, with a stale request. With
+       CTRL.RATE short range the request rises at E4 and the clk_sr
+       synchronizer refills while ``sr_force_off`` holds. The backstop ends
+       on E30, and the fifth clk_sr edge releases ``sr_force_off``, so the
+       sixth takes a request sampled on the second edge after the release,
+       clear of anything left by a stopped clk_sr. With long range the
+       request is 0 and the stale ones are flushed. A second engine reset
+       within about 22 ns of the release finds the backstop still high and
+       drops an unanswered request at once, and the clk_sr side then takes
+       a 0. A later second reset finds the request answered and followed
+       down at least 5 ns before its own backstop.
+     - Holds
+     - None needed.
+     - ``make check-switch``, engine reset case, 1,200 stale-request trials
+       (clk_sr restarts from 19 cycles before to 8 after the backstop's
+       end). A second reset soon after a release is not covered.
+   * - C6
+     - Restore timing in the interface (Resets). The backstop ends on E30,
+       ``sr_enable`` rises on the sixth clk_sr edge after that, and the
+       gate passes from the seventh. These counts assume that E1 captures
+       the release and that the first clk_sr edge meets the recovery time
+       of the reset synchronizer. Otherwise each is one edge later.
+     - Holds
+     - The interface could state each count as the earliest.
+     - ``make check-switch`` stale-request trials (release 50 ps after a
+       clk_lr edge, backstop end on the 30th edge), bench run reset_engine
+       (restore check, 10 attempts).
