@@ -40,7 +40,7 @@ if [ "$(grep -c '^  courser_fft #(.LANE_GROUPS(LANE_GROUPS)) dut (.\*);$' "$out/
   exit 1
 fi
 
-if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-TIMESCALEMOD -Wno-MODDUP -Wno-UNOPTFLAT --x-initial unique --x-assign unique \
     --top-module courser_fft_tb -GLANE_GROUPS="$groups" --Mdir "$out/obj" -o bench \
     "$out/courser_fft_tb.sv" $design tb/macros/*.sv $cells > "$out/build.log" 2>&1; then
