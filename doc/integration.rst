@@ -42,7 +42,10 @@ Clocks
      - 800 MHz
      - front-end clock generator
      - asynchronous to clk_lr and clk_fab
-     - engine in short range, and may be stopped while long range is selected
+     - engine in short range, and may be stopped while long range is
+       selected. If it stops while short range is selected or during a
+       switch, it must stay stopped until an engine reset has lasted 30
+       clk_lr cycles
    * - clk_fab
      - 500 MHz
      - SoC fabric

@@ -375,7 +375,8 @@ and gets ERROR if the engine is not idle in that cycle.
 After an engine reset in short range, the mux's clk_lr backstop holds clk_sr
 off until the 30th rising clk_lr edge after ``rst_eng_n`` rises. The mux
 selects clk_sr again on the sixth rising clk_sr edge after that, and clk_eng
-runs on clk_sr from the next one. STATUS.SWITCHING stays 0 during this
+runs on clk_sr from the next one. Each count is the earliest, and each can
+be one edge later when a synchronizer takes its input an edge late. STATUS.SWITCHING stays 0 during this
 restore, which has ended when STATUS.RATE_SELECTED equals CTRL.RATE.
 STATUS.RATE_SELECTED passes a two-flop
 synchronizer, so a STATUS read shows the selection as it was on the clk_fab
