@@ -622,8 +622,8 @@ multibin, workload, cap, rate and reset_engine (G4, G5, G7).
        the FIFO flush starts within six clk_fab cycles. Both need a running
        selected clock. Here the flush starts about 35 ns after the fall.
      - Holds for the mux. Unclear in the specification.
-     - State in the Resets table that the bounds hold while the selected
-       clock runs, and give the bound with clk_sr stopped.
+     - The specification's Resets section states that the bounds hold while
+       the selected clock runs, and gives the bound with clk_sr stopped.
      - ``make check-switch``, engine reset case, four stopped trials (mux
        alone, selected and during a switch). No top-level run stops clk_sr.
    * - C3
@@ -642,10 +642,10 @@ multibin, workload, cap, rate and reset_engine (G4, G5, G7).
      - Unclear. The integration guide lets clk_sr stop only while long
        range is selected, so this is outside its rules, but the mux is
        meant to recover from such a stop.
-     - State in the integration guide that a clk_sr that stopped while
-       selected or during a switch must stay stopped until the backstop has
-       completed, 30 clk_lr cycles into the engine reset, as in the stopped
-       trials of the check.
+     - The integration guide's clock table states that a clk_sr that stopped
+       while selected or during a switch must stay stopped until an engine
+       reset has lasted 30 clk_lr cycles, as in the stopped trials of the
+       check.
      - Not covered. The stopped trials restart clk_sr only after 64 ns.
    * - C4
      - Power-up with every flop unknown and ``rst_eng_n`` low. ``lr_reset``
@@ -684,7 +684,7 @@ multibin, workload, cap, rate and reset_engine (G4, G5, G7).
        the release and that the first clk_sr edge meets the recovery time
        of the reset synchronizer. Otherwise each is one edge later.
      - Holds
-     - The interface could state each count as the earliest.
+     - The interface states each count as the earliest.
      - ``make check-switch`` stale-request trials (release 50 ps after a
        clk_lr edge, backstop end on the 30th edge), bench run reset_engine
        (restore check, 10 attempts).

@@ -318,9 +318,9 @@ The bounds in edges and clk_fab cycles hold while the selected clock runs.
 With clk_sr stopped in short range, the mux returns to clk_lr about 29 ns
 after ``rst_eng_n`` falls, and the engine reset and the FIFO flush follow
 within about 35 ns. The minimum lengths cover the synchronizers, a clock
-switch back to clk_lr, and the handshake channels, which are reset as a whole: both resets reach both
-ends of every channel through synchronizers, so a reset of one side never
-leaves a toggle with the wrong parity.
+switch back to clk_lr, and the handshake channels, which are reset as a whole:
+both resets reach both ends of every channel through synchronizers, so a reset
+of one side never leaves a toggle with the wrong parity.
 
 Latency and throughput
 ----------------------
