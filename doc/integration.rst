@@ -323,7 +323,12 @@ this needs.
 Status
 ------
 
-The block is not signed off. On the layout of run r10 (commit 8599c2b),
+The block is not signed off. The RTL has two mends since run r10 (finalize's
+overlapped records and the clock mux's backstop; specification, RTL freeze).
+The ports, registers and modes are unchanged, the rate restore after an
+engine reset takes longer (interface, Resets), and the layout of the
+mended RTL, run r11, has not been through sign-off. On the layout of run r10
+(commit 8599c2b),
 ``make signoff`` gives ``SIGNOFF FAIL courser_fft (not signed off): 26
 passed; failed: electrical, record; open: clocks``. ``record`` compared with
 the previous release's figures and was renewed by a recording run of the
