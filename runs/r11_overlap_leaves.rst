@@ -53,3 +53,63 @@ for each of the 12 SRAM clock pins that share a register leaf's tap.
    clock-pin slew at TT on the tree stage's database, estimated on M6
    pins > 30 ps: 71   > 40 ps: 37   > 45 ps: 1
    worst after the far-register buffers: 42.9 ps (u_clock_mux.backstop, clk_lr port buffer)
+
+The tree stage's own report, estimated on M6, long range (short range reads
+the same within 0.5 ps):
+
+.. code-block:: text
+
+   corner     pins    trunk     pads    below  insertion     skew
+   ss         51.7    225.2    187.7    107.3      360.5     60.6
+   tt         37.6    190.0    139.7     87.3      289.2     52.3
+   ff         30.2    174.1    112.6     80.3      254.5     49.8
+
+Hold repair after the tree added 5,355 buffers in the two-corner session
+and 279 in the sessions of each mode at FF (r09: 4,896 and 224), since the
+skew rose from 48.1 to 60.6 ps. After the tree, setup at SS is +0.3 ps and
+hold is met in every mode and corner (+9.3 ps worst, scan_shift at TT). The
+stage took 21 min.
+
+Routing
+-------
+
+The global route converged in four extra rounds in under a minute and kept
+the wide rule on every trunk net, where r09 and the trial on the earlier RTL
+lost it on ``clock_spine_2_out`` and ``clock_drop_10_out`` after 14 to 18
+minutes. After the repair with its parasitics, setup at SS was -0.1 ps on
+one path and hold was met. Detailed routing on eight threads took 57 min at
+a peak of 37.6 GB and left no violation, 582,126 um of wire and 1,044,531
+vias. The route stage took 71 min.
+
+The routed database, before the ECO stage, with the ECO stage's extraction
+and each mode and corner loaded alone in sign-off's order
+(``build/flow/eco/timing``):
+
+.. code-block:: text
+
+   mode         corner   setup_ps        hold_ps
+   long_range   ss           12.2      19.4
+   long_range   ff          217.1      -0.2 (1 endpoint)
+   short_range  ss          281.2      19.4
+   short_range  ff          456.8      -0.2 (1)
+   scan_shift   ss          590.3     -15.6 (1)
+   scan_shift   ff          704.3      -9.5 (4)
+
+r09's routed database had 16 to 21 endpoints at FF down to -13.2 ps. The
+two sign-off misses of r10 are gone before the ECO. On the same extraction
+(an OpenSTA session of its own, long range, not committed), the worst
+clock-pin slew at TT is 45.3 ps against 60 (the clock mux's 28 backstop
+flops on the clk_lr port buffer; five pins over 45 ps, none over 50), and
+one signal pin reads over 290 ps at SS (291.1 ps, limit 320) and none at FF.
+``make check-clock`` on the routed database:
+
+.. code-block:: text
+
+   mode         corner   insertion   skew
+   long_range   ss          353.2 (FAIL)   57.4
+   long_range   tt          288.4          53.8
+   long_range   ff          258.0          54.1
+   short_range  ss          353.6 (FAIL)   57.4
+
+The kept wide rule took 4.8 ps off r10's insertion at SS (357.9); the
+target of 350 ps is still missed by 3.2 ps.
