@@ -118,6 +118,16 @@ in ps.
      - 0 (router), deck passes
      - 107,816 placed (sign-off)
      - 419.04 x 104.76
+   * - r11
+     - 7b43da1, 939d124
+     - synthesis to detailed route with finalize's overlapped records, the mended clock mux and leaves bounded by distance; the first tree's route stopped, the second routed; ECO started
+     - +12.2 (route, flow's extraction, sign-off's order)
+     - 0
+     - -0.2 (1 endpoint; -15.6 at SS in scan_shift, before the ECO)
+     - 0
+     - 0 (router)
+     - 108,941 placed, taps aside (route)
+     - 420.12 x 105.03
 
 .. list-table:: Records
    :header-rows: 1
@@ -136,6 +146,9 @@ in ps.
    * - ``latency_zero_segment.rst``
      - the latency behind the FFT's zero segment, the fixes tried and the one
        in the design
+   * - ``r11_overlap_leaves.rst``
+     - finalize's overlapped records and the mended clock mux from
+       synthesis, with leaves bounded by distance, through routing
    * - ``latency_lane_groups.rst``
      - the latency of a pixel with LANE_GROUPS flagged bins behind a pause,
        and finalize's overlapped records
