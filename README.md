@@ -16,20 +16,35 @@ macros.
 SRAM macros outlined, clock, sample and scan pins on the west edge, AHB-Lite
 and stream pins on the east edge.*
 
-**Status: not signed off.** Main's layout is run r10: the RTL with the flag
-rule on the last segment and the spine clk_eng tree, taken from synthesis
-through routing in run r09 and through the ECO stage, the threshold-swap
-stage, the final stage and sign-off in run r10. `make signoff` at commit
-8599c2b gave `SIGNOFF FAIL courser_fft (not signed off): 26 passed; failed:
-electrical, record; open: clocks`, and of the own checks every one passed
-but `make check-clock` (8 passed, 1 failed). `record` failed because
-`runs/signoff.csv` still held release 1.0's figures; a recording run of the
-same layout and commit (`signoff run signoff/courser_fft.toml --record`, in
-a second checkout beside it) wrote the new figures, which are committed.
-With those figures and the pending rows below, the sign-off run on the same
-layout at commit 300ed88 gave `SIGNOFF OPEN courser_fft (not signed off): 27
-passed; open: clocks, electrical` (45 min). Three items stay open, each in
-`signoff/pending`:
+**Status: not signed off.** Main's RTL has two mends since the last layout
+that sign-off judged: finalize overlaps the records of one round, so a pixel
+with LANE_GROUPS flagged bins meets the latency limit behind the FFT's zero
+segment, and the clock mux's backstop acts only when clk_sr cannot answer
+(specification, RTL freeze). Their layout is run r11, from synthesis, with
+a tree stage whose leaf groups are bounded by distance, an own leaf buffer
+for each SRAM clock pin, and a slew margin in the repairs before detailed
+routing (run record r11). At commit 939d124 it was routed with no router violation, and on the routed
+database, before the ECO stage, r10's two sign-off misses are gone (worst
+clock-pin slew at TT 45.3 ps against 60, and no signal pin over 291.1 ps
+against 320, both on the flow's extraction), setup at SS is +12.2 ps, and
+hold misses on one to four endpoints per mode and corner, by up to 15.6 ps,
+which is what the ECO stage repairs. clk_eng insertion reads 353.2 ps at SS against 350. The ECO stage,
+the final stage, the own checks of a final layout and the sign-off run of
+r11 have not been run to the end.
+
+The last layout with a sign-off verdict is run r10, of the RTL before the
+mends: the RTL with the flag rule on the last segment and the spine clk_eng
+tree, taken from synthesis through routing in run r09 and through the ECO
+stage, the threshold-swap stage, the final stage and sign-off in run r10.
+`make signoff` at commit 8599c2b gave `SIGNOFF FAIL courser_fft (not signed
+off): 26 passed; failed: electrical, record; open: clocks`, and of the own
+checks every one passed but `make check-clock` (8 passed, 1 failed).
+`record` failed because `runs/signoff.csv` still held release 1.0's
+figures; a recording run of the same layout and commit wrote the new
+figures, which are committed. With those figures and the pending rows
+below, the sign-off run on the same layout at commit 300ed88 gave `SIGNOFF
+OPEN courser_fft (not signed off): 27 passed; open: clocks, electrical`.
+Three items stay open on r10, each in `signoff/pending`:
 
 - clk_eng insertion: 357.9 ps at SS against 350 (`make check-clock`); TT
   and FF meet it.
@@ -47,10 +62,13 @@ Release 1.0 (commit c2e8fff, tag `v1.0`, run r08) still builds at its commit.
 It passes the sign-off command (`SIGNOFF PASS courser_fft: 29 passed` in its
 release run) and misses two own targets: clk_eng insertion (451.6 ps at SS)
 and the latency behind the FFT's zero segment (2,646 cycles by the
-specification's table against 2,600), which main now meets (2,564 cycles in
-the bench).
+specification's table against 2,600), which main now meets (2,574 cycles in
+the bench, and 2,589.3 with three groups).
 
 ## Targets and measured results
+
+Rows whose source is r10 are of run r10's layout, whose RTL is older than
+main's; rows whose source is main are of the present RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -82,43 +100,40 @@ the bench).
 Run r10's figures come from `make signoff` at commit 8599c2b in the working
 checkout, whose stages through routing were run r09's (the same input
 content) and whose ECO stage ran in the first pass at 5edfabe (run record
-r10). That is not a clean clone with an empty build folder. After r10 the
-sign-off-order loader and extraction that the ECO and threshold-swap stages share moved
-into `flow/signoff_order.tcl` (the same slack and the same misses as before
-on r10's ECO database in scan_shift at SS, timed once with each version, and the same extraction), so
-at later commits `make signoff` runs those two stages again.
+r10). That is not a clean clone with an empty build folder. Main's RTL and
+tree stage have changed since, so `make signoff` at main builds run r11's
+layout from synthesis.
 
-Cells: 99,523 at synthesis in sign-off's count (99,605 in the flow's),
-93,444 before the flag rule change, and 107,816 placed in the final layout of
-r10, with LANE_GROUPS = 2; the plan assumed about 50,000 and the
+Cells: 100,290 at synthesis in the flow's count on main's RTL (99,605 on
+r10's), and 107,816 placed in the final layout of r10 (sign-off's count),
+108,941 in r11's routed database (taps aside), with LANE_GROUPS = 2; the plan assumed about 50,000 and the
 specification's Size section gives the breakdown. Run records are in
 `runs/`.
 
 ## Open items
 
 - clk_eng insertion is 357.9 ps at SS against 350 on the final layout of
-  run r10 (`clock_insertion` in `signoff/pending`); TT and FF meet it. Four
-  tree designs were tried (run record of the clock attempts). The latest
-  path holds the mux and seven cells, the count that the stage budget
-  allows (physical document, Stage budget), with the trunk on M6 and M7.
-  Global routing took the wide rule off one spine segment for congestion,
-  which cost about 7 ps. Keeping that rule, or faster cells at the drop and
-  the group gate (BUFx12 leaves below the gates gave 2 ps at the tree
-  stage), are the remaining steps. The timing models carry the insertion
-  for the chip's tree.
-- Clock-pin slew at TT: three registers on `clock_leaf_75_out` read 61.7 ps
-  against sign-off's 60 ps (`courser_fft:clocks:slew/*/TT`). The leaf
-  buffer, already of the fastest threshold flavour, drives 31 sinks, one of
-  them the twiddle SRAM's clock pin 33 um away; the routed database before
-  the ECO had 64.5 ps there. The tree stage's leaf clusters take no account
-  of a sink's distance and need a bound on it, then the flow again from the
-  tree stage.
-- Signal slew at FF: 12 loads of one net, `net5474`, read up to 327.3 ps
-  against the SDC's 320 ps (`courser_fft:electrical:slew/*/FF`). Placement's
-  repair gave that net one BUFx10 for 61 loads, and the routed database
-  before the ECO already had 20 pins over, up to 340.3 ps. The
-  threshold-swap stage took the driver to the super-low flavour, which the
-  wire limits; the net needs splitting before routing.
+  run r10 (`clock_insertion` in `signoff/pending`), and 353.2 ps on r11's
+  routed database, where the global route kept the wide rule of every
+  trunk net; TT and FF meet it. Four tree designs were tried (run record of
+  the clock attempts). The latest path holds the mux and seven cells, the
+  count that the stage budget allows (physical document, Stage budget),
+  with the trunk on M6 and M7. Faster cells at the drop and the group gate
+  (BUFx12 leaves below the gates gave 2 ps at the tree stage) are the
+  remaining steps. The timing models carry the insertion for the chip's
+  tree.
+- Clock-pin slew at TT on r10: three registers on `clock_leaf_75_out` read
+  61.7 ps against sign-off's 60 ps (`courser_fft:clocks:slew/*/TT`); the
+  leaf also carried the twiddle SRAM's clock pin 33 um away. The tree stage
+  now splits every leaf group to at most 40 um and gives each SRAM clock pin
+  a leaf of its own, and r11's routed database reads 45.3 ps at worst. The
+  row stays until sign-off runs on r11's final layout.
+- Signal slew at FF on r10: 12 loads of one net, `net5474`, read up to
+  327.3 ps against the SDC's 320 ps (`courser_fft:electrical:slew/*/FF`),
+  one BUFx10 for 61 loads from placement's repair. The repairs before
+  detailed routing now keep a 15% slew margin, and r11's routed database
+  has no signal pin over 291.1 ps. The row stays until sign-off runs on
+  r11's final layout.
 - Hold after routing is closed by the ECO stage, which repairs hold on the
   extracted layout to a margin of 8 ps, repairs setup at SS by sizing, and
   then routes the whole block again (routing only the changed nets failed
@@ -134,12 +149,13 @@ specification's Size section gives the breakdown. Run records are in
   routing does has not been measured, because a second detailed route needs
   35 to 37 GB of this machine's 47 GB and could not run beside the sign-off
   runs; r09's record keeps its route stamp and database hash for that.
-- Run time. r09's stages took 5 min (synthesis), 3, 2 and 18 min
-  (floorplan, global placement, placement), 21 min (tree) and 85 min (route,
-  of which 18 min global and 51 min detailed, at a peak of 37 GB). In run
-  r10 the ECO stage took 92 min, the threshold-swap stage 15 min, the final
-  stage 8 min, and the sign-off run 53 min, beside the own checks. The
-  routers' memory leaves no room for more than eight threads here.
+- Run time. r11's stages took 5.6 min (synthesis), 3.1, 4.5 and 24.9 min
+  (floorplan, global placement, placement, beside other simulation work),
+  21 min (tree) and 71 min (route, of which under a minute global and 57
+  min detailed, at a peak of 37.6 GB). In run r10 the ECO stage took 92
+  min, the threshold-swap stage 15 min, the final stage 8 min, and the
+  sign-off run 53 min, beside the own checks. The routers' memory leaves no
+  room for more than eight threads here.
 - Known weaknesses of the tests: three drawn mutants survive the bench, one
   of 30 and two of 20. None of them changes an output, although the sign-off
   proof does not settle them in its time. Mutant 29 negates a Booth digit of
