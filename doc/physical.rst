@@ -422,12 +422,18 @@ Construction
    region. A gate or copy with more than 100 flops is ``ICGx8DC_ASAP7_75t_SL``.
 #. The leaves of the scan-enable tree are built again on this placement,
    with the gates and their copies among their loads (section Scan chains).
-#. Each tap and gate drives BUFx16f leaf buffers directly, one for every 32
-   sinks cut by place, so every register has two cells between it and its
-   drop, a tap or gate and a leaf buffer. The tree builder's trees put a
-   level of their own between the tap and the leaves.
-#. Each SRAM clock pin joins the leaf of its own flops whose buffer is
-   nearest.
+#. Each tap and gate drives BUFx16f leaf buffers directly, one for every
+   group of at most 32 sinks cut by place, and each group is cut again
+   until its sinks span at most 40 um (half perimeter), so every register
+   has two cells between it and its drop, a tap or gate and a leaf buffer.
+   A gate whose sinks fit one group drives them itself. The tree builder's
+   trees put a level of their own between the tap and the leaves. In run
+   r10 a leaf of 31 sinks without the span bound, with an SRAM clock pin
+   33 um away, read 61.7 ps of clock slew at TT against 60.
+#. Each SRAM clock pin gets a BUFx16f leaf of its own beside it, on the tap
+   or gate that drives the nearest leaf of its flops, so it stays at their
+   depth. The FIFO's clk_fab read clock joins the nearest leaf of the
+   clk_fab tree.
 #. The west columns are earlier than the east ones by their share of the
    spine. Their taps get BUFx2 padding in front of their inputs until their
    latest sink is within 30 ps of the latest sink behind an unpadded tap,
@@ -435,7 +441,9 @@ Construction
    path.
 
 In run r09 the tree has 76 taps, 280 padding buffers, 739 leaf buffers and
-1,115 buffers and gates below the mux for 16,372 sinks.
+1,115 buffers and gates below the mux for 16,372 sinks. In run r11, with
+the span bound and the SRAM leaves, it has 78 taps, 331 padding buffers and
+804 leaf buffers, 1,245 buffers and gates below the mux for 16,470 sinks.
 
 .. list-table:: clk_eng after the tree and repair, run r09, estimated wires (ps)
    :header-rows: 1
@@ -796,7 +804,8 @@ Running the flow
      - Through global placement with the chains stitched, then the checks
      - ``build/flow/place/3_1_global_place.odb``
    * - ``make place``
-     - Timing-driven placement, repair, legal placement
+     - Timing-driven placement, repair with a 15% slew margin (as in the
+       tree and route stages), legal placement
      - ``build/flow/place/3_place.odb``
    * - ``make cts``
      - Clock tree, repair after the tree, shift hold repair, clock and timing
