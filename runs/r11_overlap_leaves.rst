@@ -113,3 +113,30 @@ one signal pin reads over 290 ps at SS (291.1 ps, limit 320) and none at FF.
 
 The kept wide rule took 4.8 ps off r10's insertion at SS (357.9); the
 target of 350 ps is still missed by 3.2 ps.
+
+ECO stage
+---------
+
+``make eco`` on the routed database (``build/flow/reports/eco_timing.txt``):
+
+.. code-block:: text
+
+   Cells added: hold long_range 102, hold short_range 2, hold scan_shift 19,
+   setup 0, slow_hold 0; resized by the setup repair: 4 (long_range)
+   Nets with changed pins: 251, every signal net routed again, violations left: 0
+   Run time: 83 min
+
+Each hold repair ended at the 8 ps margin (``Hold repair call 1 in
+long_range: worst hold slack 8.0 ps``), and the setup repair at SS left
++20.8 ps in long_range, on its estimated wires for the new nets. Detailed
+routing of the whole block again took about 57 min on eight threads and
+left no violation.
+
+Not done in this run
+--------------------
+
+The threshold-swap stage was started and stopped unfinished, and the final
+stage, the own checks of a final layout, the sign-off run, the hand-off
+views, the layout picture and the timing models were not run. Whether the
+ECO's new routing took hold back below zero, as it did by up to 1.2 ps in
+r10, is not known until the final stage's timing and sign-off.

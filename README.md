@@ -20,17 +20,19 @@ and stream pins on the east edge.*
 that sign-off judged: finalize overlaps the records of one round, so a pixel
 with LANE_GROUPS flagged bins meets the latency limit behind the FFT's zero
 segment, and the clock mux's backstop acts only when clk_sr cannot answer
-(specification, RTL freeze). Their layout is run r11, from synthesis, with
-a tree stage whose leaf groups are bounded by distance, an own leaf buffer
-for each SRAM clock pin, and a slew margin in the repairs before detailed
-routing (run record r11). At commit 939d124 it was routed with no router violation, and on the routed
-database, before the ECO stage, r10's two sign-off misses are gone (worst
-clock-pin slew at TT 45.3 ps against 60, and no signal pin over 291.1 ps
-against 320, both on the flow's extraction), setup at SS is +12.2 ps, and
-hold misses on one to four endpoints per mode and corner, by up to 15.6 ps,
-which is what the ECO stage repairs. clk_eng insertion reads 353.2 ps at SS against 350. The ECO stage,
-the final stage, the own checks of a final layout and the sign-off run of
-r11 have not been run to the end.
+(specification, RTL freeze). Their layout is run r11, from synthesis, with a
+tree stage whose leaf groups are bounded by distance, an own leaf buffer for
+each SRAM clock pin, and a slew margin in the repairs before detailed routing
+(run record r11). At commit 939d124 it was routed with no router violation.
+On the routed database, before the ECO stage, r10's two sign-off misses are
+gone (worst clock-pin slew at TT 45.3 ps against 60, and no signal pin over
+291.1 ps against 320, both on the flow's extraction), setup at SS is +12.2
+ps, hold misses on one to four endpoints per mode and corner by up to 15.6
+ps, and clk_eng insertion reads 353.2 ps at SS against 350. The ECO stage
+then repaired hold to its 8 ps margin in every mode with 123 buffers and
+routed the block again with no violation. The threshold-swap stage, the
+final stage, the own checks of a final layout and the sign-off run of r11
+have not been run to the end.
 
 The last layout with a sign-off verdict is run r10, of the RTL before the
 mends: the RTL with the flag rule on the last segment and the spine clk_eng
