@@ -132,11 +132,18 @@ long_range: worst hold slack 8.0 ps``), and the setup repair at SS left
 routing of the whole block again took about 57 min on eight threads and
 left no violation.
 
+Threshold swaps
+---------------
+
+``make vt_swap`` timed the ECO stage's database in every mode at every
+corner, each loaded alone in sign-off's order on its own extraction, and
+found no path below its 3 ps hold margin and no pin over its slew limit, so
+it swapped nothing (6 min, ``build/flow/reports/vt_swap.txt``). On r10's ECO
+database the same stage had found sign-off's three misses.
+
 Not done in this run
 --------------------
 
-The threshold-swap stage was started and stopped unfinished, and the final
-stage, the own checks of a final layout, the sign-off run, the hand-off
-views, the layout picture and the timing models were not run. Whether the
-ECO's new routing took hold back below zero, as it did by up to 1.2 ps in
-r10, is not known until the final stage's timing and sign-off.
+The final stage was started and stopped unfinished. The own checks of a
+final layout, the sign-off run, the hand-off views, the layout picture and
+the timing models were not run.

@@ -30,9 +30,11 @@ gone (worst clock-pin slew at TT 45.3 ps against 60, and no signal pin over
 ps, hold misses on one to four endpoints per mode and corner by up to 15.6
 ps, and clk_eng insertion reads 353.2 ps at SS against 350. The ECO stage
 then repaired hold to its 8 ps margin in every mode with 123 buffers and
-routed the block again with no violation. The threshold-swap stage, the
-final stage, the own checks of a final layout and the sign-off run of r11
-have not been run to the end.
+routed the block again with no violation, and the threshold-swap stage,
+timing every mode and corner in sign-off's order on its own extraction,
+found no hold path below 3 ps and no pin over its slew limit. The final
+stage, the own checks of a final layout and the sign-off run of r11 have
+not been run to the end.
 
 The last layout with a sign-off verdict is run r10, of the RTL before the
 mends: the RTL with the flag rule on the last segment and the spine clk_eng
