@@ -120,7 +120,7 @@ in ps.
      - 419.04 x 104.76
    * - r11
      - 7b43da1, 939d124
-     - synthesis to the ECO stage with finalize's overlapped records, the mended clock mux and leaves bounded by distance; the first tree's route stopped, the second routed; ECO 123 hold buffers, every net routed again; threshold-swap stage found nothing to swap
+     - synthesis to the ECO stage with finalize's overlapped records, the mended clock mux and leaves bounded by distance; the first tree's route stopped, the second routed; ECO 123 hold buffers, every net routed again; threshold-swap stage found nothing to swap; final stage +15.5 ps setup at SS, +3.6 ps hold at FF (flow's extraction)
      - +12.2 (route, flow's extraction, sign-off's order)
      - 0
      - -0.2 (1 endpoint; -15.6 at SS in scan_shift, before the ECO)

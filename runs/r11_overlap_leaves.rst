@@ -141,9 +141,26 @@ found no path below its 3 ps hold margin and no pin over its slew limit, so
 it swapped nothing (6 min, ``build/flow/reports/vt_swap.txt``). On r10's ECO
 database the same stage had found sign-off's three misses.
 
+Final stage
+-----------
+
+``make final`` wrote the GDS and timed the final layout in every mode at
+every corner (``build/flow/reports/final_timing_summary.txt``, the flow's
+extraction):
+
+.. code-block:: text
+
+   mode         corner   setup_ps    hold_ps  setup_n   hold_n
+   long_range   ss           15.5       19.9        0        0
+   long_range   tt          170.6        4.0        0        0
+   long_range   ff          220.0        3.6        0        0
+   short_range  ss          284.8       19.3        0        0
+   short_range  ff          454.1        3.6        0        0
+   scan_shift   ss          590.7        9.9        0        0
+   scan_shift   ff          704.8        3.6        0        0
+
 Not done in this run
 --------------------
 
-The final stage was started and stopped unfinished. The own checks of a
-final layout, the sign-off run, the hand-off views, the layout picture and
-the timing models were not run.
+The own checks of the final layout, the sign-off run, the hand-off views,
+the layout picture and the timing models were not run.

@@ -33,8 +33,9 @@ then repaired hold to its 8 ps margin in every mode with 123 buffers and
 routed the block again with no violation, and the threshold-swap stage,
 timing every mode and corner in sign-off's order on its own extraction,
 found no hold path below 3 ps and no pin over its slew limit. The final
-stage, the own checks of a final layout and the sign-off run of r11 have
-not been run to the end.
+stage's timing of the final layout meets setup (+15.5 ps at SS) and hold
+(+3.6 ps at FF) in every mode and corner. The own checks of the final
+layout and the sign-off run of r11 have not been run.
 
 The last layout with a sign-off verdict is run r10, of the RTL before the
 mends: the RTL with the flag rule on the last segment and the spine clk_eng
