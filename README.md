@@ -11,8 +11,8 @@ macros.
 
 ![Layout of courser_fft](doc/images/layout.png)
 
-*Final layout of run r10 (commit 8599c2b), drawn by `make picture`:
-419.0 x 104.8 um, placed standard cells shaded (fillers left out), the 12
+*Final layout of run r11 (flow stages as at commit 939d124, RTL of 7b43da1;
+not through sign-off), drawn by `make picture`: 420.1 x 105.0 um, placed standard cells shaded (fillers left out), the 12
 SRAM macros outlined, clock, sample and scan pins on the west edge, AHB-Lite
 and stream pins on the east edge.*
 
