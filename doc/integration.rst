@@ -2,10 +2,10 @@ Integration notes
 =================
 
 These notes are for the engineer who places ``courser_fft`` in the quadrant
-column of the lidar SoC. The block is one flat hardened level, 419.04 x
-104.76 um, with 12 SRAM macros inside, so the chip sees only its pins, its
-supply straps and its views. The layout of record is run r10 (commit
-8599c2b), and every figure below names the run that made it. The
+column of the lidar SoC. The block is one flat hardened level, 420.12 x
+105.03 um, with 12 SRAM macros inside, so the chip sees only its pins, its
+supply straps and its views. The layout of record is run r11 (commit
+72e0d57), and every figure below names the run that made it. The
 views are rebuilt from each new layout. Release 1.0 (run r08) was
 411.48 x 102.87 um, with the same pins, modes and constraints.
 
@@ -194,7 +194,8 @@ Power
 
 The block has one supply pin of each net, VDD and VSS, made of its M7 straps:
 0.544 um wide, 10.8 um apart on each net, 39 of each, from y = 2.151 to
-102.609 um (run r10; 38 of each up to 100.719 um in runs r05 to r08). They alternate from the west, VSS first, and
+102.879 um (run r11; 38 of each up to 100.719 um in release 1.0). They
+alternate from the west, VSS first, and
 :doc:`pins` gives each one's position. The chip grid should drop onto every
 strap from M8. Below M7 the grid has M5 and M6 straps at 5.4 um and the rails
 on M1 and M2, and the 64x21 banks have M5 straps of their own at 1.08 um
@@ -222,9 +223,9 @@ Sign-off's power and drop analysis takes the macros' power from this model.
      - 2
      - 1
 
-Sign-off of run r10 gives 130.6 mW on the workload and a static drop of
-1.31% at worst, within the 3% budget, with the banks' own straps (r08:
-134.2 mW, 1.52% on VDD and 1.37% on VSS). Sign-off of
+Sign-off of run r11 gives 118.0 mW on the workload and a static drop of
+1.08% on VDD and 1.02% on VSS, within the 3% budget, with the banks' own
+straps (release 1.0: 134.2 mW, 1.52% and 1.37%). Sign-off of
 run r03, without them, gave 3.41% on VDD and 3.45% on VSS at the two banks.
 These figures rest on the macros' typical-only views and are estimates. The
 chip's own drop down to the M7 straps comes on top.
@@ -258,27 +259,29 @@ at the corner being timed.
 
 .. include:: model_table.rst
 
-The figures above are those of run r10 (commit 8599c2b). A clock pin's
+The figures above are those of run r11 (commit 72e0d57). A clock pin's
 insertion is its delay to the block's registers and macros. On clk_lr at SS it
-runs from 34.7 ps at the clock mux's own registers, which take the clock ahead
-of the mux, to 325.0 ps at the latest clock pin. The models carry no derate
-(below); ``make check-clock`` reads 357.9 ps for the same tree with the
-block's 5% derates. In long_range clk_sr reaches only the mux's seven
-registers on its side, 27.9 to 31.8 ps after its pin at SS, and the models
-show clk_lr's tree just as short in the other two modes (34.7 to 41.0 ps).
-clk_fab reaches its registers 187.0 to 319.1 ps after the pin at SS, and
-clk_scan 197.8 to 329.4 ps. Every arc of the models is on the rising edge.
-The falling edge arrives later, up to 372.5 ps on clk_lr at SS, and no arc
+runs from 39.5 ps at the clock mux's own registers, which take the clock ahead
+of the mux, to 323.1 ps at the latest clock pin. The models carry no derate
+(below) and no driver on the clock pin. ``make check-clock`` times the same
+tree with the block's 5% derates and the ``BUFx4_ASAP7_75t_R`` driver that
+the modes put on every input, and reads 355.5 ps. In long_range clk_sr
+reaches only the mux's ten registers on its side, 29.1 to 33.7 ps after its
+pin at SS, and the models show clk_lr's tree almost as short in the other two
+modes (39.4 to 50.1 ps).
+clk_fab reaches its registers 273.7 to 324.2 ps after the pin at SS, and
+clk_scan 258.9 to 334.9 ps. Every arc of the models is on the rising edge.
+The falling edge arrives later, up to 372.2 ps on clk_lr at SS, and no arc
 uses it. Release 1.0's models (run r08, with the H-tree) gave 420.4 ps on
 clk_lr at SS.
 
 Hold at the pins is large because the port registers see the clock long after
 the pin while data from the pin reach them quickly. At SS a sample input must
-be held 225.0 ps after the clk_lr edge at the pin, with 56.5 ps of setup
+be held 230.6 ps after the clk_lr edge at the pin, with 63.8 ps of setup
 before it. The chip's tree should therefore deliver the block's clock pins
 about one insertion ahead of the registers that drive and take its ports.
 Seen from registers clocked that much later, the hold requirement and the
-clock to output (up to 446.1 ps on ``sample_ready`` at SS) both shrink by the
+clock to output (up to 467.5 ps on ``sample_ready`` at SS) both shrink by the
 same amount, which is how the block's own budgets count.
 
 The arcs listed under each table belong to paths that the chip should not
@@ -293,8 +296,9 @@ The models carry no derate, because ``write_timing_model`` leaves
 ``set_timing_derate`` out of every arc. This was tried on the netlist and
 SPEF of run r06 in long_range at SS. With the derates set to 0.5 and 1.5 the
 written model did not change, while OpenSTA's own clock latency report scaled
-with them. With the mode's derates that report gives 33.3 to 439.1 ps on
-clk_lr, exactly 0.95 and 1.05 times the model's insertion. The chip's timing
+with them. On run r11's final layout, with the mode's derates and no
+driving cell, that report gives 37.5 to 339.2 ps on clk_lr at SS, which is
+0.95 and 1.05 times the model's insertion. The chip's timing
 must therefore apply derates of its own to the models' arcs, at least the 5%
 early and late on cells and nets that the block's modes use.
 
@@ -306,7 +310,7 @@ so does the run-time copy of the kit's sequential views that the models are
 written with.
 
 The SRAM macros have a typical view only, which every corner reads with a 10%
-derate. No port path of the r10 models starts or ends at a macro, and the
+derate. No port path of the r11 models starts or ends at a macro, and the
 header comment of each model says so. A model of a later layout where some
 port path does is marked there as an estimate, and so is its column of the
 tables above. The insertion arcs still take the load of the SRAM clock pins at
@@ -323,46 +327,51 @@ this needs.
 Status
 ------
 
-The block is not signed off. The RTL has two mends since run r10 (finalize's
-overlapped records and the clock mux's backstop; specification, RTL freeze).
-The ports, registers and modes are unchanged, the rate restore after an
-engine reset takes longer (interface, Resets), and the layout of the
-mended RTL, run r11, has not been through sign-off. On the layout of run r10
-(commit 8599c2b),
-``make signoff`` gives ``SIGNOFF FAIL courser_fft (not signed off): 26
-passed; failed: electrical, record; open: clocks``. ``record`` compared with
-the previous release's figures and was renewed by a recording run of the
-same layout, after which the sign-off run at commit 300ed88 gives ``SIGNOFF
-OPEN courser_fft (not signed off): 27 passed; open: clocks, electrical``; ``electrical`` is one net at FF whose 12 loads see up to 327.3 ps
-against the SDC's 320 ps; ``clocks`` is three clock pins at 61.7 ps against
-60 ps at TT; and the project's own clk_eng check reads 357.9 ps at SS
-against 350. Each is listed as open with its cause. Release 1.0 (commit
-c2e8fff, run r08) passed the sign-off command and its release run, on the
-older tree and RTL. The ports, modes and constraints are the same in both.
+The block is not signed off. Run r11 (commit 72e0d57) is a layout of the
+RTL with the two mends since run r10, finalize's overlapped records and the
+clock mux's backstop (specification, RTL freeze). The ports, registers and
+modes are unchanged, and the rate restore after an engine reset takes longer
+(interface, Resets).
+
+On the layout of run r11, ``make signoff`` at commit 72e0d57 gives ``SIGNOFF
+FAIL courser_fft (not signed off): 26 passed; failed: clocks, electrical,
+record``. Every check of the sign-off command passes on this layout, and the
+three fails are bookkeeping. ``clocks`` and ``electrical`` still carry pending
+rows for run r10's clock-pin slew at TT and signal slew at FF, which no longer
+fail, and the command fails a pending row that matches no failure. ``record``
+compared the run with the figures recorded for run r10, and two of them moved
+by more than their tolerance (1,202 excepted endpoints against 1,184, and
+118.0 mW against 130.6 mW). Of the project's own checks in ``make signoff``,
+eight pass and ``check-clock`` fails, because clk_eng insertion at SS is
+355.5 ps in long_range and 356.0 ps in short_range against 350. Release 1.0
+(commit c2e8fff, run r08) passed the sign-off command and its release run, on
+the older tree and RTL. The ports, modes and constraints are the same in both.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Standing, run r10
+     - Standing, run r11
    * - Setup, every mode and corner
-     - passes, +15.0 ps worst (long_range, SS)
+     - passes, +15.5 ps worst (long_range, SS)
    * - Hold, every mode and corner
-     - passes, +4.2 ps worst (FF)
-   * - Slew, capacitance and fanout on every pin
-     - slew fails at FF on one net (12 loads, up to 327.3 ps against 320);
-       capacitance and fanout pass
+     - passes, +3.6 ps worst (FF)
+   * - Slew and capacitance on every pin
+     - pass, slew up to 309.4 ps against 320 (SS). Fanout has no limit in
+       the Liberty views or the SDC, so it is not checked.
    * - Clock structure and clock-pin slew
-     - structure passes; three clock pins at 61.7 ps against 60 at TT
+     - pass, clock-pin slew up to 45.3 ps against 60 (TT)
    * - clk_eng insertion (own check)
-     - 357.9 ps at SS against 350; TT and FF pass
+     - 355.5 ps at SS against 350 (356.0 in short_range). TT (up to
+       290.8 ps) and FF (up to 260.5 ps) pass, and skew is at most 53.1 ps
+       against 80.
    * - DRC, LVS, routing, RTL against the netlist, equivalence, gate-level
        simulation
      - pass
    * - Static IR drop
-     - passes, an estimate (typical-only SRAM views)
+     - passes, 1.08% at worst, an estimate (typical-only SRAM views)
    * - Power
-     - estimate (typical-only SRAM views)
+     - 118.0 mW on the workload, an estimate (typical-only SRAM views)
    * - Timing models
      - written from the flow's extraction with the platform's rules, not
        sign-off's. They describe the layout that sign-off timed but are not
@@ -440,8 +449,8 @@ missing or has a line it cannot read, if a model has no cell ``courser_fft``,
 or if a group that the mode times has no setup, hold or clock-to-output arc at
 some corner. ``make check-model-table`` runs it on the models and then on a
 copy of them with ``tests/cases/handoff/model_no_sample_setup.lib`` as the
-long_range TT model, which must fail as follows. On the r10 models both steps
-behave as expected (``make signoff`` at commit 8599c2b).
+long_range TT model, which must fail as follows. On the r11 models both steps
+behave as expected (``make signoff`` at commit 72e0d57).
 
 .. code-block:: text
 
@@ -477,10 +486,10 @@ is linked against LEF alone.
      - the GDS
      - one top cell, ``courser_fft``, within the abstract's outline
 
-On the views of run r10 every step passes, as on those of runs r03, r05, r06
-and r08. The abstract, the nine models and the database load in OpenROAD, and
-the netlist with supply pins links with 113,226 instances (run r10; 108,347
-in r08) and no open supply pin. Each SDC
+On the views of run r11 every step passes, as on those of runs r03, r05, r06,
+r08 and r10. The abstract, the nine models and the database load in OpenROAD,
+and the netlist with supply pins links with 114,500 instances (run r11;
+108,347 in release 1.0) and no open supply pin. Each SDC
 reads on the final netlist, and the SPEF on it, without a warning. Each rate
 mode's models have 61 arcs on the engine clock and 190 on clk_fab, and each
 scan_shift model 24 on clk_scan.
@@ -584,10 +593,7 @@ It cannot show the following:
 - The scan path, because ``test_mode`` and ``scan_en`` are held low. The scan
   shift test covers it.
 
-``make signoff`` on run r10 (commit 8599c2b) passed the same test on its
-final netlist with seeds 1 to 4; the table below is run r08's.
-
-.. list-table:: Clock switching on the final netlist of run r08 (commit 3143399), from ``make signoff``
+.. list-table:: Clock switching on the final netlist of run r11 (commit 72e0d57), from ``make signoff``
    :header-rows: 1
 
    * - Seed
@@ -598,40 +604,42 @@ final netlist with seeds 1 to 4; the table below is run r08's.
      - Run time (s)
      - Result
    * - 1
-     - 232,087
+     - 235,716
      - 417, 417
-     - 79, 79
-     - 158
-     - 22
+     - 83, 83
+     - 166
+     - 27
      - pass
    * - 2
-     - 235,640
+     - 228,855
      - 417, 417
-     - 81, 81
-     - 162
-     - 21
-     - pass
-   * - 3
-     - 245,993
-     - 417, 417
-     - 87, 87
-     - 174
+     - 80, 80
+     - 160
      - 25
      - pass
-   * - 4
-     - 237,084
+   * - 3
+     - 240,865
      - 417, 417
-     - 81, 81
-     - 162
-     - 19
+     - 86, 86
+     - 172
+     - 26
+     - pass
+   * - 4
+     - 224,106
+     - 417, 417
+     - 77, 77
+     - 154
+     - 25
      - pass
 
-Every figure equals that of the RTL run with the same seed, and the final
-netlists of runs r05 and r06 gave the same figures. The Verilator build of the netlist
-takes a few minutes and is skipped when the netlist has not changed.
+Every figure equals that of the RTL run of the same commit with the same seed,
+which ``make signoff`` also runs, as it did on the final netlists of runs r05,
+r06 and r08. The table above comes from an earlier RTL and bench, so its
+figures differ. The Verilator build of the netlist takes a few minutes and is
+skipped when the netlist has not changed.
 
-The check was seen to fail on a copy of the same netlist in which the tie
-cell on the SE pin of the clk_lr gate (``u_clock_mux.u_gate_lr_7846``) was
+The check was seen to fail on a copy of run r05's final netlist in which the
+tie cell on the SE pin of the clk_lr gate (``u_clock_mux.u_gate_lr_7846``) was
 made a TIEHI, so the gate never closes. Seed 1 reported clk_eng low phases
 down to 1 ps and 44,359 source changes each way, received the records of 44
 of 46 pixels and ended in FAIL. It also fails on a netlist cut short (syntax error in the
@@ -697,11 +705,12 @@ Known weaknesses
 ----------------
 
 - Static IR drop and power rest on typical-only SRAM views.
-- clk_eng insertion is 357.9 ps at SS against the plan's 350 ps (run r10;
+- clk_eng insertion is 355.5 ps at SS against the plan's 350 ps (run r11;
   451.6 ps in release 1.0). The models carry it, so the chip's clock tree
   must allow for it.
-- Sign-off's electrical and clock-slew checks fail on run r10 by small
-  margins (one net at FF, three clock pins at TT; see Status).
+- Sign-off of run r11 fails on bookkeeping alone, because the pending rows
+  of run r10's slew misses match no failure and the recorded figures are run
+  r10's (see Status).
 - The timing models carry none of the block's derates (see `Timing views`_).
 - The timing models hold scalar setup and hold values, so they do not follow
   the slew at the chip's input pins, and they come from the flow's
