@@ -18,8 +18,12 @@ sizing in the ECO stage. r08 passes the sign-off command and is release
 with the flag rule on the last segment and the spine tree from synthesis
 through routing, on a die of 419.04 x 104.76 um, and run r10 carries r09's
 route through the ECO stage, the threshold-swap stage, the final stage and
-sign-off. Figures for the outline below are r05's to r08's unless they name
-r09 or r10.
+sign-off. Run r11 is the layout of record. It takes the RTL with finalize's
+overlapped records and the mended clock mux from synthesis to sign-off, on a
+die of 420.12 x 105.03 um, with the tree's leaves bounded to 40 um, a leaf
+buffer for each SRAM clock pin and a 15% slew margin in the repairs before
+detailed routing. Figures for the outline below are r05's to r08's unless
+they name a later run.
 
 Outline
 -------
@@ -190,7 +194,8 @@ own, with M5 straps of both nets at a pitch of 1.08 um (five of each net
 across a bank), tied to the M4 bars below and to the core's M6 straps above.
 On the layouts of runs r06 and r08 sign-off gives 1.52% on VDD and 1.37% on VSS (r05:
 1.51% and 1.36%), at their worst at a clock buffer at (125.3, 18.1) um
-between the pixel buffers.
+between the pixel buffers. On run r11's layout it gives 1.08% on VDD, at a
+clock tap at (237.9, 27.8) um, and 1.02% on VSS.
 The drop rests on the typical-only SRAM views and is an estimate.
 
 Taps are the platform's TAPCELL, every 25 um and at both ends of every row
@@ -281,9 +286,11 @@ below the mux, which is seven cells at 30 ps, so the path can hold the mux
 and seven cells: four spine repeaters, a drop, a tap or gate and a leaf
 buffer. The path of run r09 has exactly that and reads 357.2 ps on the tree
 stage's estimate, 7 ps of it over the budget in the cells alone (table
-below). The committed tree of run r08 had eleven cells on this path, nine
-of them below the mux at 21 to 38 ps each, with a padding buffer and the tree
-builder's two levels below a gate (clock attempts run record, attempt 4).
+below). The latest sink at SS on run r11's final layout has the same cells
+and reads 355.5 ps extracted. The committed tree of run r08 had eleven cells
+on this path, nine of them below the mux at 21 to 38 ps each, with a padding
+buffer and the tree builder's two levels below a gate (clock attempts run
+record, attempt 4).
 
 .. list-table:: Latest sink at SS, long range, run r09 after the tree (estimated wires on M6)
    :header-rows: 1
@@ -519,10 +526,13 @@ in long range (358.4 ps at SS in short range), with skew of 49.8 to 65.0
 ps, so the tree stage's estimate on M6 predicts the extracted figure within
 1 ps. Global routing took the wide rule off one spine segment for
 congestion, and that segment's wire reads 26.1 ps against 19.0 estimated.
-The item stays open in ``signoff/pending`` at 358.0 ps. The earlier trees are recorded in the clock attempts run record:
-the spine of run r03 (458.8 ps at SS on the M5 estimate), the H-tree of
-runs r05 to r08 (453.8 ps on the M5 estimate, 411.4 ps on the M6 estimate,
-and 451.6 ps extracted in run r08), and the steps of attempt 4.
+In run r11 the tree stage estimates 360.5 ps at SS with 60.6 ps of skew,
+and the routed database, where global routing kept the wide rule on every
+trunk net, reads 353.2 ps. The item stays open in ``signoff/pending``. The
+earlier trees are recorded in the clock attempts run record: the spine of
+run r03 (458.8 ps at SS on the M5 estimate), the H-tree of runs r05 to r08
+(453.8 ps on the M5 estimate, 411.4 ps on the M6 estimate, and 451.6 ps
+extracted in run r08), and the steps of attempt 4.
 
 Timing
 ------
@@ -547,7 +557,7 @@ Placement and the tree use estimated wires, the global route its own
 parasitics, and the final layout the flow's extraction with the platform's
 rules (``extract_parasitics``), which is not sign-off's.
 
-.. list-table:: Timing by stage, runs r09 (tree, route) and r10 (final layout), worst slack (ps, failing endpoints in parentheses)
+.. list-table:: Timing by stage, run r11, worst slack (ps, failing endpoints in parentheses)
    :header-rows: 1
 
    * - Stage
@@ -556,52 +566,55 @@ rules (``extract_parasitics``), which is not sign-off's.
      - Hold (FF)
    * - Tree and repair
      - long_range
-     - +0.9
+     - +0.3
      - +10.0
    * - Tree and repair
      - short_range
-     - +242.7
+     - +258.8
      - +10.0
    * - Tree and repair
      - scan_shift
-     - +542.7
-     - +10.0; -17.4 (3) at SS
+     - +556.3
+     - +10.0; +9.3 at TT
    * - Routed, before the ECO
      - long_range
-     - +14.7
-     - -13.2 (16)
+     - +12.2
+     - -0.2 (1)
    * - Routed, before the ECO
      - short_range
-     - +276.9
-     - -13.2 (16)
+     - +281.2
+     - -0.2 (1)
    * - Routed, before the ECO
      - scan_shift
-     - +565.8
-     - -13.2 (21); -20.4 (4) at SS
+     - +590.3
+     - -9.5 (4); -15.6 (1) at SS
    * - Final layout, after the ECO and the swaps
      - long_range
-     - +15.0
-     - +4.2
+     - +15.5
+     - +3.6
    * - Final layout, after the ECO and the swaps
      - short_range
-     - +269.2
-     - +4.2
+     - +284.8
+     - +3.6
    * - Final layout, after the ECO and the swaps
      - scan_shift
-     - +563.9
-     - +4.2
+     - +590.7
+     - +3.6
 
-The tree stage estimates wires, the routed layout is timed on the ECO stage's
-extraction, and the final layout on the final stage's. Hold that met by
-10 ps after the tree is lost in routing, by up to 23.2 ps at FF. The ECO
-stage mends it on the extracted layout, with 181 buffers in run r10 (527 in
-r08, on the H-tree). In run r10 the ECO stage's routing of the whole block
-took 9.2 ps back from two SRAM write-data paths at FF, and the threshold
-swaps that follow it mend such small misses (below). In run r08, on the
-earlier tree, the same stages gave +21.0 ps of setup at SS and +5.0 ps of
-hold at FF in sign-off. The repair after global routing covers long_range
-only, in a two-corner session, and the global route's parasitics are far
-from the routed ones on these short paths.
+The tree stage estimates wires, the routed layout is timed on the ECO
+stage's extraction, and the final layout on the final stage's. Hold that met
+by 10 ps after the tree is lost in routing, by up to 19.5 ps at FF in run
+r11 (23.2 ps in r09). The ECO stage mends it on the extracted layout, with
+123 buffers in run r11 (181 in r10, 527 in r08 on the H-tree). In run r10
+the ECO stage's routing of the whole block took 9.2 ps back from two SRAM
+write-data paths at FF, and the threshold swaps that follow it mend such
+small misses (below). In run r11 the worst hold slack at FF on the final
+layout is 3.6 ps, on an SRAM write-data path too, so the swaps had nothing
+to mend. Sign-off gives +15.5 ps of setup at SS and +3.6 ps of hold at FF on
+run r11's layout (r08, on the earlier tree, +21.0 and +5.0 ps). The repair
+after global routing covers long_range only, in a two-corner session, and
+the global route's parasitics are far from the routed ones on these short
+paths.
 
 The ECO stage (``flow/eco.tcl``) works on the routed database, and the final
 stage reads its output. It extracts the layout, times every mode at SS and FF
@@ -640,7 +653,9 @@ limit goes one flavour faster, if every hold path through it keeps 10 ps at
 every corner in every mode. The flavours share their layout but for the
 threshold layers, so no wire changes and nothing is routed again. In r10 the
 stage found exactly sign-off's misses with sign-off's figures, and swapped
-three cells to the regular flavour and three to the super-low one. It writes
+three cells to the regular flavour and three to the super-low one. In r11 it
+found no hold path below 3 ps and no pin over its slew limit in any mode or
+corner, and swapped nothing. It writes
 ``build/flow/reports/vt_swap.txt`` with the short paths, the nets over their
 slew limit, the swaps and any cell it left alone; the final stage and
 sign-off time the result. A clock net's slew is beyond it when the buffer is
@@ -669,7 +684,10 @@ and the ECO's buffers. Run r08 gives 451.6, 377.3 and 340.6 ps in long range
 the spine of run r09, the check on the routed database before the ECO gives
 358.0, 291.7 and 260.1 ps in long range and skew 65.0 ps at worst, and on
 the final layout of run r10 357.9, 291.6 and 260.0 ps (358.3, 292.0 and
-260.5 ps in short range) and skew 65.1 ps at worst, so it fails at SS only.
+260.5 ps in short range) and skew 65.1 ps at worst. In run r11 the routed
+database gives 353.2, 288.4 and 258.0 ps in long range, and the final layout
+355.5, 290.3 and 260.0 ps (356.0, 290.8 and 260.5 ps in short range) with
+skew 53.1 ps at worst, so the check fails at SS only.
 
 .. list-table:: clk_eng on the final layout, run r03, extracted (ps)
    :header-rows: 1
@@ -783,7 +801,8 @@ stage writes ``build/flow/final/6_final.odb``, ``6_final.def``,
 ``6_final.gds`` and ``courser_fft.v``, and the picture of the routed layout
 ``build/flow/reports/final.png``. The GDS carries no layout for the four
 SRAM masters, which the kit ships as abstracts only. The detailed router
-needs about 34 GB at this size, so nothing else large should run beside it.
+took 37.6 GB at its peak in run r11, so nothing else large should run beside
+it.
 
 Running the flow
 ----------------
