@@ -333,19 +333,17 @@ clock mux's backstop (specification, RTL freeze). The ports, registers and
 modes are unchanged, and the rate restore after an engine reset takes longer
 (interface, Resets).
 
-On the layout of run r11, ``make signoff`` at commit 72e0d57 gives ``SIGNOFF
-FAIL courser_fft (not signed off): 26 passed; failed: clocks, electrical,
-record``. Every check of the sign-off command passes on this layout, and the
-three fails are bookkeeping. ``clocks`` and ``electrical`` still carry pending
-rows for run r10's clock-pin slew at TT and signal slew at FF, which no longer
-fail, and the command fails a pending row that matches no failure. ``record``
-compared the run with the figures recorded for run r10, and two of them moved
-by more than their tolerance (1,202 excepted endpoints against 1,184, and
-118.0 mW against 130.6 mW). Of the project's own checks in ``make signoff``,
-eight pass and ``check-clock`` fails, because clk_eng insertion at SS is
-355.5 ps in long_range and 356.0 ps in short_range against 350. Release 1.0
-(commit c2e8fff, run r08) passed the sign-off command and its release run, on
-the older tree and RTL. The ports, modes and constraints are the same in both.
+On the layout of run r11, the sign-off command passes every check. ``make
+signoff`` at commit 72e0d57 failed only on bookkeeping: two pending rows for
+run r10's slew misses, under which nothing failed any more, and figures
+recorded from run r10 (1,202 excepted endpoints against 1,184, and 118.0 mW
+against 130.6 mW). With the rows removed, the recording run gives ``SIGNOFF
+PASS courser_fft: 28 passed``, and release 1.1 (tag ``v1.1``) passed the
+release run. Of the project's own checks in ``make signoff``, eight pass and
+``check-clock`` fails, because clk_eng insertion at SS is 355.5 ps in
+long_range and 356.0 ps in short_range against 350. Release 1.0 (commit
+c2e8fff, run r08) passed the sign-off command and its release run, on the
+older tree and RTL. The ports, modes and constraints are the same in both.
 
 .. list-table::
    :header-rows: 1
@@ -634,8 +632,8 @@ It cannot show the following:
 
 Every figure equals that of the RTL run of the same commit with the same seed,
 which ``make signoff`` also runs, as it did on the final netlists of runs r05,
-r06 and r08. The table above comes from an earlier RTL and bench, so its
-figures differ. The Verilator build of the netlist takes a few minutes and is
+r06 and r08. The RTL table further up is of the RTL and bench at the freeze
+(commit 10e7704), so its figures differ from these. The Verilator build of the netlist takes a few minutes and is
 skipped when the netlist has not changed.
 
 The check was seen to fail on a copy of run r05's final netlist in which the
@@ -705,12 +703,9 @@ Known weaknesses
 ----------------
 
 - Static IR drop and power rest on typical-only SRAM views.
-- clk_eng insertion is 355.5 ps at SS against the plan's 350 ps (run r11;
+- clk_eng insertion is 355.5 ps at SS against the specification's 350 ps (run r11;
   451.6 ps in release 1.0). The models carry it, so the chip's clock tree
   must allow for it.
-- Sign-off of run r11 fails on bookkeeping alone, because the pending rows
-  of run r10's slew misses match no failure and the recorded figures are run
-  r10's (see Status).
 - The timing models carry none of the block's derates (see `Timing views`_).
 - The timing models hold scalar setup and hold values, so they do not follow
   the slew at the chip's input pins, and they come from the flow's

@@ -119,14 +119,14 @@ in ps.
      - 107,816 placed (sign-off)
      - 419.04 x 104.76
    * - r11
-     - 7b43da1, 939d124
-     - synthesis to the ECO stage with finalize's overlapped records, the mended clock mux and leaves bounded by distance; the first tree's route stopped, the second routed; ECO 123 hold buffers, every net routed again; threshold-swap stage found nothing to swap; final stage +15.5 ps setup at SS, +3.6 ps hold at FF (flow's extraction)
-     - +12.2 (route, flow's extraction, sign-off's order)
+     - 7b43da1, 939d124, 72e0d57
+     - synthesis to GDS with finalize's overlapped records, the mended clock mux and leaves bounded by distance (the first tree's route stopped, the second routed); ECO 123 hold buffers, every net routed again; no threshold swap; whole sign-off (FAIL on stale pending rows and record only), recording run
+     - +15.5 (sign-off)
      - 0
-     - -0.2 (1 endpoint; -15.6 at SS in scan_shift, before the ECO)
+     - +3.6 (sign-off, every mode)
      - 0
-     - 0 (router)
-     - 108,941 placed, taps aside (route)
+     - 0 (router), deck passes
+     - 109,052 placed (sign-off)
      - 420.12 x 105.03
 
 .. list-table:: Records
@@ -148,7 +148,7 @@ in ps.
        in the design
    * - ``r11_overlap_leaves.rst``
      - finalize's overlapped records and the mended clock mux from
-       synthesis, with leaves bounded by distance, through routing
+       synthesis, with leaves bounded by distance, to GDS and sign-off
    * - ``latency_lane_groups.rst``
      - the latency of a pixel with LANE_GROUPS flagged bins behind a pause,
        and finalize's overlapped records

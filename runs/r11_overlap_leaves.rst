@@ -159,8 +159,60 @@ extraction):
    scan_shift   ss          590.7        9.9        0        0
    scan_shift   ff          704.8        3.6        0        0
 
-Not done in this run
---------------------
+Sign-off
+--------
 
-The own checks of the final layout, the sign-off run, the hand-off views,
-the layout picture and the timing models were not run.
+``make signoff LAYOUT_RUN="r11 (commit 72e0d57)"`` in the working checkout
+found every stage's inputs unchanged and went straight to the sign-off run
+and the own checks on the final layout. The sign-off run gave:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 1394 s
+           fail pending/slew/*/FF: nothing fails under the pending row courser_fft:electrical:slew/*/FF: remove the row
+   FAIL  clocks       21 of 22 items passed, 2104 s
+           fail pending/slew/*/TT: nothing fails under the pending row courser_fft:clocks:slew/*/TT: remove the row
+   FAIL  record       15 of 17 items passed, 0 s
+           fail excepted_endpoints: 1202, recorded as 1184 (within 0.02)
+           fail power_mw: 118.01, recorded as 130.58 (within 2.61)
+   SIGNOFF FAIL courser_fft (not signed off): 26 passed; failed: clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both slew misses of r10 are gone, and the two pending rows were removed.
+The worst clock pin at TT reads 45.3 ps against 60 (``u_clock_mux.backstop[27]_reg``),
+and the worst signal pin 309.4 ps at SS and 263.4 ps at FF against 320.
+``record`` compared the new layout with r10's recorded figures. Every other
+check passed. With the two rows removed, the recording run on the same
+layout (``signoff run signoff/courser_fft.toml --record``, 31 min) gave the
+same figures and ``SIGNOFF PASS courser_fft: 28 passed``.
+
+.. code-block:: text
+
+   item                          r10          r11
+   setup, worst (SS)            +15.0 ps     +15.5 ps (long_range)
+   hold, worst (FF)              +4.2 ps      +3.6 ps (every mode)
+   clock-pin slew (TT)           61.7 ps      45.3 ps
+   signal slew (FF)             327.3 ps     263.4 ps
+   static IR drop                1.31 %       1.08 % (VDD), estimate
+   power, workload              130.6 mW     118.0 mW, estimate
+   placed cells (sign-off)      107,816      109,052
+   wire                         579,216 um   582,346 um
+   excepted endpoints            1,184        1,202
+
+The breakdown of r10's power was not kept, so the 12.6 mW drop was not
+traced to a unit.
+
+Of the own checks, 8 passed and ``make check-clock`` failed at SS. The
+insertion at SS is 2.3 ps above the routed database's 353.2 ps, after the
+ECO stage routed the whole block again:
+
+.. code-block:: text
+
+   corner     pins    trunk     pads    below  insertion     skew
+   ss         50.8    222.0    185.0    110.7      355.5     52.6
+   tt         37.0    189.9    137.8     86.9      290.3     48.9
+   ff         29.8    176.0    111.1     78.2      260.0     53.1
+
+Short range reads 356.0, 290.8 and 260.5 ps. The latest sink at SS lies
+behind the four spine repeaters, a drop, the group gate and one leaf, and
+the spine alone takes 163 ps. The hand-off views, the pin order and the
+model tables were written from this layout.
