@@ -437,10 +437,12 @@ Construction
    trees put a level of their own between the tap and the leaves. In run
    r10 a leaf of 31 sinks without the span bound, with an SRAM clock pin
    33 um away, read 61.7 ps of clock slew at TT against 60.
-#. Each SRAM clock pin gets a BUFx16f leaf of its own beside it, on the tap
-   or gate that drives the nearest leaf of its flops, so it stays at their
-   depth. The FIFO's clk_fab read clock joins the nearest leaf of the
-   clk_fab tree.
+#. An SRAM clock pin whose nearest register leaf is a BUFx16f leaf buffer
+   gets a BUFx16f leaf of its own beside it, on the tap or gate that drives
+   that leaf, so it stays at the depth of its flops. A pin whose nearest
+   flops hang on a gate directly joins that gate's net. In run r11 each of
+   the 12 SRAM clock pins on clk_eng got a leaf of its own. The FIFO's
+   clk_fab read clock joins the nearest leaf of the clk_fab tree.
 #. The west columns are earlier than the east ones by their share of the
    spine. Their taps get BUFx2 padding in front of their inputs until their
    latest sink is within 30 ps of the latest sink behind an unpadded tap,
@@ -623,8 +625,8 @@ as sign-off does, and repairs hold mode by mode at FF alone with a margin of
 read. With SS loaded as well, OpenSTA misjudges the port budgets' reference
 arrival at FF and leaves port paths short. The hold repair therefore cannot
 see setup at SS, so a setup repair at SS by sizing alone (margin 20 ps)
-follows in every mode, and then hold is repaired once more. Hold is repaired
-with buffers only. In run r07 the kit's HB4 delay cell was allowed, and one
+follows in every mode, then hold is repaired once more at FF, and last at SS
+in every mode. Hold is repaired with buffers only. In run r07 the kit's HB4 delay cell was allowed, and one
 of them on the 60 um net of ``sample_pixel_start`` took 170 ps at SS and
 left setup at -62.5 ps. Each session reads the extracted parasitics and then
 gives the nets that earlier sessions made or split their placement estimate,
@@ -840,7 +842,9 @@ Running the flow
      - ``build/flow/eco/5_eco.odb``
    * - ``make vt_swap``
      - Hold below 3 ps in any mode and corner mended by swapping the
-       launching register to the regular threshold flavour, no new wires
+       launching register to the regular threshold flavour, and a pin over
+       its slew limit by swapping its driver to a faster flavour, no new
+       wires
      - ``build/flow/vt_swap/5_vt_swap.odb``
    * - ``make final``
      - Fill, final database, DEF, netlist, GDS, timing reports in both

@@ -216,3 +216,7 @@ Short range reads 356.0, 290.8 and 260.5 ps. The latest sink at SS lies
 behind the four spine repeaters, a drop, the group gate and one leaf, and
 the spine alone takes 163 ps. The hand-off views, the pin order and the
 model tables were written from this layout.
+
+The release run on the same layout at commit 315c5c5 (``signoff run
+signoff/courser_fft.toml --release``, 39 min) gave ``SIGNOFF PASS
+courser_fft: 29 passed``, and that commit is tagged ``v1.1``.
