@@ -12,9 +12,9 @@ seeds=${*:-1 2}
 bench=${BENCH:-tests/clock_switch/clock_switch_tb.sv}
 netlist=${NETLIST-}
 seconds=${SECONDS_PER_SEED:-3600}
-kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mux_bench=tests/clock_switch/mux_reset_tb.sv
 check=check-switch${NETLIST+-netlist}
+. tests/common/bench.sh || { echo "FAIL $check: no tests/common/bench.sh"; exit 1; }
 
 for tool in verilator python3 timeout; do
   if ! command -v $tool > /dev/null; then
@@ -29,12 +29,12 @@ if [ -n "${NETLIST+set}" ]; then
     echo "FAIL $check: no netlist given"
     exit 1
   fi
-  cells=$(ls $kit/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA}_RVT_TT_*.v 2>/dev/null)
+  cells=$(ls $stdcells/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA}_RVT_TT_*.v 2>/dev/null)
   design=$out/netlist_rvt.v
   inputs="$netlist tests/scan_shift/prepare_netlist.py tests/clock_switch/sequential_cells.v"
 else
-  cells="$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v $kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $kit/asap7sc7p5t_AO_RVT_TT_201020.v"
-  design=${RTL_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
+  cells=$rvt_cells
+  design=$(rtl_files)
   inputs=$design
   if [ -z "$design" ]; then
     echo "FAIL $check: no RTL file list"
@@ -50,15 +50,10 @@ else
   inputs="$design $mux_bench"
 fi
 
-for file in $bench $inputs tb/macros/*.sv $cells; do
-  if [ ! -f "$file" ]; then
-    echo "FAIL $check: missing $file"
-    exit 1
-  fi
-done
+require_files $check $bench $inputs tb/macros/*.sv $cells
 if [ -n "$netlist" ]; then
   if [ $(echo $cells | wc -w) -ne 4 ]; then
-    echo "FAIL $check: the kit's RVT cell models are not all in $kit"
+    echo "FAIL $check: the kit's RVT cell models are not all in $stdcells"
     exit 1
   fi
   cells="$cells tests/clock_switch/sequential_cells.v"
@@ -84,14 +79,8 @@ if [ -n "$netlist" ]; then
   fi
 fi
 
-if ! verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-TIMESCALEMOD -Wno-MODDUP -Wno-UNOPTFLAT --x-initial unique --x-assign unique \
-    --top-module clock_switch_tb --Mdir "$out/obj" -o clock_switch \
-    $bench $design tb/macros/*.sv $cells > "$out/build.log" 2>&1; then
-  tail -20 "$out/build.log"
-  echo "FAIL $check: the bench does not build (see $out/build.log)"
-  exit 1
-fi
+verilate $check "the bench" "$out/build.log" --top-module clock_switch_tb --Mdir "$out/obj" -o clock_switch \
+  $bench $design tb/macros/*.sv $cells
 
 # Every flop starts random, as at power-up
 status=0
@@ -120,14 +109,8 @@ if [ -n "$netlist" ]; then
 else
   cases="$cases and the clock mux's engine reset case"
   logs="$logs and $out/mux_reset.log"
-  if ! verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
-      -Wno-TIMESCALEMOD -Wno-MODDUP -Wno-UNOPTFLAT --x-initial unique --x-assign unique \
-      --top-module mux_reset_tb --Mdir "$out/mux_obj" -o mux_reset \
-      $mux_bench $mux_design $cells > "$out/mux_build.log" 2>&1; then
-    tail -20 "$out/mux_build.log"
-    echo "FAIL $check: the clock mux bench does not build (see $out/mux_build.log)"
-    exit 1
-  fi
+  verilate $check "the clock mux bench" "$out/mux_build.log" --top-module mux_reset_tb --Mdir "$out/mux_obj" \
+    -o mux_reset $mux_bench $mux_design $cells
   seed=${seeds%% *}
   log="$out/mux_reset.log"
   start=$(date +%s)

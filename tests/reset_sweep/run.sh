@@ -9,35 +9,23 @@ shift || true
 seeds=${*:-1 2 3}
 jobs=${SWEEP_JOBS:-3}
 bench=${BENCH:-tests/reset_sweep/reset_sweep_tb.sv}
-kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-cells="$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v $kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $kit/asap7sc7p5t_AO_RVT_TT_201020.v"
-rtl=${RTL_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
+. tests/common/bench.sh || { echo "FAIL reset_sweep: no tests/common/bench.sh"; exit 1; }
+rtl=$(rtl_files)
 if [ -z "$rtl" ]; then
   echo "FAIL reset_sweep: no RTL file list"
   exit 1
 fi
 
-for file in $bench $rtl tb/macros/*.sv $cells tests/cases/table.memh tests/cases/flush/beats.memh \
-    tests/cases/flush/records.memh; do
-  if [ ! -f "$file" ]; then
-    echo "FAIL reset_sweep: missing $file"
-    exit 1
-  fi
-done
+require_files reset_sweep $bench $rtl tb/macros/*.sv $rvt_cells tests/cases/table.memh tests/cases/flush/beats.memh \
+  tests/cases/flush/records.memh
 if [ "$jobs" -lt 1 ] || [ "$jobs" -gt 4 ]; then
   echo "FAIL reset_sweep: SWEEP_JOBS must be 1 to 4"
   exit 1
 fi
 
 mkdir -p "$out"
-if ! verilator --binary --timing --assert -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-TIMESCALEMOD -Wno-MODDUP -Wno-UNOPTFLAT --x-initial unique --x-assign unique \
-    --top-module reset_sweep_tb --Mdir "$out/obj" -o reset_sweep \
-    $bench $rtl tb/macros/*.sv $cells > "$out/build.log" 2>&1; then
-  tail -20 "$out/build.log"
-  echo "FAIL reset_sweep: the bench does not build (see $out/build.log)"
-  exit 1
-fi
+verilate reset_sweep "the bench" "$out/build.log" --assert --top-module reset_sweep_tb --Mdir "$out/obj" \
+  -o reset_sweep $bench $rtl tb/macros/*.sv $rvt_cells
 
 # Every flop and memory starts random, as at power-up. Each seed also draws
 # the clock phases and the reset phase inside each cycle. Seeds run side by

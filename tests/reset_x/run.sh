@@ -6,23 +6,17 @@ cd "$(dirname "$0")/../.."
 
 out=${1:-build/checks/reset_x}
 bench=${BENCH:-tests/reset_x/reset_x_tb.sv}
-platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+. tests/common/bench.sh || { echo "FAIL reset_x: no tests/common/bench.sh"; exit 1; }
 liberty="$platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib $platform/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz $platform/lib/NLDM/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz"
-cells="$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $platform/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $platform/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
 macros="fakeram_256x64 fakeram7_64x21 fakeram7_256x34 fakeregfile_128x64"
 macro_models=$(for macro in $macros; do printf 'tb/macros/%s.sv ' "$macro"; done)
-rtl=${RTL_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
+rtl=$(rtl_files)
 
 if [ -z "$rtl" ]; then
   echo "FAIL reset_x: no RTL file list"
   exit 1
 fi
-for file in $bench $rtl $liberty $cells $macro_models; do
-  if [ ! -f "$file" ]; then
-    echo "FAIL reset_x: missing $file"
-    exit 1
-  fi
-done
+require_files reset_x $bench $rtl $liberty $rvt_cells $macro_models
 mkdir -p "$out"
 
 # Icarus cannot parse some of the RTL, so yosys elaborates it first. proc
@@ -42,7 +36,7 @@ fi
 # Icarus does not support ifnone on edge paths in the kit's specify blocks,
 # and the cells have no delays in this run.
 if ! iverilog -g2012 -o "$out/reset_x.vvp" -s reset_x_tb "$bench" "$out/courser_fft_elab.v" \
-    $macro_models $cells 2> "$out/iverilog.log"; then
+    $macro_models $rvt_cells 2> "$out/iverilog.log"; then
   grep -v 'sorry: ifnone' "$out/iverilog.log" | head -20
   echo "FAIL reset_x: the bench does not compile (see $out/iverilog.log)"
   exit 1
