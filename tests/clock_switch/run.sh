@@ -50,7 +50,7 @@ else
   inputs="$design $mux_bench"
 fi
 
-require_files $check $bench $inputs tb/macros/*.sv $cells
+require_files $check $bench $inputs tests/common/*.svh tb/macros/*.sv $cells
 if [ -n "$netlist" ]; then
   if [ $(echo $cells | wc -w) -ne 4 ]; then
     echo "FAIL $check: the kit's RVT cell models are not all in $stdcells"

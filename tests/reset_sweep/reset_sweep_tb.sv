@@ -2,13 +2,10 @@
 // Every reset at its minimum length in every cycle of each clock crossing of the top.
 module reset_sweep_tb;
 
-  // Clocks and resets
-  localparam int LR_PERIOD_PS = 834;
-  localparam int SR_PERIOD_PS = 1250;
-  localparam int FAB_PERIOD_PS = 2000;
-  localparam int HOLD_PS = 50;
-  localparam int ENG_RESET_PS = 64000;
-  localparam int FAB_RESET_PS = 32000;
+  logic m_axis_tready = 1'b1;
+
+  `include "harness.svh"
+
   localparam int POWER_UP_RESET_PS = 100000;
 
   // Bounds in clk_fab cycles
@@ -22,22 +19,6 @@ module reset_sweep_tb;
 
   localparam int MAX_FAILED_CASES = 40;
 
-  localparam int PIXEL_SAMPLES = 1024;
-
-  // Register map
-  localparam logic [15:0] ADDR_CTRL = 16'h0004;
-  localparam logic [15:0] ADDR_STATUS = 16'h0008;
-  localparam logic [15:0] ADDR_THRESHOLD = 16'h000C;
-  localparam logic [15:0] ADDR_BIN_CAP = 16'h0010;
-  localparam logic [15:0] ADDR_PIXELS = 16'h0020;
-  localparam logic [15:0] ADDR_ABORTS = 16'h0024;
-  localparam logic [15:0] ADDR_RECORDS = 16'h0030;
-  localparam logic [15:0] ADDR_TABLE = 16'h1000;
-
-  localparam logic [31:0] STATUS_RATE_SELECTED = 32'h1;
-  localparam logic [31:0] STATUS_SWITCHING = 32'h2;
-  localparam logic [31:0] STATUS_ENGINE_RESET = 32'h4;
-  localparam logic [31:0] STATUS_CONFIG_BUSY = 32'h8;
   localparam logic [31:0] STATUS_BUSY = STATUS_ENGINE_RESET | STATUS_SWITCHING | STATUS_CONFIG_BUSY;
 
   // Configurations before, during and after a case
@@ -68,8 +49,6 @@ module reset_sweep_tb;
   // that misses the macro lets its record out afterwards.
   localparam int QUEUE_STALL_CYCLES = 60;
 
-  localparam logic [31:0] CTRL_ABORT = 32'h100;
-
   localparam int R_NONE = -1;
   localparam int R_ENG = 0;
   localparam int R_FAB = 1;
@@ -79,65 +58,6 @@ module reset_sweep_tb;
   string reset_name [3] = '{"rst_eng_n", "rst_fab_n", "both"};
   string range_name [2] = '{"lr", "sr"};
   string result_name [2] = '{"ok", "FAIL"};
-
-  logic        clk_lr = 1'b0;
-  logic        clk_sr = 1'b0;
-  logic        clk_fab = 1'b0;
-  logic        rst_eng_n = 1'b0;
-  logic        rst_fab_n = 1'b0;
-
-  logic        sample_valid = 1'b0;
-  logic        sample_ready;
-  logic [15:0] sample_data = '0;
-  logic        sample_pixel_start = 1'b0;
-  logic [11:0] sample_pixel_id = '0;
-
-  logic        ahb_hsel = 1'b0;
-  logic [15:0] ahb_haddr = '0;
-  logic [1:0]  ahb_htrans = 2'b00;
-  logic        ahb_hwrite = 1'b0;
-  logic [31:0] ahb_hwdata = '0;
-  logic        ahb_hreadyout;
-  logic        ahb_hresp;
-  logic [31:0] ahb_hrdata;
-
-  logic        m_axis_tvalid;
-  logic        m_axis_tready = 1'b1;
-  logic [63:0] m_axis_tdata;
-  logic        m_axis_tlast;
-  logic [7:0]  scan_out;
-
-  courser_fft dut (
-    .clk_lr            (clk_lr),
-    .clk_sr            (clk_sr),
-    .clk_fab           (clk_fab),
-    .clk_scan          (1'b0),
-    .rst_eng_n         (rst_eng_n),
-    .rst_fab_n         (rst_fab_n),
-    .sample_valid      (sample_valid),
-    .sample_ready      (sample_ready),
-    .sample_data       (sample_data),
-    .sample_pixel_start(sample_pixel_start),
-    .sample_pixel_id   (sample_pixel_id),
-    .ahb_hsel          (ahb_hsel),
-    .ahb_haddr         (ahb_haddr),
-    .ahb_htrans        (ahb_htrans),
-    .ahb_hwrite        (ahb_hwrite),
-    .ahb_hsize         (3'd2),
-    .ahb_hwdata        (ahb_hwdata),
-    .ahb_hready        (ahb_hreadyout),
-    .ahb_hreadyout     (ahb_hreadyout),
-    .ahb_hresp         (ahb_hresp),
-    .ahb_hrdata        (ahb_hrdata),
-    .m_axis_tvalid     (m_axis_tvalid),
-    .m_axis_tready     (m_axis_tready),
-    .m_axis_tdata      (m_axis_tdata),
-    .m_axis_tlast      (m_axis_tlast),
-    .test_mode         (1'b0),
-    .scan_en           (1'b0),
-    .scan_in           (8'h00),
-    .scan_out          (scan_out)
-  );
 
   // Errors, counted per case
   int errors = 0;
@@ -151,61 +71,15 @@ module reset_sweep_tb;
     end
   endfunction
 
-  // Pseudo-random numbers from +seed
-  int unsigned lcg = 1;
-
-  function automatic int unsigned random_below(int unsigned range);
-    lcg = lcg * 32'd1103515245 + 32'd12345;
-    return (lcg >> 8) % range;
-  endfunction
-
-  // Clocks
-  int  seed = 1;
-  int  lr_offset_ps;
-  int  sr_offset_ps;
-  int  fab_offset_ps;
+  // Clocks from +seed
+  int seed = 1;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
     lcg = seed;
-    lr_offset_ps = random_below(LR_PERIOD_PS);
-    sr_offset_ps = random_below(SR_PERIOD_PS);
-    fab_offset_ps = random_below(FAB_PERIOD_PS);
+    random_clock_offsets();
     $display("seed %0d: clk_lr %0d ps from %0d ps, clk_sr %0d ps from %0d ps, clk_fab %0d ps from %0d ps",
              seed, LR_PERIOD_PS, lr_offset_ps, SR_PERIOD_PS, sr_offset_ps, FAB_PERIOD_PS, fab_offset_ps);
-  end
-
-  initial begin
-    #1;
-    #(lr_offset_ps);
-    forever begin
-      clk_lr = 1'b1;
-      #(LR_PERIOD_PS / 2);
-      clk_lr = 1'b0;
-      #(LR_PERIOD_PS / 2);
-    end
-  end
-
-  initial begin
-    #1;
-    #(sr_offset_ps);
-    forever begin
-      clk_sr = 1'b1;
-      #(SR_PERIOD_PS / 2);
-      clk_sr = 1'b0;
-      #(SR_PERIOD_PS / 2);
-    end
-  end
-
-  initial begin
-    #1;
-    #(fab_offset_ps);
-    forever begin
-      clk_fab = 1'b1;
-      #(FAB_PERIOD_PS / 2);
-      clk_fab = 1'b0;
-      #(FAB_PERIOD_PS / 2);
-    end
   end
 
   // clk_eng is internal. This is our own test, so it and the record handed to

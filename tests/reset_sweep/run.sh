@@ -16,8 +16,8 @@ if [ -z "$rtl" ]; then
   exit 1
 fi
 
-require_files reset_sweep $bench $rtl tb/macros/*.sv $rvt_cells tests/cases/table.memh tests/cases/flush/beats.memh \
-  tests/cases/flush/records.memh
+require_files reset_sweep $bench $rtl tests/common/harness.svh tb/macros/*.sv $rvt_cells tests/cases/table.memh \
+  tests/cases/flush/beats.memh tests/cases/flush/records.memh
 if [ "$jobs" -lt 1 ] || [ "$jobs" -gt 4 ]; then
   echo "FAIL reset_sweep: SWEEP_JOBS must be 1 to 4"
   exit 1

@@ -2,81 +2,15 @@
 // Four-state reset check of the whole top: no control output is unknown after the resets.
 module reset_x_tb;
 
-  localparam int LR_PERIOD_PS = 834;
-  localparam int SR_PERIOD_PS = 1250;
-  localparam int FAB_PERIOD_PS = 2000;
-  localparam int HOLD_PS = 50;
   localparam int SETTLE_CYCLES = 10;
 
-  localparam logic [15:0] ADDR_ID = 16'h0000;
-  localparam logic [15:0] ADDR_CTRL = 16'h0004;
-  localparam logic [15:0] ADDR_STATUS = 16'h0008;
-  localparam logic [15:0] ADDR_PIXELS = 16'h0020;
-  localparam logic [31:0] BLOCK_ID = 32'h43464654;
+  logic m_axis_tready = 1'b1;
 
-  logic        clk_lr = 1'b0;
-  logic        clk_sr = 1'b0;
-  logic        clk_fab = 1'b0;
-  logic        rst_eng_n = 1'b0;
-  logic        rst_fab_n = 1'b0;
+  `include "harness.svh"
 
-  logic        sample_valid = 1'b0;
-  wire         sample_ready;
-  logic [15:0] sample_data = 16'h0000;
-  logic        sample_pixel_start = 1'b0;
-  logic [11:0] sample_pixel_id = 12'h000;
-
-  logic        ahb_hsel = 1'b0;
-  logic [15:0] ahb_haddr = 16'h0000;
-  logic [1:0]  ahb_htrans = 2'b00;
-  logic        ahb_hwrite = 1'b0;
-  logic [31:0] ahb_hwdata = 32'h0;
-  wire         ahb_hreadyout;
-  wire         ahb_hresp;
-  wire  [31:0] ahb_hrdata;
-
-  wire         m_axis_tvalid;
-  logic        m_axis_tready = 1'b1;
-  wire  [63:0] m_axis_tdata;
-  wire         m_axis_tlast;
-  wire  [7:0]  scan_out;
-
-  courser_fft dut (
-    .clk_lr            (clk_lr),
-    .clk_sr            (clk_sr),
-    .clk_fab           (clk_fab),
-    .clk_scan          (1'b0),
-    .rst_eng_n         (rst_eng_n),
-    .rst_fab_n         (rst_fab_n),
-    .sample_valid      (sample_valid),
-    .sample_ready      (sample_ready),
-    .sample_data       (sample_data),
-    .sample_pixel_start(sample_pixel_start),
-    .sample_pixel_id   (sample_pixel_id),
-    .ahb_hsel          (ahb_hsel),
-    .ahb_haddr         (ahb_haddr),
-    .ahb_htrans        (ahb_htrans),
-    .ahb_hwrite        (ahb_hwrite),
-    .ahb_hsize         (3'd2),
-    .ahb_hwdata        (ahb_hwdata),
-    .ahb_hready        (ahb_hreadyout),
-    .ahb_hreadyout     (ahb_hreadyout),
-    .ahb_hresp         (ahb_hresp),
-    .ahb_hrdata        (ahb_hrdata),
-    .m_axis_tvalid     (m_axis_tvalid),
-    .m_axis_tready     (m_axis_tready),
-    .m_axis_tdata      (m_axis_tdata),
-    .m_axis_tlast      (m_axis_tlast),
-    .test_mode         (1'b0),
-    .scan_en           (1'b0),
-    .scan_in           (8'h00),
-    .scan_out          (scan_out)
-  );
-
-  // Reset lengths from the specification, section Resets; +eng_reset_ps and
-  // +fab_reset_ps override them
-  int eng_reset_ps = 64000;
-  int fab_reset_ps = 32000;
+  // Reset lengths, overridden by +eng_reset_ps and +fab_reset_ps
+  int eng_reset_ps = ENG_RESET_PS;
+  int fab_reset_ps = FAB_RESET_PS;
   int errors = 0;
 
   initial begin
@@ -88,35 +22,11 @@ module reset_x_tb;
     end
   end
 
-  // Clocks start at unrelated phases
+  // Clocks start at unrelated phases, first rising at 317, 829 and 1451 ps
   initial begin
-    #317;
-    forever begin
-      clk_lr = 1'b1;
-      #(LR_PERIOD_PS / 2);
-      clk_lr = 1'b0;
-      #(LR_PERIOD_PS / 2);
-    end
-  end
-
-  initial begin
-    #829;
-    forever begin
-      clk_sr = 1'b1;
-      #(SR_PERIOD_PS / 2);
-      clk_sr = 1'b0;
-      #(SR_PERIOD_PS / 2);
-    end
-  end
-
-  initial begin
-    #1451;
-    forever begin
-      clk_fab = 1'b1;
-      #(FAB_PERIOD_PS / 2);
-      clk_fab = 1'b0;
-      #(FAB_PERIOD_PS / 2);
-    end
+    lr_offset_ps = 316;
+    sr_offset_ps = 828;
+    fab_offset_ps = 1450;
   end
 
   // Output checks

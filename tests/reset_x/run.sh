@@ -16,7 +16,7 @@ if [ -z "$rtl" ]; then
   echo "FAIL reset_x: no RTL file list"
   exit 1
 fi
-require_files reset_x $bench $rtl $liberty $rvt_cells $macro_models
+require_files reset_x $bench $rtl tests/common/harness.svh $liberty $rvt_cells $macro_models
 mkdir -p "$out"
 
 # Icarus cannot parse some of the RTL, so yosys elaborates it first. proc
@@ -35,7 +35,7 @@ fi
 
 # Icarus does not support ifnone on edge paths in the kit's specify blocks,
 # and the cells have no delays in this run.
-if ! iverilog -g2012 -o "$out/reset_x.vvp" -s reset_x_tb "$bench" "$out/courser_fft_elab.v" \
+if ! iverilog -g2012 -I tests/common -o "$out/reset_x.vvp" -s reset_x_tb "$bench" "$out/courser_fft_elab.v" \
     $macro_models $rvt_cells 2> "$out/iverilog.log"; then
   grep -v 'sorry: ifnone' "$out/iverilog.log" | head -20
   echo "FAIL reset_x: the bench does not compile (see $out/iverilog.log)"
