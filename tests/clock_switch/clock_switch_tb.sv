@@ -6,6 +6,7 @@ module clock_switch_tb;
   logic m_axis_tready = 1'b0;
 
   `include "harness.svh"
+  `include "ahb_manager.svh"
 
   int errors = 0;
 
@@ -181,32 +182,7 @@ module clock_switch_tb;
     m_axis_tready <= random_below(100) < ready_percent;
   end
 
-  // AHB-Lite manager, one transfer at a time
-  task automatic ahb(input bit write, input logic [15:0] address, input logic [31:0] wdata,
-                     output logic [31:0] rdata, output bit error);
-    int waits;
-    @(posedge clk_fab);
-    #(HOLD_PS);
-    ahb_hsel = 1'b1;
-    ahb_htrans = 2'b10;
-    ahb_haddr = address;
-    ahb_hwrite = write;
-    do begin
-      @(posedge clk_fab);
-    end while (!ahb_hreadyout);
-    #(HOLD_PS);
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
-    ahb_hwdata = wdata;
-    waits = 0;
-    do begin
-      @(posedge clk_fab);
-      waits++;
-    end while (!ahb_hreadyout && waits < 1000);
-    rdata = ahb_hrdata;
-    error = ahb_hresp || !ahb_hreadyout;
-  endtask
-
+  // Register access
   task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
     logic [31:0] unused;
     bit error;

@@ -7,6 +7,7 @@ module reset_x_tb;
   logic m_axis_tready = 1'b1;
 
   `include "harness.svh"
+  `include "ahb_manager.svh"
 
   // Reset lengths, overridden by +eng_reset_ps and +fab_reset_ps
   int eng_reset_ps = ENG_RESET_PS;
@@ -96,41 +97,15 @@ module reset_x_tb;
     end
   end
 
-  // AHB-Lite manager, one transfer at a time
-  task automatic ahb(input bit write, input logic [15:0] address, input logic [31:0] wdata,
-                     output logic [31:0] rdata, output bit error);
-    int waits;
-    @(posedge clk_fab);
-    #(HOLD_PS);
-    ahb_hsel = 1'b1;
-    ahb_htrans = 2'b10;
-    ahb_haddr = address;
-    ahb_hwrite = write;
-    waits = 0;
-    do begin
-      @(posedge clk_fab);
-      waits++;
-    end while (ahb_hreadyout !== 1'b1 && waits < 1000);
-    #(HOLD_PS);
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
-    ahb_hwdata = wdata;
-    read_phase = !write;
-    waits = 0;
-    do begin
-      @(posedge clk_fab);
-      waits++;
-    end while (ahb_hreadyout !== 1'b1 && waits < 1000);
-    rdata = ahb_hrdata;
-    error = ahb_hresp !== 1'b0 || ahb_hreadyout !== 1'b1;
-    #(HOLD_PS);
-    read_phase = 0;
-  endtask
-
+  // Register access
+  // Both return HOLD_PS after the edge that ends the data phase, and a read's
+  // data phase lasts until then for the ahb_hrdata check, so the check on
+  // that edge sees the read data.
   task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
     logic [31:0] unused;
     bit error;
     ahb(1'b1, address, data, unused, error);
+    #(HOLD_PS);
     if (error) begin
       errors++;
       $display("ERROR %0t ps (%s): write to 0x%04h got ERROR", $time, phase_name, address);
@@ -139,7 +114,11 @@ module reset_x_tb;
 
   task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
     bit error;
-    ahb(1'b0, address, 32'h0, data, error);
+    ahb_address(1'b0, address);
+    read_phase = 1;
+    ahb_data(32'h0, data, error);
+    #(HOLD_PS);
+    read_phase = 0;
     if (error) begin
       errors++;
       $display("ERROR %0t ps (%s): read of 0x%04h got ERROR", $time, phase_name, address);

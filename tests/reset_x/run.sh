@@ -16,7 +16,8 @@ if [ -z "$rtl" ]; then
   echo "FAIL reset_x: no RTL file list"
   exit 1
 fi
-require_files reset_x $bench $rtl tests/common/harness.svh $liberty $rvt_cells $macro_models
+require_files reset_x $bench $rtl tests/common/harness.svh tests/common/ahb_manager.svh $liberty $rvt_cells \
+  $macro_models
 mkdir -p "$out"
 
 # Icarus cannot parse some of the RTL, so yosys elaborates it first. proc
