@@ -2,19 +2,40 @@
 // Rate switching of the whole top: clk_eng phases, sample stream and switch count.
 module clock_switch_tb;
 
-  localparam int MIN_PHASE_PS = 417;
   logic m_axis_tready = 1'b0;
 
   `include "harness.svh"
   `include "ahb_manager.svh"
 
-  int errors = 0;
+  // Engine clock phases and source
+  // clk_eng is internal. This is our own test, not the sign-off bench, so it
+  // is observed through a hierarchical reference to the top's net.
+  wire clk_eng = dut.clk_eng;
 
-  function automatic void fail(string message);
-    errors++;
-    if (errors <= 20) begin
-      $display("ERROR %0t ps: %s", $time, message);
-      $fflush();
+  `include "clk_eng_checks.svh"
+
+  int source_now = 0;
+  int to_sr = 0;
+  int to_lr = 0;
+
+  // Source of a rising edge; on a common edge the source stays as it was
+  function automatic void eng_rose();
+    int source;
+    source = source_now;
+    if ($time == lr_rise && $time != sr_rise) begin
+      source = 0;
+    end else if ($time == sr_rise && $time != lr_rise) begin
+      source = 1;
+    end else if ($time != lr_rise && $time != sr_rise) begin
+      fail("clk_eng rose away from both source edges");
+    end
+    if (source != source_now) begin
+      if (source == 1) begin
+        to_sr++;
+      end else begin
+        to_lr++;
+      end
+      source_now = source;
     end
   endfunction
 
@@ -34,66 +55,6 @@ module clock_switch_tb;
     random_clock_offsets();
     $display("seed %0d: clk_lr %0d ps from %0d ps, clk_sr %0d ps from %0d ps, clk_fab from %0d ps",
              seed, lr_period_ps, lr_offset_ps, SR_PERIOD_PS, sr_offset_ps, fab_offset_ps);
-  end
-
-  // Engine clock phases and source
-  // clk_eng is internal. This is our own test, not the sign-off bench, so it
-  // is observed through a hierarchical reference to the top's net.
-  wire clk_eng = dut.clk_eng;
-
-  bit  measuring = 0;
-  time eng_change = 0;
-  time min_high = 0;
-  time min_low = 0;
-  int  eng_edges = 0;
-  int  source_now = 0;
-  int  to_sr = 0;
-  int  to_lr = 0;
-
-  always @(clk_eng) begin
-    time   phase;
-    int    source;
-    string level;
-    phase = $time - eng_change;
-    if (measuring) begin
-      if (clk_eng === 1'b1) begin
-        if (min_low == 0 || phase < min_low) begin
-          min_low = phase;
-        end
-      end else if (clk_eng === 1'b0) begin
-        if (min_high == 0 || phase < min_high) begin
-          min_high = phase;
-        end
-      end
-      if (clk_eng !== 1'b0 && clk_eng !== 1'b1) begin
-        fail($sformatf("clk_eng is %b", clk_eng));
-      end else if (phase < MIN_PHASE_PS) begin
-        level = clk_eng ? "low" : "high";
-        fail($sformatf("clk_eng %s phase of %0t ps", level, phase));
-      end
-
-      // Source of a rising edge; on a common edge the source stays as it was
-      if (clk_eng === 1'b1) begin
-        eng_edges++;
-        source = source_now;
-        if ($time == lr_rise && $time != sr_rise) begin
-          source = 0;
-        end else if ($time == sr_rise && $time != lr_rise) begin
-          source = 1;
-        end else if ($time != lr_rise && $time != sr_rise) begin
-          fail("clk_eng rose away from both source edges");
-        end
-        if (source != source_now) begin
-          if (source == 1) begin
-            to_sr++;
-          end else begin
-            to_lr++;
-          end
-          source_now = source;
-        end
-      end
-    end
-    eng_change = $time;
   end
 
   // Sample source

@@ -2,7 +2,6 @@
 // Clock mux alone: engine reset around the request edge of a switch to clk_sr.
 module mux_reset_tb;
 
-  localparam int MIN_PHASE_PS = 417;
   localparam int LR_PERIOD_PS = 834;
   localparam int SR_PERIOD_PS = 1250;
   localparam int PHASE_STEP_PS = 25;
@@ -45,16 +44,6 @@ module mux_reset_tb;
     .clk_fab_root(clk_fab_root),
     .selected_sr (selected_sr)
   );
-
-  int errors = 0;
-
-  function automatic void fail(string message);
-    errors++;
-    if (errors <= 20) begin
-      $display("ERROR %0t ps: %s", $time, message);
-      $fflush();
-    end
-  endfunction
 
   // Clocks
   // clk_lr runs free. clk_sr stops low after a whole cycle when sr_run
@@ -103,53 +92,26 @@ module mux_reset_tb;
   endtask
 
   // Engine clock phases and source
-  bit  measuring = 0;
-  time eng_change = 0;
-  time min_high = 0;
-  time min_low = 0;
-  int  eng_edges = 0;
-  int  lr_edges = 0;
-  int  sr_edges = 0;
-  int  sr_only_edges = 0;
+  `include "clk_eng_checks.svh"
 
-  always @(clk_eng) begin
-    time   phase;
-    string level;
-    phase = $time - eng_change;
-    if (measuring) begin
-      if (clk_eng === 1'b1) begin
-        if (min_low == 0 || phase < min_low) begin
-          min_low = phase;
-        end
-      end else if (clk_eng === 1'b0) begin
-        if (min_high == 0 || phase < min_high) begin
-          min_high = phase;
-        end
-      end
-      if (clk_eng !== 1'b0 && clk_eng !== 1'b1) begin
-        fail($sformatf("clk_eng is %b", clk_eng));
-      end else if (phase < MIN_PHASE_PS) begin
-        level = clk_eng ? "low" : "high";
-        fail($sformatf("clk_eng %s phase of %0t ps", level, phase));
-      end
-      if (clk_eng === 1'b1) begin
-        eng_edges++;
-        if ($time == lr_rise) begin
-          lr_edges++;
-        end
-        if ($time == sr_rise && sr_running) begin
-          sr_edges++;
-          if ($time != lr_rise) begin
-            sr_only_edges++;
-          end
-        end
-        if ($time != lr_rise && !($time == sr_rise && sr_running)) begin
-          fail("clk_eng rose away from both source edges");
-        end
+  int lr_edges = 0;
+  int sr_edges = 0;
+  int sr_only_edges = 0;
+
+  function automatic void eng_rose();
+    if ($time == lr_rise) begin
+      lr_edges++;
+    end
+    if ($time == sr_rise && sr_running) begin
+      sr_edges++;
+      if ($time != lr_rise) begin
+        sr_only_edges++;
       end
     end
-    eng_change = $time;
-  end
+    if ($time != lr_rise && !($time == sr_rise && sr_running)) begin
+      fail("clk_eng rose away from both source edges");
+    end
+  endfunction
 
   // Backstop against a running clk_sr
   // While clk_sr runs, sr_enable must only fall through its own flop on a
