@@ -50,7 +50,8 @@ else
   inputs="$design $mux_bench"
 fi
 
-require_files $check $bench $inputs tests/common/*.svh tb/macros/*.sv $cells
+require_files $check $bench $inputs tests/common/harness.svh tests/common/ahb_manager.svh tests/common/clk_eng_checks.svh \
+  tb/macros/*.sv $cells
 if [ -n "$netlist" ]; then
   if [ $(echo $cells | wc -w) -ne 4 ]; then
     echo "FAIL $check: the kit's RVT cell models are not all in $stdcells"
