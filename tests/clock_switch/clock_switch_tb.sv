@@ -2,118 +2,49 @@
 // Rate switching of the whole top: clk_eng phases, sample stream and switch count.
 module clock_switch_tb;
 
-  localparam int MIN_PHASE_PS = 417;
-  localparam int SR_PERIOD_PS = 1250;
-  localparam int FAB_PERIOD_PS = 2000;
-  localparam int HOLD_PS = 50;
-  localparam int PIXEL_SAMPLES = 1024;
+  logic m_axis_tready = 1'b0;
 
-  localparam logic [15:0] ADDR_CTRL = 16'h0004;
-  localparam logic [15:0] ADDR_STATUS = 16'h0008;
-  localparam logic [15:0] ADDR_THRESHOLD = 16'h000C;
-  localparam logic [15:0] ADDR_BIN_CAP = 16'h0010;
-  localparam logic [15:0] ADDR_PIXELS = 16'h0020;
-  localparam logic [15:0] ADDR_ABORTS = 16'h0024;
-  localparam logic [15:0] ADDR_DROPPED_SAMPLES = 16'h0028;
-  localparam logic [15:0] ADDR_TABLE = 16'h1000;
+  `include "harness.svh"
+  `include "ahb_manager.svh"
 
-  localparam logic [31:0] CTRL_ENABLE = 32'h1;
-  localparam logic [31:0] STATUS_RATE_SELECTED = 32'h1;
-  localparam logic [31:0] STATUS_SWITCHING = 32'h2;
-  localparam logic [31:0] STATUS_ENGINE_RESET = 32'h4;
-  localparam logic [31:0] STATUS_CONFIG_BUSY = 32'h8;
+  // Engine clock phases and source
+  // clk_eng is internal. This is our own test, not the sign-off bench, so it
+  // is observed through a hierarchical reference to the top's net.
+  wire clk_eng = dut.clk_eng;
 
-  logic        clk_lr = 1'b0;
-  logic        clk_sr = 1'b0;
-  logic        clk_fab = 1'b0;
-  logic        rst_eng_n = 1'b0;
-  logic        rst_fab_n = 1'b0;
+  `include "clk_eng_checks.svh"
 
-  logic        sample_valid = 1'b0;
-  logic        sample_ready;
-  logic [15:0] sample_data = '0;
-  logic        sample_pixel_start = 1'b0;
-  logic [11:0] sample_pixel_id = '0;
+  int source_now = 0;
+  int to_sr = 0;
+  int to_lr = 0;
 
-  logic        ahb_hsel = 1'b0;
-  logic [15:0] ahb_haddr = '0;
-  logic [1:0]  ahb_htrans = 2'b00;
-  logic        ahb_hwrite = 1'b0;
-  logic [31:0] ahb_hwdata = '0;
-  logic        ahb_hreadyout;
-  logic        ahb_hresp;
-  logic [31:0] ahb_hrdata;
-
-  logic        m_axis_tvalid;
-  logic        m_axis_tready = 1'b0;
-  logic [63:0] m_axis_tdata;
-  logic        m_axis_tlast;
-  logic [7:0]  scan_out;
-
-  courser_fft dut (
-    .clk_lr            (clk_lr),
-    .clk_sr            (clk_sr),
-    .clk_fab           (clk_fab),
-    .clk_scan          (1'b0),
-    .rst_eng_n         (rst_eng_n),
-    .rst_fab_n         (rst_fab_n),
-    .sample_valid      (sample_valid),
-    .sample_ready      (sample_ready),
-    .sample_data       (sample_data),
-    .sample_pixel_start(sample_pixel_start),
-    .sample_pixel_id   (sample_pixel_id),
-    .ahb_hsel          (ahb_hsel),
-    .ahb_haddr         (ahb_haddr),
-    .ahb_htrans        (ahb_htrans),
-    .ahb_hwrite        (ahb_hwrite),
-    .ahb_hsize         (3'd2),
-    .ahb_hwdata        (ahb_hwdata),
-    .ahb_hready        (ahb_hreadyout),
-    .ahb_hreadyout     (ahb_hreadyout),
-    .ahb_hresp         (ahb_hresp),
-    .ahb_hrdata        (ahb_hrdata),
-    .m_axis_tvalid     (m_axis_tvalid),
-    .m_axis_tready     (m_axis_tready),
-    .m_axis_tdata      (m_axis_tdata),
-    .m_axis_tlast      (m_axis_tlast),
-    .test_mode         (1'b0),
-    .scan_en           (1'b0),
-    .scan_in           (8'h00),
-    .scan_out          (scan_out)
-  );
-
-  int errors = 0;
-
-  function automatic void fail(string message);
-    errors++;
-    if (errors <= 20) begin
-      $display("ERROR %0t ps: %s", $time, message);
-      $fflush();
+  // Source of a rising edge; on a common edge the source stays as it was
+  function automatic void eng_rose();
+    int source;
+    source = source_now;
+    if ($time == lr_rise && $time != sr_rise) begin
+      source = 0;
+    end else if ($time == sr_rise && $time != lr_rise) begin
+      source = 1;
+    end else if ($time != lr_rise && $time != sr_rise) begin
+      fail("clk_eng rose away from both source edges");
+    end
+    if (source != source_now) begin
+      if (source == 1) begin
+        to_sr++;
+      end else begin
+        to_lr++;
+      end
+      source_now = source;
     end
   endfunction
 
   // Switches each way, fewer with +switches
   int switches = 20;
 
-  // Pseudo-random numbers from +seed
-  int unsigned lcg = 1;
-
-  function automatic int unsigned random_below(int unsigned range);
-    lcg = lcg * 32'd1103515245 + 32'd12345;
-    return (lcg >> 8) % range;
-  endfunction
-
-  // Clocks
+  // Clocks from +seed
   // clk_lr runs at 834 ps so that both its phases are exactly 417 ps;
-  // +lr_period_ps overrides it. Each source records its rising edges so
-  // that every clk_eng edge can be traced to the source that made it.
-  int  lr_period_ps = 834;
-  int  lr_offset_ps;
-  int  sr_offset_ps;
-  int  fab_offset_ps;
-  time lr_rise = 0;
-  time sr_rise = 0;
-
+  // +lr_period_ps overrides it.
   initial begin
     int seed;
     seed = 1;
@@ -121,106 +52,9 @@ module clock_switch_tb;
     void'($value$plusargs("lr_period_ps=%d", lr_period_ps));
     void'($value$plusargs("switches=%d", switches));
     lcg = seed;
-    lr_offset_ps = random_below(lr_period_ps);
-    sr_offset_ps = random_below(SR_PERIOD_PS);
-    fab_offset_ps = random_below(FAB_PERIOD_PS);
+    random_clock_offsets();
     $display("seed %0d: clk_lr %0d ps from %0d ps, clk_sr %0d ps from %0d ps, clk_fab from %0d ps",
              seed, lr_period_ps, lr_offset_ps, SR_PERIOD_PS, sr_offset_ps, fab_offset_ps);
-  end
-
-  initial begin
-    #1;
-    #(lr_offset_ps);
-    forever begin
-      lr_rise = $time;
-      clk_lr = 1'b1;
-      #((lr_period_ps + 1) / 2);
-      clk_lr = 1'b0;
-      #(lr_period_ps / 2);
-    end
-  end
-
-  initial begin
-    #1;
-    #(sr_offset_ps);
-    forever begin
-      sr_rise = $time;
-      clk_sr = 1'b1;
-      #(SR_PERIOD_PS / 2);
-      clk_sr = 1'b0;
-      #(SR_PERIOD_PS / 2);
-    end
-  end
-
-  initial begin
-    #1;
-    #(fab_offset_ps);
-    forever begin
-      clk_fab = 1'b1;
-      #(FAB_PERIOD_PS / 2);
-      clk_fab = 1'b0;
-      #(FAB_PERIOD_PS / 2);
-    end
-  end
-
-  // Engine clock phases and source
-  // clk_eng is internal. This is our own test, not the sign-off bench, so it
-  // is observed through a hierarchical reference to the top's net.
-  wire clk_eng = dut.clk_eng;
-
-  bit  measuring = 0;
-  time eng_change = 0;
-  time min_high = 0;
-  time min_low = 0;
-  int  eng_edges = 0;
-  int  source_now = 0;
-  int  to_sr = 0;
-  int  to_lr = 0;
-
-  always @(clk_eng) begin
-    time   phase;
-    int    source;
-    string level;
-    phase = $time - eng_change;
-    if (measuring) begin
-      if (clk_eng === 1'b1) begin
-        if (min_low == 0 || phase < min_low) begin
-          min_low = phase;
-        end
-      end else if (clk_eng === 1'b0) begin
-        if (min_high == 0 || phase < min_high) begin
-          min_high = phase;
-        end
-      end
-      if (clk_eng !== 1'b0 && clk_eng !== 1'b1) begin
-        fail($sformatf("clk_eng is %b", clk_eng));
-      end else if (phase < MIN_PHASE_PS) begin
-        level = clk_eng ? "low" : "high";
-        fail($sformatf("clk_eng %s phase of %0t ps", level, phase));
-      end
-
-      // Source of a rising edge; on a common edge the source stays as it was
-      if (clk_eng === 1'b1) begin
-        eng_edges++;
-        source = source_now;
-        if ($time == lr_rise && $time != sr_rise) begin
-          source = 0;
-        end else if ($time == sr_rise && $time != lr_rise) begin
-          source = 1;
-        end else if ($time != lr_rise && $time != sr_rise) begin
-          fail("clk_eng rose away from both source edges");
-        end
-        if (source != source_now) begin
-          if (source == 1) begin
-            to_sr++;
-          end else begin
-            to_lr++;
-          end
-          source_now = source;
-        end
-      end
-    end
-    eng_change = $time;
   end
 
   // Sample source
@@ -309,32 +143,7 @@ module clock_switch_tb;
     m_axis_tready <= random_below(100) < ready_percent;
   end
 
-  // AHB-Lite manager, one transfer at a time
-  task automatic ahb(input bit write, input logic [15:0] address, input logic [31:0] wdata,
-                     output logic [31:0] rdata, output bit error);
-    int waits;
-    @(posedge clk_fab);
-    #(HOLD_PS);
-    ahb_hsel = 1'b1;
-    ahb_htrans = 2'b10;
-    ahb_haddr = address;
-    ahb_hwrite = write;
-    do begin
-      @(posedge clk_fab);
-    end while (!ahb_hreadyout);
-    #(HOLD_PS);
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
-    ahb_hwdata = wdata;
-    waits = 0;
-    do begin
-      @(posedge clk_fab);
-      waits++;
-    end while (!ahb_hreadyout && waits < 1000);
-    rdata = ahb_hrdata;
-    error = ahb_hresp || !ahb_hreadyout;
-  endtask
-
+  // Register access
   task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
     logic [31:0] unused;
     bit error;
