@@ -87,12 +87,13 @@ breakdown. Run records are in `runs/`.
   the gates gave 2 ps at the tree stage). The timing models carry the
   insertion for the chip's tree.
 - Repeatability: a second build of the same inputs from a clean clone with
-  an empty build folder and an empty HOME (run r12, at commit 72e0d57 on
-  four threads and eight for routing) gave databases identical to r11's,
-  byte for byte, through the tree stage: synthesis, floorplan, global
-  placement, placement and the tree. Whether the route, ECO, threshold-swap
-  and final stages repeat is not yet measured. The global route repeated
-  exactly in earlier sessions (run record r09).
+  an empty build folder and an empty HOME (run r12, `make signoff` at commit
+  72e0d57, four threads and eight for routing) gave databases identical to
+  r11's, byte for byte, through the route stage: synthesis, floorplan,
+  global placement, placement, the tree, the global route with its repair,
+  and the detailed route (0 violations after the same counts in every
+  iteration). Whether the ECO, threshold-swap and final stages repeat is not
+  yet measured.
 - Run time. r11's stages took 5.6 min (synthesis), 3.1, 4.5 and 24.9 min
   (floorplan, global placement, placement, beside other simulation work),
   21 min (tree), 71 min (route, of which under a minute global and 57 min
