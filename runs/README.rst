@@ -129,6 +129,17 @@ in ps.
      - 109,052 placed (sign-off)
      - 420.12 x 105.03
 
+   * - r12
+     - 72e0d57
+     - clean clone, empty build folder and HOME, synthesis to GDS: r11 again (databases identical through routing; final DEF, netlist, parasitics and GDS identical but dates); its sign-off stopped
+     - +15.5 (flow's extraction, as r11)
+     - 0
+     - +3.6 (flow's extraction, as r11)
+     - 0
+     - 0 (router)
+     - as r11
+     - 420.12 x 105.03
+
 .. list-table:: Records
    :header-rows: 1
 
@@ -149,6 +160,9 @@ in ps.
    * - ``r11_overlap_leaves.rst``
      - finalize's overlapped records and the mended clock mux from
        synthesis, with leaves bounded by distance, to GDS and sign-off
+   * - ``r12_clean_rebuild.rst``
+     - a clean rebuild of r11 at the pinned thread counts, compared stage
+       by stage
    * - ``latency_lane_groups.rst``
      - the latency of a pixel with LANE_GROUPS flagged bins behind a pause,
        and finalize's overlapped records

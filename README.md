@@ -88,12 +88,12 @@ breakdown. Run records are in `runs/`.
   insertion for the chip's tree.
 - Repeatability: a second build of the same inputs from a clean clone with
   an empty build folder and an empty HOME (run r12, `make signoff` at commit
-  72e0d57, four threads and eight for routing) gave databases identical to
-  r11's, byte for byte, through the route stage: synthesis, floorplan,
-  global placement, placement, the tree, the global route with its repair,
-  and the detailed route (0 violations after the same counts in every
-  iteration). Whether the ECO, threshold-swap and final stages repeat is not
-  yet measured.
+  72e0d57, four threads and eight for detailed routing) gave r11's layout
+  again. Every database through the route stage and every ECO repair script
+  is identical byte for byte, and the final DEF, netlist, parasitics, GDS
+  and timing summary are identical but for date fields. The ECO and
+  threshold-swap databases differ in their bytes while their DEF is
+  identical (run record r12).
 - Run time. r11's stages took 5.6 min (synthesis), 3.1, 4.5 and 24.9 min
   (floorplan, global placement, placement, beside other simulation work),
   21 min (tree), 71 min (route, of which under a minute global and 57 min
