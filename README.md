@@ -19,10 +19,11 @@ pins on the east edge.*
 **Status: not signed off at one own target; release 1.1.** The layout of
 record is run r11: the flow's stages from an empty build folder, with the
 inputs of commit 72e0d57, judged by `make signoff` at that commit (run record
-r11). On it the sign-off command passes every check: `SIGNOFF PASS
+r11), and a clean clone's `make signoff` built the same layout again (run
+r12). On it the sign-off command passes every check: `SIGNOFF PASS
 courser_fft: 28 passed` in the recording run that wrote `runs/signoff.csv`,
 and the release run (`signoff run signoff/courser_fft.toml --release`) at
-the commit tagged `v1.1` passes too. Of the own checks every one passes but
+commit 315c5c5, tagged `v1.1`, gives `SIGNOFF PASS courser_fft: 29 passed`. Of the own checks every one passes but
 `make check-clock`: clk_eng insertion reads 355.5 ps at SS against the
 specification's 350 ps (TT 290.3, FF 260.0). That target stays in
 `signoff/pending` with its figure and cause after four tree designs and
