@@ -42,7 +42,9 @@ Every figure below is of run r11's final layout or of main's RTL, from the
 sign-off run and the own checks of `make signoff` at commit 72e0d57. That
 sign-off run failed only on bookkeeping, two pending rows of r10 under which
 nothing failed any more and figures recorded from r10; with the rows removed,
-the recording run gave the same figures and `SIGNOFF PASS`.
+the recording run gave the same figures and `SIGNOFF PASS`. The own-check benches
+were given one shared harness afterwards (commits 2c0947b and 4cc1780), and
+print the same figures on the same seeds.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
